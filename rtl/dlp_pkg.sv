@@ -1,0 +1,68 @@
+// Display-list processor constants
+package dlp_pkg;
+
+  // panel and tiles
+  localparam int PANEL_WIDTH  = 1280;
+  localparam int PANEL_HEIGHT = 480;
+  localparam int TILE_COLS    = 20;
+  localparam int TILE_ROWS    = 8;
+  localparam int TILES        = TILE_COLS * TILE_ROWS;
+  localparam int BANKS        = 8;
+  localparam int LANES        = 8;
+
+  // chunks and pointers
+  localparam int CHUNKS       = 64;
+  localparam int POINTER_BITS = 22;
+
+  // edge equations: 12.4 coordinates, values at tile corners
+  localparam int COORD_BITS   = 16;
+  localparam int EDGE_BITS    = 36;
+  localparam int STEP_BITS    = 28;
+
+  // command opcodes, bits [63:60] of the first word
+  localparam logic [3:0] OP_STATE    = 4'h1;
+  localparam logic [3:0] OP_TRIANGLE = 4'h2;
+  localparam logic [3:0] OP_RECT     = 4'h3;
+  localparam logic [3:0] OP_JUMP     = 4'h4;
+  localparam logic [3:0] OP_CALL     = 4'h5;
+  localparam logic [3:0] OP_RETURN   = 4'h6;
+  localparam logic [3:0] OP_END      = 4'h7;
+
+  // decoded command kinds between decode, setup and traverse
+  localparam logic [1:0] KIND_STATE    = 2'd0;
+  localparam logic [1:0] KIND_TRIANGLE = 2'd1;
+  localparam logic [1:0] KIND_RECT     = 2'd2;
+  localparam logic [1:0] KIND_END      = 2'd3;
+
+  // fault cause bits
+  localparam int FAULT_OPCODE    = 0;
+  localparam int FAULT_OVERFLOW  = 1;
+  localparam int FAULT_UNDERFLOW = 2;
+  localparam int FAULT_AXI       = 3;
+  localparam int FAULT_FULL      = 4;
+  localparam int FAULT_BITS      = 5;
+
+  // slot states
+  localparam logic [2:0] SLOT_FREE     = 3'd0;
+  localparam logic [2:0] SLOT_CLOSING  = 3'd1;
+  localparam logic [2:0] SLOT_READY    = 3'd2;
+  localparam logic [2:0] SLOT_READING  = 3'd3;
+  localparam logic [2:0] SLOT_DRAINING = 3'd4;
+
+  // register map, byte addresses
+  localparam logic [15:0] REG_CONTROL   = 16'h0000;
+  localparam logic [15:0] REG_STATUS    = 16'h0004;
+  localparam logic [15:0] REG_FAULT     = 16'h0008;
+  localparam logic [15:0] REG_FAULT_PC  = 16'h000C;
+  localparam logic [15:0] REG_LIST_BASE = 16'h0010;
+  localparam logic [15:0] REG_THRESHOLD = 16'h0014;
+  localparam logic [15:0] REG_PRIMS     = 16'h0018;
+  localparam logic [15:0] REG_APPENDS   = 16'h001C;
+  localparam logic [15:0] REG_FRAMES    = 16'h0020;
+  localparam logic [15:0] REG_FREE_LOW  = 16'h0024;
+  localparam logic [15:0] REG_FREE_HIGH = 16'h0028;
+  localparam logic [15:0] REG_SPARE     = 16'h002C;
+
+  localparam logic [6:0] THRESHOLD_RESET = 7'd8;
+
+endpackage
