@@ -236,7 +236,7 @@ A register access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`
      - FAULT_PC
      - R
      - 0
-     - [31:3] address of the command word that latched the first decode fault
+     - [31:3] address of the command word whose decode fault set ``FAULT`` from zero
    * - 0x10
      - LIST_BASE
      - R/W
@@ -285,7 +285,7 @@ List memory and the throttle
 
 Each tile column c keeps its lists in bank c mod 8, which holds 64 chunks of 8 entries. A tile takes one chunk at its first entry and one more at its 7th, 15th, 23rd entry and so on, and gives them back when the rasterizer reads the tile or the drain frees it. ``FREE_LOW`` and ``FREE_HIGH`` show the free chunks of each bank.
 
-Binning stalls while any bank's free count is at or below ``THRESHOLD``. The stall stops every append and the fetch of new bursts. It does not stop END, the closing of a frame, the rasterizer's reads or the drain. A new ``THRESHOLD`` applies from the cycle after the write. No bank's free count goes below ``THRESHOLD`` through appends, so ``THRESHOLD`` chunks of each bank stay free. A THRESHOLD of 64 or more stalls every append.
+Binning stalls while any bank's free count is at or below ``THRESHOLD``. The stall stops every append and the fetch of new bursts. It does not stop END, the closing of a frame, the rasterizer's reads or the drain. A new ``THRESHOLD`` applies from the second cycle after the write. No bank's free count goes below ``THRESHOLD`` through appends, so ``THRESHOLD`` chunks of each bank stay free. A THRESHOLD of 64 or more stalls every append.
 
 When an append waits on the stall and no frame is closing, waiting to be read, being read or being drained, no chunk can be freed. The block then latches ``LISTS_FULL`` and stops, as for any fault. When the stall is up but no append waits, the fetch goes on, so that an END after the last append can still close the frame.
 
@@ -332,7 +332,7 @@ Collisions and ordering
    * - END while both slots hold unreleased frames
      - END waits for the slot of its frame to be released and drained
    * - ``THRESHOLD`` written while the stall is up
-     - The new value applies from the next cycle
+     - The new value applies from the second cycle after the write
    * - Two register requests
      - Cannot overlap, since the handshake is four-phase
 
@@ -341,12 +341,12 @@ Resets
 
 ``core_rst_n`` resets the whole core: the fetch, the tile lists (every chunk free, both slots free), the registers, and the core side of the register port. ``reg_rst_n`` resets only the register-port front end. Each reset is released through a two-flop synchronizer in its own domain, so the block acts on its first clock edge two cycles after the reset pin rises.
 
-While the core is in reset, ``m_axi_arvalid``, ``m_axi_rready``, ``rast_req_ready``, ``rast_rsp_valid`` and ``rast_slot_valid`` are low, and the register port gives no acknowledge, so no port accepts a transfer. While the register-port domain is in reset, ``reg_ack`` is low.
+While the core is in reset, ``m_axi_arvalid``, ``m_axi_rready``, ``rast_req_ready``, ``rast_rsp_valid`` and ``rast_slot_valid`` are low, and the register port raises no new acknowledge, so no port accepts a transfer. While the register-port domain is in reset, ``reg_ack`` is low.
 
 A reset of one domain alone leaves the other running:
 
-- ``core_rst_n`` alone. A register request pending across it is carried out once the core leaves reset, on the reset values, and is then acknowledged. An access made in the first cycle after the reset therefore sees reset values and completes normally.
-- ``reg_rst_n`` alone. The core keeps binning and reading. A request that the core has already taken is carried out whole with the address and data that it was raised with, but gets no acknowledge. A request that the core has not yet taken is dropped. A request that you still hold raised when the reset ends is taken as a new request, so a write can then be carried out twice. After the reset, the first request completes normally.
+- ``core_rst_n`` alone. The core takes no register request until 15 cycles after its reset ends, so that an acknowledge still crossing from before the reset has settled. A request pending across the reset is then carried out on the reset values and acknowledged. A request that the core took just before the reset can be acknowledged with the data that it read then, and a write taken just before the reset is carried out again after it. An acknowledge already in the synchronizer can still reach ``reg_ack`` up to 3 ``reg_clk`` cycles after the core reset is asserted. An access made in the first cycle after the reset waits for the core and then completes normally.
+- ``reg_rst_n`` alone. The core keeps binning and reading. A request that has reached the core's synchronizer is carried out whole, with the address and data that it was raised with, but gets no acknowledge. An earlier request is dropped. A request that you still hold raised when the reset ends is taken as a new request, so a write can then be carried out twice. After the reset, the first request completes normally.
 
 Test mode
 ---------

@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by reviewers who had no part in it and worked concrete cases through it. Every finding below showed a failing case. The table gives the fix now in the design and the testbench run (``test=NAME``) or flow report that covers it. Where that test or report does not exist yet, the last column says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A separate link word in each chunk costs a second port-0 write. Full-coverage RECTs gave 7 appends in 8 lane-cycles, and a mixed fill history 3.9 appends a cycle against 4.0.
+     - high
+     - 8-entry chunks whose next-chunk number rides in bits [2:0] of entries 6 and 7. The next chunk is taken at the seventh entry.
+     - ``test=workload`` (appends_per_cycle with random fill levels), ``test=lists`` (tiles of 7, 8, 9 and 15 entries)
+   * - 2
+     - The throttle also held END. At THRESHOLD 0 or 4, with no slot ready and the frame's last append taking a bank's last chunk, the frame could not close and was lost.
+     - high
+     - The stall holds only appends, the traverse step and the fetch. END, the pointer copy and the lane clear pass it. LISTS_FULL needs an append that waits while no slot can free a chunk.
+     - ``test=exhaustion`` (THRESHOLD 0 and a middle value, last append on the threshold), both Murphi models
+   * - 3
+     - The B-step release stall missed setup at the slow corner by 0.2 to 1.9 ns. The budget left out the clock gate's setup, its early clock and OCV, and the new wire could only be driven by small spare cells.
+     - high
+     - The ``rast_release`` port register sits beside the stall hub and serves as release_d1. The hub's final OR has a tied-off spare input. Hub to clock-gate enable is held to 3.0 ns at the slow corner.
+     - Placement timing report of the hub-to-enable paths (runs/). The B-step sign-off run does not exist yet.
+   * - 4
+     - Insertion delay of 3.4 to 4.3 ns at the far corners, against 3.5 ns, from a clock pin on the west edge.
+     - high
+     - Clock pin at mid-height on the west edge, scripted clkbuf_16 trunk on met5 and met4 along the gap between the bank rows, AXI pins within 1.5 mm of the west end, rasterizer pins near the clock's height.
+     - Insertion-delay and skew report after each tree build. The tree is not built yet.
+   * - 5
+     - With a request register the first entry took six cycles.
+     - medium
+     - No request register. The request drives the pointer SRAM's read address and chip select, and the pointer SRAM sits beside the rasterizer pins.
+     - ``test=frames`` and every run with reads: an assertion of at most 5 cycles on each idle request
+   * - 6
+     - ECO flops on the nearest clock leaf could sit behind a stall clock gate, so release_d1 and release_d2 never load and change 1 stalls one cycle instead of three. A gated spare register would lose stack_fill.
+     - medium
+     - New flops join only ungated leaves. The A step's release port register is release_d1. The spare register is ungated, with a hold mux on each bit.
+     - B-step bench run and B-step equivalence. Neither exists yet.
+   * - 7
+     - The fetch kept one triangle per four cycles only to about 13 cycles of read latency, not 16.
+     - medium
+     - Supported latency stated as 12 cycles at the pins. The issue decision counts the word that decode takes in the same cycle, and beats land straight in their buffer entry.
+     - ``test=workload`` at 12 cycles (triangle_cycles), ``test=commands`` at 16 cycles
+   * - 8
+     - Change 2's first equation cleared the flag when the eighth CALL met a write of one in the same cycle.
+     - medium
+     - ``stack_fill | (bit7 & ~(write_spare & wdata[7]))``.
+     - B-step bench case writing one in the cycle of the eighth CALL. Not written yet.
+   * - 9
+     - A plain 212 um spare grid missed some 80 to 100 um channels, left capture flops 341 um from a group, and gave only 2.09% of cell area.
+     - medium
+     - Spare groups placed by region: channel centre lines, two columns in each street, along the row gap, and the grid elsewhere.
+     - The floorplan check's spare figures (distance and area) on the placed design
+   * - 10
+     - With the banks at R90 their met4 supply strips run parallel to met5, so a regular met5 pitch leaves a row of banks unconnected. The SRAMs add 8 mW each at sign-off.
+     - medium
+     - A met5 macro grid strap for each rail over each short-edge strip pair. The grid is sized for about 145 mW.
+     - Sign-off grid, macros and ir checks. Not run yet.
+   * - 11
+     - Taps were left out of the 46% utilization, and the read-address pins addr1[8:7] sit on the port-0 edge.
+     - low
+     - Core sized with taps. Routing room kept at the short edges.
+     - The floorplan check's utilization figure; placement congestion report
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A frame whose last append reaches the threshold before its END has been fetched hangs. The stall stops the fetch, END never arrives, and LISTS_FULL is not latched because no append waits.
+     - high
+     - A registered restart condition lets the fetch run on while the stall is up, no append waits and no slot can free a chunk.
+     - ``test=exhaustion`` (END behind a JUMP with slow memory)
+   * - R2
+     - An AXI error on a prefetched word that is never executed, for example past a JUMP at the end of a mapped region, faulted a legal list.
+     - medium
+     - Each buffered word keeps an error bit, and the fault is taken only when decode consumes that word.
+     - ``test=faults``
+   * - R3
+     - The B-step release path was prepared only to the lane clock gates. Through the far fetch endpoint it would miss setup by about 1.4 ns, with no way to repair it in a metal-only change.
+     - high
+     - The hub's spare input reaches only the lanes, the banks, the allocation and the traverse step. The fetch and LISTS_FULL take the banks' flags before the spare input.
+     - Placement report of the paths from the hub's spare input to every endpoint. Not scripted yet.
+   * - R4
+     - A request taken in the cycle after the release strobe was looked up in the released slot, so the reader walked freed chunks.
+     - high
+     - ``rast_req_ready`` falls in the cycle after the strobe, taken from the pin, and stays low until the drain ends. A request on the strobe's own edge belongs to the released slot.
+     - ``test=frames``
+   * - R5
+     - In the B step the release stall could latch a false LISTS_FULL once the released slot was free.
+     - medium
+     - LISTS_FULL comes from the banks' flags alone, never from the spare input.
+     - B-step bench run. Not written yet.
+   * - R6
+     - A register-port reset in the cycle in which the core takes a write cleared the holding registers, so the core wrote zero or mixed data.
+     - medium
+     - The holding registers have no reset and load only when a new request starts.
+     - ``test=resets``

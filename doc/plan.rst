@@ -1,0 +1,249 @@
+Design plan
+===========
+
+``dlp_top`` is the display-list processor and tile binner of an instrument-cluster graphics controller. It fetches a display list over AXI4, decodes it, sets up each triangle and rectangle, and appends the primitive's address to the list of every 64 x 64-pixel tile that it covers. Eight binning lanes each own one list bank, a 512 x 32 SRAM, and a ninth SRAM holds the tile pointers of two closed frames. The rasterizer reads one tile at a time. The block is implemented in sky130 with sky130_fd_sc_hd cells and nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, at 86.4 MHz. It is one flat level, because the throttle loop spans the whole macro field and a metal-only respin is simpler on one database. Flat timing across a hierarchy therefore does not apply.
+
+What the block does at its ports is specified in the interface specification. This plan covers how it is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Main state
+   * - ``dlp_fetch``
+     - AXI4 read manager, three 8-beat bursts outstanding, 24-word prefetch buffer with an error bit for each word
+     - 24 x 65 buffer
+   * - ``dlp_decode``
+     - One command word a cycle, 8-deep return stack, fault causes
+     - 8 x 29 stack
+   * - ``dlp_setup``
+     - Scissor and panel clip, tile range, three edge equations with two shared multipliers
+     - 2-entry queue, pipeline
+   * - ``dlp_traverse``
+     - Steps rows and 8-column windows, one window a cycle, and broadcasts them to the lanes
+     - 2-entry queue, broadcast registers
+   * - ``dlp_lane`` x 8
+     - Tests its tile of the window, appends to the tile's list, requests chunks
+     - 24 or 16 tile pointers of 22 bits
+   * - ``dlp_freemap`` x 8
+     - Free map, free count and allocation candidate of one bank
+     - 64 + 7 + 6 bits
+   * - ``dlp_stall_hub``
+     - ORs the banks' threshold flags into the stall, detects LISTS_FULL, holds the release port register
+     - 
+   * - ``dlp_slot``
+     - Two frame slots, the pointer copy at END, the served map, the release
+     - 160-bit served map
+   * - ``dlp_reader``
+     - Tile requests, chunk walk, response stream, drain
+     - walk registers, 2-entry skid buffer
+   * - ``dlp_regs``, ``dlp_regport``
+     - Registers in the core domain, and the register-port front end on ``reg_clk``
+     - 
+   * - ``dlp_sram_512x32``, ``dlp_clock_gate``, ``dlp_sync``, ``dlp_reset_sync``
+     - Wrappers of the SRAM, the clock gate (sky130_fd_sc_hd__sdlclkp_4), the two-flop synchronizer and the reset synchronizer
+     - 
+
+Data flow and throughput
+------------------------
+
+A TRIANGLE is four command words, so a fetch of one beat a cycle gives one triangle every four cycles. Three bursts of 8 beats keep that rate up to 12 cycles of read latency at the pins. A freed buffer word passes the issue decision, the AR handshake, the R port register and the buffer write before it holds data again, so 24 words cover 12 cycles of latency plus that loop. The issue decision counts the word that decode takes in the same cycle, and each beat is written straight into its buffer entry.
+
+Decode feeds setup through a 2-entry queue, and setup feeds traverse through another, so a primitive that needs several windows stops the fetch only once both queues are full. Setup shares two multipliers over the four cycles of a triangle. Traverse sends one window of up to eight tile columns a cycle, starting at the primitive's first column, so any primitive up to eight tiles wide takes one window a row. Every lane makes at most one append, which is one bank write, a cycle. A window whose tiles are all covered therefore gives 8 appends.
+
+Tile lists
+----------
+
+A tile's list is a linked chain of 8-entry chunks in its bank. A bank holds 64 chunks, and a chunk's entry k sits at word {chunk, k}. An entry is a primitive's byte address, whose bits [2:0] are always zero, so entries 6 and 7 of a chunk carry the number of the next chunk in those bits (bits [5:3] and [2:0]). A link therefore costs no write of its own. The lane takes the next chunk when it writes a chunk's seventh entry, so the chunk number is known by the time the eighth entry is written.
+
+Each lane keeps, for each of its tiles, a 22-bit pointer in flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 21
+     - valid
+     - The tile has a list
+   * - 20:15
+     - head
+     - First chunk
+   * - 14:9
+     - tail
+     - Chunk that takes the next entry
+   * - 8:6
+     - word
+     - Entries already in the tail chunk
+   * - 5:0
+     - next
+     - Chunk taken at the seventh entry, owned while word is 7
+
+A tile whose last entry was the eighth of its chunk owns an empty tail chunk, which is freed with it. At END the slot unit copies the 160 pointers into the pointer SRAM at word {slot, tile}, one a cycle, and then clears the lanes' valid bits.
+
+Free maps and the throttle loop
+-------------------------------
+
+Each bank has a 64-bit free map, a registered free count, a registered allocation candidate, the lowest free chunk, and a registered threshold flag. One allocation by its lane and one free by the reader can happen in a cycle, and a freed chunk can be allocated from the next cycle. A bank raises its flag when its free count is at or below THRESHOLD. Both possible next counts, with and without an allocation, are compared with THRESHOLD ahead of the stall, and the allocation only selects between them, so the compare is not part of the loop. A new THRESHOLD therefore applies from the second cycle after it is written. The stall hub ORs the eight flags, and the stall stops every lane's append through the lane's clock gate and its bank's chip select, the allocation, the traverse step and the issue of new bursts, all in the same cycle. Because a bank loses at most one chunk a cycle and the compare uses the registered count, no bank goes below THRESHOLD.
+
+The loop runs from the flag flops across the field to the hub, back across the field to each lane's clock gate and bank, and through the allocation into the select of the next flag, count and candidate. It can't be pipelined, since a stall one cycle late would let a lane allocate past the threshold. The plan allows 8.6 ns of the 11.22 ns that remain after the setup uncertainty. The hub-to-enable part is held to 3.0 ns at the slow corner, measured to each clock gate's clock pin, so that the B step can add its release stall (below).
+
+The stall holds only work that takes a chunk. END, the pointer copy and the lane clear pass it, so a frame whose last append lands on the threshold still closes. When the stall is up, no append waits and no slot is closing, ready, being read or drained, a registered restart condition lets the fetch run on, so that an END that was not yet fetched still arrives. When an append waits under the same conditions, nothing can ever free a chunk, so the block latches LISTS_FULL and stops. Both conditions use the banks' flags alone.
+
+Reader and first-entry latency
+------------------------------
+
+The rasterizer's first entry must reach its port within 5 cycles of the request when the reader is idle. The request drives the pointer SRAM's read address and chip select straight from the pins, so the macro's own input latch is the port register, and the pointer SRAM sits next to the rasterizer pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E0
+     - Request handshake, pointer SRAM latches {slot, tile}
+   * - E1
+     - Pointer word captured beside the pointer SRAM (half-cycle read)
+   * - E2
+     - Bank read address latched
+   * - E3
+     - First entry captured beside its bank (half-cycle read)
+   * - E4
+     - Output register loaded
+   * - E5
+     - First response handshake at the earliest
+
+There is no cycle to spare. The SRAMs give read data after the falling edge, 0.38 to 0.53 ns after it at the typical corner, which is the only view that exists, so a 10% derate applies. Of the 11.574 ns period, 5.787 ns remain after the falling edge, and after 0.58 ns of access, 0.35 ns of uncertainty and about 0.4 ns of setup, about 4.1 ns are left for wire and logic. This applies to the pointer read and to the read of entry 7, whose link bits complete the next chunk's number in time for the next read address. Each bank's capture flops and read address register sit in its read channel. Note that addr1[8:7] lie on the port-0 long edge and addr1[6:2] near the port-0 corner, so each read address wraps around that corner.
+
+The reader frees a chunk only after the SRAM has latched the address of its last read, so a chunk that is freed and allocated in the next cycle is never read and written in one cycle. The 2-entry skid buffer behind the output register takes the reads already in flight when the rasterizer stops taking responses.
+
+After a release strobe, ``rast_req_ready`` falls in the next cycle and stays low until the drain has freed every unread tile. The strobe reaches the ready flop directly from the pin, so no request can be taken for the released slot after the strobe.
+
+Chunk ownership
+---------------
+
+A chunk belongs to exactly one of a free map, an open tile list, a closed frame's tile list and the reader. The protocol is model-checked in two Murphi models, which ``make model`` runs with rumur (outside CI). One model is of the messages (allocate, append, pre-allocate, close, copy, request, read, free, release, drain) at 1 bank, 2 tiles, 3 chunks and 2 slots. The other follows the lane and reader pipelines cycle by cycle, with the free-map update and the stall loop. Their results are in the section Model checking below.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Uncertainty, hold and setup
+   * - ``core_clk``
+     - ``core_clk``
+     - 11.574 ns
+     - 50 ns
+     - 0.05 ns, 0.35 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 40 ns
+     - 50 ns
+     - 1.0 ns, 1.0 ns
+
+The clocks are asynchronous. Only ``dlp_regport`` and its synchronizers run on ``reg_clk``. The register request crosses into the core through a two-flop synchronizer, with address and data held in registers that change only when a new request starts, and the acknowledge crosses back the same way, with the read data held while it is high. Each reset is asserted asynchronously and released through ``dlp_reset_sync`` in its own domain. In scan mode the reset synchronizers are bypassed and the clock gates' test pins take ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 86.4 MHz and 25 MHz
+   * - shift
+     - 1
+     - 1
+     - both 20 MHz
+
+The insertion delay of ``core_clk`` must be at most 3.5 ns at the slow corner, because the rasterizer and the memory fabric are balanced to it. The plan is 3.0 ns. The farthest registers, at the north-east corner, lie about 4.2 mm from a west clock pin at mid-height. Clock wire on met3, the tree builder's default layer, costs about 0.66 ns/mm at the slow corner against 0.46 ns/mm on met4 and met5, which would take those registers to about 4.3 ns. So a trunk of clkbuf_16 buffers, placed by script every 1.2 mm on met5 and met4 with a non-default rule, runs east along the gap between the bank rows before the tree branches. The SRAM clock pins are balanced to the flops. Insertion delay and skew are reported after every tree build.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side
+     - Budget in and out
+     - Driver, load
+   * - AXI4 read manager
+     - North, within 1.5 mm of the west end
+     - 6.3 ns
+     - buf_2, 20 fF
+   * - Rasterizer
+     - East, within 300 um of the clock pin's height
+     - 4.6 ns
+     - buf_2, 10 fF
+   * - Register port
+     - West
+     - 20 ns on ``reg_clk``
+     - buf_2, 20 fF
+   * - Clocks, resets, test
+     - West, clock at mid-height
+     - 
+     - 
+
+Budgets count from the mean clock arrival at the registers, since the neighbours are balanced to the same insertion delay. Each input goes to a port register, or for the tile request to the pointer SRAM's input latch, and each output comes from one. The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` select the hold of their output registers and nothing else.
+
+Size
+----
+
+The planned size is 37,000 cells as placed. The estimate is 3,520 pointer flops, 1,560 prefetch flops, 570 free-map flops and about 2,300 other flops, so about 7,900 scan flops, and about 29,000 logic, buffer and clock cells, of which about 420 are hold buffers for the register-port clock's 1.0 ns hold uncertainty. The nine SRAMs take 9 x 683.1 x 416.54 um, or 2.56 mm2.
+
+Utilization counts cells, taps and macros over the core area, as OpenROAD's floorplan does. At an estimated 0.45 mm2 of cells and 0.1 mm2 of taps, 46% gives a core of (0.45 + 0.1 + 2.56) / 0.46 = 6.8 mm2, or about 3,080 x 2,200 um at 1.4:1. The outline is fixed from the measured area at RTL freeze.
+
+Floorplan
+---------
+
+Each SRAM has pins on all four edges. Port 0 (din0, wmask0, addr0) sits on one long edge and one short edge, and port 1 (dout1, addr1) on the other long edge and the other short edge. The banks stand at R90, long edges vertical, in two rows of four. In each row two pairs face each other across a lane street with their port-0 edges, so a street holds the lanes and free maps of its four banks, two in each row. The port-1 edges face read channels, which hold each bank's read address register and capture flops. The port-0 short edges face the gap between the rows, where the lanes' clock gates sit at the ends of the streets, the stall hub sits at the east end and the clock trunk runs. The pointer SRAM, also at R90, and the reader sit in an east band next to the rasterizer pins. Fetch, decode, setup and traverse sit in the west half of a north band under the AXI pins, and the register port at the west edge.
+
+First sizes are 250 um streets, 100 um read channels, 80 um outer channels and a 150 um gap between the rows, which gives a field of about 2,430 x 1,520 um, a north band of about 630 um and an east band of about 580 um. SRAM edges keep at least 60 um from each other, and an SRAM edge either lies on the core boundary or 14 um or more inside it, so that the rows beside it get taps. Channels under 100 um carry a partial placement blockage.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps running north to south and met5 straps running east to west. Both top layers also carry signals, and over the SRAMs only met5 is free. An SRAM's met4 supply strips run along its two short edges, 1.36 to 3.1 um (vssd1) and 4.76 to 6.5 um (vccd1) in from the edge, so at R90 they run east to west, parallel to met5, and a regular met5 pitch would miss them. A macro grid therefore lays one met5 strap for each rail exactly over each short-edge strip pair of every SRAM.
+
+The block is fed only at its outline, through VPWR and VGND pins on met5 at the east and west edges and on met4 at the north and south edges, and static drop is judged from those pins at the workload's power. Sign-off takes each SRAM at 8 mW above its own Liberty power, which is about 4.8 mW from its two clock pins at 86.4 MHz, so the nine SRAMs draw about 115 mW and the block about 145 mW, or 81 mA at 1.8 V. 3% of 1.8 V is 54 mV on each rail. A first model of straps fed at the east and west ends gives about 41 mV in met4 and met5, leaving 13 mV for vias and rails, so the strap width is set from the placed design's power.
+
+Scan and spare cells
+--------------------
+
+Every flop is a scan flop, in eight chains ordered by placement. Chains 0 to 6 hold core-domain flops and chain 7 the register-port domain, so no chain crosses a clock, and no chain ends on a synchronizer's first stage.
+
+A spare group is 2 scan flops, 2 NAND2, 2 NOR2, 2 MUX2 and 2 inverters, about 100 um2, with inputs tied. Groups are placed by region: on the centre line of every channel under 100 um, at most 280 um apart; in two columns in each lane street, at most 166 um apart; along the gap between the rows, at most 260 um apart; and on a 212 um grid elsewhere. That is about 120 groups, 12,000 um2 or 2.7% of the cell area, with a group within 150 um of every cell. Groups also sit beside the stall hub and beside the spare register. A script measures both figures on the placed design.
+
+B step
+------
+
+The B step is a metal-only change of the routed A-step database, for the next rasterizer revision. Both steppings are delivered.
+
+1. With SPARE bit 0 set, binning also stalls during the release strobe and for two cycles after it: ``stall |= spare[0] & (rast_release | release_d1 | release_d2)``. The A step's own ``rast_release`` port register is release_d1, and a spare flop gives release_d2. The path starts at the pin with 4.6 ns gone, and a metal-only change can't add or resize cells, so the A step prepares it. The release port register sits beside the stall hub, so that the A-step flow buffers the wire from the pin to the hub, the hub's final OR has a spare input tied low, and a spare group sits beside it. The spare input reaches the lanes, the banks, the allocation and the traverse step, but not the fetch or LISTS_FULL, which use the banks' flags alone. At the slow corner the budget is 3.0 ns of mean clock arrival plus 4.6 ns, then 1.05 x (0.8 ns of wire to the hub, 0.6 ns of spare gates and 3.0 ns from hub to enable), which is 12.2 ns against 12.7 ns required at a clock gate whose clock arrives 1.0 ns early, after 0.42 ns of setup.
+2. SPARE bit 7 becomes a sticky flag, set in the first cycle in which the return stack holds 8 addresses and cleared by writing one: ``bit7 <= stack_fill | (bit7 & ~(write_spare & wdata[7]))``, so a set and a clear in the same cycle leave it set. The stack depth is a register, so the change needs only a spare flop and a few gates.
+
+Each change uses fewer than 30 spare gates. New flops join only ``core_clk`` leaves that no clock gate controls, and the spare register sits on such a leaf with a hold mux on each bit. The ECO script reconnects spares on the routed A-step database, joins their clock pins to existing ungated leaf nets, stitches the new flops into the core chain of their region and reroutes only the nets it touched. The B-step RTL is a patch in ``eco/``, and a comparison of every layer through li1 of the two GDS files is part of the hand-off.
+
+Model checking
+--------------
+
+(Results are added when the models have run.)
+
+Verification
+------------
+
+The interface specification and a reference model (``model/``) come before the RTL. The self-checking top-level testbench is written from the specification, with an AXI4 memory model of configurable latency, a rasterizer model and a register-port host. One run, the workload, is the sustained stream that measures both throughput figures and gives the activity for power.

@@ -1,0 +1,212 @@
+// Binning lane of one bank
+module dlp_lane
+  import dlp_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      stall,
+  input  logic                      win_valid,
+  input  logic [2:0]                win_row,
+  input  logic [4:0]                win_col_first,
+  input  logic [4:0]                win_col_last,
+  input  logic                      win_is_tri,
+  input  logic [2:0][EDGE_BITS-1:0] win_edge,
+  input  logic [2:0][STEP_BITS-1:0] win_step_x,
+  input  logic [31:3]               win_entry,
+  output logic                      alloc_req,
+  input  logic [5:0]                alloc_chunk,
+  output logic                      bank_write,
+  output logic [8:0]                bank_addr,
+  output logic [31:0]               bank_data,
+  output logic                      hit_pending,
+  output logic                      append_event,
+  input  logic [4:0]                copy_index,
+  output logic [POINTER_BITS-1:0]   copy_pointer,
+  input  logic                      clear
+);
+
+  localparam int COLUMNS     = (TILE_COLS - LANE + LANES - 1) / LANES;
+  localparam int LOCAL_TILES = COLUMNS * TILE_ROWS;
+
+  // Form the lane's multiple of the step from shifts, taking 7 as 8 - 1
+  localparam logic [3:0] STEPS_ADDED     = (LANE == 7) ? 4'd8 : 4'(LANE);
+  localparam logic       STEP_SUBTRACTED = (LANE == 7);
+
+  // Every flop of the lane is behind this gate. The clear must pass the stall.
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = ~stall | clear;
+
+  dlp_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (gate_enable),
+    .scan_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
+  // Find the lane's column in the window
+  logic       wrap;
+  logic [1:0] group;
+  logic [4:0] column;
+  logic       column_hit;
+
+  assign wrap       = 3'(LANE) < win_col_first[2:0];
+  assign group      = win_col_first[4:3] + 2'(wrap);
+  assign column     = {group, 3'(LANE)};
+  assign column_hit = (column <= win_col_last) && (column <= 5'(TILE_COLS - 1));
+
+  // Test the three edges at the lane's column by the sign of each sum
+  logic [2:0] edge_pass;
+
+  for (genvar k = 0; k < 3; k++) begin : g_edge
+    logic signed [EDGE_BITS-1:0] step;
+    logic signed [EDGE_BITS-1:0] lane_part;
+    logic signed [EDGE_BITS-1:0] wrap_part;
+    logic signed [EDGE_BITS-1:0] sum;
+
+    assign step = EDGE_BITS'($signed(win_step_x[k]));
+
+    always_comb begin
+      lane_part = '0;
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        if (STEPS_ADDED[bit_index]) begin
+          lane_part = lane_part + (step <<< bit_index);
+        end
+      end
+      if (STEP_SUBTRACTED) begin
+        lane_part = lane_part - step;
+      end
+    end
+
+    assign wrap_part    = wrap ? (step <<< 3) : '0;
+    assign sum          = $signed(win_edge[k]) + lane_part + wrap_part;
+    assign edge_pass[k] = ~sum[EDGE_BITS-1];
+  end
+
+  logic       hit;
+  logic [4:0] index;
+
+  assign hit   = win_valid & column_hit & (~win_is_tri | (&edge_pass));
+  assign index = 5'(win_row) * 5'(COLUMNS) + 5'(group);
+
+  // Stage T registers
+  logic        hit_q;
+  logic [4:0]  index_q;
+  logic [31:3] entry_q;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_q <= 1'b0;
+    end else begin
+      hit_q <= hit;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    index_q <= index;
+    entry_q <= win_entry;
+  end
+
+  assign hit_pending = hit_q;
+
+  // Tile pointers
+  logic [LOCAL_TILES-1:0]      tile_valid;
+  logic [LOCAL_TILES-1:0][5:0] tile_head;
+  logic [LOCAL_TILES-1:0][5:0] tile_tail;
+  logic [LOCAL_TILES-1:0][2:0] tile_word;
+  logic [LOCAL_TILES-1:0][5:0] tile_next;
+
+  // Read one pointer: the appended tile, else the copied tile. The slot copy
+  // runs only while no hit is pending, so both share this multiplexer.
+  logic [4:0] read_index;
+  logic       valid_now;
+  logic [5:0] head_now;
+  logic [5:0] tail_now;
+  logic [2:0] word_now;
+  logic [5:0] next_now;
+
+  assign read_index = hit_q ? index_q : copy_index;
+
+  always_comb begin
+    valid_now = 1'b0;
+    head_now  = '0;
+    tail_now  = '0;
+    word_now  = '0;
+    next_now  = '0;
+    for (int tile = 0; tile < LOCAL_TILES; tile++) begin
+      if (read_index == 5'(tile)) begin
+        valid_now = valid_now | tile_valid[tile];
+        head_now  = head_now | tile_head[tile];
+        tail_now  = tail_now | tile_tail[tile];
+        word_now  = word_now | tile_word[tile];
+        next_now  = next_now | tile_next[tile];
+      end
+    end
+  end
+
+  // Apply the append rules, taking a chunk at the first entry and at the seventh of each chunk
+  logic       opening;
+  logic       seventh;
+  logic       eighth;
+  logic [2:0] link;
+  logic [2:0] word_new;
+  logic [5:0] tail_new;
+
+  assign opening  = ~valid_now;
+  assign seventh  = valid_now & (word_now == 3'd6);
+  assign eighth   = valid_now & (word_now == 3'd7);
+  assign word_new = opening ? 3'd1 : word_now + 3'd1;
+  assign tail_new = opening ? alloc_chunk : next_now;
+
+  // Carry the next chunk's high bits in the seventh entry and its low bits in the eighth
+  assign link = seventh ? alloc_chunk[5:3] : (eighth ? next_now[2:0] : 3'd0);
+
+  assign alloc_req    = hit_q & (opening | seventh);
+  assign bank_addr    = opening ? {alloc_chunk, 3'd0} : {tail_now, word_now};
+  assign bank_data    = {entry_q, link};
+  assign bank_write   = hit_q & ~stall;
+  assign append_event = bank_write;
+
+  // Update the pointer, held by the gate while stalled
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_valid <= '0;
+    end else begin
+      // Check that no append or window is pending at the clear
+      assert (!(clear && (hit_q || win_valid)));
+      for (int tile = 0; tile < LOCAL_TILES; tile++) begin
+        if (clear) begin
+          tile_valid[tile] <= 1'b0;
+        end else if (hit_q && index_q == 5'(tile)) begin
+          tile_valid[tile] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int tile = 0; tile < LOCAL_TILES; tile++) begin
+      if (hit_q && index_q == 5'(tile)) begin
+        tile_word[tile] <= word_new;
+        if (opening) begin
+          tile_head[tile] <= alloc_chunk;
+        end
+        if (opening || eighth) begin
+          tile_tail[tile] <= tail_new;
+        end
+        // Load next at the first entry as well, so that no copied bit is unknown
+        if (opening || seventh) begin
+          tile_next[tile] <= alloc_chunk;
+        end
+      end
+    end
+  end
+
+  // Pointer for the slot copy, zero for a tile without a list
+  assign copy_pointer = valid_now ? {1'b1, head_now, tail_now, word_now, next_now} : '0;
+
+endmodule
