@@ -43,15 +43,17 @@ module dlp_stall_hub
   assign full_now       = append_waiting & ~slots_busy;
   assign stall_fetch    = stall_banks & ~restart;
 
-  // Pulse LISTS_FULL once when an append waits and no slot can free a chunk.
-  // Restart resets high because nothing waits in reset.
+  // Let the fetch run on while the stall is up and no append waits, so that an
+  // END not yet fetched can still close the frame. Restart resets high because
+  // nothing waits in reset. Pulse LISTS_FULL once when an append waits and no
+  // slot can free a chunk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart    <= 1'b1;
       full_seen  <= 1'b0;
       lists_full <= 1'b0;
     end else begin
-      restart    <= ~append_waiting & ~slots_busy;
+      restart    <= ~append_waiting;
       full_seen  <= full_now;
       lists_full <= full_now & ~full_seen;
     end

@@ -400,6 +400,7 @@ module dlp_top
     .ptr_write       (ptr_write),
     .ptr_write_addr  (ptr_write_addr),
     .ptr_write_data  (ptr_write_data),
+    .rast_release    (rast_release),
     .release_d1      (release_d1),
     .request_event   (request_event),
     .request_tile    (request_tile),
@@ -426,7 +427,7 @@ module dlp_top
     .rast_rsp_data   (rast_rsp_data),
     .rast_rsp_last   (rast_rsp_last),
     .rast_rsp_empty  (rast_rsp_empty),
-    .release_d1      (release_d1),
+    .rast_release    (rast_release),
     .read_slot       (read_slot),
     .read_slot_valid (read_slot_valid),
     .request_event   (request_event),
@@ -469,6 +470,8 @@ module dlp_top
     .read_data  (ptr_read_data)
   );
 
-  assign busy = fetch_busy | decode_busy | setup_busy | traverse_busy | lanes_busy;
+  // A fault ends the list once fetch and decode are quiet, although an append
+  // that waits on LISTS_FULL stays in the pipeline
+  assign busy = fetch_busy | decode_busy | (~faulted & (setup_busy | traverse_busy | lanes_busy));
 
 endmodule
