@@ -24,7 +24,7 @@ First review
      - The throttle also held END. At THRESHOLD 0 or 4, with no slot ready and the frame's last append taking a bank's last chunk, the frame could not close and was lost.
      - high
      - The stall holds only appends, the traverse step and the fetch. END, the pointer copy and the lane clear pass it. LISTS_FULL needs an append that waits while no slot can free a chunk.
-     - ``test=exhaustion`` (THRESHOLD 0 and a middle value, last append on the threshold), both Murphi models
+     - ``test=lists`` (THRESHOLD 0 and a middle value), ``test=exhaustion`` (last append on the threshold), both Murphi models
    * - 3
      - The B-step release stall missed setup at the slow corner by 0.2 to 1.9 ns. The budget left out the clock gate's setup, its early clock and OCV, and the new wire could only be driven by small spare cells.
      - high
@@ -86,7 +86,7 @@ Second review
    * - R1
      - A frame whose last append reaches the threshold before its END has been fetched hangs. The stall stops the fetch, END never arrives, and LISTS_FULL is not latched because no append waits.
      - high
-     - A registered restart condition lets the fetch run on while the stall is up, no append waits and no slot can free a chunk.
+     - A registered restart condition lets the fetch run on while the stall is up and no append waits.
      - ``test=exhaustion`` (END behind a JUMP with slow memory)
    * - R2
      - An AXI error on a prefetched word that is never executed, for example past a JUMP at the end of a mapped region, faulted a legal list.

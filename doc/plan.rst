@@ -93,7 +93,7 @@ Each bank has a 64-bit free map, a registered free count, a registered allocatio
 
 The loop runs from the flag flops across the field to the hub, back across the field to each lane's clock gate and bank, and through the allocation into the select of the next flag, count and candidate. It can't be pipelined, since a stall one cycle late would let a lane allocate past the threshold. The plan allows 8.6 ns of the 11.22 ns that remain after the setup uncertainty. The hub-to-enable part is held to 3.0 ns at the slow corner, measured to each clock gate's clock pin, so that the B step can add its release stall (below).
 
-The stall holds only work that takes a chunk. END, the pointer copy and the lane clear pass it, so a frame whose last append lands on the threshold still closes. When the stall is up, no append waits and no slot is closing, ready, being read or drained, a registered restart condition lets the fetch run on, so that an END that was not yet fetched still arrives. When an append waits under the same conditions, nothing can ever free a chunk, so the block latches LISTS_FULL and stops. Both conditions use the banks' flags alone.
+The stall holds only work that takes a chunk. END, the pointer copy and the lane clear pass it, so a frame whose last append lands on the threshold still closes. When the stall is up and no append waits, a registered restart condition lets the fetch run on, so that an END that was not yet fetched still arrives. Once a fetched primitive reaches the lanes and waits, the fetch stops again. When an append waits under the same conditions, nothing can ever free a chunk, so the block latches LISTS_FULL and stops. Both conditions use the banks' flags alone.
 
 Reader and first-entry latency
 ------------------------------
