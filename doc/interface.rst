@@ -198,7 +198,7 @@ Rasterizer port
 
 ``rast_slot_valid`` is high while a closed frame waits to be read and no drain is running. The oldest such frame is the one that requests read. ``rast_req_ready`` is high when ``rast_slot_valid`` is high and no tile is being sent.
 
-A request is taken at a clock edge where ``rast_req_valid`` and ``rast_req_ready`` are both high. The block then sends the tile's entries, one per response handshake, and marks the last with ``rast_rsp_last``. A tile with no entries gets one response with ``rast_rsp_empty`` and ``rast_rsp_last`` high and ``rast_rsp_data`` zero. When the reader is idle and ``rast_rsp_ready`` is high, the first response handshake comes at most 5 cycles after the request handshake, and later entries follow one a cycle while ``rast_rsp_ready`` stays high. ``rast_rsp_valid``, ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` hold while ``rast_rsp_ready`` is low. A tile number above 159 gets an empty response.
+A request is taken at a clock edge where ``rast_req_valid`` and ``rast_req_ready`` are both high. The block then sends the tile's entries, one per response handshake, and marks the last with ``rast_rsp_last``. A tile with no entries gets one response with ``rast_rsp_empty`` and ``rast_rsp_last`` high and ``rast_rsp_data`` zero. When the reader is idle and ``rast_rsp_ready`` is high, the first response handshake comes at most 5 cycles after the request handshake, and later entries follow one a cycle while ``rast_rsp_ready`` stays high. ``rast_rsp_valid``, ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` hold while ``rast_rsp_ready`` is low. ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` are zero while the core is in reset, and stay zero until the first response after it. A tile number above 159 gets an empty response.
 
 The block frees a tile's list memory while it sends the tile. A tile requested a second time in the same frame therefore gets an empty response. Tiles can be requested in any order, and need not all be requested.
 
@@ -345,7 +345,7 @@ While the core is in reset, ``m_axi_arvalid``, ``m_axi_rready``, ``rast_req_read
 
 A reset of one domain alone leaves the other running:
 
-- ``core_rst_n`` alone. The core takes no register request until 15 cycles after its reset ends, so that an acknowledge still crossing from before the reset has settled. A request pending across the reset is then carried out on the reset values and acknowledged. A request that the core took just before the reset can be acknowledged with the data that it read then, and a write taken just before the reset is carried out again after it. An acknowledge already in the synchronizer can still reach ``reg_ack`` up to 3 ``reg_clk`` cycles after the core reset is asserted. An access made in the first cycle after the reset waits for the core and then completes normally.
+- ``core_rst_n`` alone. The core takes no register request until 15 cycles after its reset ends, so that an acknowledge still crossing from before the reset has settled. A request pending across the reset is then carried out on the reset values and acknowledged. A request that the core took just before the reset can be acknowledged with the data that it read then, and a write taken just before the reset is carried out again after it. An acknowledge already in the synchronizer can still raise ``reg_ack`` on one of the first two ``reg_clk`` edges after the core reset is asserted, and on no later edge while the core is in reset. An access made in the first cycle after the reset waits for the core and then completes normally.
 - ``reg_rst_n`` alone. The core keeps binning and reading. A request that has reached the core's synchronizer is carried out whole, with the address and data that it was raised with, but gets no acknowledge. An earlier request is dropped. A request that you still hold raised when the reset ends is taken as a new request, so a write can then be carried out twice. After the reset, the first request completes normally.
 
 Test mode

@@ -55,6 +55,7 @@ module dlp_raster_model
   bit [31:0] held_data = 0;
   bit held_last = 0;
   bit held_empty = 0;
+  bit fresh = 1;
   int reset_edges = 0;
 
   initial begin
@@ -78,6 +79,17 @@ module dlp_raster_model
     started = 0;
     held = 0;
     hold_ready = 0;
+  endfunction
+
+  // Response outputs stay zero from a reset to the first response
+  function automatic void check_fresh();
+    if (!fresh)
+      return;
+    if (rsp_valid)
+      fresh = 0;
+    else if (rsp_data != 32'h0 || rsp_last || rsp_empty)
+      report($sformatf("response outputs %h/%b/%b not zero before the first response after reset",
+                       rsp_data, rsp_last, rsp_empty));
   endfunction
 
   // Port rules that hold in every cycle
@@ -208,6 +220,9 @@ module dlp_raster_model
       if (reset_edges >= 3 && (req_ready || rsp_valid || slot_valid))
         report($sformatf("rasterizer port active in reset: req_ready %b rsp_valid %b slot_valid %b",
                          req_ready, rsp_valid, slot_valid));
+      fresh = 1;
+      if (reset_edges >= 3)
+        check_fresh();
       active = 0;
       started = 0;
       held = 0;
@@ -215,6 +230,7 @@ module dlp_raster_model
       expected.delete();
     end else begin
       reset_edges = 0;
+      check_fresh();
       check_outputs();
       take_response();
       take_request();

@@ -55,6 +55,39 @@ module dlp_reg_host (
     wdata = junk_data;
   endtask
 
+  // Raise a request and leave it up, as software may across a reset
+  task automatic raise(input bit is_write, input bit [15:0] address, input bit [31:0] data);
+    busy = 1;
+    req = 1'b1;
+    write = is_write;
+    addr = address;
+    wdata = data;
+  endtask
+
+  // Count rising edges from this falling edge to the acknowledge, then end the handshake
+  task automatic finish(output int edges, output bit [31:0] value);
+    int waited = 0;
+    edges = 0;
+    do begin
+      @(negedge clk);
+      edges++;
+    end while (!ack && edges < timeout_cycles);
+    value = rdata;
+    if (!ack)
+      report($sformatf("no acknowledge for the raised request at %h", addr));
+    req = 1'b0;
+    while (ack) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        report($sformatf("reg_ack stays high after the raised request at %h", addr));
+        break;
+      end
+    end
+    accesses++;
+    busy = 0;
+  endtask
+
   // Make one four-phase access, driven and sampled on the falling edge, done false when a reset ended it
   task automatic access(input bit is_write, input bit [15:0] address, input bit [31:0] data,
                         output bit [31:0] value, output bit done);

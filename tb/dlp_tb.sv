@@ -143,6 +143,19 @@ module dlp_tb;
   always @(posedge core_clk)
     cycle++;
 
+  // Register-clock edges, and the edge and time of the last rise of reg_ack
+  longint reg_edges = 0;
+  longint ack_edge = 0;
+  realtime ack_time = -1.0;
+
+  always @(posedge reg_clk)
+    reg_edges++;
+
+  always @(posedge reg_ack) begin
+    ack_edge = reg_edges;
+    ack_time = $realtime;
+  end
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 30)

@@ -470,6 +470,24 @@
     check_free("4 KB boundary");
     read_frame(TILES, 0);
     wait_drained("4 KB boundary");
+
+    step("TRIANGLEs with vertices within 3/16 pixel of tile corners");
+    list = writer(4);
+    base = list.address;
+    repeat (60) begin
+      int corner_x[3];
+      int corner_y[3];
+      for (int i = 0; i < 3; i++) begin
+        corner_x[i] = 1024 * random.range(-1, 21) + random.range(-3, 3);
+        corner_y[i] = 1024 * random.range(-1, 8) + random.range(-3, 3);
+      end
+      void'(list.triangle(corner_x[0], corner_y[0], corner_x[1], corner_y[1], corner_x[2], corner_y[2]));
+    end
+    void'(list.finish());
+    run_list(base, "TRIANGLEs near tile corners");
+    read_frame(TILES, 0);
+    wait_drained("TRIANGLEs near tile corners");
+
     step("rate at read latency 16");
     memory_timing(16, 0, 0);
     base = triangle_stream(160, triangles);
@@ -627,6 +645,39 @@
     end
     raster_timing(100, 100);
 
+    step("every tile filled to 9 entries in turn at THRESHOLD 0, forward, then backward behind a held frame");
+    write_register(REG_THRESHOLD, 32'd0);
+    for (int pass = 0; pass < 2; pass++) begin
+
+      // Hold 15 chunks of each bank of 24 tiles and 31 of each bank of 16, so that the backward fill takes
+      // other chunk numbers and ends with one chunk free
+      if (pass == 1) begin
+        list = writer(24);
+        held = list.address;
+        for (int bank = 0; bank < BANKS; bank++)
+          fill_bank(list, bank, bank < 4 ? 15 : 31);
+        void'(list.finish());
+        run_list(held, "frame held behind the backward fill");
+      end
+
+      list = writer(24);
+      base = list.address;
+      for (int k = 0; k < TILES; k++) begin
+        int t;
+        t = pass == 0 ? k : TILES - 1 - k;
+        repeat (9)
+          void'(list.tiles(t / COLUMNS, t % COLUMNS, t / COLUMNS, t % COLUMNS));
+      end
+      void'(list.finish());
+      run_list(base, pass == 0 ? "tiles filled forward" : "tiles filled backward");
+      check_free("tiles filled in turn");
+      read_frame(TILES, 0);
+      if (pass == 1)
+        read_frame(TILES, 0);
+      wait_drained("tiles filled in turn");
+      check_free("tiles filled in turn, read");
+    end
+
     step("THRESHOLD 0, the frame's last append takes the last chunk of bank 0");
     write_register(REG_THRESHOLD, 32'd0);
     list = writer(12);
@@ -690,6 +741,34 @@
     read_frame(TILES, 2);
     wait_drained("stalled frame");
     check_free("stalled frame read");
+
+    step("TRIANGLEs behind RECTs of 24 windows, with the lanes stalled until a held frame is read");
+    list = writer(8);
+    held = list.address;
+    fill_bank(list, 1, 50);
+    void'(list.finish());
+    run_list(held, "frame held for the stall");
+    list = writer(8);
+    base = list.address;
+    for (int k = 0; k < 8; k++) begin
+      void'(list.tiles(0, 0, 7, 19));
+      void'(list.triangle(random.range(0, 20479), random.range(0, 2000), random.range(0, 20479),
+                          random.range(5000, 7679), random.range(0, 20479), random.range(0, 7679)));
+      void'(list.tiles(k, k, k, k + 1));
+      void'(list.triangle(random.range(0, 20479), random.range(0, 7679), random.range(0, 20479),
+                          random.range(0, 7679), random.range(0, 20479), random.range(0, 7679)));
+    end
+    void'(list.finish());
+    start_list(base);
+    if (!last.stalled)
+      fail("the model does not expect a stall");
+    core_cycles(600);
+    expect_stall("TRIANGLEs behind a stalled RECT");
+    read_frame(TILES, 0);
+    check_list("TRIANGLEs behind a stalled RECT");
+    read_frame(TILES, 0);
+    wait_drained("TRIANGLEs behind a stalled RECT");
+    check_free("TRIANGLEs behind a stalled RECT");
 
     step("THRESHOLD lowered while the stall is up");
     list = writer(4);
@@ -995,6 +1074,10 @@
     int second_values = 0;
     int normal_edges;
     int bypass_edges;
+    int held_edges;
+    int before_reset = 0;
+    int in_reset = 0;
+    int after_reset = 0;
 
     memory_timing(12, 0, 0);
     raster_timing(60, 50);
@@ -1127,14 +1210,83 @@
     write_register(REG_THRESHOLD, 32'd8);
     check_registers("after the THRESHOLD trials");
 
+    // The reset pin rises between edges, so a request held across it is taken two edges later than a new one
+    step("first reg_clk edge on which the register port acts after its reset");
+    @(negedge reg_clk);
+    u_host.raise(1'b0, REG_THRESHOLD, 32'h0);
+    u_host.finish(normal_edges, value);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    u_host.raise(1'b0, REG_THRESHOLD, 32'h0);
+    repeat (3)
+      @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    u_host.finish(held_edges, value);
+    step($sformatf("reg_ack rises %0d edges after a request, %0d after the reset pin for a request held across it",
+                   normal_edges, held_edges));
+    if (held_edges != normal_edges + 2)
+      fail($sformatf("a request held across the register-port reset is acknowledged %0d edges after the pin rises, expected %0d",
+                     held_edges, normal_edges + 2));
+    if (value != block.read(REG_THRESHOLD))
+      fail($sformatf("THRESHOLD reads %h through a request held across the register-port reset", value));
+
+    // Sweep the reset over the whole read in 1.5 ns steps, off the reg_clk edges
+    step("core reset asserted at each point of a register read");
+    for (int trial = 0; trial < 140; trial++) begin
+      realtime asserted;
+      realtime released;
+      longint reset_edge;
+      bit [31:0] want;
+      write_register(REG_THRESHOLD, 32'd20);
+      ack_time = -1.0;
+      fork
+        u_host.access(1'b0, REG_THRESHOLD, 32'h0, value, done);
+        begin
+          wait (reg_req);
+          #(0.3 + 1.5 * trial);
+          core_rst_n = 1'b0;
+          asserted = $realtime;
+          reset_edge = reg_edges;
+          core_cycles(12);
+          core_rst_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      block.reset();
+      u_raster.clear();
+      if (!done)
+        fail("a read across a core reset did not complete");
+      if (ack_time < asserted) begin
+        want = 32'd20;
+        before_reset++;
+      end else if (ack_time < released) begin
+        want = 32'd20;
+        in_reset++;
+        if (ack_edge - reset_edge > 2)
+          fail($sformatf("reg_ack rose on reg_clk edge %0d after the core reset was asserted", ack_edge - reset_edge));
+      end else begin
+        want = 32'd8;
+        after_reset++;
+      end
+      if (value != want)
+        fail($sformatf("THRESHOLD reads %h across a core reset, expected %h", value, want));
+    end
+    step($sformatf("%0d reads acknowledged before the core reset, %0d in it, %0d carried out again after it",
+                   before_reset, in_reset, after_reset));
+    check_registers("after the reads across core resets");
+
     step("scan_mode bypasses the core reset synchronizer");
     rready_edges(normal_edges);
     scan_mode = 1'b1;
     rready_edges(bypass_edges);
     step($sformatf("m_axi_rready rises %0d edges after the core reset pin, %0d with scan_mode high",
                    normal_edges, bypass_edges));
-    if (bypass_edges >= normal_edges)
-      fail("scan_mode high does not shorten the core's way out of reset");
+    // Check the third rising edge after the pin, the first one two cycles after it
+    if (normal_edges != 3)
+      fail($sformatf("m_axi_rready rises %0d edges after the core reset pin, expected the third edge", normal_edges));
+    if (bypass_edges != 1)
+      fail($sformatf("m_axi_rready rises %0d edges after the core reset pin with scan_mode high, expected the first",
+                     bypass_edges));
     list = writer(4);
     base = list.address;
     void'(list.tiles(2, 2, 5, 17));
