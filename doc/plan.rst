@@ -241,7 +241,54 @@ Each change uses fewer than 30 spare gates. New flops join only ``core_clk`` lea
 Model checking
 --------------
 
-(Results are added when the models have run.)
+``make model`` runs both Murphi models with rumur, outside CI. ``model/murphi/README.rst`` describes them, what each checks and what each leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model and configuration
+     - Chunk size
+     - Threshold
+     - States
+     - Time
+   * - messages, messages_t1
+     - 8
+     - 1
+     - 236,014
+     - 2 s
+   * - messages, messages_t0
+     - 8
+     - 0
+     - 15,657,102
+     - 171 to 213 s
+   * - pipelines, pipelines_t1
+     - 3
+     - 1
+     - 1,003,464
+     - 35 s
+   * - pipelines, pipelines_t1_spare (B-step stall)
+     - 3
+     - 1
+     - 712,944
+     - 43 s
+   * - pipelines, pipelines_t0
+     - 3
+     - 0
+     - 3,463,884
+     - 132 s
+
+The figures are from the first ``make model`` run on the committed models. The pipeline model uses 3-entry chunks, one lane and one bank, and reduces fetch, decode and setup to the traverse window, because 8-entry chunks took about 380 s at threshold 1 alone. Its threshold-0 and B-step configurations let the rasterizer request in every cycle in which it may, and neither model changes THRESHOLD at run time.
+
+The message model found one fault in the protocol as first planned. When the rasterizer released a slot while the reader was still sending a tile, the slot could become free before the reader had freed that tile's chunks. With the bank at its threshold, the next append then saw no busy slot and latched LISTS_FULL, although a chunk was about to be freed. A slot therefore stays draining until the reader has finished the tile that it was sending at the release, and the drain of the unread tiles starts only after that. Both models pass with this rule.
+
+The models also fixed these rules, which the design follows:
+
+- The drain uses a bank's read port and the free port only while the reader is idle, so the reader and the drain never free in the same cycle.
+- END stays in the traverse until the lanes are cleared, so no append of the next frame reaches a lane before the clear.
+- The allocation candidate is the lowest chunk that will be free after the cycle's allocation and free, so allocations in consecutive cycles get different chunks.
+- A release is taken only if ``rast_slot_valid`` was high in the strobe's own cycle.
+
+With the registered restart condition removed, both models deadlock on a frame whose last append reaches the threshold before END is fetched. With LISTS_FULL taken from the hub output instead of the banks' flags, the B-step configuration latches LISTS_FULL above the threshold. Each counterexample is a case in the testbench.
 
 Verification
 ------------

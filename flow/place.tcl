@@ -1,0 +1,129 @@
+# Global placement
+
+source flow/load.tcl
+read_stage 2_3_pdn
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the bank columns and rows of the field
+set columns {}
+set rows {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_bank\\\[([0-9]+)\\\]\.} [$inst getName] -> bank]} {
+        set box [$inst getBBox]
+        dict set columns [expr {$bank % 4}] [list [$box xMin] [$box xMax]]
+        dict set rows [expr {$bank / 4}] [list [$box yMin] [$box yMax]]
+    }
+}
+set gap_middle [expr {([lindex [dict get $rows 1] 1] + [lindex [dict get $rows 0] 0]) / 2}]
+proc street_middle {west east} {
+    expr {([lindex [dict get $::columns $west] 1] + [lindex [dict get $::columns $east] 0]) / 2}
+}
+set streets [list [street_middle 0 1] [street_middle 2 3]]
+
+# Case analysis holds scan_en and scan_mode constant in both modes. Lift it for this
+# stage, since buffer_ports and repair skip a constant net, and scan_en has 9,800 loads.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Keep out the probe cells, which carry shapes on every layer and rails of their own,
+# and the low-power cells, which need supplies this block does not have
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+# Buffer every port that switches
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+
+# Buffer the nets of high fanout (scan enable, resets) before placement. Repair after
+# placement rebuilds a net's Steiner tree whenever a load changes: left whole, the
+# scan enable's 9,800 loads took repair from 2 to 18 minutes.
+set start [clock seconds]
+repair_design -pre_placement
+puts "place: repair before placement took [expr {[clock seconds] - $start}] s"
+
+# Place at 50% local density. Cells fill only about 17% of the free rows, so a
+# target near that would spread every unit over the die and stretch its wires. The
+# timing-driven mode is left off: at this size it took 20 minutes against 2.
+set start [clock seconds]
+global_placement -density 0.5 -skip_io
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Move a group of cells to a spot given in database units; detailed placement
+# later finds them legal sites around it
+proc move_to {name insts x y} {
+    foreach inst $insts {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "place: %d cells of %s moved to %.1f %.1f" [llength $insts] $name \
+        [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# Place the stall hub, its release port register included, in the gap above the
+# east column, so that the flow buffers the wire from the rast_release pin to it
+set hub_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_stall_hub/* [$inst getName]]} {
+        lappend hub_cells $inst
+    }
+}
+if {[llength $hub_cells] == 0} {
+    error "place: no stall hub cells"
+}
+set east_column [dict get $columns 3]
+move_to stall_hub $hub_cells [expr {([lindex $east_column 0] + [lindex $east_column 1]) / 2}] $gap_middle
+
+# Place each lane's clock gate at the gap end of its street, on its bank's side
+for {set lane 0} {$lane < 8} {incr lane} {
+    set gate [$block findInst "g_lane\\\[$lane\\\].u_lane/u_clock_gate/u_gate"]
+    if {$gate eq "NULL"} {
+        error "place: no clock gate in lane $lane"
+    }
+    set column [expr {$lane % 4}]
+    set x [expr {[lindex $streets [expr {$column / 2}]] + ($column % 2 ? 30 : -30) * $dbu}]
+    set y [expr {$gap_middle + ($lane < 4 ? 35 : -35) * $dbu}]
+    move_to lane_gate_$lane [list $gate] $x $y
+}
+
+# Place each bank's read address register and read data capture flops in its read
+# channel, beside the middle of its read data pins, so that the half-cycle reads
+# and the addresses that reach around the port-0 corner stay short
+for {set bank 0} {$bank < 8} {incr bank} {
+    set sram [$block findInst "g_bank\\\[$bank\\\].u_sram/u_macro"]
+    set box [$sram getBBox]
+    set pins_x 0
+    set pins_y 0
+    set pins 0
+    foreach iterm [$sram getITerms] {
+        if {[string match {dout1*} [[$iterm getMTerm] getName]]} {
+            set pin [$iterm getBBox]
+            incr pins_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            incr pins_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            incr pins
+        }
+    }
+    set pins_x [expr {$pins_x / $pins}]
+    set x [expr {$pins_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 25 * $dbu : [$box xMax] + 25 * $dbu}]
+    set read_cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_reader/(capture_q|addr_q|read_q)\\\[([0-9]+)\\\]} [$inst getName] -> register bit]} {
+            set width [dict get {capture_q 32 addr_q 9 read_q 1} $register]
+            if {$bit / $width == $bank} {
+                lappend read_cells $inst
+            }
+        }
+    }
+    if {[llength $read_cells] != 42} {
+        error "place: found [llength $read_cells] read registers of bank $bank, expected 42"
+    }
+    move_to read_channel_$bank $read_cells $x [expr {$pins_y / $pins}]
+}
+
+
+# Repair slew, capacitance and fanout, and buffer the long wires
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design
+puts "place: repair took [expr {[clock seconds] - $start}] s"
+report_design_area
+
+write_stage 3_1_place
