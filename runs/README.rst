@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow or of the checks that decided something. Timing is setup at ss_100C_1v60 with maximum RC in the functional mode, worst negative slack (WNS) and total negative slack (TNS). Hold is not timed before the clock tree. Figures that rest on the SRAM's typical-only view, derated 10%, are estimates. The records beside this table give the tool's own lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - p1
+     - 4236a00
+     - detailed placement, global-route estimate
+     - -7.927
+     - -2,055 (placement parasitics, where WNS is -4.156)
+     - not timed
+     - 56
+     - not routed
+     - 772,481
+     - ``p1-first-placement.rst``
+   * - f1
+     - f000748
+     - testbench, coverage and mutants on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f1-function.rst``
