@@ -58,6 +58,10 @@ module dlp_raster_model
   bit fresh = 1;
   int reset_edges = 0;
 
+  // Levels of rast_rsp_ready for the cycles after the next stream's first response
+  bit ready_script[$];
+  bit scripted = 0;
+
   initial begin
     req_valid = 1'b0;
     req_tile = 8'd0;
@@ -79,6 +83,8 @@ module dlp_raster_model
     started = 0;
     held = 0;
     hold_ready = 0;
+    ready_script.delete();
+    scripted = 0;
   endfunction
 
   // Response outputs stay zero from a reset to the first response
@@ -115,6 +121,8 @@ module dlp_raster_model
   function automatic void finish_stream();
     active = 0;
     completed++;
+    ready_script.delete();
+    scripted = 0;
   endfunction
 
   function automatic void take_response();
@@ -128,6 +136,7 @@ module dlp_raster_model
         latency = int'(cycle - accept_cycle);
         started = 1;
         hold_ready = 0;
+        scripted = ready_script.size() > 0;
         if (armed) begin
           latency_checks++;
           if (latency > latency_worst)
@@ -240,7 +249,10 @@ module dlp_raster_model
 
   // Back-pressure, held high from a checked request to its first response
   always @(negedge clk)
-    rsp_ready = hold_ready || random.chance(ready_percent);
+    if (scripted && ready_script.size() > 0)
+      rsp_ready = ready_script.pop_front();
+    else
+      rsp_ready = hold_ready || random.chance(ready_percent);
 
   task automatic request(int tile);
     int previous;

@@ -645,6 +645,37 @@
     end
     raster_timing(100, 100);
 
+    step("rast_rsp_ready dropped for 2, 3 or 5 cycles at offsets 0 to 7 after a tile's first response");
+    begin
+      int sizes[12] = '{5, 6, 7, 8, 9, 10, 14, 15, 16, 17, 23, 24};
+      int offsets[$];
+      int gaps[$];
+      tiles.delete();
+      counts.delete();
+      for (int k = 0; k < 24; k++) begin
+        offsets.push_back(k % 8);
+        gaps.push_back(k < 8 ? 2 : k < 16 ? 3 : 5);
+        tiles.push_back((37 * k + 11) % TILES);
+        counts.push_back(maximum(sizes[k % 12], k % 8 + 3));
+      end
+      list = writer(8);
+      base = list.address;
+      fill_tiles(list, tiles, counts);
+      void'(list.finish());
+      run_list(base, "tiles for the gaps in rast_rsp_ready");
+      foreach (tiles[k]) begin
+        u_raster.ready_script.delete();
+        repeat (offsets[k])
+          u_raster.ready_script.push_back(1'b1);
+        repeat (gaps[k])
+          u_raster.ready_script.push_back(1'b0);
+        u_raster.read_tile(tiles[k]);
+      end
+      read_frame(TILES, 0);
+      wait_drained("gaps in rast_rsp_ready");
+      check_free("gaps in rast_rsp_ready");
+    end
+
     step("every tile filled to 9 entries in turn at THRESHOLD 0, forward, then backward behind a held frame");
     write_register(REG_THRESHOLD, 32'd0);
     for (int pass = 0; pass < 2; pass++) begin
@@ -828,6 +859,18 @@
     step($sformatf("LISTS_FULL cleared while its condition holds: FAULT reads %h", value));
     core_reset(6);
 
+    // Lane 0 takes chunks of bank 0 for tiles 0 and 8 on consecutive cycles, from the free map's reset state
+    step("a RECT over columns 0 to 15 of row 0 right after a core reset");
+    list = writer(4);
+    base = list.address;
+    void'(list.tiles(0, 0, 0, 15));
+    void'(list.finish());
+    run_list(base, "RECT over columns 0 to 15 after reset");
+    check_free("RECT over columns 0 to 15 after reset");
+    read_frame(TILES, 0);
+    wait_drained("RECT over columns 0 to 15 after reset");
+    check_free("RECT over columns 0 to 15 read");
+
     step("THRESHOLD 64 stalls every append");
     write_register(REG_THRESHOLD, 32'd64);
     list = writer(4);
@@ -892,6 +935,53 @@
     read_frame(TILES, 0);
     read_frame(TILES, 0);
     wait_drained("frame held");
+    check_free("threshold reached before END, frame held, read");
+
+    // Tile 0 takes two chunks and tile 8 one, so bank 0 reaches THRESHOLD 61 at the frame's last append.
+    // END is short enough to be fetched before that append raises the stall.
+    step("release while the reader holds the chunks of tile 0, the next frame waiting on bank 0 at THRESHOLD 61");
+    memory_timing(12, 0, 0);
+    write_register(REG_THRESHOLD, 32'd61);
+    list = writer(4);
+    held = list.address;
+    repeat (6)
+      void'(list.tiles(0, 0, 0, 0));
+    void'(list.tiles(0, 8, 0, 8));
+    void'(list.tiles(0, 0, 0, 0));
+    void'(list.finish());
+    run_list(held, "frame at THRESHOLD 61");
+    check_free("frame at THRESHOLD 61");
+    list = writer(4);
+    base = list.address;
+    repeat (3)
+      void'(list.tiles(2, 5, 2, 5));
+    repeat (6)
+      void'(list.tiles(0, 8, 0, 8));
+    void'(list.tiles(0, 16, 0, 16));
+    void'(list.tiles(0, 8, 0, 8));
+    void'(list.finish());
+    raster_timing(0, 100);
+    u_raster.request(0);
+    core_cycles(10);
+    if (u_raster.stream_index != 1 || !u_raster.active)
+      fail($sformatf("tile 0: %0d entries taken before rast_rsp_ready fell, expected 1", u_raster.stream_index));
+    release_frame("release while tile 0 is held");
+    read_register(REG_APPENDS, value);
+    start_list(base);
+    core_cycles(400);
+    expect_stall("next frame while tile 0 is held");
+    expect_register(REG_FAULT, 32'h0, "no LISTS_FULL while the reader holds tile 0");
+    expect_register(REG_APPENDS, value, "no append while the reader holds tile 0");
+    if (u_raster.stream_index != 1 || !u_raster.active)
+      fail($sformatf("tile 0: %0d entries taken while rast_rsp_ready was low", u_raster.stream_index));
+    raster_timing(100, 100);
+    u_raster.wait_stream();
+    wait_drained("frame released while tile 0 was held");
+    check_list("frame after the held tile 0");
+    check_free("frame after the held tile 0");
+    read_frame(TILES, 0);
+    wait_drained("frame after the held tile 0");
+    write_register(REG_THRESHOLD, 32'd8);
     check_free("exhaustion end");
   endtask
 
@@ -987,6 +1077,9 @@
     step("a strobe while no frame can be read is ignored");
     release_frame_ignored();
 
+    step("a strobe on each of the last three edges before rast_slot_valid rises at a frame's close");
+    strobes_at_close();
+
     step("two strobes on consecutive edges with two frames ready");
     for (int k = 0; k < 2; k++) begin
       ListWriter list;
@@ -1041,6 +1134,9 @@
     wait_drained("frame 6");
     check_free("frame 6 read");
 
+    step("tiles of 9 to 24 entries of bank 3 read while the next frame appends to bank 3 every cycle");
+    reads_beside_appends();
+
     step("an empty frame");
     begin
       ListWriter list;
@@ -1053,6 +1149,103 @@
     read_frame(40, 4);
     wait_drained("empty frame");
     check_free("frames end");
+  endtask
+
+  // Predict the edge at which rast_slot_valid rises from the cycle of the END beat, measured on a first frame
+  task automatic strobes_at_close();
+    bit [31:0] base;
+    bit [31:0] ending[4];
+    longint delay;
+    longint rise;
+    longint target;
+    int ignored;
+
+    memory_timing(12, 0, 0);
+    for (int k = 0; k < 4; k++) begin
+      ListWriter list;
+      list = writer(4);
+      base = list.address;
+      void'(list.tiles(k, 2 * k, k + 2, 2 * k + 9));
+      repeat (5)
+        void'(list.small_triangle(random.range(0, TILES - 1)));
+      ending[k] = list.finish();
+      start_list(base);
+      while (!u_memory.beat_cycle.exists(ending[k][31:3]))
+        @(negedge core_clk);
+      ignored = u_raster.ignored_releases;
+      if (k > 0) begin
+        target = u_memory.beat_cycle[ending[k][31:3]] + delay - 3 + k;
+        while (cycle < target - 2)
+          @(negedge core_clk);
+        release_frame_ignored();
+      end
+      while (!rast_slot_valid)
+        @(negedge core_clk);
+      rise = cycle - u_memory.beat_cycle[ending[k][31:3]];
+      if (k == 0) begin
+        delay = rise;
+        step($sformatf("rast_slot_valid rises %0d cycles after the END beat", delay));
+      end else begin
+        if (rise != delay)
+          fail($sformatf("rast_slot_valid rose %0d cycles after the END beat, not %0d, so the strobe missed its edge",
+                         rise, delay));
+        if (u_raster.ignored_releases != ignored + 1)
+          fail("the strobe was not seen with rast_slot_valid low");
+        step($sformatf("strobe %0d edges before rast_slot_valid rose, ignored", 3 - k));
+      end
+      wait_idle("frame closed under a strobe");
+      check_status("frame closed under a strobe", 1'b0);
+      read_frame(TILES, 2);
+      wait_drained("frame closed under a strobe");
+    end
+    memory_timing(12, 10, 10);
+  endtask
+
+  // Start the reads once the first RECT of the appending frame has arrived
+  task automatic reads_beside_appends();
+    ListWriter list;
+    bit [31:0] base[2];
+    bit [31:0] first;
+    bit [31:0] appended;
+    int tiles[$];
+    int counts[$];
+    longint done;
+
+    memory_timing(12, 0, 0);
+    tiles = '{tile_of(0, 3), tile_of(2, 11), tile_of(4, 19), tile_of(5, 3), tile_of(6, 11), tile_of(7, 19)};
+    counts = '{9, 12, 15, 16, 17, 24};
+    list = writer(4);
+    base[0] = list.address;
+    fill_tiles(list, tiles, counts);
+    void'(list.finish());
+    run_list(base[0], "frame read beside appends");
+    list = writer(4);
+    base[1] = list.address;
+    first = list.tiles(0, 3, 7, 3);
+    repeat (29)
+      void'(list.tiles(0, 3, 7, 3));
+    void'(list.finish());
+    fork
+      start_list(base[1]);
+      begin
+        while (!u_memory.beat_cycle.exists(first[31:3]))
+          @(negedge core_clk);
+        core_cycles(4);
+        read_tiles(tiles);
+        done = cycle;
+        read_register(REG_APPENDS, appended);
+      end
+    join
+    if (appended >= block.appends)
+      fail("the next frame had finished its appends before the reads ended");
+    step($sformatf("six tiles read in %0d cycles from the first RECT beat, APPENDS then %0d short of %0d",
+                   done - u_memory.beat_cycle[first[31:3]], block.appends - appended, block.appends));
+    check_list("frame appending beside the reads", 1'b0);
+    read_frame(TILES, 0);
+    read_frame(TILES, 0);
+    wait_drained("reads beside appends");
+    check_free("reads beside appends");
+    memory_timing(12, 10, 10);
   endtask
 
   task automatic release_frame_ignored();
