@@ -287,7 +287,7 @@ Each tile column c keeps its lists in bank c mod 8, which holds 64 chunks of 8 e
 
 Binning stalls while any bank's free count is at or below ``THRESHOLD``. The stall stops every append and the fetch of new bursts. It does not stop END, the closing of a frame, the rasterizer's reads or the drain. A new ``THRESHOLD`` applies from the second cycle after the write. No bank's free count goes below ``THRESHOLD`` through appends, so ``THRESHOLD`` chunks of each bank stay free. A THRESHOLD of 64 or more stalls every append.
 
-When an append waits on the stall and no frame is closing, waiting to be read, being read or being drained, no chunk can be freed. The block then latches ``LISTS_FULL`` and stops, as for any fault. When the stall is up but no append waits, the fetch goes on, so that an END after the last append can still close the frame.
+When an append waits on the stall and no frame is closing, waiting to be read, being read or being drained, no chunk can be freed. The block then latches ``LISTS_FULL`` and stops, as for any fault. A window of a primitive that has reached the binning lanes counts as a waiting append even when its edge test will pass no tile, because the lanes test it only after they take it. When the stall is up but no append waits, the fetch goes on, so that an END after the last append can still close the frame.
 
 Faults
 ------

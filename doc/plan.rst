@@ -27,7 +27,7 @@ Units
      - Steps rows and 8-column windows, one window a cycle, and broadcasts them to the lanes
      - 2-entry queue, broadcast registers
    * - ``dlp_lane`` x 8
-     - Tests its tile of the window, appends to the tile's list, requests chunks
+     - Registers the window beside the lane, tests its tile of it, appends to the tile's list, requests chunks
      - 24 or 16 tile pointers of 22 bits
    * - ``dlp_freemap`` x 8
      - Free map, free count and allocation candidate of one bank
@@ -53,7 +53,7 @@ Data flow and throughput
 
 A TRIANGLE is four command words, so a fetch of one beat a cycle gives one triangle every four cycles. Three bursts of 8 beats keep that rate up to 12 cycles of read latency at the pins. A freed buffer word passes the issue decision, the AR handshake, the R port register and the buffer write before it holds data again, so 24 words cover 12 cycles of latency plus that loop. The issue decision counts the word that decode takes in the same cycle, and each beat is written straight into its buffer entry.
 
-Decode feeds setup through a 2-entry queue, and setup feeds traverse through another, so a primitive that needs several windows stops the fetch only once both queues are full. Setup shares two multipliers over the four cycles of a triangle. Traverse sends one window of up to eight tile columns a cycle, starting at the primitive's first column, so any primitive up to eight tiles wide takes one window a row. Every lane makes at most one append, which is one bank write, a cycle. A window whose tiles are all covered therefore gives 8 appends.
+Decode feeds setup through a 2-entry queue, and setup feeds traverse through another, so a primitive that needs several windows stops the fetch only once both queues are full. Setup shares two multipliers over the four cycles of a triangle. Traverse sends one window of up to eight tile columns a cycle, starting at the primitive's first column, so any primitive up to eight tiles wide takes one window a row. Each lane registers the window beside itself, tests its tile in the next cycle and appends in the cycle after, so the window's wire across the field and the edge test each have a cycle of their own. All three lane stages sit behind the lane's clock gate and stop together on the stall. Every lane makes at most one append, which is one bank write, a cycle. A window whose tiles are all covered therefore gives 8 appends.
 
 Tile lists
 ----------

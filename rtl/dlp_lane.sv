@@ -53,11 +53,40 @@ module dlp_lane
   logic [1:0] group;
   logic [4:0] column;
   logic       column_hit;
+  logic [4:0] index;
 
   assign wrap       = 3'(LANE) < win_col_first[2:0];
   assign group      = win_col_first[4:3] + 2'(wrap);
   assign column     = {group, 3'(LANE)};
   assign column_hit = (column <= win_col_last) && (column <= 5'(TILE_COLS - 1));
+  assign index      = 5'(win_row) * 5'(COLUMNS) + 5'(group);
+
+  // Stage W registers, the lane's own copy of the window. The edge test starts
+  // from these, so that it does not follow the broadcast wires across the field.
+  logic                      window_q;
+  logic                      window_wrap;
+  logic                      window_is_tri;
+  logic [4:0]                window_index;
+  logic [31:3]               window_entry;
+  logic [2:0][EDGE_BITS-1:0] window_edge;
+  logic [2:0][STEP_BITS-1:0] window_step;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_q <= 1'b0;
+    end else begin
+      window_q <= win_valid & column_hit;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    window_wrap   <= wrap;
+    window_is_tri <= win_is_tri;
+    window_index  <= index;
+    window_entry  <= win_entry;
+    window_edge   <= win_edge;
+    window_step   <= win_step_x;
+  end
 
   // Test the three edges at the lane's column by the sign of each sum
   logic [2:0] edge_pass;
@@ -68,7 +97,7 @@ module dlp_lane
     logic signed [EDGE_BITS-1:0] wrap_part;
     logic signed [EDGE_BITS-1:0] sum;
 
-    assign step = EDGE_BITS'($signed(win_step_x[k]));
+    assign step = EDGE_BITS'($signed(window_step[k]));
 
     always_comb begin
       lane_part = '0;
@@ -82,16 +111,14 @@ module dlp_lane
       end
     end
 
-    assign wrap_part    = wrap ? (step <<< 3) : '0;
-    assign sum          = $signed(win_edge[k]) + lane_part + wrap_part;
+    assign wrap_part    = window_wrap ? (step <<< 3) : '0;
+    assign sum          = $signed(window_edge[k]) + lane_part + wrap_part;
     assign edge_pass[k] = ~sum[EDGE_BITS-1];
   end
 
-  logic       hit;
-  logic [4:0] index;
+  logic hit;
 
-  assign hit   = win_valid & column_hit & (~win_is_tri | (&edge_pass));
-  assign index = 5'(win_row) * 5'(COLUMNS) + 5'(group);
+  assign hit = window_q & (~window_is_tri | (&edge_pass));
 
   // Stage T registers
   logic        hit_q;
@@ -107,11 +134,11 @@ module dlp_lane
   end
 
   always_ff @(posedge gated_clk) begin
-    index_q <= index;
-    entry_q <= win_entry;
+    index_q <= window_index;
+    entry_q <= window_entry;
   end
 
-  assign hit_pending = hit_q;
+  assign hit_pending = window_q | hit_q;
 
   // Tile pointers
   logic [LOCAL_TILES-1:0]      tile_valid;
@@ -121,7 +148,7 @@ module dlp_lane
   logic [LOCAL_TILES-1:0][5:0] tile_next;
 
   // Read one pointer: the appended tile, else the copied tile. The slot copy
-  // runs only while no hit is pending, so both share this multiplexer.
+  // runs only while the lane holds no window or hit, so both share this multiplexer.
   logic [4:0] read_index;
   logic       valid_now;
   logic [5:0] head_now;
@@ -177,7 +204,7 @@ module dlp_lane
       tile_valid <= '0;
     end else begin
       // Check that no append or window is pending at the clear
-      assert (!(clear && (hit_q || win_valid)));
+      assert (!(clear && (hit_q || window_q || win_valid)));
       for (int tile = 0; tile < LOCAL_TILES; tile++) begin
         if (clear) begin
           tile_valid[tile] <= 1'b0;

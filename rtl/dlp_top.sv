@@ -347,10 +347,21 @@ module dlp_top
 
   assign lanes_busy = |hit_pending;
 
+  // Count the appends a cycle late. The events follow the stall, so they end at a flop.
+  logic [BANKS-1:0] append_seen;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_seen <= '0;
+    end else begin
+      append_seen <= append_event;
+    end
+  end
+
   always_comb begin
     append_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      append_count = append_count + 4'(append_event[lane]);
+      append_count = append_count + 4'(append_seen[lane]);
     end
   end
 
