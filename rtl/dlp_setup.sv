@@ -30,7 +30,6 @@ module dlp_setup
   localparam int PIXEL_BITS   = COORD_BITS - 4;
   localparam int FACTOR_BITS  = COORD_BITS + 1;
   localparam int PRODUCT_BITS = 2 * FACTOR_BITS;
-  localparam int CROSS_BITS   = 2 * COORD_BITS + 1;
   localparam int UNIT_BITS    = 10;
   localparam int STEP_HIGH    = STEP_BITS - UNIT_BITS;
   localparam int STAGES       = 6;
@@ -301,42 +300,98 @@ module dlp_setup
     end
   end
 
-  // Multiply
-  logic signed [PRODUCT_BITS-1:0] product_a;
-  logic signed [PRODUCT_BITS-1:0] product_b;
+  // Reduce the partial products of each multiply to four words in carry-save form.
+  // The words are kept modulo 2^34, which holds every product and every difference
+  // of two products exactly, and the carry-propagate add is left to the next stage.
+  localparam int ROWS = FACTOR_BITS;
+  localparam int LEVELS = 4;
+  localparam int LEVEL_ROWS [LEVELS+1] = '{17, 12, 8, 6, 4};
+
+  typedef logic [ROWS-1:0][PRODUCT_BITS-1:0] rows_t;
+
+  function automatic rows_t carry_save(
+    input logic signed [FACTOR_BITS-1:0] factor,
+    input logic [FACTOR_BITS-1:0]        multiplier
+  );
+    rows_t level;
+    rows_t next;
+    logic [PRODUCT_BITS-1:0] wide;
+    int triples;
+    wide = PRODUCT_BITS'(factor);
+
+    // Weight each row, negating the sign row, whose +1 sits in the free bit 0 of row 1
+    for (int i = 0; i < ROWS - 1; i++) begin
+      level[i] = multiplier[i] ? wide << i : '0;
+    end
+    level[ROWS-1] = multiplier[ROWS-1] ? ~(wide << (ROWS - 1)) : '0;
+    level[1][0]   = multiplier[ROWS-1];
+
+    // Compress three rows into two, level by level
+    for (int l = 0; l < LEVELS; l++) begin
+      next    = '0;
+      triples = LEVEL_ROWS[l] / 3;
+      for (int t = 0; t < ROWS / 3; t++) begin
+        if (t < triples) begin
+          next[2*t]   = level[3*t] ^ level[3*t+1] ^ level[3*t+2];
+          next[2*t+1] = ((level[3*t] & level[3*t+1]) | (level[3*t] & level[3*t+2]) |
+                         (level[3*t+1] & level[3*t+2])) << 1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (3 * triples + r < LEVEL_ROWS[l]) begin
+          next[2*triples+r] = level[3*triples+r];
+        end
+      end
+      level = next;
+    end
+    return level;
+  endfunction
+
+  rows_t                         reduced_a;
+  rows_t                         reduced_b;
+  logic [3:0][PRODUCT_BITS-1:0]  partial_a;
+  logic [3:0][PRODUCT_BITS-1:0]  partial_b;
+
+  assign reduced_a = carry_save(operand_a, operand_b);
+  assign reduced_b = carry_save(operand_c, operand_d);
 
   always_ff @(posedge clk) begin
     if (advance && (token[0].triangle || token[1].triangle || token[2].triangle || token[3].triangle)) begin
-      product_a <= operand_a * operand_b;
-      product_b <= operand_c * operand_d;
+      partial_a <= reduced_a[3:0];
+      partial_b <= reduced_b[3:0];
     end
   end
 
-  // Take orientation and zero area
+  // Add the words of both products, twice the area first and then C of each edge,
+  // all unoriented
+  logic signed [PRODUCT_BITS-1:0] difference_sum;
+  logic signed [PRODUCT_BITS-1:0] difference;
+
+  assign difference_sum = partial_a[0] + partial_a[1] + partial_a[2] + partial_a[3] -
+                          partial_b[0] - partial_b[1] - partial_b[2] - partial_b[3];
+
+  always_ff @(posedge clk) begin
+    if (advance && (token[1].triangle || token[2].triangle || token[3].triangle || token[4].triangle)) begin
+      difference <= difference_sum;
+    end
+  end
+
+  // Take orientation and zero area while the area is in the difference
+  logic area_below;
   logic area_negative;
   logic area_zero;
 
+  assign area_below = difference[PRODUCT_BITS-1];
+
   always_ff @(posedge clk) begin
-    if (advance && token[1].triangle) begin
-      area_negative <= product_a < product_b;
-      area_zero     <= product_a == product_b;
+    if (advance && token[2].triangle) begin
+      area_negative <= area_below;
+      area_zero     <= difference == 0;
     end
   end
 
-  // Orient C by swapping the products
-  logic signed [CROSS_BITS-1:0] cross_term;
-
-  always_ff @(posedge clk) begin
-    if (advance && (token[2].triangle || token[3].triangle || token[4].triangle)) begin
-      if (area_negative) begin
-        cross_term <= CROSS_BITS'(product_b - product_a);
-      end else begin
-        cross_term <= CROSS_BITS'(product_a - product_b);
-      end
-    end
-  end
-
-  // Orient A and B by swapping the vertices, still at the head
+  // Orient A and B by swapping the vertices, still at the head, in the cycle when the
+  // difference holds the area
   logic [2:0][FACTOR_BITS-1:0]  edge_a;
   logic [2:0][FACTOR_BITS-1:0]  edge_b;
   logic [2:0]                   rising_a;
@@ -348,10 +403,10 @@ module dlp_setup
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      y_from[k] = area_negative ? vertex_y[(k+1)%3] : vertex_y[k];
-      y_to[k]   = area_negative ? vertex_y[k] : vertex_y[(k+1)%3];
-      x_from[k] = area_negative ? vertex_x[k] : vertex_x[(k+1)%3];
-      x_to[k]   = area_negative ? vertex_x[(k+1)%3] : vertex_x[k];
+      y_from[k] = area_below ? vertex_y[(k+1)%3] : vertex_y[k];
+      y_to[k]   = area_below ? vertex_y[k] : vertex_y[(k+1)%3];
+      x_from[k] = area_below ? vertex_x[k] : vertex_x[(k+1)%3];
+      x_to[k]   = area_below ? vertex_x[(k+1)%3] : vertex_x[k];
     end
   end
 
@@ -370,6 +425,7 @@ module dlp_setup
   logic [1:0]                  edge_index;
   logic signed [EDGE_BITS-1:0] corner_a;
   logic signed [EDGE_BITS-1:0] corner_b;
+  logic signed [EDGE_BITS-1:0] cross_oriented;
   logic signed [EDGE_BITS-1:0] edge_sum;
   logic [1:0][EDGE_BITS-1:0]   edge_hold;
 
@@ -389,7 +445,12 @@ module dlp_setup
     if (rising_b[edge_index]) begin
       corner_b = EDGE_BITS'(signed'(edge_b[edge_index])) <<< UNIT_BITS;
     end
-    edge_sum = EDGE_BITS'(cross_term) + corner_a + corner_b;
+
+    // Negate C for a negative area as its complement plus one. The one goes into bit 0
+    // of a corner, which is always zero.
+    cross_oriented = area_negative ? ~EDGE_BITS'(difference) : EDGE_BITS'(difference);
+    corner_a[0]    = area_negative;
+    edge_sum       = cross_oriented + corner_a + corner_b;
   end
 
   always_ff @(posedge clk) begin
