@@ -14,6 +14,23 @@ module dlp_freemap
   output logic       flag
 );
 
+  // Register each free where it arrives, because the reader sits across the field.
+  // Returning a chunk a cycle later only delays its reuse.
+  logic       freed_valid;
+  logic [5:0] freed_chunk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freed_valid <= 1'b0;
+    end else begin
+      freed_valid <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_chunk <= free_chunk;
+  end
+
   logic [CHUNKS-1:0] free_map;
   logic [5:0]        candidate;
 
@@ -51,14 +68,14 @@ module dlp_freemap
 
   always_comb begin
     freed = '0;
-    freed[free_chunk] = free_valid;
+    freed[freed_chunk] = freed_valid;
     taken = '0;
     taken[candidate] = 1'b1;
   end
 
   assign map_kept   = free_map | freed;
   assign map_used   = map_kept & ~taken;
-  assign count_kept = free_count + 7'(free_valid);
+  assign count_kept = free_count + 7'(freed_valid);
   assign count_used = count_kept - 7'd1;
 
   // Compare both next counts with THRESHOLD ahead of the stall, so that the flag
@@ -78,10 +95,10 @@ module dlp_freemap
   logic [5:0] candidate_used;
 
   assign runner_up        = lowest_set(free_map & ~taken);
-  assign freed_first_kept = free_valid & ((free_chunk < candidate) | (free_count == 7'd0));
-  assign freed_first_used = free_valid & ((free_chunk < runner_up) | (free_count <= 7'd1));
-  assign candidate_kept   = freed_first_kept ? free_chunk : candidate;
-  assign candidate_used   = freed_first_used ? free_chunk : runner_up;
+  assign freed_first_kept = freed_valid & ((freed_chunk < candidate) | (free_count == 7'd0));
+  assign freed_first_used = freed_valid & ((freed_chunk < runner_up) | (free_count <= 7'd1));
+  assign candidate_kept   = freed_first_kept ? freed_chunk : candidate;
+  assign candidate_used   = freed_first_used ? freed_chunk : runner_up;
 
   // Select the next count and candidate through instantiated multiplexers, because
   // synthesis would otherwise fold the late allocate into the logic before them.
@@ -111,7 +128,7 @@ module dlp_freemap
     end else begin
       // Check chunk ownership
       assert (!allocate || free_map[candidate]);
-      assert (!free_valid || !free_map[free_chunk]);
+      assert (!freed_valid || !free_map[freed_chunk]);
       {flag, free_count, candidate} <= selected;
       if (allocate) begin
         free_map <= map_used;

@@ -1,0 +1,64 @@
+# Stall hub to every stall endpoint
+
+# The B step adds a release stall at the hub's spare input, which arrives with
+# 4.6 ns of the rasterizer's budget gone. Each endpoint must therefore be reached
+# from the hub within the plan's budget: 3.0 ns to a clock gate's enable, 4.6 ns
+# to a flop or SRAM pin. The fetch and LISTS_FULL take the banks' flags before the
+# spare input, so they are not endpoints of the hub's output.
+set gate_limit 3.0
+set flop_limit 4.6
+set database [expr {[info exists ::env(HUB_DATABASE)] ? $::env(HUB_DATABASE) : "$::env(FLOW_DIR)/3_place.odb"}]
+
+package require json
+source flow/load.tcl
+read_db $database
+read_sdc constraints/func.sdc
+source flow/max_rc.tcl
+estimate_parasitics -placement
+
+# Take the hub output's worst arrival
+set hub u_stall_hub/u_stall_or/X
+sta::redirect_string_begin
+report_checks -through [get_pins $hub] -format json
+set checks [dict get [json::json2dict [sta::redirect_string_end]] checks]
+set hub_arrival ""
+foreach point [dict get [lindex $checks 0] source_path] {
+    if {[dict get $point pin] eq $hub} {
+        set hub_arrival [dict get $point arrival]
+    }
+}
+if {$hub_arrival eq ""} {
+    error "hub_report: no timed path through $hub"
+}
+
+# Measure every endpoint behind the hub
+set ends [find_timing_paths -through [get_pins $hub] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set failed 0
+set counts [dict create gate 0 other 0]
+set worst [dict create gate 0.0 other 0.0]
+foreach path_end $ends {
+    set pin [get_full_name [[$path_end path] pin]]
+    set delay [expr {([$path_end data_arrival_time] - $hub_arrival) * 1e9}]
+    set kind [expr {[string match */GATE $pin] ? "gate" : "other"}]
+    set limit [expr {$kind eq "gate" ? $gate_limit : $flop_limit}]
+    dict incr counts $kind
+    if {$delay > [dict get $worst $kind]} {
+        dict set worst $kind $delay
+    }
+    if {$delay > $limit} {
+        incr failed
+        puts [format "hub_report: FAIL %s %.3f ns over %.1f ns" $pin $delay $limit]
+    }
+}
+puts [format "hub_report: %d clock-gate enables, worst %.3f ns (limit %.1f)" \
+    [dict get $counts gate] [dict get $worst gate] $gate_limit]
+puts [format "hub_report: %d other endpoints, worst %.3f ns (limit %.1f)" \
+    [dict get $counts other] [dict get $worst other] $flop_limit]
+if {[dict get $counts gate] != 8} {
+    error "hub_report: expected 8 clock-gate enables behind the hub"
+}
+if {$failed} {
+    error "hub_report: $failed endpoints over their limit"
+}
+puts "hub_report: pass"
