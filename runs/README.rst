@@ -26,6 +26,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 772,481
      - ``p1-first-placement.rst``
+   * - p2
+     - 95a3561
+     - detailed placement, placement parasitics
+     - -4.594
+     - -1,047
+     - not timed
+     - not routed
+     - not routed
+     - 891,291 including taps
+     - ``p2-placement.rst``
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL
