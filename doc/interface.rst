@@ -196,7 +196,7 @@ START is taken only when ``STATUS.BUSY`` is 0 and ``FAULT`` is zero. A START at 
 Rasterizer port
 ---------------
 
-``rast_slot_valid`` is high while a closed frame waits to be read and no drain is running. The oldest such frame is the one that requests read. ``rast_req_ready`` is high when ``rast_slot_valid`` is high and no tile is being sent.
+``rast_slot_valid`` is high while a closed frame waits to be read and no drain is running. The oldest such frame is the one that requests read. ``rast_req_ready`` is high when ``rast_slot_valid`` is high and no tile is being sent. It rises at the earliest in the cycle after a tile's last response.
 
 A request is taken at a clock edge where ``rast_req_valid`` and ``rast_req_ready`` are both high. The block then sends the tile's entries, one per response handshake, and marks the last with ``rast_rsp_last``. A tile with no entries gets one response with ``rast_rsp_empty`` and ``rast_rsp_last`` high and ``rast_rsp_data`` zero. When the reader is idle and ``rast_rsp_ready`` is high, the first response handshake comes at most 5 cycles after the request handshake, and later entries follow one a cycle while ``rast_rsp_ready`` stays high. ``rast_rsp_valid``, ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` hold while ``rast_rsp_ready`` is low. ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` are zero while the core is in reset, and stay zero until the first response after it. A tile number above 159 gets an empty response.
 

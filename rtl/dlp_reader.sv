@@ -335,7 +335,8 @@ module dlp_reader
   assign rast_rsp_last  = queue[0].last;
   assign rast_rsp_empty = queue[0].empty;
 
-  // Stream and ready
+  // Stream and ready. Ready rises in the cycle after a tile's last response, so that
+  // rast_rsp_ready, which arrives late from the pins, doesn't reach its flop.
   assign stream_end = pop & queue[0].last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -344,7 +345,7 @@ module dlp_reader
       ready_q   <= 1'b0;
     end else begin
       streaming <= request_take | (streaming & ~stream_end);
-      ready_q   <= read_slot_valid & ~rast_release & ~request_take & ~(streaming & ~stream_end);
+      ready_q   <= read_slot_valid & ~rast_release & ~request_take & ~streaming;
     end
   end
 
