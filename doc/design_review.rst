@@ -29,7 +29,7 @@ First review
      - The B-step release stall missed setup at the slow corner by 0.2 to 1.9 ns. The budget left out the clock gate's setup, its early clock and OCV, and the new wire could only be driven by small spare cells.
      - high
      - The ``rast_release`` port register sits beside the stall hub and serves as release_d1. The hub's final OR has a tied-off spare input. Hub to clock-gate enable is held to 3.0 ns at the slow corner.
-     - Placement timing report of the hub-to-enable paths (runs/). The B-step sign-off run does not exist yet.
+     - ``make hub-report`` on the placed design (runs p2 and p3). The B-step sign-off run does not exist yet.
    * - 4
      - Insertion delay of 3.4 to 4.3 ns at the far corners, against 3.5 ns, from a clock pin on the west edge.
      - high
@@ -97,7 +97,7 @@ Second review
      - The B-step release path was prepared only to the lane clock gates. Through the far fetch endpoint it would miss setup by about 1.4 ns, with no way to repair it in a metal-only change.
      - high
      - The hub's spare input reaches only the lanes, the banks, the allocation and the traverse step. The fetch and LISTS_FULL take the banks' flags before the spare input.
-     - Placement report of the paths from the hub's spare input to every endpoint. Not scripted yet.
+     - ``make hub-report`` (``scripts/hub_report.tcl``): the stall from the hub's output to every endpoint, 3.0 ns to a clock gate's enable and 4.6 ns elsewhere. It fails on the placed design today, on free-map flops up to 0.43 ns over (runs p2 and p3).
    * - R4
      - A request taken in the cycle after the release strobe was looked up in the released slot, so the reader walked freed chunks.
      - high

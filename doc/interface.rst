@@ -310,7 +310,7 @@ Collisions and ordering
    * - Case
      - Outcome
    * - Allocation and free on one bank in one cycle
-     - Both take effect. The freed chunk can be allocated from the next cycle on
+     - Both take effect. A chunk that the reader frees can be allocated again from the second cycle after it
    * - Software clears a ``FAULT`` bit that hardware sets in the same cycle
      - The bit stays set
    * - Software writes a counter that hardware increments in the same cycle

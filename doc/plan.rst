@@ -89,7 +89,7 @@ A tile whose last entry was the eighth of its chunk owns an empty tail chunk, wh
 Free maps and the throttle loop
 -------------------------------
 
-Each bank has a 64-bit free map, a registered free count, a registered allocation candidate, the lowest free chunk, and a registered threshold flag. One allocation by its lane and one free by the reader can happen in a cycle, and a freed chunk can be allocated from the next cycle. A bank raises its flag when its free count is at or below THRESHOLD. Both possible next counts, with and without an allocation, are compared with THRESHOLD ahead of the stall, and the allocation only selects between them, so the compare is not part of the loop. A new THRESHOLD therefore applies from the second cycle after it is written. The stall hub ORs the eight flags, and the stall stops every lane's append through the lane's clock gate and its bank's chip select, the allocation, the traverse step and the issue of new bursts, all in the same cycle. Because a bank loses at most one chunk a cycle and the compare uses the registered count, no bank goes below THRESHOLD.
+Each bank has a 64-bit free map, a registered free count, a registered allocation candidate, the lowest free chunk, and a registered threshold flag. One allocation by its lane and one free by the reader can happen in a cycle. Each free is registered where it reaches the free map, because the reader sits across the field, so a freed chunk can be allocated two cycles after the reader frees it. A bank raises its flag when its free count is at or below THRESHOLD. Both possible next counts, with and without an allocation, are compared with THRESHOLD ahead of the stall, and the allocation only selects between them, so the compare is not part of the loop. A new THRESHOLD therefore applies from the second cycle after it is written. The stall hub ORs the eight flags, and the stall stops every lane's append through the lane's clock gate and its bank's chip select, the allocation, the traverse step and the issue of new bursts, all in the same cycle. Because a bank loses at most one chunk a cycle and the compare uses the registered count, no bank goes below THRESHOLD.
 
 The loop runs from the flag flops across the field to the hub, back across the field to each lane's clock gate and bank, and through the allocation into the select of the next flag, count and candidate. It can't be pipelined, since a stall one cycle late would let a lane allocate past the threshold. The plan allows 8.6 ns of the 11.22 ns that remain after the setup uncertainty. The hub-to-enable part is held to 3.0 ns at the slow corner, measured to each clock gate's clock pin, so that the B step can add its release stall (below).
 
