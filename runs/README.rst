@@ -36,6 +36,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 891,291 including taps
      - ``p2-placement.rst``
+   * - p3
+     - 5db2893
+     - detailed placement, placement parasitics
+     - -2.593
+     - -1,092
+     - not timed
+     - not routed
+     - not routed
+     - 891,980 including taps
+     - ``p3-placement.rst``
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL
