@@ -56,3 +56,15 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - ``f1-function.rst``
+   * - c1
+     - f9e3519
+     - CI from a clean clone: function checks, synthesis to detailed placement, early sign-off, floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
+
+c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
