@@ -15,8 +15,8 @@ p3: placement with registered frees and the request-ready fix
      - p2
      - p3
    * - Whole design
-     - -4.594
-     - -2.593
+     - -4.594 (reader to free map)
+     - -2.593 (prefetch buffer read into decode)
    * - Throttle loop through the hub
      - +1.151
      - +1.838
@@ -45,7 +45,7 @@ p3: placement with registered frees and the request-ready fix
      - +14.943
      - +14.814
 
-The free path from the reader no longer limits. What remains:
+The free path from the reader no longer limits. The worst path is now the prefetch buffer's read, from ``u_fetch/read_ptr[0]`` through the 24-entry word multiplexer into decode's vertex registers (``u_decode/vertex1[2]``), at -2.593 ns. What remains besides it:
 
 - The banks' next-address multiplexers stay where global placement leaves the rest of the reader, while the flow moves each bank's address and capture flops beside the bank, so the half-cycle path crosses the field and back. A trial that put each bank's read logic in a module of its own and moved all 174 of its cells beside the bank gave +2.65 ns with placement parasitics, but -1.51 ns and new paths of about -18 ns after a global route, from a detour of the read-data nets that was not explained in the time available. It was not committed. The next attempt moves only the multiplexer with the flops, or spreads the group along the bank's pins.
 - ``rast_req_valid`` reaches the ready flop through the request handshake. The reader's ready flop must sit beside the rasterizer pins, which the flow does not yet ask for.

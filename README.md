@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the two protocol models and the flow through placement exist, and the testbench, coverage and mutants pass. Placed timing misses the core clock by 2.6 ns (run p3). Of the four classes that failed at the first placement, the edge tests, the setup multipliers and the APPENDS counter now meet, and the bank half-cycle reads, setup's issue logic and the request-ready flop still fail (runs/p3-placement.rst). Each miss of the project's own scripts stands in `signoff/pending`. The clock tree, routing, GDS and the B step do not exist yet, so most sign-off checks have not run. The runs behind each figure are in `runs/`.
+The design is not signed off. The RTL, the testbench, the two protocol models and the flow through placement exist, and the testbench, coverage and mutants pass. Placed timing misses the core clock by 2.6 ns (run p3). Of the four classes that failed at the first placement, the edge tests, the setup multipliers and the APPENDS counter now meet, and the bank half-cycle reads, setup's issue logic and the request-ready flop still fail, behind a new worst path from the prefetch buffer's read into decode (runs/p3-placement.rst). Each miss of the project's own scripts stands in `signoff/pending`. The clock tree, routing, GDS and the B step do not exist yet, so most sign-off checks have not run. The runs behind each figure are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
