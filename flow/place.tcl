@@ -58,6 +58,53 @@ proc move_to {name insts x y} {
         [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
+# Add to a group of cells the logic that feeds only them or a macro, up to a depth,
+# so that a register and the gates in front of it move together
+proc with_cone {insts depth} {
+    set members [dict create]
+    foreach inst $insts {
+        dict set members [$inst getName] $inst
+    }
+    for {set level 0} {$level < $depth} {incr level} {
+        set added 0
+        foreach inst [dict values $members] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach source [[$iterm getNet] getITerms] {
+                    if {![$source isOutputSignal]} {
+                        continue
+                    }
+                    set driver [$source getInst]
+                    set master [$driver getMaster]
+                    if {[dict exists $members [$driver getName]] || [$master isSequential]
+                        || [$master getType] ne "CORE" || [$driver isFixed]} {
+                        continue
+                    }
+                    set owned 1
+                    foreach sink [[$iterm getNet] getITerms] {
+                        set load [$sink getInst]
+                        if {[$sink isInputSignal] && [[$load getMaster] getType] ne "BLOCK"
+                            && ![dict exists $members [$load getName]]} {
+                            set owned 0
+                            break
+                        }
+                    }
+                    if {$owned} {
+                        dict set members [$driver getName] $driver
+                        incr added
+                    }
+                }
+            }
+        }
+        if {$added == 0} {
+            break
+        }
+    }
+    return [dict values $members]
+}
+
 # Place the stall hub, its release port register included, in the gap above the
 # east column, so that the flow buffers the wire from the rast_release pin to it
 set hub_cells {}
@@ -115,8 +162,38 @@ for {set bank 0} {$bank < 8} {incr bank} {
     if {[llength $read_cells] != 42} {
         error "place: found [llength $read_cells] read registers of bank $bank, expected 42"
     }
+    set read_cells [with_cone $read_cells 3]
     move_to read_channel_$bank $read_cells $x [expr {$pins_y / $pins}]
 }
+
+# Place the request handshake beside the rasterizer pins. The ready and streaming
+# flops, their own input logic and the gate that takes a request stay together, so
+# that a request reaches the ready flop without crossing the field twice.
+set request_cells {}
+foreach name {u_reader/rast_req_ready u_reader/streaming} {
+    set flop [$block findInst "$name\$_DFF_PN0_"]
+    if {$flop eq "NULL"} {
+        error "place: no flop $name"
+    }
+    lappend request_cells $flop
+}
+foreach port {rast_req_valid rast_release} {
+    foreach load [[[$block findBTerm $port] getNet] getITerms] {
+        set buffer [$load getInst]
+        foreach out [$buffer getITerms] {
+            if {[$out isOutputSignal]} {
+                foreach sink [[$out getNet] getITerms] {
+                    if {[$sink isInputSignal] && [string match u_reader/* [[$sink getInst] getName]]} {
+                        lappend request_cells [$sink getInst]
+                    }
+                }
+            }
+        }
+    }
+}
+set request_cells [with_cone [lsort -unique $request_cells] 4]
+set request_pin [[$block findBTerm rast_req_valid] getBBox]
+move_to request_port $request_cells [expr {[$request_pin xMin] - 60 * $dbu}] [$request_pin yMin]
 
 
 # Repair slew, capacitance and fanout, and buffer the long wires
