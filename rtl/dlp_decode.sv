@@ -135,13 +135,15 @@ module dlp_decode
   end
 
   // Gather vertices and the entry address
+  // Each register loads whenever a word waits at its index, taken or not. The index
+  // moves on only with a take, so the last load is the taken word.
   logic [31:0] vertex0;
   logic [31:0] vertex1;
   logic [31:0] vertex2;
   logic [31:3] gather_pc;
 
   always_ff @(posedge clk) begin
-    if (execute) begin
+    if (word_valid) begin
       case (word_index)
         2'd0: begin
           vertex0   <= word_data[31:0];
@@ -203,8 +205,11 @@ module dlp_decode
 
   assign stack_top = 3'(stack_depth - 4'd1);
 
+  // Write the entry above the top whenever a CALL waits at the head
+  // That entry holds nothing live, so the write needs no take term. A full stack
+  // writes nothing, because its CALL faults.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (op_call && !stack_depth[3]) begin
       stack[stack_depth[2:0]] <= word_pc + 29'd1;
     end
   end
@@ -236,8 +241,10 @@ module dlp_decode
     end
   end
 
+  // Load the target whenever a branch waits at the head
+  // The fetch reads redirect_pc only in the cycle after the take.
   always_ff @(posedge clk) begin
-    if (branch) begin
+    if (op_jump || op_call || op_return) begin
       redirect_pc <= op_return ? stack[stack_top] : word_data[31:3];
     end
   end

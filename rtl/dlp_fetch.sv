@@ -30,6 +30,7 @@ module dlp_fetch
 );
 
   localparam int DEPTH      = 24;
+  localparam int BUFFER     = DEPTH - 1;
   localparam int BURST      = 8;
   localparam int MAX_BURSTS = 3;
 
@@ -61,7 +62,8 @@ module dlp_fetch
   logic [31:3] read_pc;
   logic [4:0]  read_ptr;
   logic [4:0]  write_ptr;
-  logic [4:0]  level;
+  logic [4:0]  stored;
+  logic        head_valid;
   logic [4:0]  used;
   logic [1:0]  bursts;
   logic [1:0]  discards;
@@ -177,22 +179,48 @@ module dlp_fetch
   end
 
   // Count words held and beats still expected
+  // The head register and the buffer together hold at most DEPTH words.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      used  <= '0;
-      level <= '0;
+      used <= '0;
     end else if (flush) begin
-      used  <= '0;
-      level <= '0;
+      used <= '0;
     end else begin
-      used  <= used + (commit ? {1'b0, burst_beats} : 5'd0) - 5'(word_take);
-      level <= level + 5'(keep) - 5'(word_take);
+      used <= used + (commit ? {1'b0, burst_beats} : 5'd0) - 5'(word_take);
+    end
+  end
+
+  // Refill the head from the buffer, or from the beat when the buffer is empty
+  logic load_head;
+  logic from_buffer;
+  logic bypass;
+  logic refill;
+  logic to_buffer;
+
+  assign load_head   = ~head_valid | word_take;
+  assign from_buffer = stored != 5'd0;
+  assign refill      = load_head & from_buffer;
+  assign bypass      = load_head & ~from_buffer & keep;
+  assign to_buffer   = keep & ~bypass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      stored     <= '0;
+    end else if (flush) begin
+      head_valid <= 1'b0;
+      stored     <= '0;
+    end else begin
+      if (load_head) begin
+        head_valid <= from_buffer | keep;
+      end
+      stored <= stored + 5'(to_buffer) - 5'(refill);
     end
   end
 
   // Step the buffer pointers
   function automatic logic [4:0] wrap_next(input logic [4:0] pointer);
-    return (pointer == 5'(DEPTH - 1)) ? 5'd0 : pointer + 5'd1;
+    return (pointer == 5'(BUFFER - 1)) ? 5'd0 : pointer + 5'd1;
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,18 +231,20 @@ module dlp_fetch
       write_ptr <= '0;
       read_ptr  <= '0;
     end else begin
-      if (keep) begin
+      if (to_buffer) begin
         write_ptr <= wrap_next(write_ptr);
       end
-      if (word_take) begin
+      if (refill) begin
         read_ptr <= wrap_next(read_ptr);
       end
     end
   end
 
   // Prefetch buffer, written from the R port registers
-  logic [63:0] words [DEPTH];
-  logic        errors [DEPTH];
+  // Every kept beat is written, so the take stays off the write enables. A beat that
+  // goes straight to the head leaves write_ptr where it is, and its copy is overwritten.
+  logic [63:0] words [BUFFER];
+  logic        errors [BUFFER];
 
   always_ff @(posedge clk) begin
     if (keep) begin
@@ -223,7 +253,17 @@ module dlp_fetch
     end
   end
 
-  // Word to decode
+  // Head register, the word to decode
+  logic [63:0] head_data;
+  logic        head_error;
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_data  <= from_buffer ? words[read_ptr] : beat_data;
+      head_error <= from_buffer ? errors[read_ptr] : beat_resp[1];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pc <= '0;
@@ -234,9 +274,9 @@ module dlp_fetch
     end
   end
 
-  assign word_valid = level != 5'd0;
-  assign word_data  = words[read_ptr];
-  assign word_error = errors[read_ptr];
+  assign word_valid = head_valid;
+  assign word_data  = head_data;
+  assign word_error = head_error;
   assign word_pc    = read_pc;
 
   assign busy = running | m_axi_arvalid | (bursts != 2'd0);
@@ -246,8 +286,9 @@ module dlp_fetch
     if (!rst_n) begin
     end else begin
       assert (!word_take || word_valid);
-      assert (level <= used && used <= 5'(DEPTH));
-      assert (!(keep && level == 5'(DEPTH)));
+      assert (stored + 5'(head_valid) <= used && used <= 5'(DEPTH));
+      assert (!from_buffer || head_valid);
+      assert (!(keep && stored == 5'(BUFFER)));
     end
   end
 
