@@ -14,10 +14,13 @@ package dlp_pkg;
   localparam int CHUNKS       = 64;
   localparam int POINTER_BITS = 22;
 
-  // edge equations: 12.4 coordinates, values at tile corners
+  // Edge equations in tile units. A tile corner lies on a multiple of 1024 in 12.4
+  // coordinates, so A x + B y adds a multiple of 1024 to C, and E >= 0 exactly when
+  // floor(E / 1024) >= 0. Edges therefore carry floor(E / 1024), and steps carry A
+  // and B themselves. Every corner in the panel has |E| < 2^32, which fits 23 bits.
   localparam int COORD_BITS   = 16;
-  localparam int EDGE_BITS    = 36;
-  localparam int STEP_BITS    = 28;
+  localparam int EDGE_BITS    = 23;
+  localparam int STEP_BITS    = COORD_BITS + 1;
 
   // command opcodes, bits [63:60] of the first word
   localparam logic [3:0] OP_STATE    = 4'h1;

@@ -29,13 +29,28 @@ module dlp_setup
 
   localparam int PIXEL_BITS   = COORD_BITS - 4;
   localparam int FACTOR_BITS  = COORD_BITS + 1;
-  localparam int PRODUCT_BITS = 2 * FACTOR_BITS;
   localparam int UNIT_BITS    = 10;
-  localparam int STEP_HIGH    = STEP_BITS - UNIT_BITS;
   localparam int STAGES       = 6;
+
+  // Twice the area and E at any tile corner of the panel lie within 2^32 of zero,
+  // so 33 bits modulo 2^33 hold them, and bits 32:10 are E in tile units
+  localparam int PRODUCT_BITS = EDGE_BITS + UNIT_BITS;
 
   localparam logic [10:0] PANEL_X_MAX = 11'(PANEL_WIDTH - 1);
   localparam logic [8:0]  PANEL_Y_MAX = 9'(PANEL_HEIGHT - 1);
+
+  typedef struct packed {
+    logic signed [PIXEL_BITS-1:0] x_min;
+    logic signed [PIXEL_BITS-1:0] x_max;
+    logic signed [PIXEL_BITS-1:0] y_min;
+    logic signed [PIXEL_BITS-1:0] y_max;
+  } box_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [95:0] data;
+    logic [31:3] pc;
+  } command_t;
 
   typedef struct packed {
     logic        valid;
@@ -48,85 +63,55 @@ module dlp_setup
     logic [31:3] entry;
   } token_t;
 
-  // Queue commands
-  logic [1:0]       queue_valid;
-  logic             queue_write;
-  logic             queue_read;
-  logic [1:0][1:0]  queue_kind;
-  logic [1:0][95:0] queue_data;
-  logic [1:0][31:3] queue_pc;
-  logic             push;
-  logic             pop;
+  // Queue commands with the head always in entry 0, so that no read pointer fans
+  // out into the clip and the arithmetic
+  logic [1:0]     queue_valid;
+  command_t [1:0] queue;
+  command_t       arriving;
+  command_t       next_head;
+  logic           push;
+  logic           pop;
+  logic           load_head;
+  logic           load_second;
 
-  assign cmd_ready = ~&queue_valid;
-  assign push      = cmd_valid & cmd_ready;
+  assign arriving    = '{kind: cmd_kind, data: cmd_data, pc: cmd_pc};
+  assign next_head   = queue_valid[1] ? queue[1] : arriving;
+  assign cmd_ready   = ~queue_valid[1];
+  assign push        = cmd_valid & cmd_ready;
+  assign load_head   = queue_valid[1] ? pop : push & (~queue_valid[0] | pop);
+  assign load_second = push & queue_valid[0] & ~pop;
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue_kind[queue_write] <= cmd_kind;
-      queue_data[queue_write] <= cmd_data;
-      queue_pc[queue_write]   <= cmd_pc;
+    if (load_head) begin
+      queue[0] <= next_head;
+    end
+    if (load_second) begin
+      queue[1] <= arriving;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      queue_write <= 1'b0;
-      queue_read  <= 1'b0;
     end else begin
-      if (push) begin
-        queue_valid[queue_write] <= 1'b1;
-        queue_write              <= ~queue_write;
-      end
-      if (pop) begin
-        queue_valid[queue_read] <= 1'b0;
-        queue_read              <= ~queue_read;
-      end
+      queue_valid[0] <= queue_valid[1] | push | (queue_valid[0] & ~pop);
+      queue_valid[1] <= queue_valid[1] ? ~pop : load_second;
     end
   end
 
-  // Select the head
-  logic                         head_valid;
-  logic [1:0]                   head_kind;
-  logic [95:0]                  head_data;
-  logic [31:3]                  head_pc;
-  logic                         head_tri;
-  logic                         head_state;
-  logic                         head_end;
-  logic signed [COORD_BITS-1:0] vertex_x [3];
-  logic signed [COORD_BITS-1:0] vertex_y [3];
-
-  assign head_valid = queue_valid[queue_read];
-  assign head_kind  = queue_kind[queue_read];
-  assign head_data  = queue_data[queue_read];
-  assign head_pc    = queue_pc[queue_read];
-  assign head_tri   = head_kind == KIND_TRIANGLE;
-  assign head_state = head_kind == KIND_STATE;
-  assign head_end   = head_kind == KIND_END;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      vertex_x[i] = head_data[32*i +: COORD_BITS];
-      vertex_y[i] = head_data[32*i + COORD_BITS +: COORD_BITS];
-    end
-  end
-
-  // Find the bounding box in pixels. A RECT repeats corner 0 as its third point.
+  // Find the bounding box in pixels as a command enters the head, so that the clip
+  // starts from registers. A RECT repeats corner 0 as its third point.
   logic signed [PIXEL_BITS-1:0] pixel_x [3];
   logic signed [PIXEL_BITS-1:0] pixel_y [3];
-  logic signed [PIXEL_BITS-1:0] box_x_min;
-  logic signed [PIXEL_BITS-1:0] box_x_max;
-  logic signed [PIXEL_BITS-1:0] box_y_min;
-  logic signed [PIXEL_BITS-1:0] box_y_max;
+  box_t                         head_box;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      pixel_x[i] = vertex_x[i][COORD_BITS-1:4];
-      pixel_y[i] = vertex_y[i][COORD_BITS-1:4];
+      pixel_x[i] = next_head.data[32*i + 4 +: PIXEL_BITS];
+      pixel_y[i] = next_head.data[32*i + COORD_BITS + 4 +: PIXEL_BITS];
     end
-    pixel_x[2] = head_tri ? vertex_x[2][COORD_BITS-1:4] : pixel_x[0];
-    pixel_y[2] = head_tri ? vertex_y[2][COORD_BITS-1:4] : pixel_y[0];
+    pixel_x[2] = next_head.kind == KIND_TRIANGLE ? next_head.data[68 +: PIXEL_BITS] : pixel_x[0];
+    pixel_y[2] = next_head.kind == KIND_TRIANGLE ? next_head.data[84 +: PIXEL_BITS] : pixel_y[0];
   end
 
   function automatic logic signed [PIXEL_BITS-1:0] least(
@@ -151,10 +136,38 @@ module dlp_setup
     return b >= c ? b : c;
   endfunction
 
-  assign box_x_min = least(pixel_x[0], pixel_x[1], pixel_x[2]);
-  assign box_x_max = greatest(pixel_x[0], pixel_x[1], pixel_x[2]);
-  assign box_y_min = least(pixel_y[0], pixel_y[1], pixel_y[2]);
-  assign box_y_max = greatest(pixel_y[0], pixel_y[1], pixel_y[2]);
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_box.x_min <= least(pixel_x[0], pixel_x[1], pixel_x[2]);
+      head_box.x_max <= greatest(pixel_x[0], pixel_x[1], pixel_x[2]);
+      head_box.y_min <= least(pixel_y[0], pixel_y[1], pixel_y[2]);
+      head_box.y_max <= greatest(pixel_y[0], pixel_y[1], pixel_y[2]);
+    end
+  end
+
+  // Select the head
+  logic                         head_valid;
+  logic [95:0]                  head_data;
+  logic [31:3]                  head_pc;
+  logic                         head_tri;
+  logic                         head_state;
+  logic                         head_end;
+  logic signed [COORD_BITS-1:0] vertex_x [3];
+  logic signed [COORD_BITS-1:0] vertex_y [3];
+
+  assign head_valid = queue_valid[0];
+  assign head_data  = queue[0].data;
+  assign head_pc    = queue[0].pc;
+  assign head_tri   = queue[0].kind == KIND_TRIANGLE;
+  assign head_state = queue[0].kind == KIND_STATE;
+  assign head_end   = queue[0].kind == KIND_END;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      vertex_x[i] = head_data[32*i +: COORD_BITS];
+      vertex_y[i] = head_data[32*i + COORD_BITS +: COORD_BITS];
+    end
+  end
 
   // Hold the scissor, maxima limited to the panel
   logic [10:0] scissor_x_min;
@@ -203,30 +216,15 @@ module dlp_setup
   assign bound_y_min = PIXEL_BITS'(scissor_y_min);
   assign bound_y_max = PIXEL_BITS'(scissor_y_max);
 
-  assign clip_x_low  = box_x_min < bound_x_min ? bound_x_min : box_x_min;
-  assign clip_x_high = box_x_max > bound_x_max ? bound_x_max : box_x_max;
-  assign clip_y_low  = box_y_min < bound_y_min ? bound_y_min : box_y_min;
-  assign clip_y_high = box_y_max > bound_y_max ? bound_y_max : box_y_max;
+  assign clip_x_low  = head_box.x_min < bound_x_min ? bound_x_min : head_box.x_min;
+  assign clip_x_high = head_box.x_max > bound_x_max ? bound_x_max : head_box.x_max;
+  assign clip_y_low  = head_box.y_min < bound_y_min ? bound_y_min : head_box.y_min;
+  assign clip_y_high = head_box.y_max > bound_y_max ? bound_y_max : head_box.y_max;
 
-  // Test the points against the bounds directly, which keeps the empty test off the clip muxes
-  always_comb begin
-    logic above_x;
-    logic below_x;
-    logic above_y;
-    logic below_y;
-    above_x = 1'b1;
-    below_x = 1'b1;
-    above_y = 1'b1;
-    below_y = 1'b1;
-    for (int i = 0; i < 3; i++) begin
-      above_x = above_x && pixel_x[i] > bound_x_max;
-      below_x = below_x && pixel_x[i] < bound_x_min;
-      above_y = above_y && pixel_y[i] > bound_y_max;
-      below_y = below_y && pixel_y[i] < bound_y_min;
-    end
-    empty = above_x || below_x || above_y || below_y ||
-            scissor_x_min > scissor_x_max || scissor_y_min > scissor_y_max;
-  end
+  // Test the box against the bounds directly, which keeps the empty test off the clip muxes
+  assign empty = head_box.x_min > bound_x_max || head_box.x_max < bound_x_min ||
+                 head_box.y_min > bound_y_max || head_box.y_max < bound_y_min ||
+                 scissor_x_min > scissor_x_max || scissor_y_min > scissor_y_max;
 
   // Issue one command a cycle. A triangle holds the head for its four product pairs.
   logic [1:0]          pair;
@@ -273,36 +271,43 @@ module dlp_setup
     end
   end
 
-  // Load operands, twice the area (B0 * A2 - B2 * A0) first, then the pairs of each C
+  // Load operands of A * (X - x) + B * (Y - y) for edge k, from vertex k. At vertex 2
+  // edge 0 gives twice the area, and at the first window's corner each edge gives E.
   logic [1:0]                    vertex_from;
   logic [1:0]                    vertex_to;
+  token_t                        pair_token;
+  logic signed [COORD_BITS-1:0]  point_x;
+  logic signed [COORD_BITS-1:0]  point_y;
   logic signed [FACTOR_BITS-1:0] operand_a;
   logic signed [FACTOR_BITS-1:0] operand_b;
   logic signed [FACTOR_BITS-1:0] operand_c;
   logic signed [FACTOR_BITS-1:0] operand_d;
 
-  assign vertex_from = pair - 2'd1;
-  assign vertex_to   = pair == 2'd3 ? 2'd0 : pair;
+  assign vertex_from = pair == 2'd0 ? 2'd0 : pair - 2'd1;
+  assign vertex_to   = pair == 2'd3 ? 2'd0 : vertex_from + 2'd1;
+  assign pair_token  = token[vertex_from];
 
-  always_ff @(posedge clk) begin
-    if (advance && (tri_start || pair != 2'd0)) begin
-      if (pair == 2'd0) begin
-        operand_a <= FACTOR_BITS'(vertex_x[1]) - FACTOR_BITS'(vertex_x[0]);
-        operand_b <= FACTOR_BITS'(vertex_y[2]) - FACTOR_BITS'(vertex_y[0]);
-        operand_c <= FACTOR_BITS'(vertex_x[0]) - FACTOR_BITS'(vertex_x[2]);
-        operand_d <= FACTOR_BITS'(vertex_y[0]) - FACTOR_BITS'(vertex_y[1]);
-      end else begin
-        operand_a <= FACTOR_BITS'(vertex_x[vertex_from]);
-        operand_b <= FACTOR_BITS'(vertex_y[vertex_to]);
-        operand_c <= FACTOR_BITS'(vertex_x[vertex_to]);
-        operand_d <= FACTOR_BITS'(vertex_y[vertex_from]);
-      end
+  always_comb begin
+    if (pair == 2'd0) begin
+      point_x = vertex_x[2];
+      point_y = vertex_y[2];
+    end else begin
+      point_x = COORD_BITS'({pair_token.col_first[4:3], 13'd0});
+      point_y = COORD_BITS'({pair_token.row_first, 10'd0});
     end
   end
 
-  // Reduce the partial products of each multiply to four words in carry-save form.
-  // The words are kept modulo 2^34, which holds every product and every difference
-  // of two products exactly, and the carry-propagate add is left to the next stage.
+  always_ff @(posedge clk) begin
+    if (advance && (tri_start || pair != 2'd0)) begin
+      operand_a <= FACTOR_BITS'(vertex_y[vertex_from]) - FACTOR_BITS'(vertex_y[vertex_to]);
+      operand_b <= FACTOR_BITS'(point_x) - FACTOR_BITS'(vertex_x[vertex_from]);
+      operand_c <= FACTOR_BITS'(vertex_x[vertex_from]) - FACTOR_BITS'(vertex_x[vertex_to]);
+      operand_d <= FACTOR_BITS'(point_y) - FACTOR_BITS'(vertex_y[vertex_from]);
+    end
+  end
+
+  // Reduce the partial products of each multiply to four words in carry-save form,
+  // modulo 2^33, and leave the carry-propagate add to the next stage
   localparam int ROWS = FACTOR_BITS;
   localparam int LEVELS = 4;
   localparam int LEVEL_ROWS [LEVELS+1] = '{17, 12, 8, 6, 4};
@@ -362,17 +367,19 @@ module dlp_setup
     end
   end
 
-  // Add the words of both products, twice the area first and then C of each edge,
-  // all unoriented
-  logic signed [PRODUCT_BITS-1:0] difference_sum;
-  logic signed [PRODUCT_BITS-1:0] difference;
+  // Add the words of both products, twice the area first and then E of each edge,
+  // all unoriented. Bits 9:0 leave only their carry and whether they are zero.
+  logic signed [PRODUCT_BITS-1:0]         difference_sum;
+  logic signed [PRODUCT_BITS-1:UNIT_BITS] difference;
+  logic                                   difference_whole;
 
   assign difference_sum = partial_a[0] + partial_a[1] + partial_a[2] + partial_a[3] -
                           partial_b[0] - partial_b[1] - partial_b[2] - partial_b[3];
 
   always_ff @(posedge clk) begin
     if (advance && (token[1].triangle || token[2].triangle || token[3].triangle || token[4].triangle)) begin
-      difference <= difference_sum;
+      difference       <= difference_sum[PRODUCT_BITS-1:UNIT_BITS];
+      difference_whole <= difference_sum[UNIT_BITS-1:0] == '0;
     end
   end
 
@@ -386,12 +393,13 @@ module dlp_setup
   always_ff @(posedge clk) begin
     if (advance && token[2].triangle) begin
       area_negative <= area_below;
-      area_zero     <= difference == 0;
+      area_zero     <= difference == '0 && difference_whole;
     end
   end
 
   // Orient A and B by swapping the vertices, still at the head, in the cycle when the
-  // difference holds the area
+  // difference holds the area. The output steps are these registers, which stay
+  // until the primitive leaves the output register.
   logic [2:0][FACTOR_BITS-1:0]  edge_a;
   logic [2:0][FACTOR_BITS-1:0]  edge_b;
   logic [2:0]                   rising_a;
@@ -421,13 +429,16 @@ module dlp_setup
     end
   end
 
+  assign prim_step_x = edge_a;
+  assign prim_step_y = edge_b;
+
   // Fold in the best tile corner, one edge a cycle
   logic [1:0]                  edge_index;
   logic signed [EDGE_BITS-1:0] corner_a;
   logic signed [EDGE_BITS-1:0] corner_b;
   logic signed [EDGE_BITS-1:0] cross_oriented;
+  logic                        cross_carry;
   logic signed [EDGE_BITS-1:0] edge_sum;
-  logic [1:0][EDGE_BITS-1:0]   edge_hold;
 
   always_comb begin
     edge_index = 2'd0;
@@ -440,34 +451,21 @@ module dlp_setup
     corner_a = '0;
     corner_b = '0;
     if (rising_a[edge_index]) begin
-      corner_a = EDGE_BITS'(signed'(edge_a[edge_index])) <<< UNIT_BITS;
+      corner_a = EDGE_BITS'(signed'(edge_a[edge_index]));
     end
     if (rising_b[edge_index]) begin
-      corner_b = EDGE_BITS'(signed'(edge_b[edge_index])) <<< UNIT_BITS;
+      corner_b = EDGE_BITS'(signed'(edge_b[edge_index]));
     end
 
-    // Negate C for a negative area as its complement plus one. The one goes into bit 0
-    // of a corner, which is always zero.
-    cross_oriented = area_negative ? ~EDGE_BITS'(difference) : EDGE_BITS'(difference);
-    corner_a[0]    = area_negative;
-    edge_sum       = cross_oriented + corner_a + corner_b;
+    // Negate E for a negative area as its complement plus one. The one carries out
+    // of bits 9:0 only when they are all zero.
+    cross_oriented = area_negative ? ~difference : difference;
+    cross_carry    = area_negative && difference_whole;
+    edge_sum       = cross_oriented + corner_a + corner_b + EDGE_BITS'(cross_carry);
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (token[3].triangle) begin
-        edge_hold[0] <= edge_sum;
-      end
-      if (token[4].triangle) begin
-        edge_hold[1] <= edge_sum;
-      end
-    end
-  end
-
-  // Drive the output register
-  logic [2:0][STEP_HIGH-1:0] step_x_high;
-  logic [2:0][STEP_HIGH-1:0] step_y_high;
-
+  // Drive the output register. Edge k loads while its triangle is in stage 3 + k,
+  // when the triangle ahead is at least four stages on and has left the output.
   assign advance = !prim_valid || prim_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -487,23 +485,11 @@ module dlp_setup
       prim_row_first <= token[STAGES-1].row_first;
       prim_row_last  <= token[STAGES-1].row_last;
       prim_entry     <= token[STAGES-1].entry;
-      if (token[STAGES-1].triangle) begin
-        prim_edge[0] <= edge_hold[0];
-        prim_edge[1] <= edge_hold[1];
-        prim_edge[2] <= edge_sum;
-        for (int k = 0; k < 3; k++) begin
-          step_x_high[k] <= STEP_HIGH'(signed'(edge_a[k]));
-          step_y_high[k] <= STEP_HIGH'(signed'(edge_b[k]));
+      for (int k = 0; k < 3; k++) begin
+        if (token[STAGES-3+k].triangle) begin
+          prim_edge[k] <= edge_sum;
         end
       end
-    end
-  end
-
-  // Append the zero low bits of the steps
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      prim_step_x[k] = {step_x_high[k], UNIT_BITS'(0)};
-      prim_step_y[k] = {step_y_high[k], UNIT_BITS'(0)};
     end
   end
 

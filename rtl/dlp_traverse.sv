@@ -34,11 +34,6 @@ module dlp_traverse
   output logic                      busy
 );
 
-  // Edge bits below one tile (1024) never change during a walk
-  localparam int UNIT_BITS = 10;
-  localparam int EDGE_HIGH = EDGE_BITS - UNIT_BITS;
-  localparam int STEP_HIGH = STEP_BITS - UNIT_BITS;
-
   typedef struct packed {
     logic                      last;
     logic                      triangle;
@@ -47,10 +42,9 @@ module dlp_traverse
     logic [4:0]                col_last;
     logic [2:0]                row_first;
     logic [2:0]                row_last;
-    logic [2:0][EDGE_HIGH-1:0] start_high;
-    logic [2:0][UNIT_BITS-1:0] edge_low;
-    logic [2:0][STEP_HIGH-1:0] step_x;
-    logic [2:0][STEP_HIGH-1:0] step_y;
+    logic [2:0][EDGE_BITS-1:0] start;
+    logic [2:0][STEP_BITS-1:0] step_x;
+    logic [2:0][STEP_BITS-1:0] step_y;
     logic [31:3]               entry;
   } entry_t;
 
@@ -170,83 +164,55 @@ module dlp_traverse
     end
   end
 
-  // Step each edge
-  logic [2:0][EDGE_HIGH-1:0] arriving_start;
-  logic [2:0][UNIT_BITS-1:0] arriving_low;
-  logic [2:0][STEP_HIGH-1:0] arriving_step_x;
-  logic [2:0][STEP_HIGH-1:0] arriving_step_y;
-
+  // Step each edge from the first window, tile (col_first & ~7, row_first)
   for (genvar k = 0; k < 3; k++) begin : g_edge
-    logic signed [STEP_HIGH-1:0] step_x;
-    logic signed [STEP_HIGH-1:0] step_y;
-    logic signed [EDGE_HIGH-1:0] wide_x;
-    logic signed [EDGE_HIGH-1:0] wide_y;
-    logic signed [EDGE_HIGH-1:0] head_x;
-    logic signed [EDGE_HIGH-1:0] head_y;
-    logic [EDGE_HIGH-1:0]        row_edge;
-    logic [EDGE_HIGH-1:0]        edge_high;
-    logic [UNIT_BITS-1:0]        edge_low;
-    logic [STEP_HIGH-1:0]        step_high;
-    logic [EDGE_HIGH-1:0]        next_edge;
-
-    // Find the edge at the first window, tile (col_first & ~7, row_first)
-    assign step_x = prim_step_x[k][STEP_BITS-1:UNIT_BITS];
-    assign step_y = prim_step_y[k][STEP_BITS-1:UNIT_BITS];
-    assign wide_x = EDGE_HIGH'(step_x);
-    assign wide_y = EDGE_HIGH'(step_y);
-
-    assign arriving_step_x[k] = step_x;
-    assign arriving_step_y[k] = step_y;
-    assign arriving_low[k]    = prim_edge[k][UNIT_BITS-1:0];
-    assign arriving_start[k]  = prim_edge[k][EDGE_BITS-1:UNIT_BITS]
-                              + (prim_col_first[3] ? wide_x <<< 3 : '0)
-                              + (prim_col_first[4] ? wide_x <<< 4 : '0)
-                              + (prim_row_first[0] ? wide_y       : '0)
-                              + (prim_row_first[1] ? wide_y <<< 1 : '0)
-                              + (prim_row_first[2] ? wide_y <<< 2 : '0);
+    logic signed [EDGE_BITS-1:0] head_x;
+    logic signed [EDGE_BITS-1:0] head_y;
+    logic [EDGE_BITS-1:0]        row_edge;
+    logic [EDGE_BITS-1:0]        edge_value;
+    logic [STEP_BITS-1:0]        step;
+    logic [EDGE_BITS-1:0]        next_edge;
 
     // Step right by a window or down by a row
-    assign head_x = EDGE_HIGH'(signed'(head.step_x[k]));
-    assign head_y = EDGE_HIGH'(signed'(head.step_y[k]));
+    assign head_x = EDGE_BITS'(signed'(head.step_x[k]));
+    assign head_y = EDGE_BITS'(signed'(head.step_y[k]));
 
     always_comb begin
       if (!walking) begin
-        next_edge = head.start_high[k];
+        next_edge = head.start[k];
       end else if (next_new_row) begin
         next_edge = row_edge + head_y;
       end else begin
-        next_edge = edge_high + (head_x <<< 3);
+        next_edge = edge_value + (head_x <<< 3);
       end
     end
 
     always_ff @(posedge clk) begin
       if (!hold) begin
-        edge_high <= next_edge;
-        edge_low  <= head.edge_low[k];
-        step_high <= head.step_x[k];
+        edge_value <= next_edge;
+        step       <= head.step_x[k];
         if (next_new_row) begin
           row_edge <= next_edge;
         end
       end
     end
 
-    assign win_edge[k]   = {edge_high, edge_low};
-    assign win_step_x[k] = {step_high, UNIT_BITS'(0)};
+    assign win_edge[k]   = edge_value;
+    assign win_step_x[k] = step;
   end
 
   always_comb begin
-    arriving.last       = prim_end;
-    arriving.triangle   = prim_is_tri;
-    arriving.narrow     = 6'(prim_col_first) + 6'd8 > 6'(prim_col_last);
-    arriving.col_first  = prim_col_first;
-    arriving.col_last   = prim_col_last;
-    arriving.row_first  = prim_row_first;
-    arriving.row_last   = prim_row_last;
-    arriving.start_high = arriving_start;
-    arriving.edge_low   = arriving_low;
-    arriving.step_x     = arriving_step_x;
-    arriving.step_y     = arriving_step_y;
-    arriving.entry      = prim_entry;
+    arriving.last      = prim_end;
+    arriving.triangle  = prim_is_tri;
+    arriving.narrow    = 6'(prim_col_first) + 6'd8 > 6'(prim_col_last);
+    arriving.col_first = prim_col_first;
+    arriving.col_last  = prim_col_last;
+    arriving.row_first = prim_row_first;
+    arriving.row_last  = prim_row_last;
+    arriving.start     = prim_edge;
+    arriving.step_x    = prim_step_x;
+    arriving.step_y    = prim_step_y;
+    arriving.entry     = prim_entry;
   end
 
   // Report busy
