@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/dlp_top.toml
 JOBS           ?= 8
 
-.PHONY: ci bench function model signoff clean hub-report
+.PHONY: ci bench function model signoff clean hub-report xcheck xcheck-bad
 
 # CI: function checks, flow through global placement, early sign-off, floorplan check
 ci:
@@ -19,6 +19,19 @@ function:
 # Stall hub to every stall endpoint, against the B step's budget
 hub-report:
 	FLOW_DIR=$(abspath build/flow) openroad -no_init -exit -threads 4 scripts/hub_report.tcl
+
+# Four-state check of the control outputs after reset
+xcheck:
+	scripts/xcheck
+
+# The same check must fail with one control flop left without reset
+xcheck-bad:
+	@mkdir -p build/xcheck_bad
+	@scripts/xcheck --patch tests/cases/xcheck_no_reset.patch --out build/xcheck_bad > build/xcheck_bad/run.log 2>&1; \
+	    status=$$?; cat build/xcheck_bad/run.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "rast_slot_valid is X or Z" build/xcheck_bad/run.log; then \
+	    echo "xcheck-bad: no failure on the flop without reset (exit $$status)"; exit 1; fi; \
+	    echo "xcheck-bad: fails as it should"
 
 -include flow/flow.mk
 -include model/murphi/model.mk

@@ -41,6 +41,8 @@ run_signoff() {
 mkdir -p build/ci
 
 step function run_signoff build/ci/function.log --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/function
+step xcheck make xcheck
+step xcheck-bad-input make xcheck-bad
 step flow make ci-flow
 step early run_signoff build/ci/early.log --early build/flow/3_place.odb -j "$jobs" --out build/ci/early
 step floorplan make check-floorplan

@@ -182,6 +182,31 @@
     return u_raster.frames.size() > 0 ? u_raster.frames[$] : null;
   endfunction
 
+  // Triangle whose edge from vertex 0 to vertex 1 gives exactly value at the tested corner of tile
+  // (8 + lane, row). Vertex 0 lies in column 7, so the window starts there and the lane tests that
+  // tile after wrapping. The edge is nearly level and the tile lies inside the other two edges.
+  function automatic bit [31:0] wrapped_edge_triangle(ListWriter list, int lane, int value, int rotation,
+                                                       bit reversed);
+    int x[3];
+    int y[3];
+    int order[3];
+    int corner_x;
+    int corner_y;
+    int rise;
+    corner_x = 1024 * (lane + 9);
+    corner_y = 1024 * (lane % 6 + 1);
+    rise = 2 + (lane + value + 2) % 2;
+    x[0] = 7 * 1024 + 300 + 37 * lane;
+    y[0] = corner_y + 1;
+    x[1] = corner_x + (corner_x - x[0]) * (rise - 1) - value;
+    y[1] = y[0] - rise;
+    x[2] = (x[0] + x[1]) / 2;
+    y[2] = corner_y + 4096;
+    for (int i = 0; i < 3; i++)
+      order[i] = reversed ? (rotation + 3 - i) % 3 : (rotation + i) % 3;
+    return list.triangle(x[order[0]], y[order[0]], x[order[1]], y[order[1]], x[order[2]], y[order[2]]);
+  endfunction
+
   // Sustained workload, giving the throughput figures and the activity for power
   task automatic test_workload();
     bit [31:0] triangles[$];
@@ -488,6 +513,41 @@
     read_frame(TILES, 0);
     wait_drained("TRIANGLEs near tile corners");
 
+    step("TRIANGLEs whose edge value is -1, then 0, at the tested corner of each lane's wrapped column");
+    for (int value = -1; value <= 0; value++) begin
+      list = writer(4);
+      base = list.address;
+      for (int lane = 0; lane < LANES - 1; lane++)
+        for (int rotation = 0; rotation < 3; rotation++)
+          for (int reversed = 0; reversed < 2; reversed++)
+            void'(wrapped_edge_triangle(list, lane, value, rotation, 1'(reversed)));
+      void'(list.finish());
+      run_list(base, $sformatf("edge value %0d at wrapped columns", value));
+      check_free("edge values at wrapped columns");
+      read_frame(TILES, 0);
+      wait_drained("edge values at wrapped columns");
+    end
+
+    // Every entry then has bit 31 set, in every lane, and the return stack holds an address above it
+    step("a list above 0x8000_0000, with a CALL below it and a RETURN back");
+    list = writer(4);
+    target = list.address;
+    void'(list.tiles(3, 2, 5, 17));
+    void'(list.ret());
+    base = 32'hC000_4A08;
+    list = new(memory, random, base);
+    void'(list.tiles(0, 0, 7, 19));
+    void'(list.call(target));
+    void'(list.small_triangle(random.range(0, TILES - 1)));
+    void'(list.jump(32'h8000_0040));
+    list.move(32'h8000_0040);
+    void'(list.rect(-100, -100, 20479, 7679));
+    void'(list.finish());
+    run_list(base, "list above 0x8000_0000");
+    check_free("list above 0x8000_0000");
+    read_frame(TILES, 0);
+    wait_drained("list above 0x8000_0000");
+
     step("rate at read latency 16");
     memory_timing(16, 0, 0);
     base = triangle_stream(160, triangles);
@@ -772,6 +832,52 @@
     read_frame(TILES, 2);
     wait_drained("stalled frame");
     check_free("stalled frame read");
+
+    // THRESHOLD equal to bank 0's free count raises the stall before the list starts. The fetch goes on
+    // through the STATEs, and must stop at the first TRIANGLE's append. Beats come with gaps, so decode
+    // empties the prefetch buffer only slowly, and a fetch that ignored the stall would request more.
+    step("no burst requested while an append waits, beats arriving with gaps");
+    list = writer(4);
+    held = list.address;
+    fill_bank(list, 0, 10);
+    void'(list.finish());
+    run_list(held, "frame held at THRESHOLD 54");
+    write_register(REG_THRESHOLD, 32'd54);
+    memory_timing(12, 0, 75);
+    begin
+      bit [31:0] first;
+      longint arrival;
+      int requested;
+      list = writer(4);
+      base = list.address;
+      repeat (12)
+        void'(list.state(0, 0, PANEL_WIDTH - 1, PANEL_HEIGHT - 1));
+      first = list.small_triangle(tile_of(2, 9));
+      for (int k = 0; k < 30; k++)
+        void'(list.small_triangle(tile_of(k % 6, 1 + k / 6)));
+      void'(list.finish());
+      start_list(base);
+      if (!last.stalled)
+        fail("the model does not expect a stall");
+      while (!u_memory.beat_cycle.exists(first[31:3] + 29'd3))
+        @(negedge core_clk);
+      arrival = cycle;
+      core_cycles(30);
+      requested = u_memory.bursts;
+      core_cycles(800);
+      step($sformatf("%0d bursts requested from 30 to 830 cycles after the first TRIANGLE arrived at cycle %0d",
+                     u_memory.bursts - requested, arrival));
+      if (u_memory.bursts != requested)
+        fail($sformatf("%0d bursts requested while an append waited on the stall", u_memory.bursts - requested));
+    end
+    expect_stall("appends waiting at THRESHOLD 54");
+    read_frame(TILES, 0);
+    check_list("frame after the stall at THRESHOLD 54", 1'b0);
+    write_register(REG_THRESHOLD, 32'd8);
+    memory_timing(12, 0, 0);
+    read_frame(TILES, 2);
+    wait_drained("frame after the stall at THRESHOLD 54");
+    check_free("frame after the stall at THRESHOLD 54");
 
     step("TRIANGLEs behind RECTs of 24 windows, with the lanes stalled until a held frame is read");
     list = writer(8);
