@@ -35,9 +35,14 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 
 # Buffer the nets of high fanout (scan enable, resets) before placement. Repair after
 # placement rebuilds a net's Steiner tree whenever a load changes: left whole, the
-# scan enable's 9,800 loads took repair from 2 to 18 minutes.
+# scan enable's 9,800 loads took repair from 2 to 18 minutes. The stall hub's output
+# is left to the repair after placement, since a buffer tree built without locations
+# sent the west lanes' clock-gate enables through a buffer 800 um north (p7).
+set stall_net [get_nets -of_objects [get_pins u_stall_hub/u_stall_or/X]]
+set_dont_touch $stall_net
 set start [clock seconds]
 repair_design -pre_placement
+unset_dont_touch $stall_net
 puts "place: repair before placement took [expr {[clock seconds] - $start}] s"
 
 # Place at 50% local density. Cells fill only about 17% of the free rows, so a
