@@ -147,47 +147,59 @@ module dlp_lane
   logic [LOCAL_TILES-1:0][2:0] tile_word;
   logic [LOCAL_TILES-1:0][5:0] tile_next;
 
-  // Read one pointer: the appended tile, else the copied tile. The slot copy
+  // Read one pointer: the window's tile, else the copied tile. The slot copy
   // runs only while the lane holds no window or hit, so both share this multiplexer.
   logic [4:0] read_index;
-  logic       valid_now;
-  logic [5:0] head_now;
-  logic [5:0] tail_now;
-  logic [2:0] word_now;
-  logic [5:0] next_now;
+  logic       valid_read;
+  logic [5:0] head_read;
+  logic [5:0] tail_read;
+  logic [2:0] word_read;
+  logic [5:0] next_read;
 
-  assign read_index = hit_q ? index_q : copy_index;
+  assign read_index = window_q ? window_index : copy_index;
 
   always_comb begin
-    valid_now = 1'b0;
-    head_now  = '0;
-    tail_now  = '0;
-    word_now  = '0;
-    next_now  = '0;
+    valid_read = 1'b0;
+    head_read  = '0;
+    tail_read  = '0;
+    word_read  = '0;
+    next_read  = '0;
     for (int tile = 0; tile < LOCAL_TILES; tile++) begin
       if (read_index == 5'(tile)) begin
-        valid_now = valid_now | tile_valid[tile];
-        head_now  = head_now | tile_head[tile];
-        tail_now  = tail_now | tile_tail[tile];
-        word_now  = word_now | tile_word[tile];
-        next_now  = next_now | tile_next[tile];
+        valid_read = valid_read | tile_valid[tile];
+        head_read  = head_read | tile_head[tile];
+        tail_read  = tail_read | tile_tail[tile];
+        word_read  = word_read | tile_word[tile];
+        next_read  = next_read | tile_next[tile];
       end
     end
   end
 
+  // Register the copied pointer on the free clock, because the copy runs while
+  // the stall holds the gate. The slot takes it across the field in the next cycle.
+  always_ff @(posedge clk) begin
+    copy_pointer <= {valid_read, head_read, tail_read, word_read, next_read};
+  end
+
   // Apply the append rules, taking a chunk at the first entry and at the seventh of each chunk
+  logic       valid_now;
+  logic [5:0] tail_now;
+  logic [2:0] word_now;
+  logic [5:0] next_now;
   logic       opening;
   logic       seventh;
   logic       eighth;
   logic [2:0] link;
   logic [2:0] word_new;
   logic [5:0] tail_new;
+  logic [5:0] next_new;
 
   assign opening  = ~valid_now;
   assign seventh  = valid_now & (word_now == 3'd6);
   assign eighth   = valid_now & (word_now == 3'd7);
   assign word_new = opening ? 3'd1 : word_now + 3'd1;
-  assign tail_new = opening ? alloc_chunk : next_now;
+  assign tail_new = opening ? alloc_chunk : (eighth ? next_now : tail_now);
+  assign next_new = (opening || seventh) ? alloc_chunk : next_now;
 
   // Carry the next chunk's high bits in the seventh entry and its low bits in the eighth
   assign link = seventh ? alloc_chunk[5:3] : (eighth ? next_now[2:0] : 3'd0);
@@ -197,6 +209,26 @@ module dlp_lane
   assign bank_data    = {entry_q, link};
   assign bank_write   = hit_q & ~stall;
   assign append_event = bank_write;
+
+  // Register the pointer of the window's tile for stage A, taking the append's
+  // result when stage A updates that same tile
+  logic follow;
+
+  assign follow = hit_q && (index_q == window_index);
+
+  always_ff @(posedge gated_clk) begin
+    if (follow) begin
+      valid_now <= 1'b1;
+      tail_now  <= tail_new;
+      word_now  <= word_new;
+      next_now  <= next_new;
+    end else begin
+      valid_now <= valid_read;
+      tail_now  <= tail_read;
+      word_now  <= word_read;
+      next_now  <= next_read;
+    end
+  end
 
   // Update the pointer, held by the gate while stalled
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -219,21 +251,14 @@ module dlp_lane
     for (int tile = 0; tile < LOCAL_TILES; tile++) begin
       if (hit_q && index_q == 5'(tile)) begin
         tile_word[tile] <= word_new;
+        tile_tail[tile] <= tail_new;
+        // Load next at the first entry as well, so that no copied bit is unknown
+        tile_next[tile] <= next_new;
         if (opening) begin
           tile_head[tile] <= alloc_chunk;
-        end
-        if (opening || eighth) begin
-          tile_tail[tile] <= tail_new;
-        end
-        // Load next at the first entry as well, so that no copied bit is unknown
-        if (opening || seventh) begin
-          tile_next[tile] <= alloc_chunk;
         end
       end
     end
   end
-
-  // Pointer for the slot copy, zero for a tile without a list
-  assign copy_pointer = valid_now ? {1'b1, head_now, tail_now, word_now, next_now} : '0;
 
 endmodule

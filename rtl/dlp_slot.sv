@@ -83,7 +83,10 @@ module dlp_slot
     end
   end
 
-  // Pointer SRAM write, one cycle behind the lane read
+  // Write the pointer SRAM one cycle behind the lane read. Each lane registers
+  // its pointer, so the SRAM's own input latch takes the selected one.
+  logic [2:0] write_lane;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ptr_write <= 1'b0;
@@ -95,9 +98,11 @@ module dlp_slot
   always_ff @(posedge clk) begin
     if (copying) begin
       ptr_write_addr <= {close_slot, copy_tile};
-      ptr_write_data <= {10'b0, copy_pointer[copy_col[2:0]]};
+      write_lane     <= copy_col[2:0];
     end
   end
+
+  assign ptr_write_data = {10'b0, copy_pointer[write_lane]};
 
   // Close handshake
   always_ff @(posedge clk or negedge rst_n) begin
