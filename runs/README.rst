@@ -46,6 +46,56 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 891,980 including taps
      - ``p3-placement.rst``
+   * - p4
+     - 293db8f
+     - detailed placement, placement parasitics
+     - -2.593
+     - -1,064
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - ``p8-placement.rst``
+   * - p6
+     - bce1543
+     - detailed placement, placement parasitics
+     - -2.367
+     - -432
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - ``p8-placement.rst``
+   * - p7
+     - b90eee8
+     - detailed placement, placement parasitics
+     - -1.842
+     - -579
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - ``p8-placement.rst``
+   * - p8
+     - f2bc55c
+     - detailed placement, placement parasitics
+     - +0.556
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 740,226
+     - ``p8-placement.rst``
+   * - f2
+     - bce1543
+     - testbench and mutants on the RTL, four-state check, scan shift script
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f2-function.rst``
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL
