@@ -15,8 +15,8 @@ Units
      - Function
      - Main state
    * - ``dlp_fetch``
-     - AXI4 read manager, three 8-beat bursts outstanding, 24-word prefetch buffer with an error bit for each word
-     - 24 x 65 buffer
+     - AXI4 read manager, three 8-beat bursts outstanding, 24-word prefetch buffer with an error bit for each word, whose oldest word waits in a head register that decode reads
+     - 23 x 65 buffer and a 65-bit head
    * - ``dlp_decode``
      - One command word a cycle, 8-deep return stack, fault causes
      - 8 x 29 stack
@@ -51,9 +51,9 @@ Units
 Data flow and throughput
 ------------------------
 
-A TRIANGLE is four command words, so a fetch of one beat a cycle gives one triangle every four cycles. Three bursts of 8 beats keep that rate up to 12 cycles of read latency at the pins. A freed buffer word passes the issue decision, the AR handshake, the R port register and the buffer write before it holds data again, so 24 words cover 12 cycles of latency plus that loop. The issue decision counts the word that decode takes in the same cycle, and each beat is written straight into its buffer entry.
+A TRIANGLE is four command words, so a fetch of one beat a cycle gives one triangle every four cycles. Three bursts of 8 beats keep that rate up to 12 cycles of read latency at the pins. A freed buffer word passes the issue decision, the AR handshake, the R port register and the buffer write before it holds data again, so 24 words cover 12 cycles of latency plus that loop. The issue decision counts the word that decode takes in the same cycle, and each beat is written straight into its buffer entry. The word at the read pointer waits in a head register, so the 23-entry multiplexer ends at a flop and decode starts from one. A beat that arrives at an empty buffer goes straight to the head, so the first word reaches decode as early as it would without the head register.
 
-Decode feeds setup through a 2-entry queue, and setup feeds traverse through another, so a primitive that needs several windows stops the fetch only once both queues are full. Setup shares two multipliers over the four cycles of a triangle. Traverse sends one window of up to eight tile columns a cycle, starting at the primitive's first column, so any primitive up to eight tiles wide takes one window a row. Each lane registers the window beside itself, tests its tile in the next cycle and appends in the cycle after, so the window's wire across the field and the edge test each have a cycle of their own. All three lane stages sit behind the lane's clock gate and stop together on the stall. Every lane makes at most one append, which is one bank write, a cycle. A window whose tiles are all covered therefore gives 8 appends.
+Decode feeds setup through a 2-entry queue, and setup feeds traverse through another, so a primitive that needs several windows stops the fetch only once both queues are full. Setup shares two multipliers over the four cycles of a triangle. Traverse sends one window of up to eight tile columns a cycle, starting at the primitive's first column, so any primitive up to eight tiles wide takes one window a row. Each lane registers the window beside itself, tests its tile in the next cycle and appends in the cycle after, so the window's wire across the field and the edge test each have a cycle of their own. The tile's pointer is read in the test cycle, with a bypass when the append stage writes the same tile, so that the chunk request leaves the lane a few gates after its flops. Edge values are carried as whole multiples of 1024, since every tile corner lies on a multiple of 1024 and bits 9 to 0 of an edge constant never decide a tile. Only the carry of the constant's negation is kept from them. All three lane stages sit behind the lane's clock gate and stop together on the stall. Every lane makes at most one append, which is one bank write, a cycle. A window whose tiles are all covered therefore gives 8 appends.
 
 Tile lists
 ----------
