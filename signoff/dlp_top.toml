@@ -2,8 +2,19 @@
 include = "signoff/dlp_top.limits.toml"
 design = "design.json"
 
+# The flow's folder; another run's with -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/1_2_yosys.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+# The run-time view gives each input pin a gate area for the antenna rules
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
