@@ -8,6 +8,10 @@ JOBS           ?= 8
 ci:
 	bash scripts/ci.sh
 
+# Full build from the committed files to GDS, the sign-off run and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
 # Testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench

@@ -18,7 +18,7 @@ RTL := $(wildcard rtl/*.sv)
 SDC := $(wildcard constraints/*.sdc)
 
 # Stage recipes read the tools' exit status through a pipe
-$(FLOW_DIR)/%.odb ci-flow flow-report: SHELL := /bin/bash
+$(FLOW_DIR)/%.odb $(FLOW_DIR)/6_final.gds ci-flow flow-report: SHELL := /bin/bash
 
 # Run one stage in OpenROAD with its log
 define stage
@@ -96,3 +96,63 @@ check-floorplan-bad:
 	    grep -q "FAIL $$item" $(FLOW_DIR)/tests/check_floorplan_bad.log \
 	    || { echo "check-floorplan-bad: no failure of $$item"; exit 1; }; \
 	    echo "check-floorplan-bad: $$item fails as it should"; done
+
+# Scan chains, clock tree, routing and the final layout
+$(FLOW_DIR)/3_3_stitch.odb: $(FLOW_DIR)/3_place.odb flow/stitch.tcl
+	$(call stage,stitch)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_3_stitch.odb flow/cts.tcl flow/corners.tcl
+	$(call stage,cts)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl
+	$(call stage,groute)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl
+	$(call stage,droute)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl
+	$(call stage,finish)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	@echo "== flow: gds"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(FLOW_ABS) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "== flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.log; \
+	exit $$status
+
+.PHONY: stitch cts groute route final gds clock-report clock-report-bad scan-shift scan-shift-bad
+stitch: $(FLOW_DIR)/3_3_stitch.odb
+cts: $(FLOW_DIR)/4_cts.odb
+groute: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+# Insertion delay and skew of each clock at each corner, one session a corner
+clock-report:
+	@for corner in ss tt ff; do \
+	    CLOCK_CORNER=$$corner FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads $(THREADS) \
+	    scripts/clock_report.tcl 2>&1 | grep '^clock_report' | tee $(FLOW_DIR)/reports/clock_$$corner.txt; \
+	    grep -q "clock_report: PASS" $(FLOW_DIR)/reports/clock_$$corner.txt || exit 1; done
+
+# The same report must refuse a design without a clock tree
+clock-report-bad:
+	@if CLOCK_DATABASE=$(FLOW_ABS)/3_place.odb FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads $(THREADS) \
+	    scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report_bad.log 2>&1; then \
+	    echo "clock-report-bad: the report passed a design without a tree"; exit 1; fi
+	@grep -q "clock_report: FAIL no clock tree" $(FLOW_DIR)/logs/clock_report_bad.log
+	@echo "clock-report-bad: fails as it should"
+
+# Scan shift through every chain of the stitched design
+scan-shift:
+	scripts/scan_shift $(FLOW_DIR)/3_3_stitch.odb --out $(FLOW_DIR)/scan_shift
+
+# The same check must fail with one chain broken
+scan-shift-bad:
+	@mkdir -p $(FLOW_DIR)/scan_shift_bad
+	@scripts/scan_shift $(FLOW_DIR)/3_3_stitch.odb --break-chain 3 --out $(FLOW_DIR)/scan_shift_bad \
+	    > $(FLOW_DIR)/scan_shift_bad/run.log 2>&1; \
+	    status=$$?; tail -n 5 $(FLOW_DIR)/scan_shift_bad/run.log; \
+	    if [ $$status -ne 1 ]; then echo "scan-shift-bad: no failure on a broken chain (exit $$status)"; exit 1; fi; \
+	    echo "scan-shift-bad: fails as it should"

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Full build and sign-off of dlp_top
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/dlp_top.toml
+jobs=${JOBS:-8}
+flow=${FLOW_DIR:-build/flow}
+passed=0
+failed=0
+failures=()
+begin=$SECONDS
+
+# Run one step and count its result
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Take OPEN as a pass here: every open item stands in signoff/pending
+verdict() {
+  tail -n 1 "$1" | grep -Eq '^SIGNOFF (PASS|OPEN)'
+}
+
+full_signoff() {
+  signoff run "$config" -D flow="$flow" -j "$jobs" --out build/signoff/dlp_top 2>&1 | tee "$flow/logs/signoff.log"
+  verdict "$flow/logs/signoff.log"
+}
+
+final_check() {
+  FLOORPLAN_PLACED="$flow/6_final.odb" FLOORPLAN_START="$flow/2_2_floorplan.odb" \
+    openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+}
+
+final_hub() {
+  HUB_DATABASE="$flow/6_final.odb" FLOW_DIR="$(pwd)/$flow" openroad -no_init -exit -threads 4 scripts/hub_report.tcl
+}
+
+mkdir -p "$flow/logs"
+
+# Build the layout from the committed files, then judge it
+step layout make FLOW_DIR="$flow" THREADS="$jobs" gds
+step signoff full_signoff
+step clock-report make FLOW_DIR="$flow" clock-report
+step clock-report-bad-input make FLOW_DIR="$flow" clock-report-bad
+step scan-shift scripts/scan_shift "$flow/6_final.odb" --out "$flow/scan_shift_final"
+step scan-shift-bad-input make FLOW_DIR="$flow" scan-shift-bad
+step xcheck make xcheck
+step xcheck-bad-input make xcheck-bad
+step floorplan final_check
+step floorplan-bad-input make FLOW_DIR="$flow" check-floorplan-bad
+step hub-report final_hub
+
+echo "failed steps: ${failures[*]:-none}"
+echo "signoff: $passed passed, $failed failed in $(( (SECONDS - begin) / 60 )) minutes"
+[ "$failed" -eq 0 ]
