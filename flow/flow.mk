@@ -104,7 +104,7 @@ $(FLOW_DIR)/3_3_stitch.odb: $(FLOW_DIR)/3_place.odb flow/stitch.tcl
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_3_stitch.odb flow/cts.tcl flow/corners.tcl
 	$(call stage,cts)
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/corners.tcl
 	$(call stage,groute)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl

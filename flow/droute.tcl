@@ -1,0 +1,70 @@
+# Detailed route
+
+source flow/load.tcl
+read_stage 5_1_grt
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Route on the global route's guides, with the session's threads
+set start [clock seconds]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+puts "droute: detailed route took [expr {[clock seconds] - $start}] s"
+
+# Count the markers left in the router's report
+proc count_violations {path} {
+    set count 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+set violations [count_violations $reports/route_drc.rpt]
+puts "droute: $violations routing violations"
+
+# Repair antennas that the detailed wires broke, one round at a time. Each round
+# reroutes the nets that got a diode, so it costs another pass of the router.
+for {set round 1} {$round <= 2 && $violations == 0} {incr round} {
+    set antennas [check_antennas -report_file $reports/route_antennas_$round.rpt]
+    puts "droute: $antennas antenna violations"
+    if {$antennas == 0} {
+        break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    set start [clock seconds]
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    puts "droute: detailed route after antenna repair took [expr {[clock seconds] - $start}] s"
+    set violations [count_violations $reports/route_drc.rpt]
+    puts "droute: $violations routing violations"
+}
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+puts "droute: $antennas antenna violations"
+
+# Find signal nets that have pins to join but no wire
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+        if {$unrouted <= 10} {
+            puts "droute: [$net getName] has no wire"
+        }
+    }
+}
+puts "droute: $unrouted unrouted nets"
+
+# Write the database in every case, so that a failed route can be looked at
+write_stage 5_2_route
+if {$violations || $unrouted || $antennas} {
+    error "droute: $violations routing violations, $unrouted unrouted nets, $antennas antenna violations"
+}

@@ -1,0 +1,213 @@
+# Global route
+
+source flow/load.tcl
+source flow/corners.tcl
+load_corners
+set ::clock_tree_built 1
+read_stage 4_cts
+fast_rc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Signals on met1 to met5, clocks from met3 up
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+# Leave met1 to met4 at their full capacity. With 0.3, 0.25 and 0.1 kept back, global
+# route on p8 overflowed by 3,776 tracks in the gap and over banks 2 and 6; at zero it
+# left 69, one track each, at SRAM edges where the pins are reached. met5 keeps 0.1,
+# since at zero the router stops counting the power straps against it.
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+set_global_routing_layer_adjustment met5 0.1
+
+# Keep a free site beside every tie cell in each legalization, since conb_1 beside
+# some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Take the tree builder's own rules off its root nets and keep the trunk's. The
+# router gives up a rule on a congested net one net at a time, and starts its rip-up
+# rounds again after each, which took global route past 40 minutes on p8.
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# List the nets with a non-default rule, which the router gives their wider tracks
+set ruled 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        puts "groute: [$net getName] has rule [$rule getName]"
+        incr ruled
+    }
+}
+puts "groute: $ruled nets with a non-default rule"
+
+# Overflow of each layer from the router's grid; with a file name, also a picture
+# of the use of all layers in each cell of the grid, and the ten worst cells
+proc congestion {{picture ""}} {
+    set grid [$::block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set columns [llength $xs]
+    set rows [llength $ys]
+    set total 0
+    set hot {}
+    set cell_use [lrepeat [expr {$columns * $rows}] 0.0]
+    set cell_capacity [lrepeat [expr {$columns * $rows}] 0.0]
+    set cell_overflow [lrepeat [expr {$columns * $rows}] 0]
+    foreach name {met1 met2 met3 met4 met5} {
+        set layer [$::tech findLayer $name]
+        set capacity 0.0
+        set usage 0.0
+        set overflow 0.0
+        for {set x 0} {$x < $columns} {incr x} {
+            for {set y 0} {$y < $rows} {incr y} {
+                set available [$grid getCapacity $layer $x $y]
+                set used [$grid getUsage $layer $x $y]
+                set capacity [expr {$capacity + $available}]
+                set usage [expr {$usage + $used}]
+                set index [expr {$y * $columns + $x}]
+                lset cell_use $index [expr {[lindex $cell_use $index] + $used}]
+                lset cell_capacity $index [expr {[lindex $cell_capacity $index] + $available}]
+                if {$used > $available} {
+                    set overflow [expr {$overflow + $used - $available}]
+                    lset cell_overflow $index 1
+                    lappend hot [list [expr {$used - $available}] $name \
+                        [expr {[lindex $xs $x] / double($::dbu)}] [expr {[lindex $ys $y] / double($::dbu)}]]
+                }
+            }
+        }
+        puts [format "groute: %-5s use %5.1f%%, overflow %.0f" $name \
+            [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}] $overflow]
+        set total [expr {$total + $overflow}]
+    }
+    foreach spot [lrange [lsort -real -decreasing -index 0 $hot] 0 9] {
+        lassign $spot amount name x y
+        puts [format "groute: overflow %.0f on %s at %.0f %.0f um" $amount $name $x $y]
+    }
+    if {$picture ne ""} {
+        write_heatmap $picture $columns $rows $cell_use $cell_capacity $cell_overflow
+    }
+    return $total
+}
+
+# Write the grid as a PNG, three pixels a cell, north up: white to yellow to red as
+# the use of all layers rises to their capacity, magenta where a layer overflows
+proc write_heatmap {path columns rows use capacity overflow} {
+    set scale 3
+    set lines {}
+    for {set y [expr {$rows - 1}]} {$y >= 0} {incr y -1} {
+        set line "\x00"
+        for {set x 0} {$x < $columns} {incr x} {
+            set index [expr {$y * $columns + $x}]
+            set available [lindex $capacity $index]
+            set ratio [expr {$available > 0 ? min(1.0, [lindex $use $index] / $available) : 1.0}]
+            if {[lindex $overflow $index]} {
+                set pixel [binary format ccc 255 0 255]
+            } elseif {$ratio > 0.5} {
+                set pixel [binary format ccc 255 [expr {int(255 * (2.0 - 2.0 * $ratio))}] 0]
+            } else {
+                set pixel [binary format ccc 255 255 [expr {int(255 * (1.0 - 2.0 * $ratio))}]]
+            }
+            append line [string repeat $pixel $scale]
+        }
+        for {set copy 0} {$copy < $scale} {incr copy} {
+            lappend lines $line
+        }
+    }
+    set header [binary format IIccccc [expr {$columns * $scale}] [expr {$rows * $scale}] 8 2 0 0 0]
+    set channel [open $path wb]
+    puts -nonewline $channel "\x89PNG\r\n\x1a\n"
+    foreach {type data} [list IHDR $header IDAT [zlib compress [join $lines ""]] IEND ""] {
+        puts -nonewline $channel [binary format I [string length $data]]
+        puts -nonewline $channel $type$data
+        puts -nonewline $channel [binary format I [zlib crc32 $type$data]]
+    }
+    close $channel
+    puts "groute: wrote $path"
+}
+
+# Route with 20 rounds of rip-up instead of 50, since a round takes up to two minutes
+# here once overflow persists. Note that the router then drops the rule of a congested
+# clock net and starts the rounds again, so a run that overflows can take hours.
+set start [clock seconds]
+global_route -congestion_iterations 10 -congestion_report_file $reports/congestion.rpt \
+    -allow_congestion -verbose
+puts "groute: global route took [expr {[clock seconds] - $start}] s"
+set overflow [congestion $reports/congestion.png]
+
+# Leave to the detailed router at most 100 tracks of overflow. On p8 every one left
+# was a single track in a grid cell at an SRAM edge, where the global grid counts the
+# pin's own tracks as blocked. More than that is congestion to be fixed in placement.
+set overflow_limit 100
+if {$overflow > $overflow_limit} {
+    error "groute: global route overflows by $overflow tracks, see $reports/congestion.rpt"
+} elseif {$overflow > 0} {
+    puts "groute: WARNING $overflow tracks of overflow left to the detailed router"
+}
+
+# Repair antennas. The SRAMs' run-time LEF gives each input pin a gate area, so nets
+# into the macros are repaired too.
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+puts "groute: antenna repair took [expr {[clock seconds] - $start}] s"
+check_placement
+
+# Time both corners on the global route's wires
+proc report_slack {label} {
+    foreach scene {ss ff} {
+        set corner [sta::find_scene $scene]
+        puts [format "groute: %s at %s, setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns TNS %.1f ns" \
+            $label $scene \
+            [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $corner min] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+    }
+}
+estimate_parasitics -global_routing
+report_slack "before repair"
+
+# Repair slew, capacitance and setup with bounded effort, then legalize and route
+# the moved nets again
+set cells_before [llength [$block getInsts]]
+set start [clock seconds]
+repair_design
+repair_timing -setup -repair_tns 20 -max_passes 50
+puts "groute: repair took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement
+
+# Repair the antennas of the nets that repair changed
+set antennas [check_antennas]
+if {$antennas} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    check_placement
+    set antennas [check_antennas]
+}
+puts "groute: $antennas nets with antenna violations"
+
+# Report the final figures
+estimate_parasitics -global_routing
+report_slack "after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+set overflow [congestion]
+if {$overflow > $overflow_limit} {
+    error "groute: global route overflows by $overflow tracks after repair"
+} elseif {$overflow > 0} {
+    puts "groute: WARNING $overflow tracks of overflow left to the detailed router after repair"
+}
+
+write_stage 5_1_grt
