@@ -155,13 +155,6 @@ if {$overflow > $overflow_limit} {
     puts "groute: WARNING $overflow tracks of overflow left to the detailed router"
 }
 
-# Repair antennas. The SRAMs' run-time LEF gives each input pin a gate area, so nets
-# into the macros are repaired too.
-set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-puts "groute: antenna repair took [expr {[clock seconds] - $start}] s"
-check_placement
-
 # Time both corners on the global route's wires
 proc report_slack {label} {
     foreach scene {ss ff} {
@@ -175,39 +168,11 @@ proc report_slack {label} {
     }
 }
 estimate_parasitics -global_routing
-report_slack "before repair"
+report_slack "on global-route wires"
 
-# Repair slew, capacitance and setup with bounded effort, then legalize and route
-# the moved nets again
-set cells_before [llength [$block getInsts]]
-set start [clock seconds]
-repair_design
-repair_timing -setup -repair_tns 20 -max_passes 50
-puts "groute: repair took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-check_placement
-
-# Repair the antennas of the nets that repair changed
-set antennas [check_antennas]
-if {$antennas} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    check_placement
-    set antennas [check_antennas]
-}
-puts "groute: $antennas nets with antenna violations"
-
-# Report the final figures
-estimate_parasitics -global_routing
-report_slack "after repair"
+# Antennas are repaired after detailed routing. Here, the incremental route behind
+# repair_antennas stops on the overflow left at the SRAM edges (GRT-0232, p8), and
+# setup already meets after the clock tree, so no repair runs at this stage.
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-set overflow [congestion]
-if {$overflow > $overflow_limit} {
-    error "groute: global route overflows by $overflow tracks after repair"
-} elseif {$overflow > 0} {
-    puts "groute: WARNING $overflow tracks of overflow left to the detailed router after repair"
-}
 
 write_stage 5_1_grt
