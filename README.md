@@ -8,28 +8,32 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the two protocol models and the flow through placement exist, and the testbench, coverage and mutants pass. Placed timing misses the core clock by 2.6 ns (run p3). Of the four classes that failed at the first placement, the edge tests, the setup multipliers and the APPENDS counter now meet, and the bank half-cycle reads, setup's issue logic and the request-ready flop still fail, behind a new worst path from the prefetch buffer's read into decode (runs/p3-placement.rst). Each miss of the project's own scripts stands in `signoff/pending`. The clock tree, routing, GDS and the B step do not exist yet, so most sign-off checks have not run. The runs behind each figure are in `runs/`.
+The design is not signed off. The RTL is frozen at commit f2bc55c, and run p8 took it through placement with +0.556 ns of setup slack at the slow corner (placement parasitics, ideal clocks). The same database was then stitched into eight scan chains, given the scripted clock tree, routed and streamed to GDS in run r1, and judged by a full sign-off run in both modes at all three corners. Every item that fails stands in `signoff/pending` with its figure, and the runs behind each figure are in `runs/`. `dlp_top` is one flat level, so flat timing across a hierarchy does not apply. The B step has not started.
+
+RTL freeze: commit f2bc55c, 59,022 cells and 598,981 um2 of cells after scan replacement (synthesis of p8). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3136 x 2241 um and a die of 3157 x 2263 um, which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | WNS -2.593 ns, TNS -1,092 ns after placement (placement parasitics, ideal clocks); -7.927 ns with global-route wires before the fixes | p3, 5db2893; p1, 4236a00 |
-| Hold at ff | >= 0 | not timed (no clock tree) | |
-| Register-port clock, 25 MHz | WNS >= 0 | +14.814 ns after placement | p3, 5db2893 |
-| Scan shift at 20 MHz | WNS >= 0 | constraints read and checked, not timed | p1, 4236a00 |
-| Core insertion delay | <= 3.5 ns | no clock tree yet | |
-| AXI4 input and output budget | 6.3 ns | slack +2.056 and +3.219 ns | p3, 5db2893 |
-| Rasterizer input and output budget | 4.6 ns | slack -1.848 and +4.614 ns | p3, 5db2893 |
-| Register-port budget | 20 ns | slack +14.814 ns | p3, 5db2893 |
-| Outline and utilization | about 1.4:1 at 46% | 1.399:1 at 45.96% (48.1% as placed) | p1, 4236a00 |
-| Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | p1, 4236a00 |
-| Routing layers | met1 to met5 | met1 to met5 set, not routed | |
-| Static IR drop | <= 3% per rail | not run | |
-| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 3.0%, 137 um | p1, 4236a00 |
-| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.853 ns; 58 free-map flops up to 4.947 ns | p3, 5db2893 |
-| Triangle rate | <= 4.0 cycles a triangle | 4.0 | f1, f000748 |
-| Append rate | >= 4.0 a cycle, 8 lanes | 8.0 | f1, f000748 |
-| First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f1, f000748 |
-| Size as placed | about 37,000 cells | 78,948 cells, 772,481 um2 | p1, 4236a00 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | WNS +0.556 ns after placement (placement parasitics, ideal clocks); +0.229 ns after the clock tree | p8, f2bc55c |
+| Hold at ff | >= 0 | +0.050 ns after the clock tree (placement parasitics) | p8, f2bc55c |
+| Register-port clock, 25 MHz | WNS >= 0 | +15.914 ns after placement | p8, f2bc55c |
+| Scan shift at 20 MHz | WNS >= 0 | see r1 | r1 |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.671 ns max, 2.970 ns mean, after the clock tree | p8, f2bc55c |
+| AXI4 input and output budget | 6.3 ns | slack +2.703 and +3.491 ns after placement | p8, f2bc55c |
+| Rasterizer input and output budget | 4.6 ns | slack +0.556 and +3.361 ns after placement | p8, f2bc55c |
+| Register-port budget | 20 ns | slack +15.914 ns after placement | p8, f2bc55c |
+| Outline and utilization | about 1.4:1 at 46% | 1.399:1 at 46% (48% as placed) | p8, f2bc55c |
+| Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | p8, f2bc55c |
+| Routing layers | met1 to met5 | see r1 | r1 |
+| Static IR drop | <= 3% per rail | see r1 | r1 |
+| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 3.18% (225 groups), 137 um | p8, f2bc55c |
+| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.334 ns; 144 free-map pins up to 5.179 ns | p8, f2bc55c |
+| Scan chains | 8, stitched by placement, each shifting | 7 x 1,585 core_clk flops and 137 reg_clk flops, all shift | p8, f2bc55c |
+| Triangle rate | <= 4.0 cycles a triangle | 4.0 | f3, f2bc55c |
+| Append rate | >= 4.0 a cycle, 8 lanes | 8.0 | f3, f2bc55c |
+| First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f3, f2bc55c |
+| Coverage | 90% of lines and of branches | 100% and 100% | f3, f2bc55c |
+| Size as placed | about 37,000 cells | 67,616 cells, 740,226 um2 | p8, f2bc55c |
 | B step (metal-only) | both steppings signed off | not started | |
 
 ## Tools
@@ -40,9 +44,10 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants on the RTL, synthesis and global placement, the early sign-off run on the placed database, and the floorplan check |
+| `make ci` | The test command: testbench, coverage and mutants on the RTL, the four-state check after reset, synthesis and global placement, the early sign-off run on the placed database, and the floorplan check |
+| `make signoff` | The whole flow from the committed files to GDS in `build/flow/`, the full sign-off run, and the project's own checks (clock report at each corner, scan shift on the final netlist, four-state check, floorplan and hub reports), each with its bad input |
 | `make bench` | Testbench runs on the RTL |
-| `make synth`, `make floorplan`, `make pdn`, `make place` | Flow stages, each writing its database to `build/flow/` |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | Flow stages, each writing its database to `build/flow/` (another folder with `FLOW_DIR=build/NAME`) |
 | `make model` | The two Murphi models of the tile-list protocol (outside CI) |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files.
