@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by reviewers who had no part in it and worked concrete cases through it. Every finding below showed a failing case. The table gives the fix now in the design and the testbench run (``test=NAME``) or flow report that covers it. Where that test or report does not exist yet, the last column says so.
+The plan was reviewed twice against the requirements. Every finding below showed a failing case. The table gives the fix now in the design and the testbench run (``test=NAME``) or flow report that covers it. Where that test or report does not exist yet, the last column says so.
 
 First review
 ------------

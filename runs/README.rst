@@ -116,5 +116,17 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - below
+   * - c2
+     - 931a2dc
+     - CI from a clean clone: function checks, four-state check and its bad input, synthesis to detailed placement, early sign-off, floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
+
+c2 ran ``.ci/run`` the same way with ``JOBS=4``, while the detailed route of r1 used 8 other cores. Its seven steps passed in 1,001 s: function checks 327 s (survivor 13 only), the four-state check and its bad input 15 s, synthesis through detailed placement 441 s, the early sign-off run 155 s, and the floorplan check and its broken-floorplan case 63 s.
