@@ -7,12 +7,12 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
 
-# Route on the global route's guides, with the session's threads. The rounds stop
-# after the fifth: on p8 the first round left 115,196 markers and a round took about
-# 15 minutes at 8 threads, so the router's default 64 rounds would not end in a
-# working day. What is left is reported, and judged at sign-off.
+# Route on the global route's guides, with the session's threads. The router stops
+# after its third optimization round, the fourth in all: on p8 the first left
+# 115,196 markers and each took about 15 minutes at 8 threads, so its default 64
+# would not end in a working day. What is left is reported, and judged at sign-off.
 set start [clock seconds]
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 5
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 3
 puts "droute: detailed route took [expr {[clock seconds] - $start}] s"
 
 # Count the markers left in the router's report

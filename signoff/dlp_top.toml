@@ -2,6 +2,9 @@
 include = "signoff/dlp_top.limits.toml"
 design = "design.json"
 
+# About 70,000 cells and nine SRAMs on a 7 mm2 die: every tool gets twice its time-out
+patience = 2
+
 # The flow's folder; another run's with -D flow=build/NAME
 [vars]
 flow = "build/flow"
