@@ -46,7 +46,12 @@ set failed 0
 foreach clock {core_clk reg_clk} {
     set latencies {}
     set macro_latencies {}
-    foreach pin [concat [all_registers -clock_pins -clock $clock] [get_pins -hierarchical */u_macro/clk*]] {
+    # Only core_clk clocks the SRAMs
+    set pins [all_registers -clock_pins -clock $clock]
+    if {$clock eq "core_clk"} {
+        set pins [concat $pins [get_pins -hierarchical */u_macro/clk*]]
+    }
+    foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} {
             continue

@@ -68,3 +68,56 @@ name = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_rdata", "reg_ack"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# Clock-domain crossings, as the interface specification's register port gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.host_req", "u_regs.core_ack"]
+reason = "the register request and its acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously from outside, released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously from outside, released through the register port's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.host_addr", "u_regport.host_wdata", "u_regport.host_write"]
+reason = "held in registers that change only when a request starts, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_regport.reg_rdata"]
+reason = "held while the acknowledge is high, and taken by the register port only after the synchronized acknowledge"
+
+# Outputs that the interface specification fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]"]
+reason = "bursts read whole 64-bit words, so every read address is 8-byte aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a burst is at most 8 beats, so ARLEN is at most 7"
+
+[[allow]]
+what = "constant_output"
+names = ["rast_rsp_data[0]", "rast_rsp_data[1]", "rast_rsp_data[2]"]
+reason = "an entry is the byte address of a 64-bit command word, with bits [2:0] zero"
+
+# Only bit 1 of RRESP tells an error: SLVERR and DECERR have it set, OKAY and EXOKAY clear
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "bit 1 alone separates SLVERR and DECERR from OKAY and EXOKAY"
