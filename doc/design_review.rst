@@ -29,12 +29,12 @@ First review
      - The B-step release stall missed setup at the slow corner by 0.2 to 1.9 ns. The budget left out the clock gate's setup, its early clock and OCV, and the new wire could only be driven by small spare cells.
      - high
      - The ``rast_release`` port register sits beside the stall hub and serves as release_d1. The hub's final OR has a tied-off spare input. Hub to clock-gate enable is held to 3.0 ns at the slow corner.
-     - ``make hub-report`` on the placed design (runs p2 and p3). The B-step sign-off run does not exist yet.
+     - ``make hub-report`` on the placed design (runs p2, p3 and p8: 2.334 ns to the gates in p8). The B-step sign-off run does not exist yet, and the clock tree of r1 clocks the gates about 2 ns before the registers, which the budget does not allow for (listed).
    * - 4
      - Insertion delay of 3.4 to 4.3 ns at the far corners, against 3.5 ns, from a clock pin on the west edge.
      - high
      - Clock pin at mid-height on the west edge, scripted clkbuf_16 trunk on met5 and met4 along the gap between the bank rows, AXI pins within 1.5 mm of the west end, rasterizer pins near the clock's height.
-     - Insertion-delay and skew report after each tree build. The tree is not built yet.
+     - The clock-tree stage reports latency at each corner after each build (r1: 3.671 ns at ss with placement parasitics, over the limit and listed), and sign-off's clocks check on the routed design (r1: mean arrival 3.172 ns at the port registers).
    * - 5
      - With a request register the first entry took six cycles.
      - medium
@@ -64,7 +64,7 @@ First review
      - With the banks at R90 their met4 supply strips run parallel to met5, so a regular met5 pitch leaves a row of banks unconnected. The SRAMs add 8 mW each at sign-off.
      - medium
      - A met5 macro grid strap for each rail over each short-edge strip pair. The grid is sized for about 145 mW.
-     - Sign-off grid, macros and ir checks. Not run yet.
+     - Sign-off grid, macros and ir checks in run r1 pass: static drop 0.97% on VPWR and 0.94% on VGND against 3%, at 127 mW.
    * - 11
      - Taps were left out of the 46% utilization, and the read-address pins addr1[8:7] sit on the port-0 edge.
      - low

@@ -96,6 +96,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - ``f2-function.rst``
+   * - r1
+     - f2bc55c (flow of 2026-12-21)
+     - scan stitching, clock tree, global and detailed route, fill, GDS, full sign-off run
+     - -0.734 (routed, extracted)
+     - -1.026
+     - -0.124 (tt)
+     - 69 tracks at SRAM edges
+     - 25,065 markers, 871 antenna nets
+     - 740,226 placed (p8)
+     - ``r1-first-route.rst``
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL

@@ -2,7 +2,7 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top placed](doc/layout.png)
+![dlp_top routed, run r1](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers (`doc/interface.rst`), and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
@@ -14,21 +14,21 @@ RTL freeze: commit f2bc55c, 59,022 cells and 598,981 um2 of cells after scan rep
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | WNS +0.556 ns after placement (placement parasitics, ideal clocks); +0.229 ns after the clock tree | p8, f2bc55c |
-| Hold at ff | >= 0 | +0.050 ns after the clock tree (placement parasitics) | p8, f2bc55c |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | WNS -0.734 ns routed and extracted, 3 endpoints; +0.556 ns after placement (placement parasitics, ideal clocks) | r1 and p8, f2bc55c |
+| Hold at ss, tt and ff | >= 0 | -0.090, -0.124 and -0.086 ns routed, on 1, 14 and 31 endpoints | r1, f2bc55c |
 | Register-port clock, 25 MHz | WNS >= 0 | +15.914 ns after placement | p8, f2bc55c |
-| Scan shift at 20 MHz | WNS >= 0 | see r1 | r1 |
-| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.671 ns max, 2.970 ns mean, after the clock tree | p8, f2bc55c |
+| Scan shift at 20 MHz | WNS >= 0 | setup met; hold as in the functional mode (the same scan hops) | r1, f2bc55c |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.671 ns max, 2.970 ns mean after the clock tree (placement parasitics); mean 3.172 ns at the port registers when routed | p8 and r1, f2bc55c |
 | AXI4 input and output budget | 6.3 ns | slack +2.703 and +3.491 ns after placement | p8, f2bc55c |
 | Rasterizer input and output budget | 4.6 ns | slack +0.556 and +3.361 ns after placement | p8, f2bc55c |
 | Register-port budget | 20 ns | slack +15.914 ns after placement | p8, f2bc55c |
 | Outline and utilization | about 1.4:1 at 46% | 1.399:1 at 46% (48% as placed) | p8, f2bc55c |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | p8, f2bc55c |
-| Routing layers | met1 to met5 | see r1 | r1 |
-| Static IR drop | <= 3% per rail | see r1 | r1 |
+| Routing layers | met1 to met5 | met1 to met5; 25,065 markers left by sign-off's checker, 871 antenna violations | r1, f2bc55c |
+| Static IR drop | <= 3% per rail | 0.97% VPWR, 0.94% VGND at 127 mW | r1, f2bc55c |
 | Spare cells | >= 2% of cell area, a group within 150 um of every cell | 3.18% (225 groups), 137 um | p8, f2bc55c |
 | Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.334 ns; 144 free-map pins up to 5.179 ns | p8, f2bc55c |
-| Scan chains | 8, stitched by placement, each shifting | 7 x 1,585 core_clk flops and 137 reg_clk flops, all shift | p8, f2bc55c |
+| Scan chains | 8, stitched by placement, each shifting | 7 x 1,585 core_clk flops and 137 reg_clk flops, all shift on the final netlist | r1, f2bc55c |
 | Triangle rate | <= 4.0 cycles a triangle | 4.0 | f3, f2bc55c |
 | Append rate | >= 4.0 a cycle, 8 lanes | 8.0 | f3, f2bc55c |
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f3, f2bc55c |
