@@ -143,6 +143,14 @@ structure and crossings failed only for lack of configuration: the register port
 
 The hold misses are scan hops between lanes and a lane's copy register, which no repair reached after detailed routing; the setup miss is the reader's read-flag loop. An ECO stage on the routed database (``repair_timing`` on extracted wires, then incremental routing) was not written in this session. The electrical misses are the scan enable's loads, whose slew the stages after placement no longer repair because case analysis holds the net constant, and the reader's capture registers, which drive long wires.
 
-DECKS_SECTION
+The decks ran on the streamed GDS:
+
+.. code-block:: text
+
+   FAIL  lvs          9 of 10 items passed, 1598 s
+           fail shorts: 757 shorts: VPWR [_059_/VPB (1673.71, 784.72)] with VGND [_059_/VNB (1673.71, 784.72)] with net5702 [_059_/A (1673.71, 784.72)], ...
+           note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+
+The KLayout deck (sky130A_mr.drc) was still running when this record was written, 35 minutes after it started, with the via rules done and metal 2 to 5 to come, so the run had not reached its verdict and runs/signoff.csv was not yet written. The listed misses do not include DRC for that reason.
 
 The project's own checks on the same database: ``scripts/scan_shift`` shifts every chain of the final netlist (PASS, seven chains of 1,585 flops and one of 137). ``scripts/clock_report.tcl`` gave core_clk a mean of 1.788 ns and a maximum of 1.996 ns at ss, against sign-off's mean of 3.172 ns at the port registers, so its figures are not used until the difference is found. ``make signoff`` was not run from a clean checkout in this session; the stages above take about 80 minutes together with the sign-off run.
