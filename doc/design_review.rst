@@ -64,7 +64,7 @@ First review
      - With the banks at R90 their met4 supply strips run parallel to met5, so a regular met5 pitch leaves a row of banks unconnected. The SRAMs add 8 mW each at sign-off.
      - medium
      - A met5 macro grid strap for each rail over each short-edge strip pair. The grid is sized for about 145 mW.
-     - Sign-off grid, macros and ir checks in run r1 pass: static drop 0.97% on VPWR and 0.94% on VGND against 3%, at 127 mW.
+     - Sign-off grid, macros and ir checks in run r1 pass: static drop 0.97% on VPWR and 0.94% on VGND against 3%, at 199 mW.
    * - 11
      - Taps were left out of the 46% utilization, and the read-address pins addr1[8:7] sit on the port-0 edge.
      - low

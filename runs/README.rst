@@ -103,7 +103,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - -1.026
      - -0.124 (tt)
      - 69 tracks at SRAM edges
-     - 25,065 markers, 871 antenna nets
+     - 25,065 router markers, 6,205 DRC markers, 757 LVS shorts, 871 antenna nets
      - 740,226 placed (p8)
      - ``r1-first-route.rst``
    * - f1

@@ -129,9 +129,9 @@ Passed: lock, design, size, bench, equiv, coverage, grid, macros, gatesim (20 of
    * - Static IR drop, VPWR and VGND
      - 3%
      - 0.97% and 0.94%
-   * - Power of the instances at the workload (sum of power/instances.tsv)
+   * - Power at the workload, the SRAMs' 8 mW each included
      - 
-     - 127 mW
+     - 199.0 mW
    * - Router markers
      - 0
      - 18,241 at the router; 25,065 by sign-off's checker, 17,161 of them shorts (12,951 on met1)
@@ -151,6 +151,13 @@ The decks ran on the streamed GDS:
            fail shorts: 757 shorts: VPWR [_059_/VPB (1673.71, 784.72)] with VGND [_059_/VNB (1673.71, 784.72)] with net5702 [_059_/A (1673.71, 784.72)], ...
            note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
 
-The KLayout deck (sky130A_mr.drc) was still running when this record was written, 35 minutes after it started, with the via rules done and metal 2 to 5 to come, so the run had not reached its verdict and runs/signoff.csv was not yet written. The listed misses do not include DRC for that reason.
+   FAIL  drc          3 of 17 items passed, 3129 s
+           fail rule/m1.2: 3857 of 'm1.2 : min. m1 spacing : 0.14um' at (2343.66, 1968.05) in dlp_top, ...
+           fail rule/m2.2: 1531 of 'm2.2 : min. m2 spacing : 0.14um' ...
+           fail rule/m3.2: 313, rule/m1.7: 276, rule/m2.7: 130, rule/m1.1: 33, rule/ct.2: 24, rule/m4.2: 20, rule/via.1a_b: 12, rule/m3.1: 4, rule/m3.7: 4, rule/npc.2: 1
+   figures: ... synth_cells=59013 die_area_um2=7.1433e+06 core_area_um2=7.0293e+06 cell_area_um2=7.8547e+05 wire_length_um=4.9352e+06 power_mw=199.03 period_ns=11.574
+   SIGNOFF FAIL dlp_top (not signed off): 20 passed; failed: structure, crossings, routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The whole run took 3,143 s at 14 jobs, most of it in DRC (52 minutes) and LVS (27 minutes). Its figures are in ``runs/signoff.csv`` (``--record``).
 
 The project's own checks on the same database: ``scripts/scan_shift`` shifts every chain of the final netlist (PASS, seven chains of 1,585 flops and one of 137). ``scripts/clock_report.tcl`` gave core_clk a mean of 1.788 ns and a maximum of 1.996 ns at ss, against sign-off's mean of 3.172 ns at the port registers, so its figures are not used until the difference is found. ``make signoff`` was not run from a clean checkout in this session; the stages above take about 80 minutes together with the sign-off run.

@@ -24,8 +24,8 @@ RTL freeze: commit f2bc55c, 59,022 cells and 598,981 um2 of cells after scan rep
 | Register-port budget | 20 ns | slack +15.914 ns after placement | p8, f2bc55c |
 | Outline and utilization | about 1.4:1 at 46% | 1.399:1 at 46% (48% as placed) | p8, f2bc55c |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | p8, f2bc55c |
-| Routing layers | met1 to met5 | met1 to met5; 25,065 markers left by sign-off's checker, 871 antenna violations | r1, f2bc55c |
-| Static IR drop | <= 3% per rail | 0.97% VPWR, 0.94% VGND at 127 mW | r1, f2bc55c |
+| Routing layers | met1 to met5 | met1 to met5; 25,065 router markers, 6,205 DRC markers, 757 LVS shorts, 871 antenna violations | r1, f2bc55c |
+| Static IR drop | <= 3% per rail | 0.97% VPWR, 0.94% VGND at 199 mW | r1, f2bc55c |
 | Spare cells | >= 2% of cell area, a group within 150 um of every cell | 3.18% (225 groups), 137 um | p8, f2bc55c |
 | Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.334 ns; 144 free-map pins up to 5.179 ns | p8, f2bc55c |
 | Scan chains | 8, stitched by placement, each shifting | 7 x 1,585 core_clk flops and 137 reg_clk flops, all shift on the final netlist | r1, f2bc55c |
