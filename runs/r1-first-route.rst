@@ -160,4 +160,4 @@ The decks ran on the streamed GDS:
 
 The whole run took 3,143 s at 14 jobs, most of it in DRC (52 minutes) and LVS (27 minutes). Its figures are in ``runs/signoff.csv`` (``--record``).
 
-The project's own checks on the same database: ``scripts/scan_shift`` shifts every chain of the final netlist (PASS, seven chains of 1,585 flops and one of 137). ``scripts/clock_report.tcl`` gave core_clk a mean of 1.788 ns and a maximum of 1.996 ns at ss, against sign-off's mean of 3.172 ns at the port registers, so its figures are not used until the difference is found. ``make signoff`` was not run from a clean checkout in this session; the stages above take about 80 minutes together with the sign-off run.
+The project's own checks on the same database: ``scripts/scan_shift`` shifts every chain of the final netlist (PASS, seven chains of 1,585 flops and one of 137). ``scripts/clock_report.tcl`` gave core_clk a mean of 1.788 ns and a maximum of 1.996 ns at ss, against sign-off's mean of 3.172 ns at the port registers, so its figures are not used until the difference is found. ``make signoff`` was not run from a clean checkout in this session. From synthesis to GDS the stages of p8 and r1 took about 75 minutes, and the sign-off run 52 more.

@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit f2bc55c, and run p8 took it through placement with +0.556 ns of setup slack at the slow corner (placement parasitics, ideal clocks). The same database was then stitched into eight scan chains, given the scripted clock tree, routed and streamed to GDS in run r1, and judged by a full sign-off run in both modes at all three corners. Every item that fails stands in `signoff/pending` with its figure, and the runs behind each figure are in `runs/`. `dlp_top` is one flat level, so flat timing across a hierarchy does not apply. `make signoff` has not yet been run end to end from a clean checkout; r1's stages and its sign-off run took about 80 minutes together. The B step has not started.
+The design is not signed off. The RTL is frozen at commit f2bc55c, and run p8 took it through placement with +0.556 ns of setup slack at the slow corner (placement parasitics, ideal clocks). The same database was then stitched into eight scan chains, given the scripted clock tree, routed and streamed to GDS in run r1, and judged by a full sign-off run in both modes at all three corners. Every item that fails stands in `signoff/pending` with its figure, and the runs behind each figure are in `runs/`. `dlp_top` is one flat level, so flat timing across a hierarchy does not apply. `make signoff` has not yet been run end to end from a clean checkout; from synthesis to GDS r1's stages took about 75 minutes, and its sign-off run 52 more. The B step has not started.
 
 RTL freeze: commit f2bc55c, 59,022 cells and 598,981 um2 of cells after scan replacement (synthesis of p8). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3136 x 2241 um and a die of 3157 x 2263 um, which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
