@@ -66,8 +66,13 @@ foreach net [$block getNets] {
 }
 puts "droute: $unrouted unrouted nets"
 
-# Write the database in every case, so that a failed route can be looked at
+# Write the database and go on to fill and GDS with markers left, so that sign-off
+# judges them in its routing, antenna, DRC and LVS checks; an unrouted net stops
+# the flow, since the layout would then lack a connection that no check names.
 write_stage 5_2_route
-if {$violations || $unrouted || $antennas} {
-    error "droute: $violations routing violations, $unrouted unrouted nets, $antennas antenna violations"
+if {$unrouted} {
+    error "droute: $unrouted unrouted nets"
+}
+if {$violations || $antennas} {
+    puts "droute: WARNING $violations routing violations and $antennas antenna violations left to sign-off"
 }
