@@ -18,7 +18,7 @@ RTL := $(wildcard rtl/*.sv)
 SDC := $(wildcard constraints/*.sdc)
 
 # Stage recipes read the tools' exit status through a pipe
-$(FLOW_DIR)/%.odb $(FLOW_DIR)/6_final.gds ci-flow flow-report: SHELL := /bin/bash
+$(FLOW_DIR)/%.odb $(FLOW_DIR)/6_final.gds ci-flow flow-report groute-probe: SHELL := /bin/bash
 
 # Run one stage in OpenROAD with its log
 define stage
@@ -107,6 +107,14 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_3_stitch.odb flow/cts.tcl flow/corners.tcl
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/corners.tcl
 	$(call stage,groute)
 
+# Global-route probe for comparing placements: capacity kept back on every layer,
+# no non-default rules, three rounds of rip-up, no limit on overflow
+groute-probe: $(FLOW_DIR)/4_cts.odb
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	FLOW_DIR=$(FLOW_ABS) GROUTE_PROBE=1 GROUTE_ADJUSTMENTS="0.3 0.25 0.1 0.1 0.1" \
+	    $(OPENROAD) flow/groute.tcl 2>&1 | tee $(FLOW_DIR)/logs/groute_probe.log; \
+	    exit $${PIPESTATUS[0]}
+
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl
 	$(call stage,droute)
 
@@ -121,7 +129,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	echo "== flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.log; \
 	exit $$status
 
-.PHONY: stitch cts groute route final gds clock-report clock-report-bad scan-shift scan-shift-bad
+.PHONY: stitch cts groute groute-probe route final gds clock-report clock-report-bad scan-shift scan-shift-bad
 stitch: $(FLOW_DIR)/3_3_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb

@@ -20,11 +20,18 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # route on p8 overflowed by 3,776 tracks in the gap and over banks 2 and 6; at zero it
 # left 69, one track each, at SRAM edges where the pins are reached. met5 keeps 0.1,
 # since at zero the router stops counting the power straps against it.
-set_global_routing_layer_adjustment met1 0.0
-set_global_routing_layer_adjustment met2 0.0
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
-set_global_routing_layer_adjustment met5 0.1
+set adjustments {0.0 0.0 0.0 0.0 0.1}
+if {[info exists ::env(GROUTE_ADJUSTMENTS)]} {
+    set adjustments $::env(GROUTE_ADJUSTMENTS)
+}
+foreach layer {met1 met2 met3 met4 met5} adjustment $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+puts "groute: layer adjustments $adjustments"
+
+# A probe (GROUTE_PROBE=1) compares placements: it takes every non-default rule off,
+# runs three rounds of rip-up, sets no limit on overflow and writes 5_1_probe
+set probe [expr {[info exists ::env(GROUTE_PROBE)] && $::env(GROUTE_PROBE)}]
 
 # Keep a free site beside every tie cell in each legalization, since conb_1 beside
 # some cells breaks npc.2
@@ -35,7 +42,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # rounds again after each, which took global route past 40 minutes on p8.
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    if {$rule ne "NULL" && ($probe || [string match CTS_NDR_* [$rule getName]])} {
         $net setNonDefaultRule NULL
     }
 }
@@ -64,11 +71,24 @@ proc congestion {{picture ""}} {
     set cell_use [lrepeat [expr {$columns * $rows}] 0.0]
     set cell_capacity [lrepeat [expr {$columns * $rows}] 0.0]
     set cell_overflow [lrepeat [expr {$columns * $rows}] 0]
+
+    # Overflow more than 10 um inside an SRAM is the grid counting the macro's own
+    # obstructions against the reduced capacity, and no wire goes there
+    set inner {}
+    set margin [expr {10 * $::dbu}]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend inner [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+                [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+        }
+    }
     foreach name {met1 met2 met3 met4 met5} {
         set layer [$::tech findLayer $name]
         set capacity 0.0
         set usage 0.0
         set overflow 0.0
+        set outside 0.0
         for {set x 0} {$x < $columns} {incr x} {
             for {set y 0} {$y < $rows} {incr y} {
                 set available [$grid getCapacity $layer $x $y]
@@ -80,14 +100,27 @@ proc congestion {{picture ""}} {
                 lset cell_capacity $index [expr {[lindex $cell_capacity $index] + $available}]
                 if {$used > $available} {
                     set overflow [expr {$overflow + $used - $available}]
+                    set gx [lindex $xs $x]
+                    set gy [lindex $ys $y]
+                    set in_macro 0
+                    foreach box $inner {
+                        lassign $box x0 y0 x1 y1
+                        if {$gx >= $x0 && $gx <= $x1 && $gy >= $y0 && $gy <= $y1} {
+                            set in_macro 1
+                            break
+                        }
+                    }
+                    if {!$in_macro} {
+                        set outside [expr {$outside + $used - $available}]
+                    }
                     lset cell_overflow $index 1
                     lappend hot [list [expr {$used - $available}] $name \
                         [expr {[lindex $xs $x] / double($::dbu)}] [expr {[lindex $ys $y] / double($::dbu)}]]
                 }
             }
         }
-        puts [format "groute: %-5s use %5.1f%%, overflow %.0f" $name \
-            [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}] $overflow]
+        puts [format "groute: %-5s use %5.1f%%, overflow %.0f, %.0f of it outside the SRAMs" $name \
+            [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}] $overflow $outside]
         set total [expr {$total + $overflow}]
     }
     foreach spot [lrange [lsort -real -decreasing -index 0 $hot] 0 9] {
@@ -140,7 +173,7 @@ proc write_heatmap {path columns rows use capacity overflow} {
 # here once overflow persists. Note that the router then drops the rule of a congested
 # clock net and starts the rounds again, so a run that overflows can take hours.
 set start [clock seconds]
-global_route -congestion_iterations 10 -congestion_report_file $reports/congestion.rpt \
+global_route -congestion_iterations [expr {$probe ? 3 : 10}] -congestion_report_file $reports/congestion.rpt \
     -allow_congestion -verbose
 puts "groute: global route took [expr {[clock seconds] - $start}] s"
 set overflow [congestion $reports/congestion.png]
@@ -149,7 +182,7 @@ set overflow [congestion $reports/congestion.png]
 # was a single track in a grid cell at an SRAM edge, where the global grid counts the
 # pin's own tracks as blocked. More than that is congestion to be fixed in placement.
 set overflow_limit 100
-if {$overflow > $overflow_limit} {
+if {!$probe && $overflow > $overflow_limit} {
     error "groute: global route overflows by $overflow tracks, see $reports/congestion.rpt"
 } elseif {$overflow > 0} {
     puts "groute: WARNING $overflow tracks of overflow left to the detailed router"
@@ -175,4 +208,4 @@ report_slack "on global-route wires"
 # setup already meets after the clock tree, so no repair runs at this stage.
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_stage 5_1_grt
+write_stage [expr {$probe ? {5_1_probe} : {5_1_grt}}]

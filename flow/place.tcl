@@ -48,9 +48,101 @@ puts "place: repair before placement took [expr {[clock seconds] - $start}] s"
 # Place at 50% local density. Cells fill only about 17% of the free rows, so a
 # target near that would spread every unit over the die and stretch its wires. The
 # timing-driven mode is left off: at this size it took 20 minutes against 2.
+set density 0.5
+if {[info exists ::env(PLACE_DENSITY)]} {
+    set density $::env(PLACE_DENSITY)
+}
 set start [clock seconds]
-global_placement -density 0.5 -skip_io
+global_placement -density $density -skip_io
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Spread a group of cells evenly over a fence, keeping their order in x and in y
+proc fit_into_fence {insts x0 y0 x1 y1} {
+    set count [llength $insts]
+    set margin [expr {2 * $::dbu}]
+    foreach axis {0 1} low [list $x0 $y0] high [list $x1 $y1] {
+        set order [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] $axis] }]]
+        set span [expr {$high - $low - 2 * $margin}]
+        set rank 0
+        foreach entry $order {
+            set inst [lindex $entry 0]
+            set location [$inst getLocation]
+            lset location $axis [expr {round($low + $margin + ($rank + 0.5) / $count * $span)}]
+            $inst setLocation {*}$location
+            incr rank
+        }
+    }
+}
+
+# Optionally fence each lane and its free map into its half of a street, on its
+# bank's side, as the plan draws them (LANE_FENCES=1, run p10). Off by default: the
+# lanes share the broadcast of the window edges and pointers from traverse, so that
+# in the streets their wires cross the bank rows, and global route's wirelength
+# rose from 6.03 to 8.19 m and its overflow outside the SRAMs from 5,069 to 33,115
+# tracks against the free placement (p8).
+# The placer diverges with fences (GPL-0307), since it counts some 93,000 dummy
+# sites into each fence's fixed area, and the legalizer crashes on them when it pads
+# the tie cells. So each lane is placed free and then spread evenly over its fence,
+# and no fence is kept in the database.
+if {[info exists ::env(LANE_FENCES)] && $::env(LANE_FENCES)} {
+    set core [$block getCoreArea]
+    set gap_clearance [expr {10 * $dbu}]
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set column [expr {$lane % 4}]
+        set west [lindex [dict get $columns [expr {$column & 2}]] 1]
+        set east [lindex [dict get $columns [expr {$column | 1}]] 0]
+        set middle [expr {($west + $east) / 2}]
+        if {$column % 2} {
+            set x0 $middle
+            set x1 $east
+        } else {
+            set x0 $west
+            set x1 $middle
+        }
+        if {$lane < 4} {
+            set y0 [expr {$gap_middle + $gap_clearance}]
+            set y1 [lindex [dict get $rows 0] 1]
+        } else {
+            set y0 [$core yMin]
+            set y1 [expr {$gap_middle - $gap_clearance}]
+        }
+        set prefix "g_lane\\\[$lane\\\]."
+        set lane_cells {}
+        set map_cells {}
+        set lane_area 0.0
+        set map_area 0.0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string equal -length [string length $prefix] $prefix $name]} {
+                continue
+            }
+            set master [$inst getMaster]
+            set area [expr {double([$master getWidth]) * [$master getHeight]}]
+            if {[string match *.u_freemap/* $name]} {
+                lappend map_cells $inst
+                set map_area [expr {$map_area + $area}]
+            } else {
+                lappend lane_cells $inst
+                set lane_area [expr {$lane_area + $area}]
+            }
+        }
+
+        # Keep the free map whole at the gap end of the fence, since its allocation
+        # search spans the map's 63 flags and misses the clock when stretched (-2.263 ns
+        # when spread with its lane over the whole fence)
+        set map_height [expr {round(($y1 - $y0) * $map_area / ($map_area + $lane_area))}]
+        if {$lane < 4} {
+            fit_into_fence $map_cells $x0 $y0 $x1 [expr {$y0 + $map_height}]
+            fit_into_fence $lane_cells $x0 [expr {$y0 + $map_height}] $x1 $y1
+        } else {
+            fit_into_fence $map_cells $x0 [expr {$y1 - $map_height}] $x1 $y1
+            fit_into_fence $lane_cells $x0 $y0 $x1 [expr {$y1 - $map_height}]
+        }
+        puts [format "place: lane %d, %d cells moved into %.1f %.1f %.1f %.1f, its free map's %d into %.0f um at the gap end" \
+            $lane [llength $lane_cells] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+            [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [llength $map_cells] [expr {$map_height / double($dbu)}]]
+    }
+}
 
 # Move a group of cells to a spot given in database units; detailed placement
 # later finds them legal sites around it

@@ -106,6 +106,46 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 25,065 router markers, 6,205 DRC markers, 757 LVS shorts, 871 antenna nets
      - 740,226 placed (p8)
      - ``r1-first-route.rst``
+   * - p9
+     - 7d54fc7 (``LANE_FENCES=1``, free maps spread with their lanes)
+     - detailed placement, placement parasitics
+     - -2.263
+     - not read (21 endpoints)
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - ``p10-lane-fences.rst``
+   * - p10
+     - 7d54fc7 (``LANE_FENCES=1``)
+     - clock tree, global-route probe
+     - -0.774 at placement, -0.323 after the tree
+     - -0.9 after the tree
+     - -0.088 (ff, after the tree)
+     - 72,505 (probe), 33,115 outside the SRAMs
+     - not routed
+     - 
+     - ``p10-lane-fences.rst``
+   * - p11
+     - 7d54fc7 (``PLACE_DENSITY=0.4``)
+     - clock tree, global-route probe
+     - +0.040 after the tree
+     - 0
+     - +0.050 (ff, after the tree)
+     - 23,512 (probe), 5,947 outside the SRAMs
+     - not routed
+     - 
+     - ``p10-lane-fences.rst``
+   * - p12
+     - 7d54fc7 (routability mode)
+     - clock tree, global-route probe
+     - as p8
+     - as p8
+     - as p8
+     - 24,158 (probe, as p8), 5,069 outside the SRAMs
+     - not routed
+     - 
+     - ``p10-lane-fences.rst``
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL
