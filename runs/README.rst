@@ -107,7 +107,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 740,226 placed (p8)
      - ``r1-first-route.rst``
    * - p9
-     - 7d54fc7 (``LANE_FENCES=1``, free maps spread with their lanes)
+     - 2ee4c09 (``LANE_FENCES=1``, free maps spread with their lanes)
      - detailed placement, placement parasitics
      - -2.263
      - not read (21 endpoints)
@@ -117,7 +117,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - ``p10-lane-fences.rst``
    * - p10
-     - 7d54fc7 (``LANE_FENCES=1``)
+     - 2ee4c09 (``LANE_FENCES=1``)
      - clock tree, global-route probe
      - -0.774 at placement, -0.323 after the tree
      - -0.9 after the tree
@@ -127,7 +127,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - ``p10-lane-fences.rst``
    * - p11
-     - 7d54fc7 (``PLACE_DENSITY=0.4``)
+     - 2ee4c09 (``PLACE_DENSITY=0.4``)
      - clock tree, global-route probe
      - +0.040 after the tree
      - 0
@@ -137,7 +137,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - ``p10-lane-fences.rst``
    * - p12
-     - 7d54fc7 (routability mode)
+     - 2ee4c09 with ``-routability_driven``
      - clock tree, global-route probe
      - as p8
      - as p8
