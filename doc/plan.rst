@@ -212,6 +212,8 @@ Floorplan
 
 Each SRAM has pins on all four edges. Port 0 (din0, wmask0, addr0) sits on one long edge and one short edge, and port 1 (dout1, addr1) on the other long edge and the other short edge. The banks stand at R90, long edges vertical, in two rows of four. In each row two pairs face each other across a lane street with their port-0 edges, so a street holds the lanes and free maps of its four banks, two in each row. The port-1 edges face read channels, which hold each bank's read address register and capture flops. The port-0 short edges face the gap between the rows, where the lanes' clock gates sit at the ends of the streets, the stall hub sits at the east end and the clock trunk runs. The pointer SRAM, also at R90, and the reader sit in an east band next to the rasterizer pins. Fetch, decode, setup and traverse sit in the west half of a north band under the AXI pins, and the register port at the west edge.
 
+The lanes are not held in their streets. About 200 nets from traverse load a register in every lane, so with each lane fenced into its half of a street those buses cross the bank rows, and a global-route probe gave 33,115 tracks of overflow outside the SRAMs against 5,069 for the free placement, which gathers the lanes around the gap and the middle street (runs p9 to p12). The streets would serve only with a register stage for each street on those buses.
+
 First sizes are 250 um streets, 100 um read channels, 80 um outer channels and a 150 um gap between the rows, which gives a field of about 2,430 x 1,520 um, a north band of about 630 um and an east band of about 580 um. SRAM edges keep at least 60 um from each other, and an SRAM edge either lies on the core boundary or 14 um or more inside it, so that the rows beside it get taps. Channels under 100 um carry a partial placement blockage.
 
 Power grid

@@ -2,7 +2,13 @@
 
 source flow/load.tcl
 source flow/corners.tcl
+
+# Add a typical scene, where sign-off holds clock-pin slew to 150 ps. It takes the
+# slow corner's wire RC, which leaves some margin.
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 load_corners
+define_scene tt -liberty [list sky130_fd_sc_hd__tt_025C_1v80 [get_name [get_libs ${::sram}_*]]]
+
 read_stage 3_3_stitch
 fast_rc
 
@@ -56,8 +62,11 @@ foreach iterm $sram_pins {
 
 # Place a clock buffer at a point given in database units
 set clock_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-proc add_buffer {name x y input output} {
-    set inst [odb::dbInst_create $::block $::clock_buffer $name]
+proc add_buffer {name x y input output {master ""}} {
+    if {$master eq ""} {
+        set master $::clock_buffer
+    }
+    set inst [odb::dbInst_create $::block $master $name]
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -185,6 +194,13 @@ clock_tree_synthesis -clk_nets [join $tree_roots] -root_buf sky130_fd_sc_hd__clk
     -sink_clustering_enable -repair_clock_nets
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
+# Estimate clock wires on met3 and met4 from here on. The router takes clocks from
+# met3 up and finds few free met5 tracks, and met5's low resistance hid up to 0.5 ns
+# of delay on long tap nets that r1 routed on met3. The tree builder itself keeps
+# met4 and met5: sized with met3, its trees came out 0.3 ns later at the far end.
+set_wire_rc -clock -layers {met3 met4}
+set_wire_rc -corner ff -clock -layers {met3 met4}
+
 # Drop the root buffer that the tree builder puts behind each tap, which repeats the
 # tap buffer and cost about 0.4 ns at the slow corner. Behind each gate the root
 # buffer stays but moves next to the gate, so that the gate drives only its input.
@@ -268,6 +284,425 @@ estimate_parasitics -placement
 repair_design
 puts "cts: repair of slew and capacitance took [expr {[clock seconds] - $start}] s"
 
+# Time the tree with propagated clocks while it is trimmed below
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency of every core_clk register clock pin by scene, as the port budgets take it
+proc register_latencies {} {
+    sta::worst_slack_cmd max
+    set found [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match spare_* $name]} {
+            continue
+        }
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $times core_clk]} {
+            dict set found $name [dict get $times core_clk]
+        }
+    }
+    return $found
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Find the registers on port paths: those that a timed input reaches and those that
+# start a path to an output. The resets are bounded by set_max_delay and the test
+# inputs held by case analysis, so neither has a port register.
+set held {core_rst_n reg_rst_n scan_mode scan_en}
+set port_inputs [lmap port [all_inputs -no_clocks] { expr {[get_name $port] in $held ? [continue] : $port} }]
+set register_of [dict create]
+set pin_of [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set register_of [get_full_name [$pin instance]] [get_full_name $pin]
+    dict set pin_of [get_full_name $pin] $pin
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[catch {get_full_name [$pin instance]} instance] || ![dict exists $register_of $instance]} {
+        continue
+    }
+    dict set port_registers [dict get $register_of $instance] 1
+}
+set port_registers [dict keys $port_registers]
+puts "cts: [llength $port_registers] registers on port paths"
+
+# Report how far the port registers of core_clk lie from its mean arrival, at each
+# scene, against the 0.5 ns that the specification allows with macros
+proc report_port_skew {} {
+    set latencies [register_latencies]
+    foreach scene {ss tt ff} {
+        set average [mean [lmap {pin times} $latencies { dict get $times $scene }]]
+        set worst 0.0
+        set worst_pin ""
+        set over 0
+        set count 0
+        foreach pin $::port_registers {
+            if {![dict exists $latencies $pin]} {
+                continue
+            }
+            incr count
+            set offset [expr {[dict get $latencies $pin $scene] - $average}]
+            if {abs($offset) > 0.5e-9} {
+                incr over
+            }
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+                set worst_pin $pin
+            }
+        }
+        puts [format "cts: port registers at %s: mean arrival %.3f ns, farthest %+.3f ns (%s), %d of %d over 0.5 ns" \
+            $scene [expr {$average * 1e9}] [expr {$worst * 1e9}] $worst_pin $over $count]
+    }
+}
+
+# Slew of a pin's rising and falling edge at one scene, in seconds. The report
+# string gives it in the session's unit of nanoseconds.
+proc pin_slew {pin scene} {
+    set vertex [lindex [$pin vertices] 0]
+    set scenes [list [sta::find_scene $scene]]
+    expr {1e-9 * max([sta::Vertex_slew_scenes_string $vertex rise $scenes max 0 6], \
+        [sta::Vertex_slew_scenes_string $vertex fall $scenes max 0 6])}
+}
+
+# Register and SRAM clock pins, spares left out
+proc clock_pins {} {
+    lmap pin [concat [all_registers -clock_pins] [get_pins -hierarchical *u_macro/clk*]] {
+        expr {[string match spare_* [get_full_name $pin]] ? [continue] : $pin}
+    }
+}
+
+# Report the slowest clock pin at each scene
+proc report_clock_slew {} {
+    sta::worst_slack_cmd max
+    foreach scene {ss tt ff} {
+        set worst 0.0
+        set worst_pin ""
+        set over 0
+        foreach pin [clock_pins] {
+            set slew [pin_slew $pin $scene]
+            if {$slew > 0.15e-9} {
+                incr over
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        puts [format "cts: clock-pin slew at %s: worst %.1f ps (%s), %d pins over 150 ps" \
+            $scene [expr {$worst * 1e12}] $worst_pin $over]
+    }
+}
+
+# Tree cells: clock buffers and lane clock gates
+proc is_tree_cell {inst} {
+    regexp {__clkbuf_|__sdlclkp_} [[$inst getMaster] getName]
+}
+
+# Mean location of the cells of some terminals
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] left bottom
+        incr x $left
+        incr y $bottom
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# Split the nets whose clock pins are slow at tt. A leaf net is cut in two across
+# its longer side, and the new half gets a copy of the leaf buffer on the same input,
+# so the latency stays. Where registers hang on a net that also drives buffers, they
+# get a buffer of their own beside them, fed from the same input as the net's driver.
+set split_count 0
+proc split_slow_nets {limit} {
+    sta::worst_slack_cmd max
+    set slow [dict create]
+    foreach pin [clock_pins] {
+        if {[pin_slew $pin tt] > $limit} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict set slow [$net getId] $net
+        }
+    }
+    foreach net [dict values $slow] {
+        set driver [[$net getFirstOutput] getInst]
+        set sinks {}
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[is_tree_cell [$iterm getInst]]} {
+                incr buffers
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        set index [incr ::split_count]
+        set new_net [odb::dbNet_create $::block clock_split_${index}_net]
+        $new_net setSigType CLOCK
+        set input [expr {[$driver findITerm A] eq "NULL" ? $net : [[$driver findITerm A] getNet]}]
+        if {$buffers == 0 && [llength $sinks] > 1 && $input ne $net} {
+            set box [$net getTermBBox]
+            set axis [expr {[$box dx] > [$box dy] ? 0 : 1}]
+            set sinks [lsort -integer -command [list compare_location $axis] $sinks]
+            set half [expr {[llength $sinks] / 2}]
+            set moved [lrange $sinks $half end]
+            lassign [centre $moved] x y
+            add_buffer clock_split_$index $x $y $input $new_net [$driver getMaster]
+            $driver setLocation {*}[centre [lrange $sinks 0 [expr {$half - 1}]]]
+        } else {
+            set moved $sinks
+            lassign [centre $moved] x y
+            add_buffer clock_split_$index $x $y $input $new_net
+        }
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+    }
+    return [dict size $slow]
+}
+
+proc compare_location {axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+}
+
+# Rising latency of a pin at ss, in seconds
+proc latency_ss {pin} {
+    dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk ss
+}
+
+# Driving pin of a pin's net, and the input pin of a clock buffer
+proc driver_of {pin} {
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+            return $other
+        }
+    }
+    return ""
+}
+
+proc buffer_input {inst} {
+    if {![string match *__clkbuf_* [get_name [$inst cell]]]} {
+        return ""
+    }
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] eq "input"} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Move clock pins to a new net, and remove a buffer of an earlier round that has no
+# loads left
+proc move_pins {iterms net} {
+    set old [[lindex $iterms 0] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    if {[llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy [[$old getFirstOutput] getInst]
+        odb::dbNet_destroy $old
+    }
+}
+
+proc new_clock_net {} {
+    set net [odb::dbNet_create $::block clock_port_[incr ::balance_count]_net]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Bring each port register to within limit of the mean arrival at ss. Registers of
+# one leaf that arrive late move, as a group, to a new buffer fed from the tree net
+# whose arrival, plus a buffer's delay, comes closest to the mean. Groups that pick
+# the same net share a branch buffer beside them, in parallel with that net's
+# driver, so that the tree net above gains one load rather than several long ones.
+# Registers that arrive early get a buffer in front of them. A clkbuf_16 that drives
+# a few registers beside it takes about 0.35 ns at ss.
+set balance_count 0
+set buffer_delay 0.35e-9
+proc balance_port_registers {early_limit late_limit} {
+    set latencies [register_latencies]
+    set average [mean [lmap {pin times} $latencies { dict get $times ss }]]
+    set groups [dict create]
+    foreach name $::port_registers {
+        if {![dict exists $latencies $name]} {
+            continue
+        }
+        set offset [expr {[dict get $latencies $name ss] - $average}]
+        if {$offset >= -$early_limit && $offset <= $late_limit} {
+            continue
+        }
+        set pin [dict get $::pin_of $name]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend groups [list [$net getId] [expr {$offset > 0}]] [list $pin $offset]
+    }
+    set moved 0
+    set branches [dict create]
+    dict for {key members} $groups {
+        lassign $key id late
+        set pins [lmap member $members { lindex $member 0 }]
+        set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+        set offset [mean [lmap member $members { lindex $member 1 }]]
+        set net [[lindex $iterms 0] getNet]
+        if {!$late} {
+            set new_net [new_clock_net]
+            add_buffer [regsub {_net$} [$new_net getName] ""] {*}[centre $iterms] $net $new_net \
+                [$::db findMaster sky130_fd_sc_hd__clkbuf_4]
+            puts [format "cts: %d port registers %+.3f ns from the mean on %s get a delay buffer" \
+                [llength $pins] [expr {$offset * 1e9}] [$net getName]]
+            move_pins $iterms $new_net
+            incr moved
+            continue
+        }
+        set input [buffer_input [[driver_of [lindex $pins 0]] instance]]
+        set best ""
+        set best_error [expr {abs($offset) - 0.05e-9}]
+        while {$input ne ""} {
+            set error [expr {[latency_ss $input] + $::buffer_delay - $average}]
+            if {abs($error) < abs($best_error)} {
+                set best [[sta::sta_to_db_pin $input] getNet]
+                set best_error $error
+            }
+            set upper [driver_of $input]
+            set input [expr {$upper eq "" ? "" : [buffer_input [$upper instance]]}]
+        }
+        if {$best eq ""} {
+            puts [format "cts: %d late port registers on %s have no earlier tree net" [llength $pins] [$net getName]]
+            continue
+        }
+        dict lappend branches [$best getId] [list $best $iterms $offset $best_error]
+    }
+    dict for {id entries} $branches {
+        set target [lindex $entries 0 0]
+        set feed $target
+        set driver [[$target getFirstOutput] getInst]
+        if {[llength $entries] > 1 && [$driver findITerm A] ne "NULL"} {
+            set feed [new_clock_net]
+            add_buffer [regsub {_net$} [$feed getName] ""] {*}[centre [concat {*}[lmap entry $entries { lindex $entry 1 }]]] \
+                [[$driver findITerm A] getNet] $feed
+        }
+        foreach entry $entries {
+            lassign $entry target iterms offset expected
+            set new_net [new_clock_net]
+            add_buffer [regsub {_net$} [$new_net getName] ""] {*}[centre $iterms] $feed $new_net
+            puts [format "cts: %d port registers %+.3f ns from the mean move from %s to a branch beside %s, expected %+.3f ns" \
+                [llength $iterms] [expr {$offset * 1e9}] [[[lindex $iterms 0] getNet] getName] [$target getName] \
+                [expr {$expected * 1e9}]]
+            move_pins $iterms $new_net
+            incr moved
+        }
+    }
+    return $moved
+}
+
+report_port_skew
+report_clock_slew
+
+# Register clock pins below a tree net, by the names that the timer gives them
+proc tree_registers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+# Delay each tap whose registers arrive, on average, more than limit ahead of the
+# mean at ss, by a buffer between the tap and its tree
+proc balance_taps {limit round} {
+    set latencies [register_latencies]
+    set average [mean [lmap {pin times} $latencies { dict get $times ss }]]
+    set delayed 0
+    foreach name [dict keys $::tap_delays] {
+        set net [$::block findNet [dict get $::tap_delays $name]]
+        set times [lmap pin [tree_registers $net] { expr {[dict exists $latencies $pin] ? [dict get $latencies $pin ss] : [continue]} }]
+        set offset [expr {[mean $times] - $average}]
+        puts [format "cts: %s tree of %d registers arrives %+.3f ns from the mean at ss" $name [llength $times] [expr {$offset * 1e9}]]
+        if {$offset >= -$limit} {
+            continue
+        }
+        set tap [[$net getFirstOutput] getInst]
+        set below [odb::dbNet_create $::block ${name}_delayed_${round}_net]
+        $below setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $below
+            }
+        }
+        add_buffer ${name}_delay_$round {*}[$tap getLocation] $net $below
+        dict set ::tap_delays $name [$below getName]
+        incr delayed
+    }
+    return $delayed
+}
+
+# Delay the taps whose trees run more than 0.3 ns early, at most twice each, so that
+# fewer port registers need buffers of their own. The limit is loose because r1's
+# routed tree clocked the reader registers under tap 2 0.6 ns later than any
+# estimate here, and a delayed tap 2 took them to +0.4 ns at global route.
+set tap_delays [dict create]
+foreach net $tap_nets {
+    dict set tap_delays [$net getName] [$net getName]
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set count [balance_taps 0.30e-9 $round]
+    puts "cts: tap round $round delayed $count taps"
+    if {$count == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# Balance the port registers to the mean arrival at ss, to 0.25 ns for late ones and
+# 0.40 ns for early ones. r1's routed tree put late registers up to 0.5 ns further
+# from the mean than this estimate, and early ones about 0.1 ns.
+for {set round 1} {$round <= 4} {incr round} {
+    set count [balance_port_registers 0.40e-9 0.25e-9]
+    puts "cts: balance round $round moved $count groups of port registers"
+    if {$count == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# Split slow clock nets, the delay buffers among them, until every clock pin is
+# under 100 ps at tt. The routed leaves along the read channels came out up to 1.4
+# times slower than this estimate, against the 150 ps limit.
+for {set round 1} {$round <= 3} {incr round} {
+    set count [split_slow_nets 0.10e-9]
+    puts "cts: slew round $round split $count clock nets"
+    if {$count == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
 # Time the built tree. The port budgets count from the mean clock arrival, which
 # the SDC finds once the tree is marked built.
 set ::clock_tree_built 1
@@ -310,6 +745,9 @@ proc report_latency {} {
     }
 }
 report_latency
+
+report_port_skew
+report_clock_slew
 
 # Check that every register and SRAM clock pin hangs on a built tree: clocked through
 # a tree buffer, with the clock propagated
@@ -385,6 +823,8 @@ estimate_parasitics -placement
 
 # Figures of the finished stage
 report_latency
+report_port_skew
+report_clock_slew
 report_clock_skew -setup -scenes ss -digits 3
 report_clock_skew -hold -scenes ff -digits 3
 report_slack "after repair"
