@@ -118,6 +118,11 @@ groute-probe: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl
 	$(call stage,droute)
 
+# Timing and electrical ECO on the routed database. Not yet on the way to GDS: on
+# r1's route its detailed route stopped with DRT-1231 (a pin without access point).
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(SDC)
+	$(call stage,eco)
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl
 	$(call stage,finish)
 
@@ -129,11 +134,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	echo "== flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.log; \
 	exit $$status
 
-.PHONY: stitch cts groute groute-probe route final gds clock-report clock-report-bad scan-shift scan-shift-bad
+.PHONY: stitch cts groute groute-probe route eco final gds clock-report clock-report-bad scan-shift scan-shift-bad
 stitch: $(FLOW_DIR)/3_3_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 

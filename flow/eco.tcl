@@ -1,0 +1,337 @@
+# Timing and electrical ECO
+
+source flow/load.tcl
+source flow/corners.tcl
+load_corners
+set ::clock_tree_built 1
+read_stage 5_2_route
+fast_rc
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+set cells_before [llength [$block getInsts]]
+set stage_start [clock seconds]
+
+# Rename each net that has the name of an instance, as the final stage does. The
+# SPEF reader takes such a net's inner nodes for pins of the instance and drops
+# them, which left the clock trunk and taps without wires.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from instances"
+
+# Extract the routed wires with the kit's rules, maximum for the slow corner and
+# minimum for the fast one, as sign-off does, and annotate each corner. Extraction
+# rewrites every wire and drops the router's patches, so the wires are copied aside
+# first and put back after it, and its segments are removed.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 routed
+proc extract_corners {} {
+    set start [clock seconds]
+    suppress_message ODB 62
+    set copies {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set copy [odb::dbWire_create $::block]
+            $copy append $wire
+            lappend copies $net $copy
+        }
+    }
+    foreach {scene bound} {ss max ff min} {
+        extract_parasitics -ext_model_file $::rules.$bound.calibre
+        write_spef $::flow_dir/5_3_eco_$scene.spef
+        read_spef -corner $scene $::flow_dir/5_3_eco_$scene.spef
+    }
+
+    $::block destroyParasitics [$::block getNets]
+    foreach {net copy} $copies {
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net] append $copy
+        odb::dbWire_destroy $copy
+    }
+    unsuppress_message ODB 62
+
+    # Read the constraints again. The port budgets count from the register whose
+    # clock arrives nearest the mean, which the SDC picks from the parasitics that
+    # it finds; picked on unannotated wires, it moved r1's port paths by 0.25 ns.
+    read_sdc constraints/func.sdc
+    if {[llength $::unmatched]} {
+        error "constraints match nothing: [join $::unmatched {; }]"
+    }
+    puts "eco: extraction of both corners took [expr {[clock seconds] - $start}] s"
+}
+
+# Slack at both corners, and the slew and capacitance violators
+proc report_figures {label} {
+    set ss [sta::find_scene ss]
+    set ff [sta::find_scene ff]
+    set figures [dict create \
+        setup_wns [expr {[sta::worst_slack_scene $ss max] * 1e9}] \
+        setup_tns [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e9}] \
+        hold_ss [expr {[sta::worst_slack_scene $ss min] * 1e9}] \
+        hold_ss_tns [expr {[sta::total_negative_slack_scene_cmd $ss min] * 1e9}] \
+        hold_ff [expr {[sta::worst_slack_scene $ff min] * 1e9}] \
+        hold_ff_tns [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e9}] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]]
+    puts [format "eco: %s: setup WNS %.3f ns, TNS %.3f ns at ss" $label \
+        [dict get $figures setup_wns] [dict get $figures setup_tns]]
+    puts [format "eco: %s: hold WNS %.3f ns, TNS %.3f ns at ss; WNS %.3f ns, TNS %.3f ns at ff" $label \
+        [dict get $figures hold_ss] [dict get $figures hold_ss_tns] \
+        [dict get $figures hold_ff] [dict get $figures hold_ff_tns]]
+    puts [format "eco: %s: %d slew and %d capacitance violations" $label \
+        [dict get $figures slew] [dict get $figures capacitance]]
+    return $figures
+}
+
+# Report the routed design as the functional mode times it
+extract_corners
+set before [report_figures "before repair"]
+report_checks -path_delay max -scenes ss -format end -group_path_count 10
+report_checks -path_delay min -scenes {ss ff} -format end -group_path_count 20
+
+# Take the global router's view of the routed nets, so that it follows each edit
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+set_global_routing_layer_adjustment met5 0.1
+set start [clock seconds]
+global_route -start_incremental
+puts "eco: incremental global route set up in [expr {[clock seconds] - $start}] s"
+
+# Record every cell and the pins of every signal net
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+proc signal_nets {} {
+    lmap net [$::block getNets] { expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net} }
+}
+set connections [dict create]
+foreach net [signal_nets] {
+    dict set connections [$net getName] [net_pins $net]
+}
+
+# Case analysis holds scan_en and scan_mode constant, and repair skips a constant
+# net. Lift it for the repairs, so that the scan enable's loads get their slew and
+# the shift paths their hold.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+# Repair slew and capacitance
+set start [clock seconds]
+repair_design
+puts "eco: repair of slew and capacitance took [expr {[clock seconds] - $start}] s"
+
+# Repair setup at the slow corner. On r1 this extraction read endpoints up to 23 ps
+# better than sign-off's, so the repair aims 50 ps above zero.
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.05 -max_passes 500
+puts "eco: setup repair took [expr {[clock seconds] - $start}] s"
+
+# Repair hold at both corners with 80 ps of margin. Sign-off also times hold at the
+# typical corner, where r1 read up to 41 ps below the worse of ss and ff (SRAM
+# inputs, whose view is typical only), and this extraction read hold up to 16 ps
+# better than sign-off's.
+set start [clock seconds]
+repair_timing -hold -hold_margin 0.08
+puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
+
+# Find the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+    }
+}
+puts "eco: [llength $changed] cells new or resized, [expr {[llength [$block getInsts]] - $cells_before}] added"
+
+# Legalize only those. Every other movable cell is locked for the placer and
+# released after it.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set locked {}
+set movable [dict create]
+foreach name $changed {
+    dict set movable $name [[$block findInst $name] getLocation]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set start [clock seconds]
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: detailed placement took [expr {[clock seconds] - $start}] s"
+check_placement -verbose
+
+# Report the cell that legalization moved furthest
+set farthest ""
+set distance 0
+foreach name $changed {
+    set inst [$block findInst $name]
+    lassign [dict get $movable $name] x y
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) > $distance} {
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        set farthest $name
+    }
+}
+puts [format "eco: %s moved furthest in legalization, %.1f um" $farthest [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+
+# Collect the nets whose pins changed, and those of every cell that moved
+set touched [dict create]
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+proc touch_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set ::touched [$net getName] $net
+        }
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+        continue
+    }
+    lassign [dict get $placed $name] master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        incr moved
+        touch_nets $inst
+    }
+}
+puts "eco: $moved cells moved, [dict size $touched] nets to route again"
+
+# Remove the wires of those nets and route them again
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets removed"
+# Accept the overflow that the first global route left at the SRAM edges, as
+# groute.tcl does. Without that the incremental route stops on it (GRT-0232).
+set start [clock seconds]
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
+puts "eco: incremental global route took [expr {[clock seconds] - $start}] s"
+
+# Count the markers in a router report
+proc count_violations {path} {
+    set count 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+# Take the markers that the detailed route left as the starting point. A route that
+# left none has no report.
+set markers_before 0
+if {[file exists $reports/route_drc.rpt]} {
+    set markers_before [count_violations $reports/route_drc.rpt]
+}
+puts "eco: $markers_before router markers before the ECO"
+
+# Route on the session's threads. The rounds are bounded, since on a route with
+# markers left every round reworks all of them; ECO_ROUTE_ITERATIONS sets the bound.
+set iterations 10
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+    set iterations $::env(ECO_ROUTE_ITERATIONS)
+}
+set start [clock seconds]
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
+puts "eco: detailed route of $iterations rounds at [ord::thread_count] threads took [expr {[clock seconds] - $start}] s"
+set markers [count_violations $reports/eco_drc.rpt]
+puts "eco: $markers router markers after the ECO"
+
+# Repair antennas on a clean route only, since each round reroutes its nets
+set antennas -1
+if {$markers == 0} {
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    if {$antennas > 0} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
+        set markers [count_violations $reports/eco_drc.rpt]
+        set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    }
+    puts "eco: $markers router markers and $antennas antenna violations after antenna repair"
+}
+
+# Find signal nets that have pins to join but no wire
+set unrouted 0
+foreach net [signal_nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+        if {$unrouted <= 10} {
+            puts "eco: [$net getName] has no wire"
+        }
+    }
+}
+puts "eco: $unrouted unrouted nets"
+
+# Write the database before extraction
+write_stage 5_3_eco
+
+# Report the repaired design as the functional mode times it, with the test pins
+# held again by the constraints
+extract_corners
+set after [report_figures "after repair"]
+report_checks -path_delay max -scenes ss -format end -group_path_count 10
+report_checks -path_delay min -scenes {ss ff} -format end -group_path_count 20
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added in [expr {[clock seconds] - $stage_start}] s"
+
+# Refuse a result that lost routes, dirtied the route, or made timing worse
+set faults {}
+if {$unrouted} {
+    lappend faults "$unrouted unrouted nets"
+}
+if {$markers > $markers_before} {
+    lappend faults "$markers router markers against $markers_before before"
+}
+if {$antennas > 0} {
+    lappend faults "$antennas antenna violations"
+}
+foreach key {setup_wns hold_ss hold_ff} {
+    if {[dict get $after $key] < min(0.0, [dict get $before $key])} {
+        lappend faults [format "%s %.3f ns against %.3f ns before" $key [dict get $after $key] [dict get $before $key]]
+    }
+}
+foreach key {slew capacitance} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+        lappend faults "[dict get $after $key] $key violations against [dict get $before $key] before"
+    }
+}
+if {[llength $faults]} {
+    error "eco: [join $faults {; }]"
+}
