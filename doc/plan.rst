@@ -214,7 +214,7 @@ Each SRAM has pins on all four edges. Port 0 (din0, wmask0, addr0) sits on one l
 
 The lanes are not held in their streets. About 200 nets from traverse load a register in every lane, so with each lane fenced into its half of a street those buses cross the bank rows, and a global-route probe gave 33,115 tracks of overflow outside the SRAMs against 5,069 for the free placement, which gathers the lanes around the gap and the middle street (runs p9 to p12). The streets would serve only with a register stage for each street on those buses.
 
-First sizes are 250 um streets, 100 um read channels, 80 um outer channels and a 150 um gap between the rows, which gives a field of about 2,430 x 1,520 um, a north band of about 630 um and an east band of about 580 um. SRAM edges keep at least 60 um from each other, and an SRAM edge either lies on the core boundary or 14 um or more inside it, so that the rows beside it get taps. Channels under 100 um carry a partial placement blockage.
+First sizes were 250 um streets, 100 um read channels, 80 um outer channels and a 150 um gap between the rows. Run r1 left a third of its router markers where the read channel between columns 1 and 2 meets the gap, so the layout now has a 180 um read channel there and a 250 um gap, which cut the global-route overflow outside the SRAMs from 5,069 to 789 tracks in a probe (p14). That gives a field of about 2,530 x 1,620 um, a north band of about 570 um and an east band of about 610 um. SRAM edges keep at least 60 um from each other, and an SRAM edge either lies on the core boundary or 14 um or more inside it, so that the rows beside it get taps. Channels under 100 um carry a partial placement blockage.
 
 Power grid
 ----------
@@ -228,7 +228,7 @@ Scan and spare cells
 
 Every flop is a scan flop, in eight chains ordered by placement. Chains 0 to 6 hold core-domain flops and chain 7 the register-port domain, so no chain crosses a clock, and no chain ends on a synchronizer's first stage.
 
-A spare group is 2 scan flops, 2 NAND2, 2 NOR2, 2 MUX2 and 2 inverters, about 100 um2, with inputs tied. Groups are placed by region: on the centre line of every channel under 100 um, at most 280 um apart; in two columns in each lane street, at most 166 um apart; along the gap between the rows, at most 260 um apart; and on a 212 um grid elsewhere. That is about 120 groups, 12,000 um2 or 2.7% of the cell area, with a group within 150 um of every cell. Groups also sit beside the stall hub and beside the spare register. A script measures both figures on the placed design.
+A spare group is 2 scan flops, 2 NAND2, 2 NOR2, 2 MUX2 and 2 inverters, about 100 um2, with inputs tied. Groups are placed by region: on the centre line of every channel under 100 um and of the read channel between columns 1 and 2, at most 280 um apart; in two columns in each lane street, at most 166 um apart; along the gap between the rows, at most 260 um apart; and on a 212 um grid elsewhere. That is about 120 groups, 12,000 um2 or 2.7% of the cell area, with a group within 150 um of every cell. Groups also sit beside the stall hub and beside the spare register. A script measures both figures on the placed design.
 
 B step
 ------

@@ -60,11 +60,15 @@ set sram_height [expr {[$sram_master getWidth] / double($dbu)}]
 # Channels of the field. Streets hold two lanes and free maps on each side, read
 # channels the read address registers and capture flops, and the gap between the
 # rows the clock trunk, the lane clock gates and the stall hub.
+# The read channel between columns 1 and 2 and the gap are wider than the plan's
+# first sizes (100 and 150 um): r1 left a third of its router markers where the two
+# meet, and a global-route probe put 5,069 tracks of overflow outside the SRAMs
+# with the first sizes, 2,299 with 140 and 200 um, and 789 with these (p14).
 set west_channel 80.0
 set street 250.0
-set read_channel 100.0
+set read_channel 180.0
 set outer_channel 80.0
-set gap 150.0
+set gap 250.0
 set south_channel 50.0
 
 # Keep both long edges of an SRAM about 8 um clear of the grid's met4 straps (1.6 um

@@ -68,6 +68,11 @@ lappend spots {*}[spots_along $west_middle $top_y $west_middle $top_top 280]
 set south_middle [expr {($core_y0 + $bottom_y) / 2}]
 lappend spots {*}[spots_along $core_x0 $south_middle $field_east $south_middle 280]
 
+# Read channel between columns 1 and 2, through the gap: the centre line, every
+# 280 um at most
+set read_middle [expr {([lindex [dict get $columns 1] 1] + [lindex [dict get $columns 2] 0]) / 2}]
+lappend spots {*}[spots_along $read_middle $bottom_y $read_middle $top_top 280]
+
 # Lane streets: two columns each, every 166 um at most
 foreach {west east} {0 1 2 3} {
     set street_x0 [lindex [dict get $columns $west] 1]
@@ -120,6 +125,20 @@ for {set y [expr {$core_y0 + 106}]} {$y < $core_y1} {set y [expr {$y + 212}]} {
     }
 }
 
+# Move a point that lies over an SRAM to the nearest edge of its keepout, where the
+# legalizer will put a cell that repair left there
+proc outside_keepout {x y} {
+    foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set edges [list [list [expr {$x - $x0}] [expr {$x0 - 5}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 5}] $y] \
+                [list [expr {$y - $y0}] $x [expr {$y0 - 5}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 5}]]]
+            return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+        }
+    }
+    return [list $x $y]
+}
+
 # Add a group wherever a cell is still more than 150 um from one, as a last resort
 # for the corners that the regions leave out
 set added 0
@@ -131,6 +150,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lassign [outside_keepout $x $y] x y
     if {![near_spot $x $y 140]} {
         lappend spots [list $x $y]
         incr added

@@ -360,6 +360,10 @@ foreach inst $cells {
     }
     if {$nearest > 150000} {
         incr uncovered
+        if {$uncovered <= 5} {
+            puts [format "check_floorplan: %s at %.1f %.1f um is %.1f um from a spare group" \
+                [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$nearest / 1000.0}]]
+        }
     } else {
         set farthest [expr {max($farthest, $nearest)}]
     }
