@@ -166,6 +166,26 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 
      - ``p14-channels.rst``
+   * - r2
+     - 7d54fc7
+     - ``make signoff`` from a clean checkout: layout as r1, full sign-off run, the project's checks
+     - -0.734 (routed, extracted)
+     - -1.026
+     - -0.124 (tt)
+     - 69 tracks at SRAM edges
+     - 25,065 router markers, 6,224 DRC markers, 757 LVS shorts, 871 antenna nets
+     - 785,466 (sign-off's count, 70,425 cells)
+     - ``r2-clean-rebuild.rst``
+   * - r3
+     - 913db83
+     - wider channels, balanced clock tree, global and detailed route, fill, GDS, sign-off without function, DRC and LVS
+     - +0.145 (routed, extracted)
+     - 0
+     - +0.017 (ff)
+     - 0
+     - 17,472 router markers, 810 antenna nets; DRC and LVS not run
+     - 785,746 (sign-off's count, 70,300 cells)
+     - ``r3-route.rst``
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL

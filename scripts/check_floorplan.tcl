@@ -58,6 +58,11 @@ set spare_area 0.0
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Leave out the fill and decaps of a final database, which fill every free site
+    if {[$master getType] eq "CORE_SPACER" || [regexp {__(decap|fill)_} [$master getName]]} {
+        continue
+    }
     set used [expr {$used + [area_of $master]}]
     if {[$master isBlock]} {
         lappend macros $inst

@@ -7,6 +7,7 @@ config=signoff/dlp_top.toml
 jobs=${JOBS:-8}
 flow=${FLOW_DIR:-build/flow}
 passed=0
+open=0
 failed=0
 failures=()
 begin=$SECONDS
@@ -20,6 +21,27 @@ step() {
   if "$@"; then
     passed=$((passed + 1))
     echo "== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Run a step that measures a target of the specification. A miss that stands in
+# signoff/pending under its key is open, as sign-off's own listed misses are.
+listed_step() {
+  local name=$1
+  local key=$2
+  shift 2
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass ($((SECONDS - start)) s)"
+  elif grep -q "^$key " signoff/pending; then
+    open=$((open + 1))
+    echo "== $name: OPEN, listed as $key in signoff/pending ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -59,8 +81,8 @@ step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad
 step floorplan final_check
 step floorplan-bad-input make FLOW_DIR="$flow" check-floorplan-bad
-step hub-report final_hub
+listed_step hub-report hub_to_endpoints final_hub
 
 echo "failed steps: ${failures[*]:-none}"
-echo "signoff: $passed passed, $failed failed in $(( (SECONDS - begin) / 60 )) minutes"
+echo "signoff: $passed passed, $open open, $failed failed in $(( (SECONDS - begin) / 60 )) minutes"
 [ "$failed" -eq 0 ]

@@ -2,32 +2,34 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top routed, run r1](doc/layout.png)
+![dlp_top routed, run r3](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers (`doc/interface.rst`), and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit f2bc55c, and run p8 took it through placement with +0.556 ns of setup slack at the slow corner (placement parasitics, ideal clocks). The same database was then stitched into eight scan chains, given the scripted clock tree, routed and streamed to GDS in run r1, and judged by a full sign-off run in both modes at all three corners. Every item that fails stands in `signoff/pending` with its figure, and the runs behind each figure are in `runs/`. `dlp_top` is one flat level, so flat timing across a hierarchy does not apply. `make signoff` has not yet been run end to end from a clean checkout; from synthesis to GDS r1's stages took about 75 minutes, and its sign-off run 52 more. The B step has not started.
+The design is not signed off. The RTL is frozen at commit f2bc55c. Run r3 (flow of commit 913db83) takes it through placement, scan stitching, the scripted clock tree, routing and GDS, and meets setup (+0.145 ns at ss) and hold (+0.017 ns at ff) in both modes at all three corners on extracted parasitics, with the port registers and clock-pin slew within their limits. Its route still has 17,472 router markers and 810 antenna nets, and the scan enable's slew is over the limit, so sign-off leaves routing, antenna and electrical open; DRC, LVS and the function checks were not run on r3. Every item that fails stands in `signoff/pending` with its figure, and the runs behind each figure are in `runs/`. `dlp_top` is one flat level, so flat timing across a hierarchy does not apply.
+
+`make signoff` was run from a clean checkout of commit 7d54fc7 as run r2: it rebuilt r1's layout exactly and ended `SIGNOFF OPEN` with 23 checks passing, in 9,657 s (161 minutes) on 8 threads: 6,212 s for the layout, 3,030 s for the sign-off run and 415 s for the project's checks. The flow changes since then (wider channels, the clock tree's balancing, the spare placement, the ECO stage) have not run through `make signoff` from a clean checkout. The ECO stage (`make eco`) is not on the way to GDS yet: on r1's route its detailed route stopped with DRT-1231. The B step has not started.
 
 RTL freeze: commit f2bc55c, 59,022 cells and 598,981 um2 of cells after scan replacement (synthesis of p8). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3136 x 2241 um and a die of 3157 x 2263 um, which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | WNS -0.734 ns routed and extracted, 3 endpoints; +0.556 ns after placement (placement parasitics, ideal clocks) | r1 and p8, f2bc55c |
-| Hold at ss, tt and ff | >= 0 | -0.090, -0.124 and -0.086 ns routed, on 1, 14 and 31 endpoints | r1, f2bc55c |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | WNS +0.145 ns routed and extracted (r2 on the first floorplan: -0.734 ns) | r3, 913db83 |
+| Hold at ss, tt and ff | >= 0 | +0.266, +0.065 and +0.017 ns routed (r2: -0.090, -0.124 and -0.086 ns) | r3, 913db83 |
 | Register-port clock, 25 MHz | WNS >= 0 | +15.914 ns after placement | p8, f2bc55c |
-| Scan shift at 20 MHz | WNS >= 0 | setup met; hold as in the functional mode (the same scan hops) | r1, f2bc55c |
-| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.671 ns max, 2.970 ns mean after the clock tree (placement parasitics); mean 3.172 ns at the port registers when routed | p8 and r1, f2bc55c |
+| Scan shift at 20 MHz | WNS >= 0 | setup +1.916 ns, hold +0.017 ns at the worst corner | r3, 913db83 |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.806 ns max, 2.998 ns mean after the clock tree (placement parasitics); mean 3.020 ns when routed; port registers within 0.471 ns of it | r3, 913db83 |
 | AXI4 input and output budget | 6.3 ns | slack +2.703 and +3.491 ns after placement | p8, f2bc55c |
 | Rasterizer input and output budget | 4.6 ns | slack +0.556 and +3.361 ns after placement | p8, f2bc55c |
 | Register-port budget | 20 ns | slack +15.914 ns after placement | p8, f2bc55c |
-| Outline and utilization | about 1.4:1 at 46% | 1.399:1 at 46% (48% as placed) | p8, f2bc55c |
+| Outline and utilization | about 1.4:1 at 46% | 1.399:1 at 46% (48.6% as routed) | r3, 913db83 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | p8, f2bc55c |
-| Routing layers | met1 to met5 | met1 to met5; 25,065 router markers, 6,205 DRC markers, 757 LVS shorts, 871 antenna violations | r1, f2bc55c |
-| Static IR drop | <= 3% per rail | 0.97% VPWR, 0.94% VGND at 199 mW | r1, f2bc55c |
-| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 3.18% (225 groups), 137 um | p8, f2bc55c |
-| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.334 ns; 144 free-map pins up to 5.179 ns | p8, f2bc55c |
+| Routing layers | met1 to met5 | met1 to met5; 17,472 router markers and 810 antenna nets (r3); 6,224 DRC markers and 757 LVS shorts (r2, 7d54fc7) | r3, 913db83 |
+| Static IR drop | <= 3% per rail | 1.00% at 200.4 mW | r3, 913db83 |
+| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 2.31% (175 groups); three cells that the clock tree added at 151 to 160 um | r3, 913db83 |
+| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.927 ns; 35 free-map pins up to 4.820 ns (r2: 2.362 ns; 73 pins up to 5.162 ns) | r3, 913db83 |
 | Scan chains | 8, stitched by placement, each shifting | 7 x 1,585 core_clk flops and 137 reg_clk flops, all shift on the final netlist | r1, f2bc55c |
 | Triangle rate | <= 4.0 cycles a triangle | 4.0 | f3, f2bc55c |
 | Append rate | >= 4.0 a cycle, 8 lanes | 8.0 | f3, f2bc55c |
