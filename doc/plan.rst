@@ -228,7 +228,7 @@ Scan and spare cells
 
 Every flop is a scan flop, in eight chains ordered by placement. Chains 0 to 6 hold core-domain flops and chain 7 the register-port domain, so no chain crosses a clock, and no chain ends on a synchronizer's first stage.
 
-A spare group is 2 scan flops, 2 NAND2, 2 NOR2, 2 MUX2 and 2 inverters, about 100 um2, with inputs tied. Groups are placed by region: on the centre line of every channel under 100 um and of the read channel between columns 1 and 2, at most 280 um apart; in two columns in each lane street, at most 166 um apart; along the gap between the rows, at most 260 um apart; and on a 212 um grid elsewhere. That is about 120 groups, 12,000 um2 or 2.7% of the cell area, with a group within 150 um of every cell. Groups also sit beside the stall hub and beside the spare register. A script measures both figures on the placed design.
+A spare group is 2 scan flops, 2 NAND2, 2 NOR2, 2 MUX2 and 2 inverters, about 100 um2, with inputs tied. Groups are placed by region: on the centre line of every channel under 100 um, of the read channel between columns 1 and 2 and of the outer channel beside the pointer SRAM, at most 280 um apart; in two columns in each lane street and in two lines along the gap between the rows, at most 166 um apart; and on a 212 um grid elsewhere. A cell that is still more than 130 um from a group gets one of its own, which leaves room for the cells that the clock tree and repair add later. That is about 120 groups, 12,000 um2 or 2.7% of the cell area, with a group within 150 um of every cell. Groups also sit beside the stall hub and beside the spare register. A script measures both figures on the placed design.
 
 B step
 ------

@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
     if {[regexp {^g_bank\\\[([0-9]+)\\\]\.} [$inst getName] -> bank]} {
         dict set columns [expr {$bank % 4}] [list $x0 $x1]
         dict set rows [expr {$bank / 4}] [list $y0 $y1]
+    } elseif {[string match u_pointer_sram/* [$inst getName]]} {
+        set pointer_x0 $x0
     }
 }
 set core [$block getCoreArea]
@@ -73,6 +75,11 @@ lappend spots {*}[spots_along $core_x0 $south_middle $field_east $south_middle 2
 set read_middle [expr {([lindex [dict get $columns 1] 1] + [lindex [dict get $columns 2] 0]) / 2}]
 lappend spots {*}[spots_along $read_middle $bottom_y $read_middle $top_top 280]
 
+# Outer channel between column 3 and the pointer SRAM, where the tree puts the SRAM
+# clock buffers: the centre line, every 280 um at most
+set outer_middle [expr {([lindex [dict get $columns 3] 1] + $pointer_x0) / 2}]
+lappend spots {*}[spots_along $outer_middle $bottom_y $outer_middle $top_top 280]
+
 # Lane streets: two columns each, every 166 um at most
 foreach {west east} {0 1 2 3} {
     set street_x0 [lindex [dict get $columns $west] 1]
@@ -83,9 +90,12 @@ foreach {west east} {0 1 2 3} {
     }
 }
 
-# Gap between the rows: the centre line, every 260 um at most
+# Gap between the rows: two lines, every 166 um at most, since the gap is 250 um tall
 set gap_middle [expr {($bottom_top + $top_y) / 2}]
-lappend spots {*}[spots_along $core_x0 $gap_middle $field_east $gap_middle 260]
+foreach offset {-60 60} {
+    set y [expr {$gap_middle + $offset}]
+    lappend spots {*}[spots_along $core_x0 $y $field_east $y 166]
+}
 
 # Beside the stall hub and beside the spare register
 proc centre_of {pattern} {
@@ -139,7 +149,7 @@ proc outside_keepout {x y} {
     return [list $x $y]
 }
 
-# Add a group wherever a cell is still more than 150 um from one, as a last resort
+# Add a group wherever a cell is still more than 130 um from one, as a last resort
 # for the corners that the regions leave out
 set added 0
 foreach inst [$block getInsts] {
@@ -151,7 +161,7 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     lassign [outside_keepout $x $y] x y
-    if {![near_spot $x $y 140]} {
+    if {![near_spot $x $y 130]} {
         lappend spots [list $x $y]
         incr added
     }

@@ -105,4 +105,4 @@ Setup, hold and the clock checks now pass in both modes at every corner, on para
 Not checked
 -----------
 
-DRC, LVS and the function checks did not run on r3. The ECO stage was not run, and would be needed for the scan enable's slew. The floorplan check on r3's final database found three cells that the clock tree and its repair added at 151 to 160 um from a spare group (``clock_sram_2``, ``clock_sram_10``, ``wire6254``); the spare stage has since been changed for them, see the README. ``make signoff`` has not run on this flow from a clean checkout; r2 is the last such run.
+DRC, LVS and the function checks did not run on r3. The ECO stage was not run, and would be needed for the scan enable's slew. The floorplan check on r3's final database found three cells that the clock tree and its repair added at 151 to 160 um from a spare group (``clock_sram_2``, ``clock_sram_10``, ``wire6254``). The spare stage now also lines the outer channel beside the pointer SRAM, runs two lines along the taller gap and gives a group to any cell more than 130 um from one. Run p15 took r3's placement through the new spare stage and the clock tree: 199 groups, 2.63% of the cell area, every cell within 146 um, and the floorplan check passed; it was not routed. The global route's congestion picture is ``r3-congestion.png``. ``make signoff`` has not run on this flow from a clean checkout; r2 is the last such run.
