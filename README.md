@@ -28,7 +28,7 @@ RTL freeze: commit f2bc55c, 59,022 cells and 598,981 um2 of cells after scan rep
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | p8, f2bc55c |
 | Routing layers | met1 to met5 | met1 to met5; 17,472 router markers and 810 antenna nets (r3); 6,224 DRC markers and 757 LVS shorts (r2, 7d54fc7) | r3, 913db83 |
 | Static IR drop | <= 3% per rail | 1.00% at 200.4 mW | r3, 913db83 |
-| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 2.63% (199 groups), every cell within 146 um after the clock tree (r3: three cells that the tree added at 151 to 160 um) | p15, SPARECOMMIT |
+| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 2.63% (199 groups), every cell within 146 um after the clock tree (r3: three cells that the tree added at 151 to 160 um) | p15, cb1936e |
 | Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.927 ns; 35 free-map pins up to 4.820 ns (r2: 2.362 ns; 73 pins up to 5.162 ns) | r3, 913db83 |
 | Scan chains | 8, stitched by placement, each shifting | 7 x 1,585 core_clk flops and 137 reg_clk flops, all shift on the final netlist | r1, f2bc55c |
 | Triangle rate | <= 4.0 cycles a triangle | 4.0 | f3, f2bc55c |
