@@ -186,6 +186,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 17,472 router markers, 810 antenna nets; DRC and LVS not run
      - 785,746 (sign-off's count, 70,300 cells)
      - ``r3-route.rst``
+   * - p15
+     - cb1936e
+     - r3's placement through the new spare stage and the clock tree, floorplan check
+     - +0.003 after the tree
+     - 0
+     - +0.048 (ff, after the tree)
+     - not routed
+     - not routed
+     - 767,950
+     - ``r3-route.rst``
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL
