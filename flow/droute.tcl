@@ -15,18 +15,6 @@ set start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 3
 puts "droute: detailed route took [expr {[clock seconds] - $start}] s"
 
-# Count the markers left in the router's report
-proc count_violations {path} {
-    set count 0
-    set channel [open $path]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
 set violations [count_violations $reports/route_drc.rpt]
 puts "droute: $violations routing violations"
 

@@ -16,14 +16,7 @@ set stage_start [clock seconds]
 # Rename each net that has the name of an instance, as the final stage does. The
 # SPEF reader takes such a net's inner nodes for pins of the instance and drops
 # them, which left the clock trunk and taps without wires.
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "eco: $renamed nets renamed apart from instances"
+puts "eco: [rename_nets_apart] nets renamed apart from instances"
 
 # Extract the routed wires with the kit's rules, maximum for the slow corner and
 # minimum for the fast one, as sign-off does, and annotate each corner. Extraction
@@ -241,19 +234,6 @@ puts "eco: wires of $destroyed nets removed"
 set start [clock seconds]
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
 puts "eco: incremental global route took [expr {[clock seconds] - $start}] s"
-
-# Count the markers in a router report
-proc count_violations {path} {
-    set count 0
-    set channel [open $path]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
 
 # Take the markers that the detailed route left as the starting point. A route that
 # left none has no report.

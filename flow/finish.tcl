@@ -112,14 +112,7 @@ puts "finish: every supply pin is on VPWR or VGND"
 
 # Rename each net that has the name of an instance, since a Verilog netlist can't
 # hold both (the clock tree's buffers share their output nets' names)
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "finish: $renamed nets renamed apart from instances"
+puts "finish: [rename_nets_apart] nets renamed apart from instances"
 
 # Write the database and the DEF before any extraction, which drops the router's patches
 write_stage 6_final

@@ -58,6 +58,17 @@ foreach net [$block getNets] {
 }
 puts "groute: $ruled nets with a non-default rule"
 
+# Whether a point lies in one of a list of boxes
+proc inside_any {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Overflow of each layer from the router's grid; with a file name, also a picture
 # of the use of all layers in each cell of the grid, and the ten worst cells
 proc congestion {{picture ""}} {
@@ -106,26 +117,10 @@ proc congestion {{picture ""}} {
                     set overflow [expr {$overflow + $used - $available}]
                     set gx [lindex $xs $x]
                     set gy [lindex $ys $y]
-                    set in_macro 0
-                    foreach box $inner {
-                        lassign $box x0 y0 x1 y1
-                        if {$gx >= $x0 && $gx <= $x1 && $gy >= $y0 && $gy <= $y1} {
-                            set in_macro 1
-                            break
-                        }
-                    }
-                    if {!$in_macro} {
+                    if {![inside_any $inner $gx $gy]} {
                         set outside [expr {$outside + $used - $available}]
                     }
-                    set near_macro 0
-                    foreach box $outer {
-                        lassign $box x0 y0 x1 y1
-                        if {$gx >= $x0 && $gx <= $x1 && $gy >= $y0 && $gy <= $y1} {
-                            set near_macro 1
-                            break
-                        }
-                    }
-                    if {!$near_macro} {
+                    if {![inside_any $outer $gx $gy]} {
                         set ::overflow_away [expr {$::overflow_away + $used - $available}]
                     }
                     lset cell_overflow $index 1

@@ -30,3 +30,29 @@ proc write_stage {name} {
     write_db $::flow_dir/$name.odb
     puts "flow: wrote $name.odb"
 }
+
+# Count the markers in a router report
+proc count_violations {path} {
+    set count 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+# Rename each net that has the name of an instance, and return how many
+proc rename_nets_apart {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
+    return $renamed
+}
