@@ -236,9 +236,21 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - below
+   * - c4
+     - 61c9b87
+     - CI from a clean clone, as c2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
 c2 ran ``.ci/run`` the same way with ``JOBS=4``, while the detailed route of r1 used 8 other cores. Its seven steps passed in 1,001 s: function checks 327 s (survivor 13 only), the four-state check and its bad input 15 s, synthesis through detailed placement 441 s, the early sign-off run 155 s, and the floorplan check and its broken-floorplan case 63 s.
 
 c3 ran ``.ci/run`` the same way with ``JOBS=3``, while a detailed route and a second flow run used 12 other threads. Its seven steps passed in 1,140 s: function checks 407 s, the four-state check and its bad input 17 s, synthesis through detailed placement 509 s, the early sign-off run 151 s, and the floorplan check and its broken-floorplan case 56 s.
+
+c4 ran ``.ci/run`` the same way with the default ``JOBS=8`` on an otherwise idle machine. Its seven steps passed in 854 s: function checks 214 s, the four-state check and its bad input 14 s, synthesis through detailed placement 459 s, the early sign-off run 119 s, and the floorplan check and its broken-floorplan case 48 s.
