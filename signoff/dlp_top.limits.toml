@@ -96,3 +96,8 @@ max = 4.0
 [[goal]]
 figure = "bench_appends_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: cells, taps and the nine SRAMs at 46% utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 7150000
