@@ -186,6 +186,15 @@ List order
 
 A primitive's entry is the byte address of its first command word. Each tile's list holds the entries of the primitives that cover it, in display-list order, each once. The rasterizer receives them in that order, with bits [2:0] zero.
 
+Binning
+~~~~~~~
+
+The block has ``LANES`` binning lanes, 4 or 8 (see Build options), and lane l serves the tile columns c with c mod ``LANES`` = l. A primitive is binned in windows of ``LANES`` tile columns, one window a cycle. In each row of its tile range, top row first, the first window starts at the range's first column, and each later window starts ``LANES`` columns to the right, until the range's last column is passed. Every tile of a window that the primitive covers receives its entry in the same cycle, so each lane makes at most one append a cycle and the block at most ``LANES``.
+
+A primitive up to ``LANES`` tiles wide therefore takes one window a row, and a row of eight tiles takes two cycles at 4 lanes and one at 8. Every window of the tile range is binned, including a window of a TRIANGLE in which no tile passes the edge test. A primitive whose tile range is empty, and a TRIANGLE with D = 0, take no window.
+
+The entries of one primitive reach its tiles window by window in this order. The order shows in ``APPENDS`` and the free counts while a list runs, and in which tiles already hold the entry when the stall holds a primitive part way.
+
 Frames
 ------
 
@@ -285,7 +294,7 @@ List memory and the throttle
 
 Each tile column c keeps its lists in bank c mod 8, which holds 64 chunks of 8 entries. A tile takes one chunk at its first entry and one more at its 7th, 15th, 23rd entry and so on, and gives them back when the rasterizer reads the tile or the drain frees it. ``FREE_LOW`` and ``FREE_HIGH`` show the free chunks of each bank.
 
-Binning stalls while any bank's free count is at or below ``THRESHOLD``. The stall stops every append and the fetch of new bursts. It does not stop END, the closing of a frame, the rasterizer's reads or the drain. A new ``THRESHOLD`` applies from the second cycle after the write. No bank's free count goes below ``THRESHOLD`` through appends, so ``THRESHOLD`` chunks of each bank stay free. A THRESHOLD of 64 or more stalls every append.
+Binning stalls while any bank's free count is at or below ``THRESHOLD``. The stall stops every append in every lane and the fetch of new bursts. At 4 lanes each lane writes two banks (lane l writes banks l and l + 4, one of them in a cycle), and the stall holds both. It does not stop END, the closing of a frame, the rasterizer's reads or the drain. A new ``THRESHOLD`` applies from the second cycle after the write. No bank's free count goes below ``THRESHOLD`` through appends, so ``THRESHOLD`` chunks of each bank stay free. A THRESHOLD of 64 or more stalls every append.
 
 When an append waits on the stall and no frame is closing, waiting to be read, being read or being drained, no chunk can be freed. The block then latches ``LISTS_FULL`` and stops, as for any fault. A window of a primitive that has reached the binning lanes counts as a waiting append even when its edge test will pass no tile, because the lanes test it only after they take it. When the stall is up but no append waits, the fetch goes on, so that an END after the last append can still close the frame.
 
@@ -301,6 +310,13 @@ After START, JUMP, CALL or RETURN the first burst reads from the target word to 
 
 At one beat a cycle the block keeps up one TRIANGLE every four cycles for read latencies up to 12 cycles, counted from the address handshake to the first beat at the pins. Longer latencies lower the rate but change nothing else.
 
+Binning rate
+------------
+
+Binning keeps pace with the fetch while the primitives take on average no more windows than they have command words, which is four for a TRIANGLE and two for a RECT. Beyond that the lanes set the rate, at one window a cycle and at most ``LANES`` appends a cycle, and the fetch waits once the queues between decode and the lanes are full.
+
+The testbench's workload run measures the append rate as ``appends_per_cycle`` over two append phases. A phase covers one block of 4 rows by 8 columns of tiles (rows 0 to 3 and columns 0 to 7, then rows 4 to 7 and columns 8 to 15), with its tiles first filled to random levels of 0 to 7 entries and the scissor set to the block. It then has 30 units, starting on a 64-byte boundary, each of two RECTs and a TRIANGLE that cover all 32 tiles of the block. A unit is 8 command words, one burst, and needs 96 appends, which is 24 windows at 4 lanes and 12 at 8, so the lanes set the rate. In each phase the measure counts the entries of the primitives whose first word lies from the first word of unit 8 up to, but not including, the first word of unit 29 (21 units, 2,016 entries), and the cycles between the ``m_axi_rdata`` handshakes of those two words. ``appends_per_cycle`` is the entries of both phases divided by the cycles of both phases, and is expected to equal ``LANES``. The required minimum of 4.0 therefore leaves no idle lane cycle at 4 lanes.
+
 Collisions and ordering
 -----------------------
 
@@ -309,6 +325,8 @@ Collisions and ordering
 
    * - Case
      - Outcome
+   * - Entries of one primitive to different tiles
+     - Window by window, in the order of Binning. The tiles of one window receive the entry in the same cycle
    * - Allocation and free on one bank in one cycle
      - Both take effect. A chunk that the reader frees can be allocated again from the second cycle after it
    * - Software clears a ``FAULT`` bit that hardware sets in the same cycle
@@ -347,6 +365,25 @@ A reset of one domain alone leaves the other running:
 
 - ``core_rst_n`` alone. The core takes no register request until 15 cycles after its reset ends, so that an acknowledge still crossing from before the reset has settled. A request pending across the reset is then carried out on the reset values and acknowledged. A request that the core took just before the reset can be acknowledged with the data that it read then, and a write taken just before the reset is carried out again after it. An acknowledge already in the synchronizer can still raise ``reg_ack`` on one of the first two ``reg_clk`` edges after the core reset is asserted, and on no later edge while the core is in reset. An access made in the first cycle after the reset waits for the core and then completes normally.
 - ``reg_rst_n`` alone. The core keeps binning and reading. A request that has reached the core's synchronizer is carried out whole, with the address and data that it was raised with, but gets no acknowledge. An earlier request is dropped. A request that you still hold raised when the reset ends is taken as a new request, so a write can then be carried out twice. After the reset, the first request completes normally.
+
+Build options
+-------------
+
+The lane count is set when the block is built, by the macro ``DLP_LANES``, which must be defined the same for every file of the block and of the testbench. Only 4 and 8 are accepted, and any other value stops elaboration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Values
+     - Default
+     - Effect
+   * - ``DLP_LANES``
+     - 4, 8
+     - 4
+     - Binning lanes: window width, appends a cycle and the expected ``appends_per_cycle``
+
+The ports, registers, reset values, banks, chunks and list format are the same at both values.
 
 Test mode
 ---------

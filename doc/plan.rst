@@ -1,7 +1,7 @@
 Design plan
 ===========
 
-``dlp_top`` is the display-list processor and tile binner of an instrument-cluster graphics controller. It fetches a display list over AXI4, decodes it, sets up each triangle and rectangle, and appends the primitive's address to the list of every 64 x 64-pixel tile that it covers. Eight binning lanes each own one list bank, a 512 x 32 SRAM, and a ninth SRAM holds the tile pointers of two closed frames. The rasterizer reads one tile at a time. The block is implemented in sky130 with sky130_fd_sc_hd cells and nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, at 86.4 MHz. It is one flat level, because the throttle loop spans the whole macro field and a metal-only respin is simpler on one database. Flat timing across a hierarchy therefore does not apply.
+``dlp_top`` is the display-list processor and tile binner of an instrument-cluster graphics controller. It fetches a display list over AXI4, decodes it, sets up each triangle and rectangle, and appends the primitive's address to the list of every 64 x 64-pixel tile that it covers. The tile lists sit in eight list banks, each a 512 x 32 SRAM, which four or eight binning lanes write, and a ninth SRAM holds the tile pointers of two closed frames. The rasterizer reads one tile at a time. The block is implemented in sky130 with sky130_fd_sc_hd cells and nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, at 86.4 MHz. It is one flat level, because the throttle loop spans the whole macro field and a metal-only respin is simpler on one database. Flat timing across a hierarchy therefore does not apply.
 
 What the block does at its ports is specified in the interface specification. This plan covers how it is built.
 
@@ -24,11 +24,11 @@ Units
      - Scissor and panel clip, tile range, three edge equations with two shared multipliers
      - 2-entry queue, pipeline
    * - ``dlp_traverse``
-     - Steps rows and 8-column windows, one window a cycle, and broadcasts them to the lanes
-     - 2-entry queue, broadcast registers
-   * - ``dlp_lane`` x 8
-     - Registers the window beside the lane, tests its tile of it, appends to the tile's list, requests chunks
-     - 24 or 16 tile pointers of 22 bits
+     - Steps rows and windows of ``LANES`` columns, one window a cycle, and sends them to the lanes from one output register for each lane street
+     - 2-entry queue, a window register for each street
+   * - ``dlp_lane`` x ``LANES``
+     - Registers the window beside the lane, tests its tile of it, appends to the tile's list in the tile's bank, requests chunks from that bank's free map
+     - 40 tile pointers of 22 bits at 4 lanes, 24 or 16 at 8
    * - ``dlp_freemap`` x 8
      - Free map, free count and allocation candidate of one bank
      - 64 + 7 + 6 bits
@@ -48,12 +48,21 @@ Units
      - Wrappers of the SRAM, the clock gate (sky130_fd_sc_hd__sdlclkp_4), the two-flop synchronizer and the reset synchronizer
      - 
 
+Lanes and banks
+---------------
+
+``LANES``, the number of binning lanes, is a build parameter of 4 or 8, because a lane count must divide the eight banks and the requirements accept 4 to 8 lanes. The requirements plan 8 and ask for the count whose placed size comes nearest the planned 37,000 cells. Run p8 placed 67,616 cells at 8 lanes, so 4 is built until both counts have been placed and measured. The macro ``DLP_LANES`` sets ``LANES`` in ``dlp_pkg`` and defaults to 4, and any other value than 4 or 8 stops elaboration.
+
+Lane l serves the tile columns c with c mod ``LANES`` = l. A tile's bank stays c mod 8, so at 4 lanes lane l writes banks l and l + 4, and at 8 lanes bank l alone. The lane keeps the pointers of its tiles, 40 at 4 lanes (five columns of eight rows) and 24 or 16 at 8. Each bank keeps its own free map, free count, allocation candidate and threshold flag, so there are eight free maps at either count, and a lane takes chunks from the free map of the bank of the tile that it appends to. A window's columns are consecutive, so they fall in different banks, and a lane writes only one of its banks in a cycle.
+
 Data flow and throughput
 ------------------------
 
 A TRIANGLE is four command words, so a fetch of one beat a cycle gives one triangle every four cycles. Three bursts of 8 beats keep that rate up to 12 cycles of read latency at the pins. A freed buffer word passes the issue decision, the AR handshake, the R port register and the buffer write before it holds data again, so 24 words cover 12 cycles of latency plus that loop. The issue decision counts the word that decode takes in the same cycle, and each beat is written straight into its buffer entry. The word at the read pointer waits in a head register, so the 23-entry multiplexer ends at a flop and decode starts from one. A beat that arrives at an empty buffer goes straight to the head, so the first word reaches decode as early as it would without the head register.
 
-Decode feeds setup through a 2-entry queue, and setup feeds traverse through another, so a primitive that needs several windows stops the fetch only once both queues are full. Setup shares two multipliers over the four cycles of a triangle. Traverse sends one window of up to eight tile columns a cycle, starting at the primitive's first column, so any primitive up to eight tiles wide takes one window a row. Each lane registers the window beside itself, tests its tile in the next cycle and appends in the cycle after, so the window's wire across the field and the edge test each have a cycle of their own. The tile's pointer is read in the test cycle, with a bypass when the append stage writes the same tile, so that the chunk request leaves the lane a few gates after its flops. Edge values are carried as whole multiples of 1024, since every tile corner lies on a multiple of 1024 and bits 9 to 0 of an edge constant never decide a tile. Only the carry of the constant's negation is kept from them. All three lane stages sit behind the lane's clock gate and stop together on the stall. Every lane makes at most one append, which is one bank write, a cycle. A window whose tiles are all covered therefore gives 8 appends.
+Decode feeds setup through a 2-entry queue, and setup feeds traverse through another, so a primitive that needs several windows stops the fetch only once both queues are full. Setup shares two multipliers over the four cycles of a triangle. Traverse sends one window of up to ``LANES`` tile columns a cycle, starting at the primitive's first column in each row, so a primitive up to ``LANES`` tiles wide takes one window a row, and a row of eight tiles takes two cycles at 4 lanes. The window leaves traverse from one output register for each lane street, and each copy drives only the lanes of its street (see Floorplan). Each lane registers the window beside itself, tests its tile in the next cycle and appends in the cycle after, so the window's wire across the field and the edge test each have a cycle of their own. The tile's pointer is read in the test cycle, with a bypass when the append stage writes the same tile, so that the chunk request leaves the lane a few gates after its flops. Edge values are carried as whole multiples of 1024, since every tile corner lies on a multiple of 1024 and bits 9 to 0 of an edge constant never decide a tile. Only the carry of the constant's negation is kept from them. All three lane stages sit behind the lane's clock gate and stop together on the stall. Every lane makes at most one append, which is one bank write, a cycle. A window whose tiles are all covered therefore gives ``LANES`` appends.
+
+Binning keeps pace with the fetch while the primitives take on average no more windows than they have command words. At 4 lanes a TRIANGLE over two rows of eight tiles takes four windows, the most that keeps up with one triangle every four cycles. Four lanes give at most 4.0 appends a cycle, so the required 4.0 on the workload's append phases is met only if those phases keep every lane busy in every cycle.
 
 Tile lists
 ----------
@@ -84,14 +93,14 @@ Each lane keeps, for each of its tiles, a 22-bit pointer in flops:
      - next
      - Chunk taken at the seventh entry, owned while word is 7
 
-A tile whose last entry was the eighth of its chunk owns an empty tail chunk, which is freed with it. At END the slot unit copies the 160 pointers into the pointer SRAM at word {slot, tile}, one a cycle, and then clears the lanes' valid bits.
+A tile whose last entry was the eighth of its chunk owns an empty tail chunk, which is freed with it. At END the slot unit copies the 160 pointers into the pointer SRAM at word {slot, tile}, one a cycle, and then clears the lanes' valid bits. Only which lane holds a tile's pointer depends on ``LANES``.
 
 Free maps and the throttle loop
 -------------------------------
 
-Each bank has a 64-bit free map, a registered free count, a registered allocation candidate, the lowest free chunk, and a registered threshold flag. One allocation by its lane and one free by the reader can happen in a cycle. Each free is registered where it reaches the free map, because the reader sits across the field, so a freed chunk can be allocated two cycles after the reader frees it. A bank raises its flag when its free count is at or below THRESHOLD. Both possible next counts, with and without an allocation, are compared with THRESHOLD ahead of the stall, and the allocation only selects between them, so the compare is not part of the loop. A new THRESHOLD therefore applies from the second cycle after it is written. The stall hub ORs the eight flags, and the stall stops every lane's append through the lane's clock gate and its bank's chip select, the allocation, the traverse step and the issue of new bursts, all in the same cycle. Because a bank loses at most one chunk a cycle and the compare uses the registered count, no bank goes below THRESHOLD.
+Each bank has a 64-bit free map, a registered free count, a registered allocation candidate, the lowest free chunk, and a registered threshold flag. One allocation by its lane and one free by the reader can happen in a cycle. Each free is registered where it reaches the free map, because the reader sits across the field, so a freed chunk can be allocated two cycles after the reader frees it. A bank raises its flag when its free count is at or below THRESHOLD. Both possible next counts, with and without an allocation, are compared with THRESHOLD ahead of the stall, and the allocation only selects between them, so the compare is not part of the loop. A new THRESHOLD therefore applies from the second cycle after it is written. The stall hub ORs the eight flags, and the stall stops every lane's append through the lane's clock gate and the chip selects of its banks, the allocation, the traverse step and the issue of new bursts, all in the same cycle. At 4 lanes the stall holds both banks of each lane. Because a bank loses at most one chunk a cycle and the compare uses the registered count, no bank goes below THRESHOLD.
 
-The loop runs from the flag flops across the field to the hub, back across the field to each lane's clock gate and bank, and through the allocation into the select of the next flag, count and candidate. It can't be pipelined, since a stall one cycle late would let a lane allocate past the threshold. The plan allows 8.6 ns of the 11.22 ns that remain after the setup uncertainty. The hub-to-enable part is held to 3.0 ns at the slow corner, measured to each clock gate's clock pin, so that the B step can add its release stall (below).
+The loop runs from the flag flops across the field to the hub, back across the field to each lane's clock gate and banks, and through the allocation into the select of the next flag, count and candidate. It can't be pipelined, since a stall one cycle late would let a lane allocate past the threshold. The plan allows 8.6 ns of the 11.22 ns that remain after the setup uncertainty. The hub-to-enable part is held to 3.0 ns at the slow corner, measured to each clock gate's clock pin, so that the B step can add its release stall (below).
 
 The stall holds only work that takes a chunk. END, the pointer copy and the lane clear pass it, so a frame whose last append lands on the threshold still closes. When the stall is up and no append waits, a registered restart condition lets the fetch run on, so that an END that was not yet fetched still arrives. Once a fetched primitive reaches the lanes and waits, the fetch stops again. When an append waits under the same conditions, nothing can ever free a chunk, so the block latches LISTS_FULL and stops. Both conditions use the banks' flags alone.
 
@@ -203,16 +212,20 @@ Budgets count from the mean clock arrival at the registers, since the neighbours
 Size
 ----
 
-The planned size is 37,000 cells as placed. The estimate is 3,520 pointer flops, 1,560 prefetch flops, 570 free-map flops and about 2,300 other flops, so about 7,900 scan flops, and about 29,000 logic, buffer and clock cells, of which about 420 are hold buffers for the register-port clock's 1.0 ns hold uncertainty. The nine SRAMs take 9 x 683.1 x 416.54 um, or 2.56 mm2.
+The planned size is 37,000 cells as placed. The estimate, made for 8 lanes, is 3,520 pointer flops, 1,560 prefetch flops, 570 free-map flops and about 2,300 other flops, so about 7,900 scan flops, and about 29,000 logic, buffer and clock cells, of which about 420 are hold buffers for the register-port clock's 1.0 ns hold uncertainty. The nine SRAMs take 9 x 683.1 x 416.54 um, or 2.56 mm2.
+
+The pointer flops (160 tiles of 22 bits), the prefetch flops, the free-map flops (eight banks) and the hold buffers do not depend on the lane count. Each lane has its own window registers, edge tests and append stage, so at 4 lanes there are half as many, while each lane gains the choice between its two banks and their free maps. A lane's pointer multiplexer then selects among 40 tiles instead of 24 or 16, which leaves the multiplexers about the same size in total, and traverse's window output register is doubled by the street copies. The other flops and the logic cells at 4 lanes are to be measured.
 
 Utilization counts cells, taps and macros over the core area, as OpenROAD's floorplan does. At an estimated 0.45 mm2 of cells and 0.1 mm2 of taps, 46% gives a core of (0.45 + 0.1 + 2.56) / 0.46 = 6.8 mm2, or about 3,080 x 2,200 um at 1.4:1. The outline is fixed from the measured area at RTL freeze.
 
 Floorplan
 ---------
 
-Each SRAM has pins on all four edges. Port 0 (din0, wmask0, addr0) sits on one long edge and one short edge, and port 1 (dout1, addr1) on the other long edge and the other short edge. The banks stand at R90, long edges vertical, in two rows of four. In each row two pairs face each other across a lane street with their port-0 edges, so a street holds the lanes and free maps of its four banks, two in each row. The port-1 edges face read channels, which hold each bank's read address register and capture flops. The port-0 short edges face the gap between the rows, where the lanes' clock gates sit at the ends of the streets, the stall hub sits at the east end and the clock trunk runs. The pointer SRAM, also at R90, and the reader sit in an east band next to the rasterizer pins. Fetch, decode, setup and traverse sit in the west half of a north band under the AXI pins, and the register port at the west edge.
+Each SRAM has pins on all four edges. Port 0 (din0, wmask0, addr0) sits on one long edge and one short edge, and port 1 (dout1, addr1) on the other long edge and the other short edge. The banks stand at R90, long edges vertical, in two rows of four, with bank b in column b mod 4, banks 0 to 3 in the top row and banks 4 to 7 in the bottom row. In each row two pairs face each other across a lane street with their port-0 edges, street 0 between columns 0 and 1 and street 1 between columns 2 and 3, so a street holds the lanes and free maps of its four banks, two in each row. The port-1 edges face read channels, which hold each bank's read address register and capture flops. The port-0 short edges face the gap between the rows, where the lanes' clock gates sit at the ends of the streets, the stall hub sits at the east end and the clock trunk runs. The pointer SRAM, also at R90, the reader and the slot unit sit in an east band next to the rasterizer pins. Fetch, decode, setup and traverse sit in the west half of a north band under the AXI pins, and the register port at the west edge.
 
-The lanes are not held in their streets. About 200 nets from traverse load a register in every lane, so with each lane fenced into its half of a street those buses cross the bank rows, and a global-route probe gave 33,115 tracks of overflow outside the SRAMs against 5,069 for the free placement, which gathers the lanes around the gap and the middle street (runs p9 to p12). The streets would serve only with a register stage for each street on those buses.
+Lane l serves the banks of column l mod 4, so it sits in street (l mod 4) / 2, on the side of its banks. At 4 lanes its two banks stand one above the other across the gap, and the lane sits in its street at the gap, between the two banks' port-0 edges, with both free maps beside it. At 8 lanes lane l sits beside bank l at the same corner.
+
+The lanes are held in their streets, and traverse's window output register has one copy for each street. About 200 nets of the window, among them the edge values and edge steps, load a register in every lane, so from a single output register they pull every lane together. Run p10 fenced the lanes into their streets with that single register, and the buses then crossed the bank rows, where only met5 and part of met4 are free. A global-route probe gave 33,115 tracks of overflow outside the SRAMs against 5,069 for the free placement of p8, which gathers the lanes around the gap and the middle street (runs p9 to p12). Each copy drives only the lanes of its street, so a bus runs to one street instead of every lane. The copies replace the single output register and add no cycle. Flat synthesis would merge them as equal registers, so they are marked to be kept, and the synthesized netlist is checked for every copy. The overflow with lanes in their streets and street copies is to be measured.
 
 First sizes were 250 um streets, 100 um read channels, 80 um outer channels and a 150 um gap between the rows. Run r1 left a third of its router markers where the read channel between columns 1 and 2 meets the gap, so the layout now has a 180 um read channel there and a 250 um gap, which cut the global-route overflow outside the SRAMs from 5,069 to 789 tracks in a probe (p14). That gives a field of about 2,530 x 1,620 um, a north band of about 570 um and an east band of about 610 um. SRAM edges keep at least 60 um from each other, and an SRAM edge either lies on the core boundary or 14 um or more inside it, so that the rows beside it get taps. Channels under 100 um carry a partial placement blockage.
 
@@ -279,7 +292,7 @@ Model checking
      - 3,463,884
      - 132 s
 
-The figures are from the first ``make model`` run on the committed models. The pipeline model uses 3-entry chunks, one lane and one bank, and reduces fetch, decode and setup to the traverse window, because 8-entry chunks took about 380 s at threshold 1 alone. Its threshold-0 and B-step configurations let the rasterizer request in every cycle in which it may, and neither model changes THRESHOLD at run time.
+The figures are from the first ``make model`` run on the committed models. The pipeline model uses 3-entry chunks, one lane and one bank, and reduces fetch, decode and setup to the traverse window, because 8-entry chunks took about 380 s at threshold 1 alone. Its threshold-0 and B-step configurations let the rasterizer request in every cycle in which it may, and neither model changes THRESHOLD at run time. The lane count does not enter either model, because each bank's chunks pass between its own free map, one lane, the slots and the reader at either count, and a lane writes one bank a cycle.
 
 The message model found one fault in the protocol as first planned. When the rasterizer released a slot while the reader was still sending a tile, the slot could become free before the reader had freed that tile's chunks. With the bank at its threshold, the next append then saw no busy slot and latched LISTS_FULL, although a chunk was about to be freed. A slot therefore stays draining until the reader has finished the tile that it was sending at the release, and the drain of the unread tiles starts only after that. Both models pass with this rule.
 
@@ -295,4 +308,4 @@ With the registered restart condition removed, both models deadlock on a frame w
 Verification
 ------------
 
-The interface specification and a reference model (``model/``) come before the RTL. The self-checking top-level testbench is written from the specification, with an AXI4 memory model of configurable latency, a rasterizer model and a register-port host. One run, the workload, is the sustained stream that measures both throughput figures and gives the activity for power.
+The interface specification and a reference model (``model/``) come before the RTL. The self-checking top-level testbench is written from the specification, with an AXI4 memory model of configurable latency, a rasterizer model and a register-port host. One run, the workload, is the sustained stream that measures both throughput figures and gives the activity for power. The testbench runs at the built lane count, and one short run at 8 lanes stays in CI.

@@ -6,7 +6,7 @@ package dlp_model_pkg;
   localparam int ROWS          = 8;
   localparam int TILES         = COLUMNS * ROWS;
   localparam int BANKS         = 8;
-  localparam int LANES         = 8;
+  localparam int LANES         = dlp_pkg::LANES;
   localparam int CHUNKS        = 64;
   localparam int PANEL_WIDTH   = 1280;
   localparam int PANEL_HEIGHT  = 480;
@@ -354,19 +354,24 @@ package dlp_model_pkg;
     return 1;
   endfunction
 
-  function automatic void cover_rect(int x0, int y0, int x1, int y1, box_t scissor, output bit hit[TILES]);
+  // The range is in tile columns (x) and rows (y), and is empty (x1 < x0) for a primitive that sends no window
+  function automatic void cover_rect(int x0, int y0, int x1, int y1, box_t scissor, output bit hit[TILES],
+                                     output box_t range);
     int column0, row0, column1, row1;
     foreach (hit[t])
       hit[t] = 0;
+    range = '{0, 0, -1, -1};
     if (!tile_range(minimum(x0, x1), minimum(y0, y1), maximum(x0, x1), maximum(y0, y1), scissor,
                     column0, row0, column1, row1))
       return;
+    range = '{column0, row0, column1, row1};
     for (int r = row0; r <= row1; r++)
       for (int c = column0; c <= column1; c++)
         hit[tile_of(r, c)] = 1;
   endfunction
 
-  function automatic void cover_triangle(int x[3], int y[3], box_t scissor, output bit hit[TILES]);
+  function automatic void cover_triangle(int x[3], int y[3], box_t scissor, output bit hit[TILES],
+                                         output box_t range);
     int column0, row0, column1, row1;
     longint a[3];
     longint b[3];
@@ -374,6 +379,7 @@ package dlp_model_pkg;
     longint area;
     foreach (hit[t])
       hit[t] = 0;
+    range = '{0, 0, -1, -1};
     if (!tile_range(minimum(minimum(x[0], x[1]), x[2]), minimum(minimum(y[0], y[1]), y[2]),
                     maximum(maximum(x[0], x[1]), x[2]), maximum(maximum(y[0], y[1]), y[2]), scissor,
                     column0, row0, column1, row1))
@@ -389,6 +395,7 @@ package dlp_model_pkg;
     area = c[0] + c[1] + c[2];
     if (area == 0)
       return;
+    range = '{column0, row0, column1, row1};
     if (area < 0)
       for (int k = 0; k < 3; k++) begin
         a[k] = -a[k];
@@ -584,22 +591,19 @@ package dlp_model_pkg;
       return 0;
     endfunction
 
-    // Append one primitive a row and eight columns at a time, false when the lists are full
-    function bit bin(bit [31:0] entry, bit hit[TILES], ref int used[BANKS], input bit frames_held,
+    // Append one primitive a window at a time, false when the lists are full. Windows of LANES columns
+    // start at the range's first column in every row, and a window that covers no tile still waits on
+    // the stall, as it does in the lanes.
+    function bit bin(bit [31:0] entry, bit hit[TILES], box_t range, ref int used[BANKS], input bit frames_held,
                      ref outcome_t result);
-      for (int r = 0; r < ROWS; r++)
-        for (int window = 0; window * LANES < COLUMNS; window++) begin
-          bit any = 0;
-          for (int c = window * LANES; c < minimum(window * LANES + LANES, COLUMNS); c++)
-            any |= hit[tile_of(r, c)];
-          if (!any)
-            continue;
+      for (int r = range.y0; r <= range.y1; r++)
+        for (int first = range.x0; first <= range.x1; first += LANES) begin
           if (stalled_now(used)) begin
             if (!frames_held)
               return 0;
             result.stalled = 1;
           end
-          for (int c = window * LANES; c < minimum(window * LANES + LANES, COLUMNS); c++) begin
+          for (int c = first; c <= minimum(first + LANES - 1, range.x1); c++) begin
             int t = tile_of(r, c);
             if (hit[t]) begin
               int bank = bank_of(t);
@@ -665,6 +669,7 @@ package dlp_model_pkg;
             int x[3];
             int y[3];
             bit hit[TILES];
+            box_t range;
             bit failed = 0;
             for (int i = 0; i < 4 && !failed; i++)
               failed = i > 0 && word_failed(pc + 8 * i, result);
@@ -676,8 +681,8 @@ package dlp_model_pkg;
             end
             result.prims++;
             prims++;
-            cover_triangle(x, y, scissor, hit);
-            if (!bin(pc, hit, used, frames_held, result)) begin
+            cover_triangle(x, y, scissor, hit, range);
+            if (!bin(pc, hit, range, used, frames_held, result)) begin
               result.lists_full = 1;
               fault[FAULT_LISTS_FULL] = 1;
               result.faults[FAULT_LISTS_FULL] = 1;
@@ -687,13 +692,14 @@ package dlp_model_pkg;
           end
           OP_RECT: begin
             bit hit[TILES];
+            box_t range;
             bit [63:0] corner = memory.read(pc + 8);
             if (word_failed(pc + 8, result))
               break;
             result.prims++;
             prims++;
-            cover_rect(coord_x(word), coord_y(word), coord_x(corner), coord_y(corner), scissor, hit);
-            if (!bin(pc, hit, used, frames_held, result)) begin
+            cover_rect(coord_x(word), coord_y(word), coord_x(corner), coord_y(corner), scissor, hit, range);
+            if (!bin(pc, hit, range, used, frames_held, result)) begin
               result.lists_full = 1;
               fault[FAULT_LISTS_FULL] = 1;
               result.faults[FAULT_LISTS_FULL] = 1;
