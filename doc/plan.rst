@@ -225,7 +225,7 @@ Each SRAM has pins on all four edges. Port 0 (din0, wmask0, addr0) sits on one l
 
 Lane l serves the banks of column l mod 4, so it sits in street (l mod 4) / 2, on the side of its banks. At 4 lanes its two banks stand one above the other across the gap, and the lane sits in its street at the gap, between the two banks' port-0 edges, with both free maps beside it. At 8 lanes lane l sits beside bank l at the same corner.
 
-The lanes are held in their streets, and traverse's window output register has one copy for each street. About 200 nets of the window, among them the edge values and edge steps, load a register in every lane, so from a single output register they pull every lane together. Run p10 fenced the lanes into their streets with that single register, and the buses then crossed the bank rows, where only met5 and part of met4 are free. A global-route probe gave 33,115 tracks of overflow outside the SRAMs against 5,069 for the free placement of p8, which gathers the lanes around the gap and the middle street (runs p9 to p12). Each copy drives only the lanes of its street, so a bus runs to one street instead of every lane. The copies replace the single output register and add no cycle. Flat synthesis would merge them as equal registers, so they are marked to be kept, and the synthesized netlist is checked for every copy. The overflow with lanes in their streets and street copies is to be measured.
+The lanes are held in their streets, and traverse's window output register has one copy for each street. About 200 nets of the window, among them the edge values and edge steps, load a register in every lane, so from a single output register they pull every lane together. Run p10 fenced the lanes into their streets with that single register, and the buses then crossed the bank rows, where only met5 and part of met4 are free. A global-route probe gave 33,115 tracks of overflow outside the SRAMs against 5,069 for the free placement of p8, which gathers the lanes around the gap and the middle street (runs p9 to p12). Each copy drives only the lanes of its street, so a bus runs to one street instead of every lane. The copies replace the single output register and add no cycle. Synthesis merges equal registers, and a keep attribute in the RTL does not reach the flops, so each copy holds on its own valid bit, which keeps the copies apart. The synthesized netlist is checked for every copy. The overflow with lanes in their streets and street copies is to be measured.
 
 First sizes were 250 um streets, 100 um read channels, 80 um outer channels and a 150 um gap between the rows. Run r1 left a third of its router markers where the read channel between columns 1 and 2 meets the gap, so the layout now has a 180 um read channel there and a 250 um gap, which cut the global-route overflow outside the SRAMs from 5,069 to 789 tracks in a probe (p14). That gives a field of about 2,530 x 1,620 um, a north band of about 570 um and an east band of about 610 um. SRAM edges keep at least 60 um from each other, and an SRAM edge either lies on the core boundary or 14 um or more inside it, so that the rows beside it get taps. Channels under 100 um carry a partial placement blockage.
 

@@ -1,31 +1,31 @@
-// Binning lane of one bank
+// Binning lane
 module dlp_lane
   import dlp_pkg::*;
 #(
   parameter int LANE = 0
 ) (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      scan_en,
-  input  logic                      stall,
-  input  logic                      win_valid,
-  input  logic [2:0]                win_row,
-  input  logic [4:0]                win_col_first,
-  input  logic [4:0]                win_col_last,
-  input  logic                      win_is_tri,
-  input  logic [2:0][EDGE_BITS-1:0] win_edge,
-  input  logic [2:0][STEP_BITS-1:0] win_step_x,
-  input  logic [31:3]               win_entry,
-  output logic                      alloc_req,
-  input  logic [5:0]                alloc_chunk,
-  output logic                      bank_write,
-  output logic [8:0]                bank_addr,
-  output logic [31:0]               bank_data,
-  output logic                      hit_pending,
-  output logic                      append_event,
-  input  logic [4:0]                copy_index,
-  output logic [POINTER_BITS-1:0]   copy_pointer,
-  input  logic                      clear
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       stall,
+  input  logic                       win_valid,
+  input  logic [2:0]                 win_row,
+  input  logic [4:0]                 win_col_first,
+  input  logic [4:0]                 win_col_last,
+  input  logic                       win_is_tri,
+  input  logic [2:0][EDGE_BITS-1:0]  win_edge,
+  input  logic [2:0][STEP_BITS-1:0]  win_step_x,
+  input  logic [31:3]                win_entry,
+  output logic [LANE_BANKS-1:0]      alloc_req,
+  input  logic [LANE_BANKS-1:0][5:0] alloc_chunk,
+  output logic [LANE_BANKS-1:0]      bank_write,
+  output logic [8:0]                 bank_addr,
+  output logic [31:0]                bank_data,
+  output logic                       hit_pending,
+  output logic                       append_event,
+  input  logic [INDEX_BITS-1:0]      copy_index,
+  output logic [POINTER_BITS-1:0]    copy_pointer,
+  input  logic                       clear
 );
 
   localparam int COLUMNS     = (TILE_COLS - LANE + LANES - 1) / LANES;
@@ -48,25 +48,28 @@ module dlp_lane
     .gclk    (gated_clk)
   );
 
-  // Find the lane's column in the window
-  logic       wrap;
-  logic [1:0] group;
-  logic [4:0] column;
-  logic       column_hit;
-  logic [4:0] index;
+  // Find the lane's column in the window, and its bank among the lane's banks
+  logic                  wrap;
+  logic [4-LANE_BITS:0]  group;
+  logic [4:0]            column;
+  logic                  column_hit;
+  logic [INDEX_BITS-1:0] index;
+  logic                  upper;
 
-  assign wrap       = 3'(LANE) < win_col_first[2:0];
-  assign group      = win_col_first[4:3] + 2'(wrap);
-  assign column     = {group, 3'(LANE)};
+  assign wrap       = LANE_BITS'(LANE) < win_col_first[LANE_BITS-1:0];
+  assign group      = win_col_first[4:LANE_BITS] + (5 - LANE_BITS)'(wrap);
+  assign column     = {group, LANE_BITS'(LANE)};
   assign column_hit = (column <= win_col_last) && (column <= 5'(TILE_COLS - 1));
-  assign index      = 5'(win_row) * 5'(COLUMNS) + 5'(group);
+  assign index      = INDEX_BITS'(win_row) * INDEX_BITS'(COLUMNS) + INDEX_BITS'(group);
+  assign upper      = (LANE_BANKS > 1) && group[0];
 
   // Stage W registers, the lane's own copy of the window. The edge test starts
   // from these, so that it does not follow the broadcast wires across the field.
   logic                      window_q;
   logic                      window_wrap;
   logic                      window_is_tri;
-  logic [4:0]                window_index;
+  logic [INDEX_BITS-1:0]     window_index;
+  logic                      window_upper;
   logic [31:3]               window_entry;
   logic [2:0][EDGE_BITS-1:0] window_edge;
   logic [2:0][STEP_BITS-1:0] window_step;
@@ -83,6 +86,7 @@ module dlp_lane
     window_wrap   <= wrap;
     window_is_tri <= win_is_tri;
     window_index  <= index;
+    window_upper  <= upper;
     window_entry  <= win_entry;
     window_edge   <= win_edge;
     window_step   <= win_step_x;
@@ -111,7 +115,7 @@ module dlp_lane
       end
     end
 
-    assign wrap_part    = window_wrap ? (step <<< 3) : '0;
+    assign wrap_part    = window_wrap ? (step <<< LANE_BITS) : '0;
     assign sum          = $signed(window_edge[k]) + lane_part + wrap_part;
     assign edge_pass[k] = ~sum[EDGE_BITS-1];
   end
@@ -121,9 +125,10 @@ module dlp_lane
   assign hit = window_q & (~window_is_tri | (&edge_pass));
 
   // Stage T registers
-  logic        hit_q;
-  logic [4:0]  index_q;
-  logic [31:3] entry_q;
+  logic                  hit_q;
+  logic [INDEX_BITS-1:0] index_q;
+  logic                  upper_q;
+  logic [31:3]           entry_q;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,6 +140,7 @@ module dlp_lane
 
   always_ff @(posedge gated_clk) begin
     index_q <= window_index;
+    upper_q <= window_upper;
     entry_q <= window_entry;
   end
 
@@ -149,12 +155,12 @@ module dlp_lane
 
   // Read one pointer: the window's tile, else the copied tile. The slot copy
   // runs only while the lane holds no window or hit, so both share this multiplexer.
-  logic [4:0] read_index;
-  logic       valid_read;
-  logic [5:0] head_read;
-  logic [5:0] tail_read;
-  logic [2:0] word_read;
-  logic [5:0] next_read;
+  logic [INDEX_BITS-1:0] read_index;
+  logic                  valid_read;
+  logic [5:0]            head_read;
+  logic [5:0]            tail_read;
+  logic [2:0]            word_read;
+  logic [5:0]            next_read;
 
   assign read_index = window_q ? window_index : copy_index;
 
@@ -165,7 +171,7 @@ module dlp_lane
     word_read  = '0;
     next_read  = '0;
     for (int tile = 0; tile < LOCAL_TILES; tile++) begin
-      if (read_index == 5'(tile)) begin
+      if (read_index == INDEX_BITS'(tile)) begin
         valid_read = valid_read | tile_valid[tile];
         head_read  = head_read | tile_head[tile];
         tail_read  = tail_read | tile_tail[tile];
@@ -181,7 +187,8 @@ module dlp_lane
     copy_pointer <= {valid_read, head_read, tail_read, word_read, next_read};
   end
 
-  // Apply the append rules, taking a chunk at the first entry and at the seventh of each chunk
+  // Apply the append rules, taking a chunk at the first entry and at the seventh of each
+  // chunk from the free map of the tile's bank
   logic       valid_now;
   logic [5:0] tail_now;
   logic [2:0] word_now;
@@ -193,22 +200,29 @@ module dlp_lane
   logic [2:0] word_new;
   logic [5:0] tail_new;
   logic [5:0] next_new;
+  logic [5:0] new_chunk;
 
-  assign opening  = ~valid_now;
-  assign seventh  = valid_now & (word_now == 3'd6);
-  assign eighth   = valid_now & (word_now == 3'd7);
-  assign word_new = opening ? 3'd1 : word_now + 3'd1;
-  assign tail_new = opening ? alloc_chunk : (eighth ? next_now : tail_now);
-  assign next_new = (opening || seventh) ? alloc_chunk : next_now;
+  assign opening   = ~valid_now;
+  assign seventh   = valid_now & (word_now == 3'd6);
+  assign eighth    = valid_now & (word_now == 3'd7);
+  assign word_new  = opening ? 3'd1 : word_now + 3'd1;
+  assign new_chunk = upper_q ? alloc_chunk[LANE_BANKS-1] : alloc_chunk[0];
+  assign tail_new  = opening ? new_chunk : (eighth ? next_now : tail_now);
+  assign next_new  = (opening || seventh) ? new_chunk : next_now;
 
   // Carry the next chunk's high bits in the seventh entry and its low bits in the eighth
-  assign link = seventh ? alloc_chunk[5:3] : (eighth ? next_now[2:0] : 3'd0);
+  assign link = seventh ? new_chunk[5:3] : (eighth ? next_now[2:0] : 3'd0);
 
-  assign alloc_req    = hit_q & (opening | seventh);
-  assign bank_addr    = opening ? {alloc_chunk, 3'd0} : {tail_now, word_now};
+  assign bank_addr    = opening ? {new_chunk, 3'd0} : {tail_now, word_now};
   assign bank_data    = {entry_q, link};
-  assign bank_write   = hit_q & ~stall;
-  assign append_event = bank_write;
+  assign append_event = hit_q & ~stall;
+
+  // Request the chunk and write the entry in the tile's bank alone. The stall
+  // holds the chip select of every bank of the lane.
+  for (genvar slot = 0; slot < LANE_BANKS; slot++) begin : g_bank
+    assign alloc_req[slot]  = hit_q & (opening | seventh) & (upper_q == 1'(slot));
+    assign bank_write[slot] = hit_q & (upper_q == 1'(slot)) & ~stall;
+  end
 
   // Register the pointer of the window's tile for stage A, taking the append's
   // result when stage A updates that same tile
@@ -240,7 +254,7 @@ module dlp_lane
       for (int tile = 0; tile < LOCAL_TILES; tile++) begin
         if (clear) begin
           tile_valid[tile] <= 1'b0;
-        end else if (hit_q && index_q == 5'(tile)) begin
+        end else if (hit_q && index_q == INDEX_BITS'(tile)) begin
           tile_valid[tile] <= 1'b1;
         end
       end
@@ -249,13 +263,13 @@ module dlp_lane
 
   always_ff @(posedge gated_clk) begin
     for (int tile = 0; tile < LOCAL_TILES; tile++) begin
-      if (hit_q && index_q == 5'(tile)) begin
+      if (hit_q && index_q == INDEX_BITS'(tile)) begin
         tile_word[tile] <= word_new;
         tile_tail[tile] <= tail_new;
         // Load next at the first entry as well, so that no copied bit is unknown
         tile_next[tile] <= next_new;
         if (opening) begin
-          tile_head[tile] <= alloc_chunk;
+          tile_head[tile] <= new_chunk;
         end
       end
     end

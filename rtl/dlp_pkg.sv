@@ -1,4 +1,8 @@
 // Display-list processor constants
+`ifndef DLP_LANES
+`define DLP_LANES 4
+`endif
+
 package dlp_pkg;
 
   // panel and tiles
@@ -8,7 +12,17 @@ package dlp_pkg;
   localparam int TILE_ROWS    = 8;
   localparam int TILES        = TILE_COLS * TILE_ROWS;
   localparam int BANKS        = 8;
-  localparam int LANES        = 8;
+
+  // Binning lanes, 4 or 8. Lane l serves the columns c with c mod LANES == l, which
+  // lie in banks l and l + 4 at 4 lanes.
+  localparam int LANES        = `DLP_LANES;
+  localparam int LANE_BITS    = $clog2(LANES);
+  localparam int LANE_BANKS   = BANKS / LANES;
+  localparam int LANE_COLUMNS = (TILE_COLS + LANES - 1) / LANES;
+  localparam int INDEX_BITS   = $clog2(LANE_COLUMNS * TILE_ROWS);
+
+  // The lanes of bank columns 0 and 1 sit in street 0, those of columns 2 and 3 in street 1
+  localparam int STREETS      = 2;
 
   // chunks and pointers
   localparam int CHUNKS       = 64;

@@ -292,7 +292,7 @@ module dlp_setup
       point_x = vertex_x[2];
       point_y = vertex_y[2];
     end else begin
-      point_x = COORD_BITS'({pair_token.col_first[4:3], 13'd0});
+      point_x = COORD_BITS'({pair_token.col_first[4:LANE_BITS], (LANE_BITS + 10)'(0)});
       point_y = COORD_BITS'({pair_token.row_first, 10'd0});
     end
   end

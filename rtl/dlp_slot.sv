@@ -6,8 +6,8 @@ module dlp_slot
   input  logic                               rst_n,
   input  logic                               close_req,
   output logic                               close_done,
-  output logic [4:0]                         copy_index,
-  input  logic [BANKS-1:0][POINTER_BITS-1:0] copy_pointer,
+  output logic [INDEX_BITS-1:0]              copy_index,
+  input  logic [LANES-1:0][POINTER_BITS-1:0] copy_pointer,
   output logic                               lane_clear,
   output logic                               ptr_write,
   output logic [8:0]                         ptr_write_addr,
@@ -41,11 +41,16 @@ module dlp_slot
   logic       release_take;
   logic       readable;
 
-  // Lanes 0 to 3 own three columns of a row, lanes 4 to 7 two
-  function automatic logic [4:0] local_index(logic [2:0] row, logic [4:0] col);
-    logic [4:0] row_base;
-    row_base = col[2] ? 5'({row, 1'b0}) : 5'({row, 1'b0}) + 5'(row);
-    return row_base + 5'(col[4:3]);
+  // Find the tile's place in its lane. At 8 lanes, lanes 0 to 3 own three columns
+  // of a row and lanes 4 to 7 two. At 4 lanes every lane owns five.
+  function automatic logic [INDEX_BITS-1:0] local_index(logic [2:0] row, logic [4:0] col);
+    logic [INDEX_BITS-1:0] row_base;
+    if (int'(col[LANE_BITS-1:0]) < TILE_COLS % LANES) begin
+      row_base = INDEX_BITS'(row) * INDEX_BITS'(TILE_COLS / LANES + 1);
+    end else begin
+      row_base = INDEX_BITS'(row) * INDEX_BITS'(TILE_COLS / LANES);
+    end
+    return row_base + INDEX_BITS'(col[4:LANE_BITS]);
   endfunction
 
   // Copy walk over tiles 0 to 159
@@ -85,7 +90,7 @@ module dlp_slot
 
   // Write the pointer SRAM one cycle behind the lane read. Each lane registers
   // its pointer, so the SRAM's own input latch takes the selected one.
-  logic [2:0] write_lane;
+  logic [LANE_BITS-1:0] write_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,7 +103,7 @@ module dlp_slot
   always_ff @(posedge clk) begin
     if (copying) begin
       ptr_write_addr <= {close_slot, copy_tile};
-      write_lane     <= copy_col[2:0];
+      write_lane     <= copy_col[LANE_BITS-1:0];
     end
   end
 

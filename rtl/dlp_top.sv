@@ -40,6 +40,11 @@ module dlp_top
   output logic        reg_ack
 );
 
+  // Check the lane count
+  if (LANES != 4 && LANES != 8) begin : g_lanes_check
+    $fatal(1, "LANES is %0d, but only 4 and 8 are supported", LANES);
+  end
+
   // Scan chains are stitched in the flow
   assign scan_out = '0;
 
@@ -241,19 +246,19 @@ module dlp_top
     .busy           (setup_busy)
   );
 
-  logic                      stall_bin;
-  logic                      win_valid;
-  logic [2:0]                win_row;
-  logic [4:0]                win_col_first;
-  logic [4:0]                win_col_last;
-  logic                      win_is_tri;
-  logic [2:0][EDGE_BITS-1:0] win_edge;
-  logic [2:0][STEP_BITS-1:0] win_step_x;
-  logic [31:3]               win_entry;
-  logic                      lanes_busy;
-  logic                      close_req;
-  logic                      close_done;
-  logic                      traverse_busy;
+  logic                                   stall_bin;
+  logic [STREETS-1:0]                     win_valid;
+  logic [STREETS-1:0][2:0]                win_row;
+  logic [STREETS-1:0][4:0]                win_col_first;
+  logic [STREETS-1:0][4:0]                win_col_last;
+  logic [STREETS-1:0]                     win_is_tri;
+  logic [STREETS-1:0][2:0][EDGE_BITS-1:0] win_edge;
+  logic [STREETS-1:0][2:0][STEP_BITS-1:0] win_step_x;
+  logic [STREETS-1:0][31:3]               win_entry;
+  logic                                   lanes_busy;
+  logic                                   close_req;
+  logic                                   close_done;
+  logic                                   traverse_busy;
 
   dlp_traverse u_traverse (
     .clk            (core_clk),
@@ -285,25 +290,32 @@ module dlp_top
     .busy           (traverse_busy)
   );
 
-  // Lanes, free maps and the stall hub
-  logic [BANKS-1:0]             alloc_req;
-  logic [BANKS-1:0][5:0]        alloc_chunk;
-  logic [BANKS-1:0]             free_valid;
-  logic [BANKS-1:0][5:0]        free_chunk;
-  logic [BANKS-1:0]             flag;
-  logic [BANKS-1:0]             hit_pending;
-  logic [BANKS-1:0]             append_event;
-  logic [BANKS-1:0]             bank_write;
-  logic [BANKS-1:0][8:0]        bank_write_addr;
-  logic [BANKS-1:0][31:0]       bank_write_data;
-  logic [BANKS-1:0]             bank_read;
-  logic [BANKS-1:0][8:0]        bank_read_addr;
-  logic [BANKS-1:0][31:0]       bank_read_data;
-  logic [4:0]                   copy_index;
-  logic [BANKS-1:0][POINTER_BITS-1:0] copy_pointer;
-  logic                         lane_clear;
+  // Lanes and the free maps of their banks. Lane l writes bank l, and bank l + 4 as
+  // well at 4 lanes, and takes the window from the copy of its bank column's street.
+  logic [BANKS-1:0]                   free_valid;
+  logic [BANKS-1:0][5:0]              free_chunk;
+  logic [BANKS-1:0]                   flag;
+  logic [LANES-1:0]                   hit_pending;
+  logic [LANES-1:0]                   append_event;
+  logic [BANKS-1:0]                   bank_write;
+  logic [BANKS-1:0][8:0]              bank_write_addr;
+  logic [BANKS-1:0][31:0]             bank_write_data;
+  logic [BANKS-1:0]                   bank_read;
+  logic [BANKS-1:0][8:0]              bank_read_addr;
+  logic [BANKS-1:0][31:0]             bank_read_data;
+  logic [INDEX_BITS-1:0]              copy_index;
+  logic [LANES-1:0][POINTER_BITS-1:0] copy_pointer;
+  logic                               lane_clear;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int STREET = (lane % 4) / 2;
+
+    logic [LANE_BANKS-1:0]      alloc_req;
+    logic [LANE_BANKS-1:0][5:0] alloc_chunk;
+    logic [LANE_BANKS-1:0]      lane_write;
+    logic [8:0]                 lane_addr;
+    logic [31:0]                lane_data;
+
     dlp_lane #(
       .LANE (lane)
     ) u_lane (
@@ -311,19 +323,19 @@ module dlp_top
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .stall         (stall_bin),
-      .win_valid     (win_valid),
-      .win_row       (win_row),
-      .win_col_first (win_col_first),
-      .win_col_last  (win_col_last),
-      .win_is_tri    (win_is_tri),
-      .win_edge      (win_edge),
-      .win_step_x    (win_step_x),
-      .win_entry     (win_entry),
-      .alloc_req     (alloc_req[lane]),
-      .alloc_chunk   (alloc_chunk[lane]),
-      .bank_write    (bank_write[lane]),
-      .bank_addr     (bank_write_addr[lane]),
-      .bank_data     (bank_write_data[lane]),
+      .win_valid     (win_valid[STREET]),
+      .win_row       (win_row[STREET]),
+      .win_col_first (win_col_first[STREET]),
+      .win_col_last  (win_col_last[STREET]),
+      .win_is_tri    (win_is_tri[STREET]),
+      .win_edge      (win_edge[STREET]),
+      .win_step_x    (win_step_x[STREET]),
+      .win_entry     (win_entry[STREET]),
+      .alloc_req     (alloc_req),
+      .alloc_chunk   (alloc_chunk),
+      .bank_write    (lane_write),
+      .bank_addr     (lane_addr),
+      .bank_data     (lane_data),
       .hit_pending   (hit_pending[lane]),
       .append_event  (append_event[lane]),
       .copy_index    (copy_index),
@@ -331,24 +343,32 @@ module dlp_top
       .clear         (lane_clear)
     );
 
-    dlp_freemap u_freemap (
-      .clk         (core_clk),
-      .rst_n       (rst_n),
-      .threshold   (threshold),
-      .stall       (stall_bin),
-      .alloc_req   (alloc_req[lane]),
-      .alloc_chunk (alloc_chunk[lane]),
-      .free_valid  (free_valid[lane]),
-      .free_chunk  (free_chunk[lane]),
-      .free_count  (free_count[lane]),
-      .flag        (flag[lane])
-    );
+    for (genvar slot = 0; slot < LANE_BANKS; slot++) begin : g_map
+      localparam int BANK = lane + slot * LANES;
+
+      dlp_freemap u_freemap (
+        .clk         (core_clk),
+        .rst_n       (rst_n),
+        .threshold   (threshold),
+        .stall       (stall_bin),
+        .alloc_req   (alloc_req[slot]),
+        .alloc_chunk (alloc_chunk[slot]),
+        .free_valid  (free_valid[BANK]),
+        .free_chunk  (free_chunk[BANK]),
+        .free_count  (free_count[BANK]),
+        .flag        (flag[BANK])
+      );
+
+      assign bank_write[BANK]      = lane_write[slot];
+      assign bank_write_addr[BANK] = lane_addr;
+      assign bank_write_data[BANK] = lane_data;
+    end
   end
 
   assign lanes_busy = |hit_pending;
 
   // Count the appends a cycle late. The events follow the stall, so they end at a flop.
-  logic [BANKS-1:0] append_seen;
+  logic [LANES-1:0] append_seen;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -372,7 +392,7 @@ module dlp_top
     .clk          (core_clk),
     .rst_n        (rst_n),
     .flag         (flag),
-    .win_waiting  (win_valid),
+    .win_waiting  (win_valid[0]),
     .lanes_busy   (lanes_busy),
     .slots_busy   (slots_busy),
     .rast_release (rast_release),

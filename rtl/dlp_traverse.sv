@@ -2,36 +2,36 @@
 module dlp_traverse
   import dlp_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                                   clk,
+  input  logic                                   rst_n,
 
-  input  logic                      prim_valid,
-  output logic                      prim_ready,
-  input  logic                      prim_end,
-  input  logic                      prim_is_tri,
-  input  logic [4:0]                prim_col_first,
-  input  logic [4:0]                prim_col_last,
-  input  logic [2:0]                prim_row_first,
-  input  logic [2:0]                prim_row_last,
-  input  logic [2:0][EDGE_BITS-1:0] prim_edge,
-  input  logic [2:0][STEP_BITS-1:0] prim_step_x,
-  input  logic [2:0][STEP_BITS-1:0] prim_step_y,
-  input  logic [31:3]               prim_entry,
+  input  logic                                   prim_valid,
+  output logic                                   prim_ready,
+  input  logic                                   prim_end,
+  input  logic                                   prim_is_tri,
+  input  logic [4:0]                             prim_col_first,
+  input  logic [4:0]                             prim_col_last,
+  input  logic [2:0]                             prim_row_first,
+  input  logic [2:0]                             prim_row_last,
+  input  logic [2:0][EDGE_BITS-1:0]              prim_edge,
+  input  logic [2:0][STEP_BITS-1:0]              prim_step_x,
+  input  logic [2:0][STEP_BITS-1:0]              prim_step_y,
+  input  logic [31:3]                            prim_entry,
 
-  input  logic                      stall,
-  output logic                      win_valid,
-  output logic [2:0]                win_row,
-  output logic [4:0]                win_col_first,
-  output logic [4:0]                win_col_last,
-  output logic                      win_is_tri,
-  output logic [2:0][EDGE_BITS-1:0] win_edge,
-  output logic [2:0][STEP_BITS-1:0] win_step_x,
-  output logic [31:3]               win_entry,
+  input  logic                                   stall,
+  output logic [STREETS-1:0]                     win_valid,
+  output logic [STREETS-1:0][2:0]                win_row,
+  output logic [STREETS-1:0][4:0]                win_col_first,
+  output logic [STREETS-1:0][4:0]                win_col_last,
+  output logic [STREETS-1:0]                     win_is_tri,
+  output logic [STREETS-1:0][2:0][EDGE_BITS-1:0] win_edge,
+  output logic [STREETS-1:0][2:0][STEP_BITS-1:0] win_step_x,
+  output logic [STREETS-1:0][31:3]               win_entry,
 
-  input  logic                      lanes_busy,
-  output logic                      close_req,
-  input  logic                      close_done,
-  output logic                      busy
+  input  logic                                   lanes_busy,
+  output logic                                   close_req,
+  input  logic                                   close_done,
+  output logic                                   busy
 );
 
   typedef struct packed {
@@ -69,7 +69,7 @@ module dlp_traverse
     end
   end
 
-  // Find the next window, assuming the broadcast registers move
+  // Find the next window from the first street's copy, assuming the copies move
   logic       walking;
   logic       next_valid;
   logic [2:0] next_row;
@@ -78,7 +78,7 @@ module dlp_traverse
   logic       next_last;
   logic [5:0] col_after;
 
-  assign col_after = 6'(win_col_first) + 6'd8;
+  assign col_after = 6'(win_col_first[0]) + 6'(LANES);
 
   // The last-window test is spelled out per case to keep it off the column adder
   always_comb begin
@@ -90,21 +90,21 @@ module dlp_traverse
     if (walking) begin
       if (col_after <= 6'(head.col_last)) begin
         next_new_row = 1'b0;
-        next_row     = win_row;
+        next_row     = win_row[0];
         next_col     = col_after[4:0];
-        next_last    = win_row == head.row_last && col_after + 6'd8 > 6'(head.col_last);
+        next_last    = win_row[0] == head.row_last && col_after + 6'(LANES) > 6'(head.col_last);
       end else begin
-        next_row     = win_row + 3'd1;
-        next_last    = win_row + 3'd1 == head.row_last && head.narrow;
+        next_row     = win_row[0] + 3'd1;
+        next_last    = win_row[0] + 3'd1 == head.row_last && head.narrow;
       end
     end
   end
 
   // Close the frame at an end marker
-  logic close_pop;
-  logic window_pop;
-  logic hold;
-  logic pop;
+  logic               close_pop;
+  logic               window_pop;
+  logic [STREETS-1:0] hold;
+  logic               pop;
 
   assign close_pop  = close_req && close_done;
   assign window_pop = next_valid && next_last;
@@ -114,14 +114,16 @@ module dlp_traverse
       close_req <= 1'b0;
     end else if (close_done) begin
       close_req <= 1'b0;
-    end else if (head_valid && head.last && !win_valid && !lanes_busy) begin
+    end else if (head_valid && head.last && !win_valid[0] && !lanes_busy) begin
       close_req <= 1'b1;
     end
   end
 
   // Hold on the stall. It arrives late, so it is used only as the final select.
-  assign hold = win_valid && stall;
-  assign pop  = hold ? 1'b0 : window_pop || close_pop;
+  // Each street's copy holds on its own valid bit, so that no copy has the same
+  // inputs as another and synthesis keeps them apart.
+  assign hold = win_valid & {STREETS{stall}};
+  assign pop  = hold[0] ? 1'b0 : window_pop || close_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,35 +144,51 @@ module dlp_traverse
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_valid     <= 1'b0;
-      walking       <= 1'b0;
+      walking <= 1'b0;
+    end else if (!hold[0]) begin
+      walking <= next_valid && !next_last;
+    end
+  end
+
+  // Load one copy of the window for each lane street
+  logic [2:0][EDGE_BITS-1:0] next_window_edge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_valid     <= '0;
       win_row       <= '0;
       win_col_first <= '0;
       win_col_last  <= '0;
-      win_is_tri    <= 1'b0;
-    end else if (!hold) begin
-      win_valid     <= next_valid;
-      walking       <= next_valid && !next_last;
-      win_row       <= next_row;
-      win_col_first <= next_col;
-      win_col_last  <= head.col_last;
-      win_is_tri    <= head.triangle;
+      win_is_tri    <= '0;
+    end else begin
+      for (int street = 0; street < STREETS; street++) begin
+        if (!hold[street]) begin
+          win_valid[street]     <= next_valid;
+          win_row[street]       <= next_row;
+          win_col_first[street] <= next_col;
+          win_col_last[street]  <= head.col_last;
+          win_is_tri[street]    <= head.triangle;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      win_entry <= head.entry;
+    for (int street = 0; street < STREETS; street++) begin
+      if (!hold[street]) begin
+        win_entry[street]  <= head.entry;
+        win_edge[street]   <= next_window_edge;
+        win_step_x[street] <= head.step_x;
+      end
     end
   end
 
-  // Step each edge from the first window, tile (col_first & ~7, row_first)
+  // Step each edge from the first window, at the tile of row_first and of col_first
+  // rounded down to a multiple of LANES
   for (genvar k = 0; k < 3; k++) begin : g_edge
     logic signed [EDGE_BITS-1:0] head_x;
     logic signed [EDGE_BITS-1:0] head_y;
     logic [EDGE_BITS-1:0]        row_edge;
-    logic [EDGE_BITS-1:0]        edge_value;
-    logic [STEP_BITS-1:0]        step;
     logic [EDGE_BITS-1:0]        next_edge;
 
     // Step right by a window or down by a row
@@ -183,28 +201,23 @@ module dlp_traverse
       end else if (next_new_row) begin
         next_edge = row_edge + head_y;
       end else begin
-        next_edge = edge_value + (head_x <<< 3);
+        next_edge = win_edge[0][k] + (head_x <<< LANE_BITS);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!hold) begin
-        edge_value <= next_edge;
-        step       <= head.step_x[k];
-        if (next_new_row) begin
-          row_edge <= next_edge;
-        end
+      if (!hold[0] && next_new_row) begin
+        row_edge <= next_edge;
       end
     end
 
-    assign win_edge[k]   = edge_value;
-    assign win_step_x[k] = step;
+    assign next_window_edge[k] = next_edge;
   end
 
   always_comb begin
     arriving.last      = prim_end;
     arriving.triangle  = prim_is_tri;
-    arriving.narrow    = 6'(prim_col_first) + 6'd8 > 6'(prim_col_last);
+    arriving.narrow    = 6'(prim_col_first) + 6'(LANES) > 6'(prim_col_last);
     arriving.col_first = prim_col_first;
     arriving.col_last  = prim_col_last;
     arriving.row_first = prim_row_first;
@@ -216,6 +229,6 @@ module dlp_traverse
   end
 
   // Report busy
-  assign busy = |queue_valid || win_valid || close_req;
+  assign busy = |queue_valid || win_valid[0] || close_req;
 
 endmodule
