@@ -212,11 +212,11 @@ Budgets count from the mean clock arrival at the registers, since the neighbours
 Size
 ----
 
-The planned size is 37,000 cells as placed. The estimate, made for 8 lanes, is 3,520 pointer flops, 1,560 prefetch flops, 570 free-map flops and about 2,300 other flops, so about 7,900 scan flops, and about 29,000 logic, buffer and clock cells, of which about 420 are hold buffers for the register-port clock's 1.0 ns hold uncertainty. The nine SRAMs take 9 x 683.1 x 416.54 um, or 2.56 mm2.
+The requirements plan about 37,000 cells as placed. The first estimate, made for 8 lanes, was 3,520 pointer flops, 1,560 prefetch flops, 570 free-map flops and about 2,300 other flops, so about 7,900 scan flops, and about 29,000 logic, buffer and clock cells, of which about 420 are hold buffers for the register-port clock's 1.0 ns hold uncertainty. The nine SRAMs take 9 x 683.1 x 416.54 um, or 2.56 mm2.
 
-The pointer flops (160 tiles of 22 bits), the prefetch flops, the free-map flops (eight banks) and the hold buffers do not depend on the lane count. Each lane has its own window registers, edge tests and append stage, so at 4 lanes there are half as many, while each lane gains the choice between its two banks and their free maps. A lane's pointer multiplexer then selects among 40 tiles instead of 24 or 16, which leaves the multiplexers about the same size in total, and traverse's window output register is doubled by the street copies. The other flops and the logic cells at 4 lanes are to be measured.
+Both lane counts were synthesized and placed in run s1. Four lanes placed 60,431 cells (688,909 um2) against 67,437 at 8 lanes, so 4 lanes are built, and the planned size is corrected to the measured 60,431 cells. The lanes take 15,412 cells, setup 12,868, the free maps 8,195, fetch 5,333 and traverse 4,028, and placement adds 3,653 repair buffers and 2,101 spare-group cells. The logic is 44% over the first estimate, mostly in setup's multipliers and edge equations, which are mapped for delay without full-adder cells, the lanes' pointer multiplexers and the free maps' search for the lowest free chunk. No function was cut or padded to move the count.
 
-Utilization counts cells, taps and macros over the core area, as OpenROAD's floorplan does. At an estimated 0.45 mm2 of cells and 0.1 mm2 of taps, 46% gives a core of (0.45 + 0.1 + 2.56) / 0.46 = 6.8 mm2, or about 3,080 x 2,200 um at 1.4:1. The outline is fixed from the measured area at RTL freeze.
+Utilization counts cells, taps and macros over the core area, as OpenROAD's floorplan does. At an estimated 0.45 mm2 of cells and 0.1 mm2 of taps, 46% gives a core of (0.45 + 0.1 + 2.56) / 0.46 = 6.8 mm2, or about 3,080 x 2,200 um at 1.4:1. The outline is fixed from the measured area at RTL freeze: at commit c54dcb0, 556,746 um2 of cells after scan replacement give a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (run s1).
 
 Floorplan
 ---------
