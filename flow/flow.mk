@@ -10,12 +10,33 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_ABS) RESULTS_DIR=$(FLOW_ABS) LOG_DIR=$(FLOW_ABS)/logs \
   REPORTS_DIR=$(FLOW_ABS)/reports OBJECTS_DIR=$(FLOW_ABS)/objects \
-  NUM_CORES=$(THREADS)
+  NUM_CORES=$(THREADS) VIEWS_DIR=$(FLOW_ABS)/views
 
 VIEWS := $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
   $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 RTL := $(wildcard rtl/*.sv)
-SDC := $(wildcard constraints/*.sdc)
+SDC := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# Stages rerun when the content of their inputs changes, not their dates. Each stage's
+# stamp holds a hash of every file that it reads, the database before it included,
+# and of the settings that change its result; scripts/stamp rewrites it only when one
+# of them changes. The thread count is left out: r1 and r2 routed on 14 and 8 threads
+# to the same markers.
+STAMPS := $(FLOW_DIR)/stamps
+
+# Files that every OpenROAD stage reads
+SESSION := flow/load.tcl flow/max_rc.tcl $(SDC) $(VIEWS)
+
+# Write the stamps under make -t and -n as well. make -t then takes the databases
+# already in FLOW_DIR as built from the files as they are, and make -n names the
+# first stage that would run.
+$(STAMPS)/%: FORCE
+	+@scripts/stamp $@ $(filter-out FORCE,$^) -- $(knobs_$(notdir $@))
+
+FORCE:
+
+# A failed stage leaves no database, so that it is not taken for a built one
+.DELETE_ON_ERROR:
 
 # Stage recipes read the tools' exit status through a pipe
 $(FLOW_DIR)/%.odb $(FLOW_DIR)/6_final.gds ci-flow flow-report groute-probe: SHELL := /bin/bash
@@ -33,41 +54,55 @@ endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-bad flow-report
 
-$(VIEWS): scripts/sram_views
+$(STAMPS)/sram_views: scripts/sram_views \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+$(VIEWS) &: $(STAMPS)/sram_views
 	scripts/sram_views $(FLOW_DIR)/views
 
 synth: $(FLOW_DIR)/1_synth.odb
 
-$(FLOW_DIR)/1_synth.odb: $(RTL) $(SDC) flow/config.mk $(VIEWS)
+# Clean ORFS's own results first, since ORFS goes by dates
+$(STAMPS)/synth: $(RTL) $(SDC) flow/config.mk $(VIEWS)
+
+$(FLOW_DIR)/1_synth.odb: $(STAMPS)/synth
 	@mkdir -p $(FLOW_DIR)/logs
 	@start=$$(date +%s); \
-	$(ORFS) synth; status=$$?; \
+	$(ORFS) clean_synth >/dev/null && $(ORFS) synth; status=$$?; \
 	echo "== flow: synth took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.log; \
 	exit $$status
 
 # Own stages, each from the database before it
-$(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/1_synth.odb flow/scan.tcl flow/load.tcl flow/max_rc.tcl $(SDC)
+$(STAMPS)/scan: $(FLOW_DIR)/1_synth.odb flow/scan.tcl $(SESSION)
+$(FLOW_DIR)/2_1_scan.odb: $(STAMPS)/scan
 	$(call stage,scan)
 
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 
-$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl
+$(STAMPS)/floorplan: $(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl $(SESSION)
+$(FLOW_DIR)/2_2_floorplan.odb: $(STAMPS)/floorplan
 	$(call stage,floorplan)
 
 pdn: $(FLOW_DIR)/2_3_pdn.odb
 
-$(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_2_floorplan.odb flow/pdn.tcl
+$(STAMPS)/pdn: $(FLOW_DIR)/2_2_floorplan.odb flow/pdn.tcl $(SESSION)
+$(FLOW_DIR)/2_3_pdn.odb: $(STAMPS)/pdn
 	$(call stage,pdn)
 
-$(FLOW_DIR)/3_1_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl
+knobs_place = PLACE_DENSITY=$(PLACE_DENSITY) LANE_FENCES=$(LANE_FENCES)
+$(STAMPS)/place: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl $(SESSION)
+$(FLOW_DIR)/3_1_place.odb: $(STAMPS)/place
 	$(call stage,place)
 
-$(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/3_1_place.odb flow/spares.tcl
+$(STAMPS)/spares: $(FLOW_DIR)/3_1_place.odb flow/spares.tcl $(SESSION)
+$(FLOW_DIR)/3_2_spares.odb: $(STAMPS)/spares
 	$(call stage,spares)
 
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_spares.odb flow/detail.tcl
+$(STAMPS)/detail: $(FLOW_DIR)/3_2_spares.odb flow/detail.tcl $(SESSION)
+$(FLOW_DIR)/3_place.odb: $(STAMPS)/detail
 	$(call stage,detail)
 
 # CI: synthesis through placement, then the flow's own checks
@@ -98,13 +133,17 @@ check-floorplan-bad:
 	    echo "check-floorplan-bad: $$item fails as it should"; done
 
 # Scan chains, clock tree, routing and the final layout
-$(FLOW_DIR)/3_3_stitch.odb: $(FLOW_DIR)/3_place.odb flow/stitch.tcl
+$(STAMPS)/stitch: $(FLOW_DIR)/3_place.odb flow/stitch.tcl $(SESSION)
+$(FLOW_DIR)/3_3_stitch.odb: $(STAMPS)/stitch
 	$(call stage,stitch)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_3_stitch.odb flow/cts.tcl flow/corners.tcl
+$(STAMPS)/cts: $(FLOW_DIR)/3_3_stitch.odb flow/cts.tcl flow/corners.tcl $(SESSION)
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call stage,cts)
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/corners.tcl
+knobs_groute = GROUTE_ADJUSTMENTS=$(GROUTE_ADJUSTMENTS)
+$(STAMPS)/groute: $(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/corners.tcl $(SESSION)
+$(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/groute
 	$(call stage,groute)
 
 # Global-route probe for comparing placements: capacity kept back on every layer,
@@ -115,18 +154,27 @@ groute-probe: $(FLOW_DIR)/4_cts.odb
 	    $(OPENROAD) flow/groute.tcl 2>&1 | tee $(FLOW_DIR)/logs/groute_probe.log; \
 	    exit $${PIPESTATUS[0]}
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl
+$(STAMPS)/droute: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl $(SESSION)
+$(FLOW_DIR)/5_2_route.odb: $(STAMPS)/droute
 	$(call stage,droute)
 
 # Timing and electrical ECO on the routed database. Not yet on the way to GDS: on
 # r1's route its detailed route stopped with DRT-1231 (a pin without access point).
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(SDC)
+knobs_eco = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+$(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(SESSION)
+$(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,eco)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl
+$(STAMPS)/finish: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl $(SESSION)
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call stage,finish)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+# The GDS is streamed from the DEF that the final stage writes beside its database
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb ;
+
+$(STAMPS)/gds: $(FLOW_DIR)/6_final.def flow/gds.py $(VIEWS)
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	@echo "== flow: gds"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(FLOW_ABS) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log; \
@@ -170,3 +218,85 @@ scan-shift-bad:
 	    status=$$?; tail -n 5 $(FLOW_DIR)/scan_shift_bad/run.log; \
 	    if [ $$status -ne 1 ]; then echo "scan-shift-bad: no failure on a broken chain (exit $$status)"; exit 1; fi; \
 	    echo "scan-shift-bad: fails as it should"
+
+# Hand-off views from the final database, each part in an OpenROAD session of its own
+HANDOFF := $(FLOW_DIR)/handoff
+VIEW_INPUTS := $(FLOW_DIR)/6_final.odb scripts/views.tcl $(SDC) $(VIEWS)
+
+$(HANDOFF)/%: SHELL := /bin/bash
+
+define views_part
+	@mkdir -p $(HANDOFF) $(FLOW_DIR)/logs
+	@echo "== views: $(1)"
+	@FLOW_DIR=$(FLOW_ABS) VIEWS_PART=$(1) $(OPENROAD) scripts/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$(1).log; \
+	exit $${PIPESTATUS[0]}
+endef
+
+$(STAMPS)/views_abstract: $(VIEW_INPUTS)
+$(HANDOFF)/dlp_top.lef $(HANDOFF)/dlp_top.v $(HANDOFF)/dlp_top.pg.v &: $(STAMPS)/views_abstract
+	$(call views_part,abstract)
+
+$(STAMPS)/views_ss: $(VIEW_INPUTS)
+$(HANDOFF)/dlp_top_ss_100C_1v60.spef $(HANDOFF)/dlp_top_ss_100C_1v60.lib &: $(STAMPS)/views_ss
+	$(call views_part,ss)
+
+$(STAMPS)/views_tt: $(VIEW_INPUTS)
+$(HANDOFF)/dlp_top_tt_025C_1v80.spef $(HANDOFF)/dlp_top_tt_025C_1v80.lib &: $(STAMPS)/views_tt
+	$(call views_part,tt)
+
+$(STAMPS)/views_ff: $(VIEW_INPUTS)
+$(HANDOFF)/dlp_top_ff_n40C_1v95.spef $(HANDOFF)/dlp_top_ff_n40C_1v95.lib &: $(STAMPS)/views_ff
+	$(call views_part,ff)
+
+# The modes' constraints, written on the slow corner's parasitics
+$(STAMPS)/views_func $(STAMPS)/views_shift: $(VIEW_INPUTS) $(HANDOFF)/dlp_top_ss_100C_1v60.spef
+$(HANDOFF)/dlp_top_func.sdc: $(STAMPS)/views_func
+	$(call views_part,func)
+
+$(HANDOFF)/dlp_top_shift.sdc: $(STAMPS)/views_shift
+	$(call views_part,shift)
+
+$(HANDOFF)/dlp_top.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	ln -sfn ../6_final.gds $@
+
+HANDOFF_VIEWS := $(HANDOFF)/dlp_top.gds $(HANDOFF)/dlp_top.lef $(HANDOFF)/dlp_top.v $(HANDOFF)/dlp_top.pg.v \
+  $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(HANDOFF)/dlp_top_$(corner).spef $(HANDOFF)/dlp_top_$(corner).lib) \
+  $(HANDOFF)/dlp_top_func.sdc $(HANDOFF)/dlp_top_shift.sdc
+
+.PHONY: views views-bad compare-base compare-base-bad
+
+# Build the views, then hold them to each other and to the floorplan
+views: $(HANDOFF_VIEWS)
+	$(PYTHON_EXE) scripts/check_views $(FLOW_DIR)
+
+# The same check must fail on an abstract with a pin removed and one moved west
+views-bad:
+	@mkdir -p $(FLOW_DIR)/tests
+	@$(PYTHON_EXE) tests/cases/views_bad_lef.py $(HANDOFF)/dlp_top.lef $(FLOW_DIR)/tests/views_bad.lef
+	@if $(PYTHON_EXE) scripts/check_views $(FLOW_DIR) --lef $(FLOW_DIR)/tests/views_bad.lef \
+	    > $(FLOW_DIR)/tests/check_views_bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/tests/check_views_bad.log; \
+	    echo "views-bad: the check passed a broken abstract"; exit 1; fi
+	@grep FAIL $(FLOW_DIR)/tests/check_views_bad.log
+	@for item in ports_netlist pins_as_floorplan pin_sides; do \
+	    grep -q "FAIL $$item" $(FLOW_DIR)/tests/check_views_bad.log \
+	    || { echo "views-bad: no failure of $$item"; exit 1; }; \
+	    echo "views-bad: $$item fails as it should"; done
+
+# Every layer through li1 of the two steppings' GDS, by XOR (B_GDS names the B step's)
+compare-base:
+	@test -n "$(B_GDS)" || { echo "compare-base: name the B step's GDS with B_GDS=PATH"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_base_layers --threads $(THREADS) $(FLOW_DIR)/6_final.gds $(B_GDS)
+
+# The same comparison must fail on a copy with one standard cell moved by a site
+compare-base-bad:
+	@mkdir -p $(FLOW_DIR)/tests
+	@$(PYTHON_EXE) tests/cases/base_moved_cell.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/tests/base_moved.gds
+	@if $(PYTHON_EXE) scripts/compare_base_layers --threads $(THREADS) $(FLOW_DIR)/6_final.gds \
+	    $(FLOW_DIR)/tests/base_moved.gds > $(FLOW_DIR)/tests/compare_base_bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/tests/compare_base_bad.log; \
+	    echo "compare-base-bad: the comparison passed a moved cell"; exit 1; fi
+	@grep -E "FAIL|[1-9][0-9]* differences" $(FLOW_DIR)/tests/compare_base_bad.log
+	@grep -q "compare_base_layers: FAIL [1-9]" $(FLOW_DIR)/tests/compare_base_bad.log
+	@echo "compare-base-bad: fails as it should"
