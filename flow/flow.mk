@@ -300,3 +300,18 @@ compare-base-bad:
 	@grep -E "FAIL|[1-9][0-9]* differences" $(FLOW_DIR)/tests/compare_base_bad.log
 	@grep -q "compare_base_layers: FAIL [1-9]" $(FLOW_DIR)/tests/compare_base_bad.log
 	@echo "compare-base-bad: fails as it should"
+
+# Street copies of the window register kept apart by synthesis
+.PHONY: street-copies street-copies-bad
+street-copies: $(FLOW_DIR)/1_synth.odb
+	FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads 1 scripts/check_street_copies.tcl
+
+# The same check must fail when a lane of street 1 takes a bit of street 0's copy
+street-copies-bad: $(FLOW_DIR)/1_synth.odb
+	@FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads 1 tests/cases/street_copies_merged.tcl \
+	    > $(FLOW_DIR)/logs/street_copies_bad.log 2>&1
+	@if STREET_DATABASE=$(FLOW_ABS)/tests/street_copies_merged.odb openroad -no_init -exit -threads 1 \
+	    scripts/check_street_copies.tcl >> $(FLOW_DIR)/logs/street_copies_bad.log 2>&1; then \
+	    echo "street-copies-bad: the check passed merged copies"; exit 1; fi
+	@grep -q "street_copies: FAIL .* reach both streets" $(FLOW_DIR)/logs/street_copies_bad.log
+	@echo "street-copies-bad: fails as it should"
