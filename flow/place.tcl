@@ -14,6 +14,7 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         dict set columns [expr {$bank % 4}] [list [$box xMin] [$box xMax]]
         dict set rows [expr {$bank / 4}] [list [$box yMin] [$box yMax]]
+        dict set columns_of_bank $bank [expr {$bank % 4}]
     }
 }
 set gap_middle [expr {([lindex [dict get $rows 1] 1] + [lindex [dict get $rows 0] 0]) / 2}]
@@ -55,94 +56,6 @@ if {[info exists ::env(PLACE_DENSITY)]} {
 set start [clock seconds]
 global_placement -density $density -skip_io
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
-
-# Spread a group of cells evenly over a fence, keeping their order in x and in y
-proc fit_into_fence {insts x0 y0 x1 y1} {
-    set count [llength $insts]
-    set margin [expr {2 * $::dbu}]
-    foreach axis {0 1} low [list $x0 $y0] high [list $x1 $y1] {
-        set order [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] $axis] }]]
-        set span [expr {$high - $low - 2 * $margin}]
-        set rank 0
-        foreach entry $order {
-            set inst [lindex $entry 0]
-            set location [$inst getLocation]
-            lset location $axis [expr {round($low + $margin + ($rank + 0.5) / $count * $span)}]
-            $inst setLocation {*}$location
-            incr rank
-        }
-    }
-}
-
-# Optionally fence each lane and its free map into its half of a street, on its
-# bank's side, as the plan draws them (LANE_FENCES=1, run p10). Off by default: the
-# lanes share the broadcast of the window edges and pointers from traverse, so that
-# in the streets their wires cross the bank rows, and global route's wirelength
-# rose from 6.03 to 8.19 m and its overflow outside the SRAMs from 5,069 to 33,115
-# tracks against the free placement (p8).
-# The placer diverges with fences (GPL-0307), since it counts some 93,000 dummy
-# sites into each fence's fixed area, and the legalizer crashes on them when it pads
-# the tie cells. So each lane is placed free and then spread evenly over its fence,
-# and no fence is kept in the database.
-if {[info exists ::env(LANE_FENCES)] && $::env(LANE_FENCES)} {
-    set core [$block getCoreArea]
-    set gap_clearance [expr {10 * $dbu}]
-    for {set lane 0} {$lane < 8} {incr lane} {
-        set column [expr {$lane % 4}]
-        set west [lindex [dict get $columns [expr {$column & 2}]] 1]
-        set east [lindex [dict get $columns [expr {$column | 1}]] 0]
-        set middle [expr {($west + $east) / 2}]
-        if {$column % 2} {
-            set x0 $middle
-            set x1 $east
-        } else {
-            set x0 $west
-            set x1 $middle
-        }
-        if {$lane < 4} {
-            set y0 [expr {$gap_middle + $gap_clearance}]
-            set y1 [lindex [dict get $rows 0] 1]
-        } else {
-            set y0 [$core yMin]
-            set y1 [expr {$gap_middle - $gap_clearance}]
-        }
-        set prefix "g_lane\\\[$lane\\\]."
-        set lane_cells {}
-        set map_cells {}
-        set lane_area 0.0
-        set map_area 0.0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![string equal -length [string length $prefix] $prefix $name]} {
-                continue
-            }
-            set master [$inst getMaster]
-            set area [expr {double([$master getWidth]) * [$master getHeight]}]
-            if {[string match *.u_freemap/* $name]} {
-                lappend map_cells $inst
-                set map_area [expr {$map_area + $area}]
-            } else {
-                lappend lane_cells $inst
-                set lane_area [expr {$lane_area + $area}]
-            }
-        }
-
-        # Keep the free map whole at the gap end of the fence, since its allocation
-        # search spans the map's 63 flags and misses the clock when stretched (-2.263 ns
-        # when spread with its lane over the whole fence)
-        set map_height [expr {round(($y1 - $y0) * $map_area / ($map_area + $lane_area))}]
-        if {$lane < 4} {
-            fit_into_fence $map_cells $x0 $y0 $x1 [expr {$y0 + $map_height}]
-            fit_into_fence $lane_cells $x0 [expr {$y0 + $map_height}] $x1 $y1
-        } else {
-            fit_into_fence $map_cells $x0 [expr {$y1 - $map_height}] $x1 $y1
-            fit_into_fence $lane_cells $x0 $y0 $x1 [expr {$y1 - $map_height}]
-        }
-        puts [format "place: lane %d, %d cells moved into %.1f %.1f %.1f %.1f, its free map's %d into %.0f um at the gap end" \
-            $lane [llength $lane_cells] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-            [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [llength $map_cells] [expr {$map_height / double($dbu)}]]
-    }
-}
 
 # Move a group of cells to a spot given in database units; detailed placement
 # later finds them legal sites around it
@@ -216,22 +129,35 @@ if {[llength $hub_cells] == 0} {
 set east_column [dict get $columns 3]
 move_to stall_hub $hub_cells [expr {([lindex $east_column 0] + [lindex $east_column 1]) / 2}] $gap_middle
 
-# Place each lane's clock gate at the gap end of its street, on its bank's side
-for {set lane 0} {$lane < 8} {incr lane} {
+# Place each lane's clock gate at the gap end of its street, on its banks' side.
+# Map k of lane l serves bank l + k * lanes, and every bank of a lane stands in one
+# column, in one row (8 lanes) or in both (4 lanes).
+set lane_banks [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\\\[([0-9]+)\\\]\.(?:g_map\\\[([0-9]+)\\\]\.)?u_freemap/} [$inst getName] -> lane slot]} {
+        dict set lane_banks $lane [expr {$slot eq "" ? 0 : $slot}] 1
+    }
+}
+set lane_count [dict size $lane_banks]
+if {$lane_count == 0} {
+    error "place: no free maps found"
+}
+dict for {lane slots} $lane_banks {
     set gate [$block findInst "g_lane\\\[$lane\\\].u_lane/u_clock_gate/u_gate"]
     if {$gate eq "NULL"} {
         error "place: no clock gate in lane $lane"
     }
-    set column [expr {$lane % 4}]
+    set banks [lmap slot [dict keys $slots] { expr {$lane + $slot * $lane_count} }]
+    set column [expr {[lindex $banks 0] % 4}]
     set x [expr {[lindex $streets [expr {$column / 2}]] + ($column % 2 ? 30 : -30) * $dbu}]
-    set y [expr {$gap_middle + ($lane < 4 ? 35 : -35) * $dbu}]
-    move_to lane_gate_$lane [list $gate] $x $y
+    set row_side [expr {[tcl::mathfunc::min {*}$banks] < 4 ? 1 : -1}]
+    move_to lane_gate_$lane [list $gate] $x [expr {$gap_middle + $row_side * 35 * $dbu}]
 }
 
 # Place each bank's read address register and read data capture flops in its read
 # channel, beside the middle of its read data pins, so that the half-cycle reads
 # and the addresses that reach around the port-0 corner stay short
-for {set bank 0} {$bank < 8} {incr bank} {
+foreach bank [lsort -integer [dict keys $columns_of_bank]] {
     set sram [$block findInst "g_bank\\\[$bank\\\].u_sram/u_macro"]
     set box [$sram getBBox]
     set pins_x 0

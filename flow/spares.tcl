@@ -62,6 +62,20 @@ proc inside_keepout {x y} {
     return 0
 }
 
+# Move a point that lies over an SRAM to the nearest edge of its keepout, where the
+# legalizer will put a cell that repair left there
+proc outside_keepout {x y} {
+    foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set edges [list [list [expr {$x - $x0}] [expr {$x0 - 5}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 5}] $y] \
+                [list [expr {$y - $y0}] $x [expr {$y0 - 5}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 5}]]]
+            return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+        }
+    }
+    return [list $x $y]
+}
+
 # Channels under 100 um: the centre line, every 280 um at most
 set spots {}
 set west_middle [expr {($core_x0 + $field_west) / 2}]
@@ -97,7 +111,9 @@ foreach offset {-60 60} {
     lappend spots {*}[spots_along $core_x0 $y $field_east $y 166]
 }
 
-# Beside the stall hub and beside the spare register
+# Beside the stall hub's final OR, whose spare input a metal-only change uses, and
+# beside the spare register. The hub's own name also covers the repair buffers on
+# its output, which run across the field, so only the OR is taken.
 proc centre_of {pattern} {
     set x 0.0
     set y 0.0
@@ -115,8 +131,27 @@ proc centre_of {pattern} {
     }
     return [list [expr {$x / $count}] [expr {$y / $count + 6.0}]]
 }
-lappend spots [centre_of u_stall_hub/*]
-lappend spots [centre_of {u_regs/spare*}]
+lappend spots [centre_of u_stall_hub/u_stall_or]
+lappend spots [centre_of {u_regs/spare\\\[*}]
+puts [format "spares: groups beside the stall hub at %.0f %.0f um and the spare register at %.0f %.0f um" \
+    {*}[lindex $spots end-1] {*}[lindex $spots end]]
+
+# Beside the clock pins of every SRAM, where the tree puts a buffer for each
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match clk* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+        lappend spots [outside_keepout $x $y]
+    }
+}
 
 # Elsewhere a 212 um grid, where no group stands within 106 um yet
 proc near_spot {x y distance} {
@@ -135,21 +170,7 @@ for {set y [expr {$core_y0 + 106}]} {$y < $core_y1} {set y [expr {$y + 212}]} {
     }
 }
 
-# Move a point that lies over an SRAM to the nearest edge of its keepout, where the
-# legalizer will put a cell that repair left there
-proc outside_keepout {x y} {
-    foreach box $::keepouts {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            set edges [list [list [expr {$x - $x0}] [expr {$x0 - 5}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 5}] $y] \
-                [list [expr {$y - $y0}] $x [expr {$y0 - 5}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 5}]]]
-            return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
-        }
-    }
-    return [list $x $y]
-}
-
-# Add a group wherever a cell is still more than 130 um from one, as a last resort
+# Add a group wherever a cell is still more than 120 um from one, as a last resort
 # for the corners that the regions leave out
 set added 0
 foreach inst [$block getInsts] {
@@ -161,7 +182,7 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     lassign [outside_keepout $x $y] x y
-    if {![near_spot $x $y 130]} {
+    if {![near_spot $x $y 120]} {
         lappend spots [list $x $y]
         incr added
     }

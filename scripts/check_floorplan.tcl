@@ -376,6 +376,34 @@ foreach inst $cells {
 result [expr {$uncovered == 0}] spare_distance \
     [format "%d cells farther than 150 um from a group, the others within %.0f um" $uncovered [um $farthest]]
 
+# A group beside the stall hub's final OR and beside the spare register, which the
+# metal-only changes use
+foreach {item pattern} {spare_at_hub u_stall_hub/u_stall_or spare_at_register {u_regs/spare\\\[*}} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach inst $cells {
+        if {[string match $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        result 0 $item "no cells match $pattern"
+        continue
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set nearest 1e12
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+    result [expr {$nearest <= 40000}] $item [format "nearest group %.1f um from %s at %.1f %.1f um, at most 40 um" \
+        [um $nearest] $pattern [um $x] [um $y]]
+}
+
 if {$failures} {
     puts "check_floorplan: $failures checks failed"
     exit 1

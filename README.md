@@ -52,7 +52,7 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | Flow stages, each writing its database to `build/flow/` (another folder with `FLOW_DIR=build/NAME`) |
 | `make groute-probe` | A global route of the tree stage's database with capacity held back and no overflow limit, to compare placements; it counts the overflow outside the SRAMs |
 | `make eco` | Setup, hold, slew and capacitance repair on the routed database, on its own extraction (not yet on the way to GDS: its route stopped with DRT-1231 on r1) |
-| `LANE_FENCES=1`, `PLACE_DENSITY=D` | Placement options of runs p10 and p11, both off by default |
+| `PLACE_DENSITY=D` | Target density of global placement (default 0.5; run p11 tried 0.4) |
 | `make model` | The two Murphi models of the tile-list protocol (outside CI) |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files.
