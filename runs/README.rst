@@ -196,6 +196,36 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 767,950
      - ``r3-route.rst``
+   * - s1
+     - c54dcb0
+     - synthesis and detailed placement at 4 and at 8 lanes, placement parasitics
+     - -0.192 (4 lanes), -0.105 (8 lanes)
+     - -0.227, -0.165
+     - not timed
+     - not routed
+     - not routed
+     - 688,909 (4 lanes), 747,747 (8 lanes)
+     - ``s1-lane-count.rst``
+   * - p16
+     - c54dcb0 and r3's netlist, scratch placement script
+     - global placement with units seeded into their regions, stopped at 42% overflow
+     - not timed
+     - not timed
+     - not timed
+     - 33,229 outside the SRAMs (probe)
+     - not routed
+     - not recorded
+     - ``p16-seeded-placement.rst``
+   * - p17
+     - 5877563, ``PLACE_DENSITY=0.3``
+     - detailed placement, placement parasitics, global-route probe
+     - -0.541
+     - -0.935
+     - not timed
+     - 1,273 outside the SRAMs (probe; 1,551 at density 0.5)
+     - not routed
+     - 708,730
+     - below
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL
@@ -254,3 +284,6 @@ c2 ran ``.ci/run`` the same way with ``JOBS=4``, while the detailed route of r1 
 c3 ran ``.ci/run`` the same way with ``JOBS=3``, while a detailed route and a second flow run used 12 other threads. Its seven steps passed in 1,140 s: function checks 407 s, the four-state check and its bad input 17 s, synthesis through detailed placement 509 s, the early sign-off run 151 s, and the floorplan check and its broken-floorplan case 56 s.
 
 c4 ran ``.ci/run`` the same way with the default ``JOBS=8`` on an otherwise idle machine. Its seven steps passed in 854 s: function checks 214 s, the four-state check and its bad input 14 s, synthesis through detailed placement 459 s, the early sign-off run 119 s, and the floorplan check and its broken-floorplan case 48 s.
+
+p17 placed the 4-lane netlist of s1 at a target density of 0.3 instead of 0.5, so that the cells spread over more of the field. The global-route probe (capacity held back by 0.3, 0.25, 0.1, 0.1 and 0.1, no clock tree) gave 1,273 tracks of overflow outside the SRAMs against 1,551, and 495 away from the SRAMs' edges against 863, but wirelength rose from 5.45 to 6.45 m, repair added 4,028 buffers against 3,653, and setup after placement fell from -0.192 to -0.541 ns. The flow keeps 0.5.
+
