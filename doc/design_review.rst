@@ -113,3 +113,63 @@ Second review
      - medium
      - The holding registers have no reset and load only when a new request starts.
      - ``test=resets``
+
+Review of the lane count
+------------------------
+
+The change to a lane count of 4 or 8 was reviewed against the requirements and the changed plan before the RTL was frozen at 4 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A keep attribute on the street copies of traverse's window register does not reach the flops through read_slang, so synthesis merges the copies back into one register, and its buses pull the lanes of both streets together again.
+     - medium
+     - Each copy holds on its own valid bit, so the copies are no longer equal registers.
+     - ``make street-copies`` on the synthesized netlist (every window flop present once for each street), and ``make street-copies-bad``, which must fail on a netlist with the copies merged
+   * - L2
+     - Whether LISTS_FULL is raised at the threshold depends on the lane count. At 4 lanes a row of eight tiles takes two windows, and when the stall rises between them the second window waits with no slot busy, which raises LISTS_FULL. At 8 lanes the same row is one window and the frame closes.
+     - medium
+     - The specification states that the stall acts on windows and that a waiting window counts as a waiting append, and the reference model follows ``LANES``.
+     - ``test=lanes`` (stall between the windows of a row, on either bank of a lane), run at 4 lanes in ``make bench`` and at 8 lanes in ``make bench-lanes8``
+   * - L3
+     - The plan said that the fetch stops once a fetched primitive reaches the lanes and waits. Read literally, a primitive P1 that takes a bank to the threshold, with P2 and END behind it, could leave END unfetched. The RTL holds traverse with ``win_valid & stall``, so an empty output register still loads P2's first window, P2 counts as waiting, and LISTS_FULL follows when no slot can free a chunk. The RTL was right and the plan's wording was not.
+     - medium
+     - The plan now says that a primitive counts as waiting once its first window is in traverse's output register.
+     - ``test=lanes`` (P1 to the threshold with P2 and END behind it) and ``test=exhaustion``
+   * - L4
+     - At 4 lanes only full windows give 4.0 appends a cycle. A primitive of w tile columns gives w appends in ceil(w / 4) cycles a row, so any workload with partial windows measures below the locked minimum of 4.0.
+     - medium
+     - The specification defines the workload's append phases with RECTs and TRIANGLEs that cover every tile of a block 8 columns wide, so every window is full.
+     - ``test=workload`` (``appends_per_cycle`` must round to at least 4.0 at 4 lanes)
+   * - L5
+     - In the B step, a release strobe with SPARE bit 0 set stalls binning for three cycles. If a strobe falls inside the measured phase, the append rate drops below 4.0.
+     - medium
+     - The workload keeps SPARE bit 0 clear, and the B-step specification says that the release stall's cycles lower the append rate.
+     - B-step bench run (``test=b_step``) for the stall itself, and ``test=workload`` on the B-step configuration
+   * - L6
+     - "Binning keeps pace on average" did not say over how many primitives the average may be taken.
+     - low
+     - The plan now says that the two queues hold only four primitives, so the average must hold over every short run of primitives.
+     - ``test=lanes`` (streams of RECTs and thin TRIANGLEs at and above ``LANES`` columns)
+   * - L7
+     - The plan counted 570 free-map flops. The eight free maps hold 616.
+     - low
+     - The plan's size was corrected from the synthesized netlists of both lane counts.
+     - Run s1 (``scripts/size_report.tcl``)
+   * - L8
+     - The plan's outline figures (3,140 x 2,190 um) did not match the outline that 46% utilization gives.
+     - low
+     - The outline is restated from the measured cell area at RTL freeze: a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um.
+     - Run s1, and the floorplan stage's log
+   * - L9
+     - The plan gave every bank the same orientation, while the floorplan mirrors banks so that their port-0 edges face each other across a street.
+     - low
+     - The plan gives each bank's orientation (R90, MXR90, MYR90 and R270).
+     - The floorplan stage's log, and ``make check-floorplan``

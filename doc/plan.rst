@@ -62,7 +62,7 @@ A TRIANGLE is four command words, so a fetch of one beat a cycle gives one trian
 
 Decode feeds setup through a 2-entry queue, and setup feeds traverse through another, so a primitive that needs several windows stops the fetch only once both queues are full. Setup shares two multipliers over the four cycles of a triangle. Traverse sends one window of up to ``LANES`` tile columns a cycle, starting at the primitive's first column in each row, so a primitive up to ``LANES`` tiles wide takes one window a row, and a row of eight tiles takes two cycles at 4 lanes. The window leaves traverse from one output register for each lane street, and each copy drives only the lanes of its street (see Floorplan). Each lane registers the window beside itself, tests its tile in the next cycle and appends in the cycle after, so the window's wire across the field and the edge test each have a cycle of their own. The tile's pointer is read in the test cycle, with a bypass when the append stage writes the same tile, so that the chunk request leaves the lane a few gates after its flops. Edge values are carried as whole multiples of 1024, since every tile corner lies on a multiple of 1024 and bits 9 to 0 of an edge constant never decide a tile. Only the carry of the constant's negation is kept from them. All three lane stages sit behind the lane's clock gate and stop together on the stall. Every lane makes at most one append, which is one bank write, a cycle. A window whose tiles are all covered therefore gives ``LANES`` appends.
 
-Binning keeps pace with the fetch while the primitives take on average no more windows than they have command words. At 4 lanes a TRIANGLE over two rows of eight tiles takes four windows, the most that keeps up with one triangle every four cycles. Four lanes give at most 4.0 appends a cycle, so the required 4.0 on the workload's append phases is met only if those phases keep every lane busy in every cycle.
+Binning keeps pace with the fetch while the primitives take on average no more windows than they have command words. The two queues hold only four primitives, so the average must hold over every short run of primitives, not only over a whole list. At 4 lanes a TRIANGLE over two rows of eight tiles takes four windows, the most that keeps up with one triangle every four cycles. Four lanes give at most 4.0 appends a cycle, so the required 4.0 on the workload's append phases is met only if those phases keep every lane busy in every cycle.
 
 Tile lists
 ----------
@@ -102,7 +102,7 @@ Each bank has a 64-bit free map, a registered free count, a registered allocatio
 
 The loop runs from the flag flops across the field to the hub, back across the field to each lane's clock gate and banks, and through the allocation into the select of the next flag, count and candidate. It can't be pipelined, since a stall one cycle late would let a lane allocate past the threshold. The plan allows 8.6 ns of the 11.22 ns that remain after the setup uncertainty. The hub-to-enable part is held to 3.0 ns at the slow corner, measured to each clock gate's clock pin, so that the B step can add its release stall (below).
 
-The stall holds only work that takes a chunk. END, the pointer copy and the lane clear pass it, so a frame whose last append lands on the threshold still closes. When the stall is up and no append waits, a registered restart condition lets the fetch run on, so that an END that was not yet fetched still arrives. Once a fetched primitive reaches the lanes and waits, the fetch stops again. When an append waits under the same conditions, nothing can ever free a chunk, so the block latches LISTS_FULL and stops. Both conditions use the banks' flags alone.
+The stall holds only work that takes a chunk. END, the pointer copy and the lane clear pass it, so a frame whose last append lands on the threshold still closes. When the stall is up and no append waits, a registered restart condition lets the fetch run on, so that an END that was not yet fetched still arrives. A primitive counts as waiting once its first window is loaded into traverse's output register, since that register still loads while the stall holds traverse, and the fetch then stops again. When an append waits under the same conditions, nothing can ever free a chunk, so the block latches LISTS_FULL and stops. Both conditions use the banks' flags alone.
 
 Reader and first-entry latency
 ------------------------------
@@ -221,7 +221,7 @@ Utilization counts cells, taps and macros over the core area, as OpenROAD's floo
 Floorplan
 ---------
 
-Each SRAM has pins on all four edges. Port 0 (din0, wmask0, addr0) sits on one long edge and one short edge, and port 1 (dout1, addr1) on the other long edge and the other short edge. The banks stand at R90, long edges vertical, in two rows of four, with bank b in column b mod 4, banks 0 to 3 in the top row and banks 4 to 7 in the bottom row. In each row two pairs face each other across a lane street with their port-0 edges, street 0 between columns 0 and 1 and street 1 between columns 2 and 3, so a street holds the lanes and free maps of its four banks, two in each row. The port-1 edges face read channels, which hold each bank's read address register and capture flops. The port-0 short edges face the gap between the rows, where the lanes' clock gates sit at the ends of the streets, the stall hub sits at the east end and the clock trunk runs. The pointer SRAM, also at R90, the reader and the slot unit sit in an east band next to the rasterizer pins. Fetch, decode, setup and traverse sit in the west half of a north band under the AXI pins, and the register port at the west edge.
+Each SRAM has pins on all four edges. Port 0 (din0, wmask0, addr0) sits on one long edge and one short edge, and port 1 (dout1, addr1) on the other long edge and the other short edge. The banks stand with their long edges vertical (R90 for banks 0 and 2, MXR90 for 1 and 3, MYR90 for 4 and 6, R270 for 5 and 7, and MYR90 for the pointer SRAM), in two rows of four, with bank b in column b mod 4, banks 0 to 3 in the top row and banks 4 to 7 in the bottom row. In each row two pairs face each other across a lane street with their port-0 edges, street 0 between columns 0 and 1 and street 1 between columns 2 and 3, so a street holds the lanes and free maps of its four banks, two in each row. The port-1 edges face read channels, which hold each bank's read address register and capture flops. The port-0 short edges face the gap between the rows, where the lanes' clock gates sit at the ends of the streets, the stall hub sits at the east end and the clock trunk runs. The pointer SRAM, the reader and the slot unit sit in an east band next to the rasterizer pins. Fetch, decode, setup and traverse sit in the west half of a north band under the AXI pins, and the register port at the west edge.
 
 Lane l serves the banks of column l mod 4, so it sits in street (l mod 4) / 2, on the side of its banks. At 4 lanes its two banks stand one above the other across the gap, and the lane sits in its street at the gap, between the two banks' port-0 edges, with both free maps beside it. At 8 lanes lane l sits beside bank l at the same corner.
 

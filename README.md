@@ -8,11 +8,11 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit f2bc55c. Run r3 (flow of commit 913db83) takes it through placement, scan stitching, the scripted clock tree, routing and GDS, and meets setup (+0.145 ns at ss) and hold (+0.017 ns at ff) in both modes at all three corners on extracted parasitics, with the port registers and clock-pin slew within their limits. Its route still has 17,472 router markers and 810 antenna nets, and the scan enable's slew is over the limit, so sign-off leaves routing, antenna and electrical open; DRC, LVS and the function checks were not run on r3. Every item that fails stands in `signoff/pending` with its figure, and the runs behind each figure are in `runs/`. `dlp_top` is one flat level, so flat timing across a hierarchy does not apply.
+The design is not signed off. The RTL is frozen at commit c54dcb0. Run r3 (flow of commit 913db83) takes it through placement, scan stitching, the scripted clock tree, routing and GDS, and meets setup (+0.145 ns at ss) and hold (+0.017 ns at ff) in both modes at all three corners on extracted parasitics, with the port registers and clock-pin slew within their limits. Its route still has 17,472 router markers and 810 antenna nets, and the scan enable's slew is over the limit, so sign-off leaves routing, antenna and electrical open; DRC, LVS and the function checks were not run on r3. Every item that fails stands in `signoff/pending` with its figure, and the runs behind each figure are in `runs/`. `dlp_top` is one flat level, so flat timing across a hierarchy does not apply.
 
 `make signoff` was run from a clean checkout of commit 7d54fc7 as run r2: it rebuilt r1's layout exactly and ended `SIGNOFF OPEN` with 23 checks passing, in 9,657 s (161 minutes) on 8 threads: 6,212 s for the layout, 3,030 s for the sign-off run and 415 s for the project's checks. Two of those checks failed in r2: the floorplan check, which counted the fill cells, and the hub report, on a miss that is listed. The check now leaves fill out, and `scripts/signoff.sh` counts a listed miss as open. The flow changes since then (wider channels, the clock tree's balancing, the spare placement, the ECO stage) have not run through `make signoff` from a clean checkout. The ECO stage (`make eco`) is not on the way to GDS yet: on r1's route its detailed route stopped with DRT-1231. The B step has not started.
 
-RTL freeze: commit f2bc55c, 59,022 cells and 598,981 um2 of cells after scan replacement (synthesis of p8). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3136 x 2241 um and a die of 3157 x 2263 um, which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
