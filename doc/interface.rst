@@ -1,7 +1,7 @@
 Interface specification
 =======================
 
-The display-list processor reads a display list from memory, decodes its commands and appends the address of every primitive to the list of each 64 x 64-pixel tile that the primitive covers. The rasterizer then reads the lists back one tile at a time. This document gives everything that can be seen at the ports and registers of ``dlp_top``. You can verify the block from it alone.
+The display-list processor reads a display list from memory, decodes its commands and appends the address of every primitive to the list of each 64 x 64-pixel tile that the primitive covers. The rasterizer then reads the lists back one tile at a time. This document gives everything that can be seen at the ports and registers of ``dlp_top``, in both steppings (see Steppings). You can verify the block from it alone.
 
 Ports
 -----
@@ -285,7 +285,7 @@ A register access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`
      - SPARE
      - R/W
      - 0
-     - [7:0] spare control, no function in the A step
+     - [7:0] spare control. In the B step [0] is RELEASE_STALL and [7] is STACK_FULL, which is W1C (see Steppings)
 
 Slot states are 0 free, 1 closing, 2 ready, 3 reading and 4 draining. STATUS.BUSY is 1 from a taken START until the frame's END has been closed, or until a fault stops the list. The counters wrap.
 
@@ -315,7 +315,7 @@ Binning rate
 
 Binning keeps pace with the fetch while the primitives take on average no more windows than they have command words, which is four for a TRIANGLE and two for a RECT. Beyond that the lanes set the rate, at one window a cycle and at most ``LANES`` appends a cycle, and the fetch waits once the queues between decode and the lanes are full.
 
-The testbench's workload run measures the append rate as ``appends_per_cycle`` over two append phases. A phase covers one block of 4 rows by 8 columns of tiles (rows 0 to 3 and columns 0 to 7, then rows 4 to 7 and columns 8 to 15), with its tiles first filled to random levels of 0 to 7 entries and the scissor set to the block. It then has 30 units, starting on a 64-byte boundary, each of two RECTs and a TRIANGLE that cover all 32 tiles of the block. A unit is 8 command words, one burst, and needs 96 appends, which is 24 windows at 4 lanes and 12 at 8, so the lanes set the rate. In each phase the measure counts the entries of the primitives whose first word lies from the first word of unit 8 up to, but not including, the first word of unit 29 (21 units, 2,016 entries), and the cycles between the ``m_axi_rdata`` handshakes of those two words. ``appends_per_cycle`` is the entries of both phases divided by the cycles of both phases, and is expected to equal ``LANES``. The required minimum of 4.0 therefore leaves no idle lane cycle at 4 lanes.
+The testbench's workload run measures the append rate as ``appends_per_cycle`` over two append phases. A phase covers one block of 4 rows by 8 columns of tiles (rows 0 to 3 and columns 0 to 7, then rows 4 to 7 and columns 8 to 15), with its tiles first filled to random levels of 0 to 7 entries and the scissor set to the block. It then has 30 units, starting on a 64-byte boundary, each of two RECTs and a TRIANGLE that cover all 32 tiles of the block. A unit is 8 command words, one burst, and needs 96 appends, which is 24 windows at 4 lanes and 12 at 8, so the lanes set the rate. In each phase the measure counts the entries of the primitives whose first word lies from the first word of unit 8 up to, but not including, the first word of unit 29 (21 units, 2,016 entries), and the cycles between the ``m_axi_rdata`` handshakes of those two words. ``appends_per_cycle`` is the entries of both phases divided by the cycles of both phases, and is expected to equal ``LANES``. The required minimum of 4.0 therefore leaves no idle lane cycle at 4 lanes. The workload keeps ``SPARE`` at 0, so that the B step's release stall takes no cycle from it.
 
 Collisions and ordering
 -----------------------
@@ -333,8 +333,10 @@ Collisions and ordering
      - The bit stays set
    * - Software writes a counter that hardware increments in the same cycle
      - The written value is loaded and that cycle's increment is lost
-   * - Software writes ``SPARE`` while hardware changes it (B step only)
-     - As the B step specifies
+   * - Software writes 1 to ``SPARE`` bit 7 at the edge at which the return stack sets it (B step)
+     - STACK_FULL stays set
+   * - Software writes ``SPARE`` bit 0 during a release stall (B step)
+     - Only those of the stall's edges at which the bit is set are stalled
    * - ``rast_release`` during a tile's response stream
      - The stream finishes, then the drain runs
    * - A tile requested twice in one frame
@@ -365,6 +367,49 @@ A reset of one domain alone leaves the other running:
 
 - ``core_rst_n`` alone. The core takes no register request until 15 cycles after its reset ends, so that an acknowledge still crossing from before the reset has settled. A request pending across the reset is then carried out on the reset values and acknowledged. A request that the core took just before the reset can be acknowledged with the data that it read then, and a write taken just before the reset is carried out again after it. An acknowledge already in the synchronizer can still raise ``reg_ack`` on one of the first two ``reg_clk`` edges after the core reset is asserted, and on no later edge while the core is in reset. An access made in the first cycle after the reset waits for the core and then completes normally.
 - ``reg_rst_n`` alone. The core keeps binning and reading. A request that has reached the core's synchronizer is carried out whole, with the address and data that it was raised with, but gets no acknowledge. An earlier request is dropped. A request that you still hold raised when the reset ends is taken as a new request, so a write can then be carried out twice. After the reset, the first request completes normally.
+
+Steppings
+---------
+
+The block is delivered in two steppings. The A step is the block as described above. The B step goes with the next rasterizer revision and is made from the A step's layout by a metal-only change, so every layer through li1 is the same in both. It differs from the A step in two bits of ``SPARE`` and nowhere else: the ports, the register map, the reset values and the port timing are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPARE`` bits
+     - A step
+     - B step
+   * - [0]
+     - R/W, no function
+     - RELEASE_STALL, R/W: release strobes stall binning
+   * - [6:1]
+     - R/W, no function
+     - R/W, no function
+   * - [7]
+     - R/W, no function
+     - STACK_FULL, R/W1C: set when the return stack fills
+
+Release stall
+~~~~~~~~~~~~~
+
+With RELEASE_STALL set, every ``rast_release`` strobe stalls binning for three cycles. No append is made and no window is stepped at the edge that samples the strobe and at the two edges after it, and binning resumes at the third edge after the strobe. Only those of the three edges at which RELEASE_STALL is set are stalled, so setting or clearing the bit during a stall acts on the edges that remain. Every strobe stalls, including one that the block ignores because ``rast_slot_valid`` is low. With RELEASE_STALL clear, the B step bins exactly as the A step.
+
+The release stall holds the same work as the throttle, that is the appends of every lane and the traverse step. It does not stop the fetch, it does not show in ``STATUS.STALL``, and an append that waits on it does not count as waiting for ``LISTS_FULL``. All three follow the banks' free counts alone. A release that leaves no frame busy while an append waits on the release stall therefore raises no ``LISTS_FULL``. Each strobe during binning costs up to three cycles of appends, so strobes lower the append rate below that of Binning rate.
+
+Stack flag
+~~~~~~~~~~
+
+STACK_FULL is set when a CALL fills the return stack with its eighth address, at the same edge at which the depth in ``STATUS`` changes to 8. It stays set until software writes ``SPARE`` with bit 7 set. A write with bit 7 clear leaves the flag as it is, and every write loads bits [6:0]. When the core takes a write of 1 to bit 7 at the same edge at which the flag is set, the flag stays set. A ninth CALL, which latches ``OVERFLOW``, leaves the flag as it is, and so do RETURN, START and faults. A read of ``SPARE`` returns the flag in bit 7.
+
+Each reset alone acts on ``SPARE`` as follows:
+
+- ``core_rst_n`` alone clears ``SPARE``, STACK_FULL and RELEASE_STALL included, and empties the return stack. A strobe before or during the reset stalls nothing after it, and release strobes stall binning again only once software has set RELEASE_STALL.
+- ``reg_rst_n`` alone leaves ``SPARE`` as it is. While the register port is in reset, the return stack can still set STACK_FULL and the release stall goes on. A write to ``SPARE`` that is carried out across the reset (see Resets) acts as any other, so a 1 in bit 7 clears STACK_FULL.
+
+Telling the steppings apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has no identification register. With no list running (``STATUS.BUSY`` is 0), write 0x80 to ``SPARE`` and read it back. The A step returns 0x80, and the B step returns 0x00, because the write clears STACK_FULL and no CALL can set it while no list runs. Then write ``SPARE`` again with bit 7 clear. Note that the test clears a STACK_FULL that was set, so read ``SPARE`` first if you need the flag.
 
 Build options
 -------------
