@@ -18,20 +18,11 @@ set dbu [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]
 set stage_start [clock seconds]
 
-# Find the gap between the bank rows, where the trunk runs
-set top_row {}
-set bottom_row {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {^g_bank\\\[([0-9]+)\\\]\.} [$inst getName] -> bank]} {
-        if {$bank < 4} {
-            lappend top_row [[$inst getBBox] yMin]
-        } else {
-            lappend bottom_row [[$inst getBBox] yMax]
-        }
-    }
+# Centre of a cell's box
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set gap_middle [expr {([tcl::mathfunc::min {*}$top_row] + [tcl::mathfunc::max {*}$bottom_row]) / 2}]
-puts [format "cts: gap between the bank rows centred at %.2f um" [expr {$gap_middle / double($dbu)}]]
 
 # Sort the loads of core_clk: flops, lane clock gates and SRAM clock pins
 set clock_net [$block findNet core_clk]
@@ -45,20 +36,12 @@ foreach iterm [$clock_net getITerms] {
     } elseif {[$inst findITerm GCLK] ne "NULL"} {
         lappend gates $iterm
     } elseif {[$inst findITerm SCD] ne "NULL"} {
-        set box [$inst getBBox]
-        lappend flops [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend flops [list $iterm {*}[cell_centre $inst]]
     } else {
         error "cts: core_clk drives [$inst getName], which is no flop, clock gate or SRAM"
     }
 }
 puts "cts: core_clk drives [llength $flops] flops, [llength $gates] clock gates and [llength $sram_pins] SRAM clock pins"
-
-# Take the SRAM clock pins off the net. The tree builder would give them a macro
-# tree of their own, clocked well ahead of the flops, so they are clocked from
-# the flops' trees once those are built.
-foreach iterm $sram_pins {
-    $iterm disconnect
-}
 
 # Place a clock buffer at a point given in database units
 set clock_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -67,70 +50,253 @@ proc add_buffer {name x y input output {master ""}} {
         set master $::clock_buffer
     }
     set inst [odb::dbInst_create $::block $master $name]
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
+    if {$input ne ""} {
+        [$inst findITerm A] connect $input
+    }
+    [output_of $inst] connect $output
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     return $inst
 }
 
-# Cut the flops into six slices of equal count, west to east. Each slice gets a tap
-# in the gap at its median x, and the tree builder grows a tree from each tap.
-set taps 6
-set flops [lsort -integer -index 1 $flops]
-set tap_x {}
-for {set index 0} {$index < $taps} {incr index} {
-    set first [expr {$index * [llength $flops] / $taps}]
-    set last [expr {($index + 1) * [llength $flops] / $taps}]
-    lappend tap_x [lindex $flops [expr {($first + $last) / 2}] 1]
+# Output terminal of a buffer or inverter
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: [$inst getName] has no output"
 }
 
-# Trunk: two root buffers beside the pin drive the gap, one to the three western
-# taps and one to the three eastern taps. The eastern wire runs 2.4 mm, more than
-# one buffer drives within the slew limit at the slow corner, so a repeater splits
-# it 1.2 mm out.
+proc new_clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Cut a list of {terminal x y} into groups of at most limit members within span,
+# halving the longer side so that the parts fill whole groups
+proc split_groups {members limit span} {
+    set count [llength $members]
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= $limit && max($width, $height) <= $span)} {
+        return [list $members]
+    }
+    set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+    set cut [expr {max(1, min($count - 1, round($count * ($parts / 2) / double($parts))))}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+    concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+        [split_groups [lrange $sorted $cut end] $limit $span]
+}
+
+# Legal spot among some members: the location of the member nearest their mean,
+# so that a cell placed there never lands on an SRAM
+proc member_centre {members} {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+    set best ""
+    set best_distance ""
+    foreach member $members {
+        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $member
+            set best_distance $distance
+        }
+    }
+    lrange $best 1 2
+}
+
+# Move the members' terminals to a net
+proc connect_members {members net} {
+    foreach member $members {
+        set iterm [lindex $member 0]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+}
+
+# Drive each group from a new buffer at its centre, and return the buffers' inputs
+# as members of the level above
+proc drive_groups {groups prefix {master ""}} {
+    set inputs {}
+    foreach members $groups {
+        set index [llength $inputs]
+        set net [new_clock_net ${prefix}_${index}_net]
+        lassign [member_centre $members] x y
+        set inst [add_buffer ${prefix}_$index $x $y "" $net $master]
+        connect_members $members $net
+        lappend inputs [list [$inst findITerm A] $x $y]
+    }
+    return $inputs
+}
+
+# Build the core_clk tree by script, from the pin down: a root buffer, branch
+# buffers and express inverters beside the pin, then zone inverters, region
+# drivers and leaf buffers. At ss a clkbuf_16 stage costs 0.45 to 0.7 ns and a
+# millimetre of wire only about 0.2 ns more through its driver, so the depth sets
+# the insertion delay. r3's trunk and taps, with the tree builder's three levels
+# below each tap, put seven buffers between the pin and the far registers (3.806
+# ns at ss). The express wires and the zones are driven by clkinv_16, whose delay
+# grows by 0.67 ns/pF of load at ss against 1.04 for a clkbuf_16's rising edge.
+# The two inverters keep the clock's edge.
+set leaf_limit 16
+set leaf_span [expr {100 * $dbu}]
+set region_limit 10
+set region_span [expr {250 * $dbu}]
+set gate_region_limit 4
+set gate_region_span [expr {200 * $dbu}]
+set zone_limit 6
+set zone_span [expr {500 * $dbu}]
+set branch_limit 4
+set inverter [$db findMaster sky130_fd_sc_hd__clkinv_16]
+
+# Cluster the free flops into leaves
+set leaf_groups [split_groups $flops $leaf_limit $leaf_span]
+set leaves [drive_groups $leaf_groups clock_leaf]
+puts "cts: [llength $flops] free flops on [llength $leaves] leaves"
+
+# Clock each SRAM pin from a leaf buffer of its own beside the pin, so that the
+# SRAM sits at the depth of the flops
+set index 0
+foreach iterm $sram_pins {
+    set box [$iterm getBBox]
+    $iterm disconnect
+    set net [new_clock_net clock_sram_${index}_net]
+    set inst [add_buffer clock_sram_$index [$box xMin] [$box yMin] "" $net]
+    $iterm connect $net
+    lappend leaves [list [$inst findITerm A] [$box xMin] [$box yMin]]
+    incr index
+}
+
+# Cluster the free leaves into regions
+set regions [drive_groups [split_groups $leaves $region_limit $region_span] clock_region]
+puts "cts: [llength $leaves] free leaves in [llength $regions] regions"
+
+# Clone each lane clock gate, one copy for each compact group of its flops'
+# leaves. A single gate at the end of its street drove a tree of three levels
+# spread along the gap, so it saw the clock about 2 ns before the registers. A
+# copy drives only a few leaf buffers beside it, and all copies share the gate's
+# enable and test enable, so the gated function is unchanged.
+set gate_regions {}
+set gate_cells {}
+set enable_limit 6
+set enable_span [expr {300 * $dbu}]
+set enable_buffer [$db findMaster sky130_fd_sc_hd__buf_8]
+set test_enable_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
+foreach gate_iterm $gates {
+    set gate [$gate_iterm getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated_flops {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm SCD] eq "NULL"} {
+            error "cts: [$gate getName] drives [$inst getName], which is no flop"
+        }
+        lappend gated_flops [list $iterm {*}[cell_centre $inst]]
+    }
+    set gated_leaves [drive_groups [split_groups $gated_flops $leaf_limit $leaf_span] \
+        clock_[regsub -all {[^A-Za-z0-9_]+} [$gated_net getName] _]_leaf]
+    set groups [split_groups $gated_leaves $gate_region_limit $gate_region_span]
+    set copy 0
+    foreach members $groups {
+        lassign [member_centre $members] x y
+        if {$copy == 0} {
+            set inst $gate
+            set net $gated_net
+        } else {
+            set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copy"]
+            set net [new_clock_net "[$gated_net getName]_$copy"]
+            foreach pin {GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$inst findITerm GCLK] connect $net
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        connect_members $members $net
+        lappend gate_regions [list [$inst findITerm CLK] $x $y]
+        lappend gate_cells $inst
+        incr copy
+    }
+    puts "cts: [$gate getName] drives [llength $gated_flops] flops on [llength $gated_leaves] leaves through $copy copies"
+
+    # Buffer the enable and the test enable to each group of nearby copies. Repair
+    # leaves the test enable alone, since case analysis holds scan_en at 0, so the
+    # copies' SCE pins would otherwise share one unbuffered net along the gap.
+    set copies [lmap inst [lrange $gate_cells [expr {[llength $gate_cells] - $copy}] end] { list $inst {*}[$inst getLocation] }]
+    set enables [dict create GATE [[$gate findITerm GATE] getNet] SCE [[$gate findITerm SCE] getNet]]
+    set index 0
+    foreach members [split_groups $copies $enable_limit $enable_span] {
+        lassign [member_centre $members] x y
+        foreach pin {GATE SCE} name {enable test_enable} master [list $enable_buffer $test_enable_buffer] {
+            set net [odb::dbNet_create $block "[$gate getName]_${name}_$index"]
+            set inst [odb::dbInst_create $block $master "[$gate getName]_${name}_buffer_$index"]
+            [$inst findITerm A] connect [dict get $enables $pin]
+            [$inst findITerm X] connect $net
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            foreach member $members {
+                set iterm [[lindex $member 0] findITerm $pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        incr index
+    }
+}
+
+# Cluster the region drivers into zones
+set zones [drive_groups [split_groups [concat $regions $gate_regions] $zone_limit $zone_span] clock_zone $inverter]
+set zone_cells [lmap zone $zones { [lindex $zone 0] getInst }]
+puts "cts: [llength $regions] free regions and [llength $gate_regions] gated regions in [llength $zones] zones"
+
+# Drive each zone from an express inverter beside the pin, a few express inverters
+# from each branch buffer, and the branch buffers from one root buffer, so that the
+# port drives a single input. Zones within 1.2 mm get a clkinv_8, which loads the
+# branch buffer half as much and delays the near zones, which arrive early.
+set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
-set repeater_x [expr {$pin_x + 1200 * $dbu}]
-set trunk_nets {}
-foreach side {west east} {
-    set net [odb::dbNet_create $block clock_trunk_$side]
-    add_buffer clock_root_$side $pin_x $gap_middle $clock_net $net
-    lappend trunk_nets $net
-}
-set repeated [odb::dbNet_create $block clock_trunk_east_repeated]
-add_buffer clock_repeater_east $repeater_x $gap_middle [lindex $trunk_nets 1] $repeated
-lappend trunk_nets $repeated
-set tap_nets {}
-set tap_buffers {}
-for {set index 0} {$index < $taps} {incr index} {
-    set net [odb::dbNet_create $block clock_tap_$index]
-    set trunk [lindex $trunk_nets [expr {$index < $taps / 2 ? 0 : 2}]]
-    lappend tap_buffers [add_buffer clock_tap_$index [lindex $tap_x $index] $gap_middle $trunk $net]
-    lappend tap_nets $net
-}
-set middle [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}]
-puts [format "cts: roots at the pin, eastern repeater at %.0f um, taps at %s um along the gap" \
-    [expr {$repeater_x / double($dbu)}] [lmap x $tap_x { expr {round($x / double($dbu))} }]]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_net [new_clock_net clock_root_net]
+add_buffer clock_root $pin_x $pin_y $clock_net $root_net
+set small_inverter [$db findMaster sky130_fd_sc_hd__clkinv_8]
+set zones [lsort -integer -index 2 $zones]
+set branches [expr {([llength $zones] + $branch_limit - 1) / $branch_limit}]
 
-# Move each flop to the tap of its slice
-for {set index 0} {$index < [llength $flops]} {incr index} {
-    set iterm [lindex $flops $index 0]
-    $iterm disconnect
-    $iterm connect [lindex $tap_nets [expr {$index * $taps / [llength $flops]}]]
-}
-
-# Feed the lane clock gates from two more buffers beside the pin, west and east. A
-# gate adds its own delay, so its lane's tree starts a stage earlier than a tap's.
-set feeds [dict create]
-foreach side {west east} {
-    set net [odb::dbNet_create $block clock_gate_feed_$side]
-    add_buffer clock_gate_feed_$side $pin_x $gap_middle $clock_net $net
-    dict set feeds $side $net
-}
-foreach iterm $gates {
-    $iterm disconnect
-    set x [[[$iterm getInst] getBBox] xMin]
-    $iterm connect [dict get $feeds [expr {$x < $middle ? "west" : "east"}]]
+# Repeat the express wires over 2 mm halfway along their path, east along the gap
+# first. On global-route wires the longest reached their zones with 0.7 to 2.0 ns
+# of slew, which the placement estimate put at under 0.8 ns.
+set repeat_length [expr {2000 * $dbu}]
+set index 0
+for {set branch 0} {$branch < $branches} {incr branch} {
+    set branch_net [new_clock_net clock_branch_${branch}_net]
+    add_buffer clock_branch_$branch $pin_x $pin_y $root_net $branch_net
+    foreach zone [lrange $zones [expr {$branch * $branch_limit}] [expr {($branch + 1) * $branch_limit - 1}]] {
+        set net [new_clock_net clock_express_${index}_net]
+        lassign $zone zone_input zone_x zone_y
+        set length [expr {abs($zone_x - $pin_x) + abs($zone_y - $pin_y)}]
+        add_buffer clock_express_$index $pin_x $pin_y $branch_net $net \
+            [expr {$length > 1200 * $dbu ? $inverter : $small_inverter}]
+        if {$length > $repeat_length} {
+            set repeated [new_clock_net clock_express_${index}_repeated_net]
+            set run [expr {min($length / 2, abs($zone_x - $pin_x))}]
+            add_buffer clock_express_${index}_repeater [expr {$pin_x + ($zone_x > $pin_x ? $run : -$run)}] \
+                [expr {$pin_y + ($zone_y > $pin_y ? 1 : -1) * ($length / 2 - $run)}] $net $repeated
+            set net $repeated
+        }
+        $zone_input connect $net
+        puts [format "cts: express %d runs %.0f um to its zone" $index [expr {$length / double($dbu)}]]
+        incr index
+    }
 }
 
 # Drive reg_clk from a buffer beside its pin, with repeaters every 1.2 mm at most on
@@ -152,6 +318,7 @@ set from_y [expr {([$register_pin yMin] + [$register_pin yMax]) / 2}]
 set distance [expr {abs($register_x - $pin_x) + abs($register_y - $from_y)}]
 set stages [expr {int(ceil($distance / (1200.0 * $dbu)))}]
 set net $register_net
+set trunk_nets {}
 for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {double($stage) / $stages}]
     set next [odb::dbNet_create $block clock_register_$stage]
@@ -168,55 +335,37 @@ set register_root [$net getName]
 puts [format "cts: reg_clk drives %d flops through %d buffers over %.0f um" \
     [llength $register_flops] $stages [expr {$distance / double($dbu)}]]
 
-# Give the trunk double width and spacing
+# Give the reg_clk trunk double width and spacing. The express wires keep the
+# default rule: with it on all 41, global route kept overflow around the pin and
+# dropped the rules one net at a time.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
-foreach net [concat [lrange $trunk_nets 0 end-1] [dict values $feeds]] {
+foreach net [lrange $trunk_nets 0 end-1] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Legalize the trunk, then fix it and the lane clock gates in place. The tree
-# builder moves the driver of each net that it builds towards the net's sinks,
-# which would pull the taps out of the gap and the gates away from the streets.
+# Legalize the tree
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst [concat $tap_buffers [lmap iterm $gates { $iterm getInst }]] {
-    $inst setPlacementStatus FIRM
-}
 
-# Build the trees below the taps, behind each lane clock gate, and of reg_clk. The
-# tree builder splits its list of nets at spaces, and the lane nets' escaped brackets
-# would gain braces in a Tcl list, so the names go over as a plain string.
-set tree_roots [concat [lmap net $tap_nets { $net getName }] \
-    [lmap iterm $gates { [[[$iterm getInst] findITerm GCLK] getNet] getName }] $register_root]
+# Build the reg_clk tree below its trunk
 set start [clock seconds]
-clock_tree_synthesis -clk_nets [join $tree_roots] -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -clk_nets $register_root -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -repair_clock_nets
-puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+puts "cts: reg_clk tree built in [expr {[clock seconds] - $start}] s"
 
 # Estimate clock wires on met3 and met4 from here on. The router takes clocks from
 # met3 up and finds few free met5 tracks, and met5's low resistance hid up to 0.5 ns
-# of delay on long tap nets that r1 routed on met3. The tree builder itself keeps
-# met4 and met5: sized with met3, its trees came out 0.3 ns later at the far end.
+# of delay on long tap nets that r1 routed on met3.
 set_wire_rc -clock -layers {met3 met4}
 set_wire_rc -corner ff -clock -layers {met3 met4}
 
-# Drop the root buffer that the tree builder puts behind each tap, which repeats the
-# tap buffer and cost about 0.4 ns at the slow corner. Behind each gate the root
-# buffer stays but moves next to the gate, so that the gate drives only its input.
-set removed 0
-foreach name $tree_roots {
-    set net [$block findNet $name]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1 || ![string match clkbuf_0_* [[[lindex $loads 0] getInst] getName]]} {
-        continue
-    }
+# Drop the root buffer that the tree builder puts behind the reg_clk trunk, which
+# repeats the trunk's last buffer
+set net [$block findNet $register_root]
+set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $loads] == 1 && [string match clkbuf_0_* [[[lindex $loads 0] getInst] getName]]} {
     set root [[lindex $loads 0] getInst]
-    set driver [[$net getFirstOutput] getInst]
-    if {[$driver findITerm GCLK] ne "NULL"} {
-        $root setLocation {*}[$driver getLocation]
-        continue
-    }
     set below [[$root findITerm X] getNet]
     foreach iterm [$below getITerms] {
         if {[$iterm isInputSignal]} {
@@ -226,59 +375,12 @@ foreach name $tree_roots {
     }
     odb::dbInst_destroy $root
     odb::dbNet_destroy $below
-    incr removed
+    puts "cts: removed the reg_clk root buffer"
 }
-puts "cts: removed $removed root buffers"
 detailed_placement
 
-# Clock each SRAM pin from a buffer of its own beside the pin, fed from the net above
-# the nearest leaf of the free core_clk trees. The SRAM then sits at the depth of the
-# flops, and the long wire to the pin stays off the leaf, whose flops' clock edge
-# it would slow.
-set leaves {}
-set pending $tap_nets
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[$inst findITerm SCD] ne "NULL"} {
-            lappend leaves [[$net getFirstOutput] getInst]
-            break
-        }
-        if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL"} {
-                lappend pending $output
-            }
-        }
-    }
-}
-set index 0
-foreach iterm $sram_pins {
-    set box [$iterm getBBox]
-    set best ""
-    set best_distance 1e12
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set net [odb::dbNet_create $block clock_sram_$index]
-    add_buffer clock_sram_$index [$box xMin] [$box yMin] [[$best findITerm A] getNet] $net
-    $iterm connect $net
-    puts [format "cts: %s/%s beside %s, %.0f um from it" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-    incr index
-}
-
-# Repair the slew and capacitance that placement left on data nets
+# Repair the slew and capacitance that placement left on data nets, and on the
+# enables of the cloned lane clock gates
 set start [clock seconds]
 estimate_parasitics -placement
 repair_design
@@ -400,7 +502,7 @@ proc report_clock_slew {} {
 
 # Tree cells: clock buffers and lane clock gates
 proc is_tree_cell {inst} {
-    regexp {__clkbuf_|__sdlclkp_} [[$inst getMaster] getName]
+    regexp {__clkbuf_|__clkinv_|__sdlclkp_} [[$inst getMaster] getName]
 }
 
 # Mean location of the cells of some terminals
@@ -514,12 +616,6 @@ proc move_pins {iterms net} {
     }
 }
 
-proc new_clock_net {} {
-    set net [odb::dbNet_create $::block clock_port_[incr ::balance_count]_net]
-    $net setSigType CLOCK
-    return $net
-}
-
 # Bring each port register to within limit of the mean arrival at ss. Registers of
 # one leaf that arrive late move, as a group, to a new buffer fed from the tree net
 # whose arrival, plus a buffer's delay, comes closest to the mean. Groups that pick
@@ -554,7 +650,7 @@ proc balance_port_registers {early_limit late_limit} {
         set offset [mean [lmap member $members { lindex $member 1 }]]
         set net [[lindex $iterms 0] getNet]
         if {!$late} {
-            set new_net [new_clock_net]
+            set new_net [new_clock_net clock_port_[incr ::balance_count]_net]
             add_buffer [regsub {_net$} [$new_net getName] ""] {*}[centre $iterms] $net $new_net \
                 [$::db findMaster sky130_fd_sc_hd__clkbuf_4]
             puts [format "cts: %d port registers %+.3f ns from the mean on %s get a delay buffer" \
@@ -585,14 +681,14 @@ proc balance_port_registers {early_limit late_limit} {
         set target [lindex $entries 0 0]
         set feed $target
         set driver [[$target getFirstOutput] getInst]
-        if {[llength $entries] > 1 && [$driver findITerm A] ne "NULL"} {
-            set feed [new_clock_net]
+        if {[llength $entries] > 1 && [string match *__clkbuf_* [[$driver getMaster] getName]]} {
+            set feed [new_clock_net clock_port_[incr ::balance_count]_net]
             add_buffer [regsub {_net$} [$feed getName] ""] {*}[centre [concat {*}[lmap entry $entries { lindex $entry 1 }]]] \
                 [[$driver findITerm A] getNet] $feed
         }
         foreach entry $entries {
             lassign $entry target iterms offset expected
-            set new_net [new_clock_net]
+            set new_net [new_clock_net clock_port_[incr ::balance_count]_net]
             add_buffer [regsub {_net$} [$new_net getName] ""] {*}[centre $iterms] $feed $new_net
             puts [format "cts: %d port registers %+.3f ns from the mean move from %s to a branch beside %s, expected %+.3f ns" \
                 [llength $iterms] [expr {$offset * 1e9}] [[[lindex $iterms 0] getNet] getName] [$target getName] \
@@ -620,9 +716,9 @@ proc tree_registers {net} {
             }
             set inst [$iterm getInst]
             if {[is_tree_cell $inst]} {
-                set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
+                set output [[output_of $inst] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
                 }
             } elseif {![[$inst getMaster] isBlock]} {
                 lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
@@ -632,52 +728,66 @@ proc tree_registers {net} {
     return $found
 }
 
-# Delay each tap whose registers arrive, on average, more than limit ahead of the
-# mean at ss, by a buffer between the tap and its tree
-proc balance_taps {limit round} {
+# Delay each zone whose registers arrive, on average, more than limit ahead of the
+# latest zone at ss, by a buffer in front of its inverter, unless its latest
+# register would then pass the latest of all. The express wires set the zones
+# apart: those near the pin arrived up to 1.0 ns before the far ones, which left
+# their lane clock gates early against the mean.
+proc balance_zones {limit round} {
     set latencies [register_latencies]
-    set average [mean [lmap {pin times} $latencies { dict get $times ss }]]
-    set delayed 0
-    foreach name [dict keys $::tap_delays] {
-        set net [$::block findNet [dict get $::tap_delays $name]]
+    set arrivals [dict create]
+    foreach zone $::zone_cells {
+        set net [[output_of $zone] getNet]
         set times [lmap pin [tree_registers $net] { expr {[dict exists $latencies $pin] ? [dict get $latencies $pin ss] : [continue]} }]
-        set offset [expr {[mean $times] - $average}]
-        puts [format "cts: %s tree of %d registers arrives %+.3f ns from the mean at ss" $name [llength $times] [expr {$offset * 1e9}]]
-        if {$offset >= -$limit} {
+        if {[llength $times]} {
+            dict set arrivals $zone [list [mean $times] [tcl::mathfunc::max {*}$times]]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap {zone times} $arrivals { lindex $times 0 }]]
+    set last [tcl::mathfunc::max {*}[lmap {zone times} $arrivals { lindex $times 1 }]]
+    set delayed 0
+    dict for {zone times} $arrivals {
+        lassign $times average slowest
+        if {$average >= $latest - $limit || $slowest + $::buffer_delay > $last - 0.05e-9} {
             continue
         }
-        set tap [[$net getFirstOutput] getInst]
-        set below [odb::dbNet_create $::block ${name}_delayed_${round}_net]
-        $below setSigType CLOCK
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $below
-            }
-        }
-        add_buffer ${name}_delay_$round {*}[$tap getLocation] $net $below
-        dict set ::tap_delays $name [$below getName]
+        set input [$zone findITerm A]
+        set net [$input getNet]
+        set below [new_clock_net [$zone getName]_delayed_${round}_net]
+        $input disconnect
+        $input connect $below
+        add_buffer [$zone getName]_delay_$round {*}[$zone getLocation] $net $below
         incr delayed
     }
+    puts [format "cts: zones arrive %.3f to %.3f ns at ss on average, registers up to %.3f ns, %d delayed" \
+        [expr {[tcl::mathfunc::min {*}[lmap {zone times} $arrivals { lindex $times 0 }]] * 1e9}] \
+        [expr {$latest * 1e9}] [expr {$last * 1e9}] $delayed]
     return $delayed
 }
 
-# Delay the taps whose trees run more than 0.3 ns early, at most twice each, so that
-# fewer port registers need buffers of their own. The limit is loose because r1's
-# routed tree clocked the reader registers under tap 2 0.6 ns later than any
-# estimate here, and a delayed tap 2 took them to +0.4 ns at global route.
-set tap_delays [dict create]
-foreach net $tap_nets {
-    dict set tap_delays [$net getName] [$net getName]
+# Split slow clock nets until every clock pin is under 100 ps at tt, in at most
+# three rounds. The routed leaves along the read channels came out up to 1.4 times
+# slower than this estimate, against the 150 ps limit.
+proc split_slow_clock_nets {} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set count [split_slow_nets 0.10e-9]
+        puts "cts: slew round $round split $count clock nets"
+        if {$count == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
 }
-for {set round 1} {$round <= 2} {incr round} {
-    set count [balance_taps 0.30e-9 $round]
-    puts "cts: tap round $round delayed $count taps"
-    if {$count == 0} {
+split_slow_clock_nets
+
+# Delay the zones that run more than 0.3 ns ahead of the latest, in at most four rounds
+for {set round 1} {$round <= 4} {incr round} {
+    if {[balance_zones 0.30e-9 $round] == 0} {
         break
     }
     estimate_parasitics -placement
 }
+report_port_skew
 
 # Balance the port registers to the mean arrival at ss, to 0.25 ns for late ones and
 # 0.40 ns for early ones. r1's routed tree put late registers up to 0.5 ns further
@@ -691,17 +801,8 @@ for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
 }
 
-# Split slow clock nets, the delay buffers among them, until every clock pin is
-# under 100 ps at tt. The routed leaves along the read channels came out up to 1.4
-# times slower than this estimate, against the 150 ps limit.
-for {set round 1} {$round <= 3} {incr round} {
-    set count [split_slow_nets 0.10e-9]
-    puts "cts: slew round $round split $count clock nets"
-    if {$count == 0} {
-        break
-    }
-    estimate_parasitics -placement
-}
+# Split again the nets that the port balancing slowed
+split_slow_clock_nets
 
 # Time the built tree. The port budgets count from the mean clock arrival, which
 # the SDC finds once the tree is marked built.
@@ -830,9 +931,15 @@ report_clock_skew -hold -scenes ff -digits 3
 report_slack "after repair"
 report_checks -path_delay min -scenes ff -format end -group_path_count 10
 
-# Setup of each lane clock gate's enable against its own clock pin
-report_checks -path_delay max -scenes ss -to [get_pins -hierarchical *u_clock_gate/u_gate/GATE] \
-    -format end -endpoint_path_count 1 -group_path_count 8
+# Setup of each lane clock gate's enable against its own clock pin, and how far
+# ahead of the mean register arrival the gates see the clock at ss
+set gate_pins [get_pins -hierarchical *u_clock_gate/u_gate*/CLK]
+report_checks -path_delay max -scenes ss -to [get_pins -hierarchical *u_clock_gate/u_gate*/GATE] \
+    -format end -endpoint_path_count 1 -group_path_count [llength $gate_pins]
+set average [mean [dict get [latencies] {core_clk ss register}]]
+set ahead [lsort -real [lmap pin $gate_pins { expr {$average - [latency_ss $pin] * 1e9} }]]
+puts [format "cts: %d lane clock gate pins see the clock %.3f to %.3f ns ahead of the mean register arrival at ss" \
+    [llength $ahead] [lindex $ahead 0] [lindex $ahead end]]
 
 set worst [lindex [lsort -real [dict get [latencies] {core_clk ss register}]] end]
 if {$worst > 3.5} {

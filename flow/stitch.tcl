@@ -178,6 +178,50 @@ for {set index 0} {$index < 8} {incr index} {
     beside_pin $port_buffer $output
 }
 
+# Place a cell inside the core at a port pin on any edge
+proc at_pin {inst bterm} {
+    set pin [$bterm getBBox]
+    set core $::core
+    set margin [expr {2 * $::dbu}]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Give each constant output's port buffer a tie cell of its own, both at the pin.
+# Placement gathered the buffers of a shared tie far from their pins (rast_rsp_data[0]
+# 2 mm away), and repair skips a constant net, so sign-off read 1.5 ns of slew there.
+set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+set constant_outputs 0
+foreach bterm [$block getBTerms] {
+    set driver [[$bterm getNet] getFirstOutput]
+    if {[$bterm getIoType] ne "OUTPUT" || $driver eq "NULL"} {
+        continue
+    }
+    set port_buffer [$driver getInst]
+    if {![string match *__buf_* [[$port_buffer getMaster] getName]]} {
+        continue
+    }
+    set tie_pin [[[$port_buffer findITerm A] getNet] getFirstOutput]
+    if {$tie_pin eq "NULL" || ![string match *__conb_* [[[$tie_pin getInst] getMaster] getName]]} {
+        continue
+    }
+    lappend ties [$tie_pin getInst]
+    set tie [odb::dbInst_create $block $tie_master constant_tie_$constant_outputs]
+    set net [odb::dbNet_create $block constant_$constant_outputs]
+    [$tie findITerm [[$tie_pin getMTerm] getName]] connect $net
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $net
+    at_pin $port_buffer $bterm
+    at_pin $tie $bterm
+    incr constant_outputs
+}
+puts "stitch: $constant_outputs constant outputs get their own tie at the pin"
+
 # Remove the tie cells that now drive nothing
 foreach tie [lsort -unique $ties] {
     set net [[$tie findITerm LO] getNet]
@@ -192,10 +236,152 @@ foreach tie [lsort -unique $ties] {
 }
 puts "stitch: chains stitched in [expr {[clock seconds] - $start}] s"
 
-# Repair the slew and capacitance of the port wires and of the long hops
+# Take down the scan enable's buffer tree below its port buffer. Placement built it
+# before the cells had locations, so each leaf buffer drove flops up to 1.5 mm apart,
+# and sign-off read 2.1 ns of slew on their SCE pins (r3).
 set start [clock seconds]
+set scan_enable_port [$block findBTerm scan_en]
+set port_loads [[$scan_enable_port getNet] getITerms]
+if {[llength $port_loads] != 1 || ![string match *__buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "stitch: scan_en has no single port buffer"
+}
+set scan_enable [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+set removed 0
+set pending [list $scan_enable]
+set scan_enable_loads {}
+set emptied {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            incr removed
+        } else {
+            lappend scan_enable_loads $iterm
+            if {$net ne $scan_enable} {
+                $iterm disconnect
+                $iterm connect $scan_enable
+            }
+        }
+    }
+    if {$net ne $scan_enable} {
+        lappend emptied $net
+    }
+}
+foreach net $emptied {
+    odb::dbNet_destroy $net
+}
+puts "stitch: removed $removed buffers of scan_en, [llength $scan_enable_loads] loads"
+
+# Split a list of {object x y} in halves across its longer side until each part
+# holds at most limit members within a box of at most span in width plus height
+proc split_by_location {points limit span} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] == 1 || ([llength $points] <= $limit && $width + $height <= $span)} {
+        return [list $points]
+    }
+    set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set middle [expr {[llength $points] / 2}]
+    return [concat [split_by_location [lrange $points 0 [expr {$middle - 1}]] $limit $span] \
+        [split_by_location [lrange $points $middle end] $limit $span]]
+}
+
+proc pin_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Build the tree again from the loads' locations, each buffer at the centre of what
+# it drives: a buf_8 for at most 16 loads within 120 um (width plus height), a buf_12
+# for at most 12 of those within 400 um, and a buf_16 for at most 8 of those. The
+# repair below buffers the wires from the port buffer. A buf_4 with 11 loads spread
+# over 250 um gave 0.74 ns at ss on placement wires, too close to the limit.
+set level_points [lmap iterm $scan_enable_loads { pin_point $iterm }]
+set added 0
+foreach {master limit span} {buf_8 16 120 buf_12 12 400 buf_16 8 100000} {
+    set next_points {}
+    foreach group [split_by_location $level_points $limit [expr {$span * $dbu}]] {
+        incr added
+        set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] scan_enable_buffer_$added]
+        set net [odb::dbNet_create $block scan_enable_$added]
+        [$buffer findITerm X] connect $net
+        set x 0
+        set y 0
+        foreach point $group {
+            lassign $point iterm px py
+            $iterm disconnect
+            $iterm connect $net
+            incr x $px
+            incr y $py
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $scan_enable
+        lappend next_points [pin_point [$buffer findITerm A]]
+    }
+    puts "stitch: scan_en level of [llength $next_points] ${master}s"
+    set level_points $next_points
+}
+puts "stitch: scan_en tree of $added buffers built in [expr {[clock seconds] - $start}] s"
+
+# Buffer each SRAM read output just outside the macro beside its pin. The capture
+# flops sit up to 170 um into the read channel, and the routed wire loaded dout1
+# with up to 42 fF against the macro's 27.56 fF (r3).
+set read_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set read_width [$read_master getWidth]
+set read_height [$read_master getHeight]
+set read_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match dout1* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $read_master read_buffer_$read_buffers]
+        set pin_net [odb::dbNet_create $block read_pin_$read_buffers]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm X] connect $net
+        set pin [$iterm getBBox]
+        set x [expr {min(max([$pin xMin], [$macro xMin]), [$macro xMax] - $read_width)}]
+        set y [expr {min(max([$pin yMin], [$macro yMin]), [$macro yMax] - $read_height)}]
+        if {[$pin xMin] <= [$macro xMin]} {
+            set x [expr {[$macro xMin] - $read_width}]
+        } elseif {[$pin xMax] >= [$macro xMax]} {
+            set x [$macro xMax]
+        } elseif {[$pin yMin] <= [$macro yMin]} {
+            set y [expr {[$macro yMin] - $read_height}]
+        } else {
+            set y [$macro yMax]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr read_buffers
+    }
+}
+puts "stitch: $read_buffers SRAM read outputs buffered at their pins"
+
+# Repair the slew and capacitance of the port wires and of the long hops, with the
+# scan enable free of case analysis so that its upper wires are repaired too
+set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 puts "stitch: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize the port buffers and the repair buffers. Keep a site free on both sides
