@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/dlp_top.toml
 JOBS           ?= 8
 
-.PHONY: ci bench function model signoff clean hub-report xcheck xcheck-bad
+.PHONY: ci bench bench-lanes8 function model signoff clean hub-report xcheck xcheck-bad
 
 # CI: function checks, flow through global placement, early sign-off, floorplan check
 ci:
@@ -15,6 +15,18 @@ signoff:
 # Testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+# Lanes and workload runs of the testbench on the RTL built with DLP_LANES=8
+bench-lanes8:
+	@mkdir -p build/bench_lanes8
+	jq '.defines = {"DLP_LANES": 8} | .bench.defines = {"DLP_LANES": 8} | .bench.plusargs = ["+test=lanes", "+test=workload"]' \
+	    design.json > build/bench_lanes8/design.json
+	signoff run signoff/dlp_top_lanes8.toml --only lock,design,bench -j $(JOBS) --out build/bench_lanes8/run
+
+# B-step sources: a copy of the RTL, model and testbench with the patches of eco/
+.PHONY: b-sources
+b-sources:
+	eco/apply build/b/src
 
 # Testbench, mutants and coverage on the RTL
 function:
@@ -38,6 +50,7 @@ xcheck-bad:
 	    echo "xcheck-bad: fails as it should"
 
 -include flow/flow.mk
+-include eco/b.mk
 -include model/murphi/model.mk
 
 clean:

@@ -48,6 +48,7 @@
       "+test=frames",
       "+test=resets",
       "+test=registers",
+      "+test=lanes",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

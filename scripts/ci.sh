@@ -41,9 +41,12 @@ run_signoff() {
 mkdir -p build/ci
 
 step function run_signoff build/ci/function.log --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/function
+step bench-lanes8 make bench-lanes8 JOBS="$jobs"
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad
 step flow make ci-flow
+step street-copies make street-copies
+step street-copies-bad-input make street-copies-bad
 step early run_signoff build/ci/early.log --early build/flow/3_place.odb -j "$jobs" --out build/ci/early
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-bad

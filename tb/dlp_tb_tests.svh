@@ -271,8 +271,10 @@
     $display("FIGURE cycles %0d", cycle - started);
     if (triangle_cycles > 4.0)
       fail($sformatf("%.3f cycles per triangle at read latency 12, over 4.0", triangle_cycles));
-    if (appends_per_cycle < 0.95 * LANES || appends_per_cycle > 1.05 * LANES)
-      fail($sformatf("%.3f appends per cycle, not within 5%% of %0d", appends_per_cycle, LANES));
+
+    // Expect every lane busy in every measured cycle
+    if (longint'(phase_appends) != LANES * phase_cycles)
+      fail($sformatf("%0d appends in %0d cycles, expected %0d a cycle", phase_appends, phase_cycles, LANES));
   endtask
 
   // Every command, the return stack, START while busy or faulted, and the rate at other latencies
@@ -528,7 +530,8 @@
       wait_drained("edge values at wrapped columns");
     end
 
-    // Every entry then has bit 31 set, in every lane, and the return stack holds an address above it
+    // Every entry then has bit 31 set, in every lane, and the return stack holds an address above it. The
+    // RECTs at AAAA_AAA8 and 5555_5550 give every tile an entry with each address bit set and one with it clear.
     step("a list above 0x8000_0000, with a CALL below it and a RETURN back");
     list = writer(4);
     target = list.address;
@@ -542,6 +545,12 @@
     void'(list.jump(32'h8000_0040));
     list.move(32'h8000_0040);
     void'(list.rect(-100, -100, 20479, 7679));
+    void'(list.jump(32'hAAAA_AAA8));
+    list.move(32'hAAAA_AAA8);
+    void'(list.tiles(0, 0, 7, 19));
+    void'(list.jump(32'h5555_5550));
+    list.move(32'h5555_5550);
+    void'(list.tiles(0, 0, 7, 19));
     void'(list.finish());
     run_list(base, "list above 0x8000_0000");
     check_free("list above 0x8000_0000");
@@ -736,7 +745,9 @@
       check_free("gaps in rast_rsp_ready");
     end
 
-    step("every tile filled to 9 entries in turn at THRESHOLD 0, forward, then backward behind a held frame");
+    // A tile of 7 entries owns a next chunk, which the reader frees after its walk. A tile of 9 entries takes
+    // as many chunks.
+    step("every tile filled to 7 or 9 entries in turn at THRESHOLD 0, forward, then backward behind a held frame");
     write_register(REG_THRESHOLD, 32'd0);
     for (int pass = 0; pass < 2; pass++) begin
 
@@ -756,7 +767,7 @@
       for (int k = 0; k < TILES; k++) begin
         int t;
         t = pass == 0 ? k : TILES - 1 - k;
-        repeat (9)
+        repeat ((t / COLUMNS + t) % 2 == 0 ? 9 : 7)
           void'(list.tiles(t / COLUMNS, t % COLUMNS, t / COLUMNS, t % COLUMNS));
       end
       void'(list.finish());
@@ -879,7 +890,7 @@
     wait_drained("frame after the stall at THRESHOLD 54");
     check_free("frame after the stall at THRESHOLD 54");
 
-    step("TRIANGLEs behind RECTs of 24 windows, with the lanes stalled until a held frame is read");
+    step("TRIANGLEs behind RECTs over the whole panel, with the lanes stalled until a held frame is read");
     list = writer(8);
     held = list.address;
     fill_bank(list, 1, 50);
@@ -965,17 +976,19 @@
     step($sformatf("LISTS_FULL cleared while its condition holds: FAULT reads %h", value));
     core_reset(6);
 
-    // Lane 0 takes chunks of bank 0 for tiles 0 and 8 on consecutive cycles, from the free map's reset state
-    step("a RECT over columns 0 to 15 of row 0 right after a core reset");
+    // Each lane takes chunks of its first bank on consecutive cycles from the free map's reset state (tiles 0
+    // and 20 in lane 0), then a row of 16 tiles takes chunks of banks 0 and 4 by turns at 4 lanes
+    step("RECTs over rows 0 and 1 of one window and over columns 0 to 15 of row 2, right after a core reset");
     list = writer(4);
     base = list.address;
-    void'(list.tiles(0, 0, 0, 15));
+    void'(list.tiles(0, 0, 1, LANES - 1));
+    void'(list.tiles(2, 0, 2, 15));
     void'(list.finish());
-    run_list(base, "RECT over columns 0 to 15 after reset");
-    check_free("RECT over columns 0 to 15 after reset");
+    run_list(base, "RECTs after reset");
+    check_free("RECTs after reset");
     read_frame(TILES, 0);
-    wait_drained("RECT over columns 0 to 15 after reset");
-    check_free("RECT over columns 0 to 15 read");
+    wait_drained("RECTs after reset");
+    check_free("RECTs after reset, read");
 
     step("THRESHOLD 64 stalls every append");
     write_register(REG_THRESHOLD, 32'd64);
@@ -1594,6 +1607,33 @@
     run_list(base, "frame with scan_mode high");
     read_frame(TILES, 2);
     wait_drained("frame with scan_mode high");
+
+    // Pulse the register-port reset 1 ns after the edge that raises reg_ack, while the core still holds its
+    // acknowledge, and raise the next read half a cycle later. With the synchronizer bypassed the port acts on
+    // the next edge, and the acknowledge synchronizer must start from zero, so the read takes as many edges as
+    // any other.
+    step("scan_mode bypasses the register-port reset synchronizer, a reset pulse as reg_ack rises");
+    @(negedge reg_clk);
+    u_host.raise(1'b0, REG_THRESHOLD, 32'h0);
+    u_host.finish(normal_edges, value);
+    @(negedge reg_clk);
+    u_host.raise(1'b0, REG_THRESHOLD, 32'h0);
+    wait (reg_ack);
+    #1.0;
+    reg_rst_n = 1'b0;
+    u_host.drop(16'h0, 32'h0);
+    #4.0;
+    reg_rst_n = 1'b1;
+    @(negedge reg_clk);
+    u_host.raise(1'b0, REG_THRESHOLD, 32'h0);
+    u_host.finish(bypass_edges, value);
+    step($sformatf("reg_ack rises %0d edges after a read, %0d after a read raised just after the pulse",
+                   normal_edges, bypass_edges));
+    if (bypass_edges != normal_edges)
+      fail($sformatf("a read raised after a register-port reset pulse in scan mode takes %0d edges, expected %0d",
+                     bypass_edges, normal_edges));
+    if (value != block.read(REG_THRESHOLD))
+      fail($sformatf("THRESHOLD reads %h after a register-port reset pulse in scan mode", value));
     scan_mode = 1'b0;
     core_reset(6);
     check_registers("resets end");
@@ -1822,6 +1862,381 @@
     check_registers("random end");
   endtask
 
+  // Cycles a primitive in a stream of RECTs, or of thin TRIANGLEs along the diagonal, over four rows, which
+  // the lanes pace at one window a cycle, empty windows included. The prefetch buffer and queues fill behind
+  // 24 RECTs of one column, and the rate is taken well after them. The primitives take rows 0 to 3 and 4 to 7
+  // by turns and start at every column, to leave chunks free.
+  task automatic window_timing(int width, bit thin = 0);
+    ListWriter list;
+    bit [31:0] base;
+    bit [31:0] starts[$];
+    string what;
+    real measured;
+    int windows;
+    what = $sformatf("RECTs of %0d columns over four rows", width);
+    if (thin)
+      what = $sformatf("thin TRIANGLEs of %0d columns over four rows", width);
+    list = writer(4);
+    base = list.address;
+    for (int k = 0; k < 72; k++) begin
+      int row;
+      int column;
+      int right;
+      row = 4 * (k % 2);
+      column = k < 24 ? 7 * k % COLUMNS : 3 * k % (COLUMNS - width + 1);
+      right = (column + width - 1) * 1024;
+      if (k < 24)
+        starts.push_back(list.tiles(row, column, row + 3, column));
+      else if (thin)
+        starts.push_back(list.triangle(column * 1024 + 100, row * 1024 + 100, right + 900, (row + 3) * 1024 + 900,
+                                       right + 700, (row + 3) * 1024 + 1000));
+      else
+        starts.push_back(list.tiles(row, column, row + 3, column + width - 1));
+    end
+    void'(list.finish());
+    run_list(base, what);
+    measured = beat_rate(starts[48], starts[64], 16);
+    windows = 4 * ((width + LANES - 1) / LANES);
+    step($sformatf("%s: %.3f cycles each, %0d windows", what, measured, windows));
+    if (measured < windows - 0.1 || measured > windows + 0.1)
+      fail($sformatf("%s take %.3f cycles each, expected %0d windows of %0d lanes", what, measured, windows, LANES));
+    check_free(what);
+    read_frame(TILES, 0);
+    wait_drained(what);
+  endtask
+
+  // Triangle whose bounding box spans exactly width columns from column0, over one or two rows
+  function automatic bit [31:0] window_triangle(ListWriter list, int row, int column0, int width);
+    int left;
+    int right;
+    int top;
+    int bottom;
+    left = column0 * 1024 + random.range(0, 1000);
+    right = (column0 + width - 1) * 1024 + random.range(24, 1023);
+    top = row * 1024 + random.range(0, 500);
+    bottom = minimum(row + random.range(0, 1), ROWS - 1) * 1024 + random.range(600, 1000);
+    if (random.chance(50))
+      return list.triangle(left, top, right, random.range(top, bottom), random.range(left, right), bottom);
+    return list.triangle(random.range(left, right), top, right, bottom, left, random.range(top, bottom));
+  endfunction
+
+  // Columns c and c + LANES of each row, which one lane appends on consecutive cycles (banks L and L + 4 at
+  // 4 lanes, bank L twice at 8), with chunks taken at the first and seventh entries of both
+  task automatic lane_pairs();
+    ListWriter list;
+    bit [31:0] base;
+    list = writer(8);
+    base = list.address;
+    for (int k = 0; k < 9; k++)
+      for (int c = 0; c < 8; c++)
+        void'(list.tiles(c, c, c, c + LANES));
+    for (int k = 0; k < 12; k++) begin
+      int width;
+      width = k % 2 == 0 ? LANES : LANES + 1;
+      void'(window_triangle(list, random.range(0, ROWS - 1), random.range(0, COLUMNS - width), width));
+    end
+    void'(list.finish());
+    run_list(base, "two tiles of each lane in one row");
+    check_free("two tiles of each lane in one row");
+    read_frame(TILES, 0);
+    wait_drained("two tiles of each lane in one row");
+    check_free("two tiles of each lane in one row, read");
+  endtask
+
+  // Row of eight tiles from column0, whose append to threshold_column takes its bank to THRESHOLD 61 while a
+  // frame is held. At 4 lanes the stall rises between the row's two windows, so the second waits. At 8 lanes
+  // the row is one window and the next primitive waits. Tile threshold_column already holds earlier entries
+  // of the same frame.
+  task automatic stall_between_windows(int row, int column0, int threshold_column, int earlier);
+    ListWriter list;
+    bit [31:0] held;
+    bit [31:0] base;
+    bit [31:0] appends_before;
+    int bank;
+    int window;
+    int appended;
+    int used[BANKS];
+    int free[BANKS];
+    bit frames_held;
+    string what;
+
+    bank = threshold_column % BANKS;
+    what = $sformatf("row %0d from column %0d, bank %0d at THRESHOLD 61", row, column0, bank);
+    step($sformatf("%s after %0d earlier entries of tile %0d", what, earlier, tile_of(row, threshold_column)));
+    write_register(REG_THRESHOLD, 32'd61);
+
+    // Hold chunks of the bank so that it has 62 free before the row
+    list = writer(4);
+    held = list.address;
+    for (int k = 0; k < 2 - chunks_for(earlier); k++)
+      void'(list.tiles((row + 4 + k) % ROWS, bank, (row + 4 + k) % ROWS, bank));
+    void'(list.finish());
+    run_list(held, "frame held for the stall between windows");
+
+    list = writer(4);
+    base = list.address;
+    repeat (earlier)
+      void'(list.tiles(row, threshold_column, row, threshold_column));
+    void'(list.tiles(row, column0, row, column0 + 7));
+    void'(list.tiles(row, column0, row, column0 + 7));
+    void'(list.tiles(row, column0 + 7, row, column0 + 7));
+    void'(list.finish());
+
+    // Count the windows up to the one that reaches the threshold, before the model takes the whole list
+    held_usage(used, frames_held);
+    used[bank] += chunks_for(earlier);
+    window = (threshold_column - column0) / LANES;
+    appended = earlier;
+    for (int c = column0; c < column0 + 8; c++)
+      if ((c - column0) / LANES <= window) begin
+        if (takes_chunk(c == threshold_column ? earlier + 1 : 1))
+          used[bank_of(tile_of(row, c))]++;
+        appended++;
+      end
+    foreach (free[b])
+      free[b] = CHUNKS - used[b];
+    appends_before = block.appends;
+
+    start_list(base);
+    if (!last.stalled)
+      fail("the model does not expect a stall");
+    core_cycles(100);
+    expect_stall(what);
+    expect_register(REG_FREE_LOW, free_word(free, 0), {what, ", free chunks of banks 0 to 3 in the stall"});
+    expect_register(REG_FREE_HIGH, free_word(free, 4), {what, ", free chunks of banks 4 to 7 in the stall"});
+    expect_register(REG_APPENDS, appends_before + 32'(appended), {what, ", appends before the stall"});
+
+    // Reading the held frame frees the bank's chunks, and the rest of the row follows
+    read_frame(TILES, 0);
+    check_list({what, ", after the stall"});
+    check_free({what, ", after the stall"});
+    read_frame(TILES, 0);
+    wait_drained(what);
+    check_free({what, ", read"});
+  endtask
+
+  // Row of eight tiles from column0 with no frame held, after two tiles of threshold_column's bank, so that
+  // the row's append to threshold_column takes the bank to THRESHOLD 61. A window of the row still to come
+  // then waits with no chunk to be freed and latches LISTS_FULL. When that was the row's last window, no
+  // append waits and END closes the frame with the stall up.
+  task automatic full_between_windows(int row, int column0, int threshold_column);
+    ListWriter list;
+    bit [31:0] base;
+    bit [31:0] appends_before;
+    bit [31:0] value;
+    int bank;
+    int window;
+    int windows;
+    int appended;
+    int free[BANKS];
+    bit full;
+    string what;
+    string ending;
+
+    bank = threshold_column % BANKS;
+    window = (threshold_column - column0) / LANES;
+    windows = (8 + LANES - 1) / LANES;
+    full = window < windows - 1;
+    ending = "END";
+    if (full)
+      ending = "LISTS_FULL";
+    what = $sformatf("row %0d from column %0d, bank %0d at THRESHOLD 61 in window %0d of %0d", row, column0, bank,
+                     window + 1, windows);
+    step($sformatf("%s, no frame held: %s expected", what, ending));
+    if (u_raster.frames.size() + u_raster.draining.size() > 0)
+      fail({what, ": a frame is still held"});
+    write_register(REG_THRESHOLD, 32'd61);
+
+    list = writer(4);
+    base = list.address;
+    void'(list.tiles((row + 4) % ROWS, threshold_column, (row + 4) % ROWS, threshold_column));
+    void'(list.tiles((row + 5) % ROWS, threshold_column, (row + 5) % ROWS, threshold_column));
+    void'(list.tiles(row, column0, row, column0 + 7));
+    void'(list.finish());
+
+    // Free chunks and appends up to the window that reaches the threshold
+    foreach (free[b])
+      free[b] = CHUNKS;
+    free[bank] -= 2;
+    appended = 2;
+    for (int c = column0; c < column0 + 8; c++)
+      if ((c - column0) / LANES <= window) begin
+        free[c % BANKS]--;
+        appended++;
+      end
+    if (free[bank] != 61)
+      fail({what, ": the bank does not reach the threshold"});
+    appends_before = block.appends;
+
+    run_list(base, what, 1'b1, 300);
+    if (last.lists_full != full)
+      fail($sformatf("%s: the model does not expect %s", what, ending));
+    expect_register(REG_FAULT, full ? 32'(1 << FAULT_LISTS_FULL) : 32'h0, {what, ", FAULT"});
+    read_register(REG_STATUS, value);
+    if (!value[STATUS_STALL] || value[STATUS_BUSY])
+      fail($sformatf("%s: STATUS reads %h, expected STALL without BUSY", what, value));
+
+    if (full) begin
+      expect_register(REG_APPENDS, appends_before + 32'(appended), {what, ", appends up to LISTS_FULL"});
+      expect_register(REG_FREE_LOW, free_word(free, 0), {what, ", free chunks of banks 0 to 3 at LISTS_FULL"});
+      expect_register(REG_FREE_HIGH, free_word(free, 4), {what, ", free chunks of banks 4 to 7 at LISTS_FULL"});
+      core_reset(6);
+      return;
+    end
+    check_free(what);
+    read_frame(TILES, 0);
+    wait_drained(what);
+    check_free({what, ", read"});
+    write_register(REG_THRESHOLD, 32'd8);
+  endtask
+
+  // What follows the row in restart_after_read
+  localparam int BEHIND_RECT = 0;
+  localparam int BEHIND_FAR = 1;
+  localparam int BEHIND_EMPTY_WINDOW = 2;
+  localparam int BEHIND_NO_WINDOW = 3;
+
+  // A frame held for the rasterizer keeps 13 chunks of threshold_column's bank, and the row of eight tiles
+  // from column0 takes the bank to THRESHOLD 50 in its last window. The primitive behind the row waits, and
+  // END with it, until the held frame is read. A primitive that takes no window lets END close the frame
+  // while the stall is up. The threshold leaves every bank room for the primitive behind, because the stall
+  // must not rise again once the held frame is gone.
+  task automatic restart_after_read(int row, int column0, int threshold_column, int behind);
+    ListWriter list;
+    bit [31:0] held;
+    bit [31:0] base;
+    bit [31:0] appends_before;
+    bit [31:0] value;
+    bit [31:0] first;
+    bit [31:0] second;
+    int bank;
+    int other;
+    int used[BANKS];
+    int free[BANKS];
+    bit frames_held;
+    string what;
+    string names[4] = '{"a RECT", "a RECT fetched during the stall",
+                        "a thin TRIANGLE whose top row starts with an empty window at 4 lanes",
+                        "primitives without a window"};
+
+    bank = threshold_column % BANKS;
+    other = row < 4 ? 4 : 0;
+    what = $sformatf("row %0d from column %0d takes bank %0d to THRESHOLD 50, %s behind it", row, column0, bank,
+                     names[behind]);
+    step(what);
+    write_register(REG_THRESHOLD, 32'd50);
+
+    list = writer(4);
+    held = list.address;
+    fill_bank(list, bank, 13);
+    void'(list.finish());
+    run_list(held, "frame held for the restart");
+
+    list = writer(8);
+    base = list.address;
+    first = list.tiles(row, column0, row, column0 + 7);
+    second = 32'h0;
+    case (behind)
+      BEHIND_RECT:
+        void'(list.tiles(other, column0, other, column0 + 7));
+      BEHIND_FAR: begin
+        repeat (40)
+          void'(list.state(0, 0, PANEL_WIDTH - 1, PANEL_HEIGHT - 1));
+        void'(list.jump(base + 32'h1000));
+        list.move(base + 32'h1000);
+        second = list.tiles(row, column0, row, column0 + 7);
+      end
+      BEHIND_EMPTY_WINDOW:
+        void'(list.triangle(7 * 1024 + 900, other * 1024 + 50, 2 * 1024 + 50, (other + 3) * 1024 + 950,
+                            2 * 1024 + 250, (other + 3) * 1024 + 1000));
+      default: begin
+        void'(list.rect(-3000, -3000, -2000, -2000));
+        void'(list.triangle(100, 100, 10000, 5000, 19900, 9900));
+      end
+    endcase
+    void'(list.finish());
+
+    held_usage(used, frames_held);
+    foreach (free[b])
+      free[b] = CHUNKS - used[b];
+    for (int c = column0; c < column0 + 8; c++)
+      free[c % BANKS]--;
+    if (free[bank] != 50)
+      fail({what, ": the bank does not reach the threshold"});
+    appends_before = block.appends;
+
+    if (behind == BEHIND_FAR)
+      memory_timing(40, 0, 0);
+    start_list(base);
+    if (last.stalled != (behind != BEHIND_NO_WINDOW))
+      fail($sformatf("%s: the model's stall is %b", what, last.stalled));
+
+    if (behind == BEHIND_NO_WINDOW) begin
+      check_list(what);
+      read_register(REG_STATUS, value);
+      if (!value[STATUS_STALL])
+        fail($sformatf("%s: STATUS reads %h after END, expected STALL", what, value));
+      check_free(what);
+      read_frame(TILES, 0);
+    end else begin
+      core_cycles(behind == BEHIND_FAR ? 600 : 200);
+      expect_stall(what);
+      expect_register(REG_FAULT, 32'h0, {what, ", no LISTS_FULL with a frame held"});
+      expect_register(REG_APPENDS, appends_before + 32'd8, {what, ", appends in the stall"});
+      expect_register(REG_FREE_LOW, free_word(free, 0), {what, ", free chunks of banks 0 to 3 in the stall"});
+      expect_register(REG_FREE_HIGH, free_word(free, 4), {what, ", free chunks of banks 4 to 7 in the stall"});
+      if (behind == BEHIND_FAR) begin
+        step($sformatf("the RECT behind arrived %.0f cycles after the row", beat_rate(first, second, 1)));
+        if (beat_rate(first, second, 1) < 40.0)
+          fail($sformatf("%s: the RECT behind arrived too early to be fetched in the stall", what));
+      end
+      read_frame(TILES, 0);
+      check_list({what, ", after the held frame is read"});
+      check_free({what, ", after the held frame is read"});
+    end
+    memory_timing(12, 0, 0);
+    read_frame(TILES, 0);
+    wait_drained(what);
+    check_free({what, ", read"});
+    write_register(REG_THRESHOLD, 32'd8);
+  endtask
+
+  // Windows of LANES columns from a primitive's first column, the stall between the windows of a row, and
+  // binning after the stall
+  task automatic test_lanes();
+    memory_timing(12, 0, 0);
+    raster_timing(100, 100);
+
+    step($sformatf("%0d lanes: streams of RECTs of %0d, %0d and 8 columns and of thin TRIANGLEs of 8", LANES, LANES,
+                   LANES + 1));
+    window_timing(LANES);
+    window_timing(LANES + 1);
+    window_timing(8);
+    window_timing(8, 1);
+
+    step("two tiles of each lane in one row, and TRIANGLEs of LANES and LANES + 1 columns");
+    lane_pairs();
+
+    step("the stall between the windows of a row, reached on either bank of a lane");
+    stall_between_windows(0, 0, 2, 0);
+    stall_between_windows(1, 4, 6, 0);
+    stall_between_windows(2, 10, 12, 6);
+
+    step("the stall between the windows of a row with no frame held, and in the row's last window");
+    full_between_windows(0, 0, 1);
+    full_between_windows(3, 4, 7);
+    full_between_windows(5, 8, 13);
+
+    step("binning resumes once a held frame is read, after the stall rose in a row's last window");
+    restart_after_read(1, 0, 5, BEHIND_RECT);
+    restart_after_read(2, 8, 14, BEHIND_FAR);
+    restart_after_read(6, 12, 19, BEHIND_EMPTY_WINDOW);
+    restart_after_read(4, 4, 11, BEHIND_NO_WINDOW);
+    write_register(REG_THRESHOLD, 32'd8);
+    check_free("lanes end");
+    check_registers("lanes end");
+  endtask
+
   // Run selection and verdict
   initial begin
     int watchdog_us = 3000;
@@ -1864,6 +2279,7 @@
       "frames":     test_frames();
       "resets":     test_resets();
       "registers":  test_registers();
+      "lanes":      test_lanes();
       "random":     test_random(12);
       default:      fail($sformatf("unknown test %s", test));
     endcase
@@ -1874,6 +2290,8 @@
                    u_raster.latency_worst));
     step($sformatf("%0d bursts (at most %0d outstanding), %0d beats, %0d with error responses, %0d register accesses",
                    u_memory.bursts, u_memory.most_outstanding, u_memory.beats, u_memory.error_beats, u_host.accesses));
+    if (u_raster.accepted > 0 && u_raster.latency_checks == 0)
+      fail("no request was checked against the first-entry bound");
     if (total_errors() == 0)
       $display("BENCH PASS");
     else begin
