@@ -7,20 +7,34 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
 
-# Route on the global route's guides, with the session's threads. The router stops
-# after its third optimization round, the fourth in all: on p8 the first left
-# 115,196 markers and each took about 15 minutes at 8 threads, so its default 64
-# would not end in a working day. What is left is reported, and judged at sign-off.
-set start [clock seconds]
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 3
-puts "droute: detailed route took [expr {[clock seconds] - $start}] s"
-
-set violations [count_violations $reports/route_drc.rpt]
-puts "droute: $violations routing violations"
+# Route in passes until the markers are gone or stop falling. Each pass runs the
+# router's own schedule to its 16th round, a later one starting from the wires that
+# the pass before left. Routing stops when a pass leaves more than four fifths of
+# the markers it started with, or after four passes. r3 stopped after four rounds
+# with 18,671 markers, still falling by two thirds a round.
+set rounds 16
+set passes 4
+set violations -1
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    set start [clock seconds]
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $rounds
+    set before $violations
+    set violations [count_violations $reports/route_drc.rpt]
+    puts "droute: pass $pass took [expr {[clock seconds] - $start}] s, $violations routing violations"
+    if {$violations == 0} {
+        break
+    }
+    if {$before > 0 && $violations > 0.8 * $before} {
+        puts "droute: pass $pass took fewer than a fifth of $before markers away, routing stops"
+        break
+    }
+}
 
 # Repair antennas that the detailed wires broke, one round at a time. Each round
-# reroutes the nets that got a diode, so it costs another pass of the router.
-for {set round 1} {$round <= 2 && $violations == 0} {incr round} {
+# reroutes the nets that got a diode, so it costs another pass of the router. The
+# diodes are legalized with a free site kept beside every tie cell (npc.2).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+for {set round 1} {$round <= 2} {incr round} {
     set antennas [check_antennas -report_file $reports/route_antennas_$round.rpt]
     puts "droute: $antennas antenna violations"
     if {$antennas == 0} {
@@ -28,7 +42,7 @@ for {set round 1} {$round <= 2 && $violations == 0} {incr round} {
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     set start [clock seconds]
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $rounds
     puts "droute: detailed route after antenna repair took [expr {[clock seconds] - $start}] s"
     set violations [count_violations $reports/route_drc.rpt]
     puts "droute: $violations routing violations"

@@ -4,26 +4,14 @@ source flow/load.tcl
 source flow/corners.tcl
 load_corners
 set ::clock_tree_built 1
-read_stage 5_2_route
-fast_rc
-
-set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
-set cells_before [llength [$block getInsts]]
-set stage_start [clock seconds]
-
-# Rename each net that has the name of an instance, as the final stage does. The
-# SPEF reader takes such a net's inner nodes for pins of the instance and drops
-# them, which left the clock trunk and taps without wires.
-puts "eco: [rename_nets_apart] nets renamed apart from instances"
 
 # Extract the routed wires with the kit's rules, maximum for the slow corner and
 # minimum for the fast one, as sign-off does, and annotate each corner. Extraction
 # rewrites every wire and drops the router's patches, so the wires are copied aside
 # first and put back after it, and its segments are removed.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-define_process_corner -ext_model_index 0 routed
 proc extract_corners {} {
     set start [clock seconds]
     suppress_message ODB 62
@@ -83,6 +71,38 @@ proc report_figures {label} {
     return $figures
 }
 
+proc signal_nets {} {
+    lmap net [$::block getNets] { expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net} }
+}
+
+# Route in a session of its own, started below. A router stopped by an error keeps
+# its state in the session, so each attempt starts from the written database.
+if {[info exists ::env(ECO_ROUTE_SESSION)]} {
+    source flow/eco_route.tcl
+    return
+}
+
+read_stage 5_2_route
+fast_rc
+define_process_corner -ext_model_index 0 routed
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+set stage_start [clock seconds]
+
+# Rename each net that has the name of an instance, as the final stage does. The
+# SPEF reader takes such a net's inner nodes for pins of the instance and drops
+# them, which left the clock trunk and taps without wires.
+puts "eco: [rename_nets_apart] nets renamed apart from instances"
+
+# Count the antenna violations of the route as it stands
+set antennas_before [check_antennas -report_file $reports/eco_antennas_before.rpt]
+puts "eco: $antennas_before antenna violations before the ECO"
+
+# Estimate every net from the placement first and then annotate the extracted ones.
+# Repair then estimates each net that it makes or changes, where it would see no
+# wire at all (EST-0027) and sized a buffer for a net it later found 0.41 pF long.
+estimate_parasitics -placement
+
 # Report the routed design as the functional mode times it
 extract_corners
 set before [report_figures "before repair"]
@@ -110,9 +130,6 @@ proc net_pins {net} {
     lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
     return [lsort $pins]
 }
-proc signal_nets {} {
-    lmap net [$::block getNets] { expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net} }
-}
 set connections [dict create]
 foreach net [signal_nets] {
     dict set connections [$net getName] [net_pins $net]
@@ -124,24 +141,33 @@ foreach net [signal_nets] {
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
-# Repair slew and capacitance
+# Repair slew and capacitance with 20% of margin, since the placement estimate of
+# a long net on r3 was 0.28 pF where extraction read 0.50
 set start [clock seconds]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 puts "eco: repair of slew and capacitance took [expr {[clock seconds] - $start}] s"
 
 # Repair setup at the slow corner. On r1 this extraction read endpoints up to 23 ps
 # better than sign-off's, so the repair aims 50 ps above zero.
+set setup_margin 0.05
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set start [clock seconds]
-repair_timing -setup -setup_margin 0.05 -max_passes 500
-puts "eco: setup repair took [expr {[clock seconds] - $start}] s"
+repair_timing -setup -setup_margin $setup_margin -max_passes 500
+puts "eco: setup repair to $setup_margin ns took [expr {[clock seconds] - $start}] s"
 
 # Repair hold at both corners with 80 ps of margin. Sign-off also times hold at the
 # typical corner, where r1 read up to 41 ps below the worse of ss and ff (SRAM
 # inputs, whose view is typical only), and this extraction read hold up to 16 ps
 # better than sign-off's.
+set hold_margin 0.08
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set start [clock seconds]
-repair_timing -hold -hold_margin 0.08
-puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
+repair_timing -hold -hold_margin $hold_margin
+puts "eco: hold repair to $hold_margin ns took [expr {[clock seconds] - $start}] s"
 
 # Find the new and resized cells
 set changed {}
@@ -243,75 +269,70 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "eco: $markers_before router markers before the ECO"
 
-# Route on the session's threads. The rounds are bounded, since on a route with
-# markers left every round reworks all of them; ECO_ROUTE_ITERATIONS sets the bound.
-set iterations 10
-if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
-    set iterations $::env(ECO_ROUTE_ITERATIONS)
-}
-set start [clock seconds]
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
-puts "eco: detailed route of $iterations rounds at [ord::thread_count] threads took [expr {[clock seconds] - $start}] s"
-set markers [count_violations $reports/eco_drc.rpt]
-puts "eco: $markers router markers after the ECO"
+# Hand the figures before repair to the route session
+set channel [open $reports/eco_before.tcl w]
+puts $channel [list set before $before]
+puts $channel [list set markers_before $markers_before]
+puts $channel [list set antennas_before $antennas_before]
+puts $channel [list set stage_start $stage_start]
+puts $channel [list set cells_before $cells_before]
+close $channel
 
-# Repair antennas on a clean route only, since each round reroutes its nets
-set antennas -1
-if {$markers == 0} {
-    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-    if {$antennas > 0} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
-        set markers [count_violations $reports/eco_drc.rpt]
-        set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+# Route in a new session until the router finds an access point for every pin.
+# Its incremental route can stop with DRT-1231 on a pin whose net the ECO left
+# alone, and routing that net from scratch cures it, so the wires of each net it
+# names are removed and the route is started again.
+set attempts 3
+if {[info exists ::env(ECO_ROUTE_ATTEMPTS)]} {
+    set attempts $::env(ECO_ROUTE_ATTEMPTS)
+}
+set routed 0
+for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
+    write_db $flow_dir/5_3_eco_placed.odb
+    set log $flow_dir/logs/eco_route_$attempt.log
+    puts "eco: route attempt $attempt of $attempts, log in $log"
+    if {![catch {exec env ECO_ROUTE_SESSION=1 openroad -no_init -exit -threads [ord::thread_count] \
+            flow/eco.tcl |& tee $log >@ stdout}]} {
+        set routed 1
+        break
     }
-    puts "eco: $markers router markers and $antennas antenna violations after antenna repair"
-}
 
-# Find signal nets that have pins to join but no wire
-set unrouted 0
-foreach net [signal_nets] {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-        incr unrouted
-        if {$unrouted <= 10} {
-            puts "eco: [$net getName] has no wire"
+    # Find the pins without an access point
+    set channel [open $log]
+    set matches [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set pins [lsort -unique [lmap {match pin} $matches { set pin }]]
+    if {![llength $pins]} {
+        error "eco: the route session failed without DRT-1231, see $log"
+    }
+
+    # Remove the wires of their nets
+    set cleared 0
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set term [$block findBTerm $pin]
+        if {$inst ne "NULL"} {
+            set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        }
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "eco: the router named $pin, which is no connected pin of the database"
+        }
+        set net [$term getNet]
+        set wire [$net getWire]
+        puts "eco: DRT-1231 on $pin, net [$net getName]"
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
         }
     }
-}
-puts "eco: $unrouted unrouted nets"
-
-# Write the database before extraction
-write_stage 5_3_eco
-
-# Report the repaired design as the functional mode times it, with the test pins
-# held again by the constraints
-extract_corners
-set after [report_figures "after repair"]
-report_checks -path_delay max -scenes ss -format end -group_path_count 10
-report_checks -path_delay min -scenes {ss ff} -format end -group_path_count 20
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added in [expr {[clock seconds] - $stage_start}] s"
-
-# Refuse a result that lost routes, dirtied the route, or made timing worse
-set faults {}
-if {$unrouted} {
-    lappend faults "$unrouted unrouted nets"
-}
-if {$markers > $markers_before} {
-    lappend faults "$markers router markers against $markers_before before"
-}
-if {$antennas > 0} {
-    lappend faults "$antennas antenna violations"
-}
-foreach key {setup_wns hold_ss hold_ff} {
-    if {[dict get $after $key] < min(0.0, [dict get $before $key])} {
-        lappend faults [format "%s %.3f ns against %.3f ns before" $key [dict get $after $key] [dict get $before $key]]
+    if {!$cleared} {
+        error "eco: DRT-1231 again on nets that have no wire left: [join $pins {, }]"
     }
+    puts "eco: wires of $cleared more nets removed after DRT-1231"
 }
-foreach key {slew capacitance} {
-    if {[dict get $after $key] > [dict get $before $key]} {
-        lappend faults "[dict get $after $key] $key violations against [dict get $before $key] before"
-    }
+if {!$routed} {
+    error "eco: detailed route still stopped on pins without access point after $attempts attempts"
 }
-if {[llength $faults]} {
-    error "eco: [join $faults {; }]"
-}
+file delete $flow_dir/5_3_eco_placed.odb
+puts "eco: stage took [expr {[clock seconds] - $stage_start}] s"

@@ -158,15 +158,14 @@ $(STAMPS)/droute: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl $(SESSION)
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/droute
 	$(call stage,droute)
 
-# Timing and electrical ECO on the routed database. Not yet on the way to GDS: on
-# r1's route its detailed route stopped with DRT-1231 (a pin without access point).
+# Timing and electrical ECO on the routed database, on the way to GDS
 knobs_eco = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
-$(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(SESSION)
+$(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,eco)
 
-$(STAMPS)/finish: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl $(SESSION)
+$(STAMPS)/finish: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(SESSION)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call stage,finish)
 
@@ -193,10 +192,10 @@ gds: $(FLOW_DIR)/6_final.gds
 
 # Insertion delay and skew of each clock at each corner, one session a corner
 clock-report:
-	@for corner in ss tt ff; do \
+	@status=0; for corner in ss tt ff; do \
 	    CLOCK_CORNER=$$corner FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads $(THREADS) \
 	    scripts/clock_report.tcl 2>&1 | grep '^clock_report' | tee $(FLOW_DIR)/reports/clock_$$corner.txt; \
-	    grep -q "clock_report: PASS" $(FLOW_DIR)/reports/clock_$$corner.txt || exit 1; done
+	    grep -q "clock_report: PASS" $(FLOW_DIR)/reports/clock_$$corner.txt || status=1; done; exit $$status
 
 # The same report must refuse a design without a clock tree
 clock-report-bad:

@@ -16,11 +16,15 @@ file mkdir $reports
 # Signals on met1 to met5, clocks from met3 up
 set_routing_layers -signal met1-met5 -clock met3-met5
 
-# Leave met1 to met4 at their full capacity. With 0.3, 0.25 and 0.1 kept back, global
-# route on p8 overflowed by 3,776 tracks in the gap and over banks 2 and 6; at zero it
-# left 69, one track each, at SRAM edges where the pins are reached. met5 keeps 0.1,
-# since at zero the router stops counting the power straps against it.
-set adjustments {0.0 0.0 0.0 0.0 0.1}
+# Keep back half of met1 and a quarter of met2 for the detailed router. On r3's route,
+# which had every layer at full capacity here, the router's markers per gcell rose
+# from 0.03 where global route filled 40 to 50% of met1 (pins and rails counted) to
+# 0.56 at 90 to 100%, and from 0.05 to 0.28 on met2 above 60%; met3 and met4 held
+# few. Cutting met3 and met4 as well (0.15 each, r3a) overflowed by 1,397 tracks at
+# the mouths of the read channel between columns 1 and 2. This setting is read
+# here only, since the placer would inflate cells by it. met5 keeps 0.1, since at
+# zero the router stops counting the power straps against it.
+set adjustments {0.5 0.25 0.0 0.0 0.1}
 if {[info exists ::env(GROUTE_ADJUSTMENTS)]} {
     set adjustments $::env(GROUTE_ADJUSTMENTS)
 }
@@ -179,11 +183,12 @@ proc write_heatmap {path columns rows use capacity overflow} {
     puts "groute: wrote $path"
 }
 
-# Route with 20 rounds of rip-up instead of 50, since a round takes up to two minutes
-# here once overflow persists. Note that the router then drops the rule of a congested
-# clock net and starts the rounds again, so a run that overflows can take hours.
+# Route with 30 rounds of rip-up. With the capacity kept back above, 10 rounds left
+# 180 tracks of overflow at the read channel's mouths on r3's tree and 30 left none.
+# Note that the router drops the rule of a congested clock net and starts the rounds
+# again, so a run that overflows can take hours.
 set start [clock seconds]
-global_route -congestion_iterations [expr {$probe ? 3 : 10}] -congestion_report_file $reports/congestion.rpt \
+global_route -congestion_iterations [expr {$probe ? 3 : 30}] -congestion_report_file $reports/congestion.rpt \
     -allow_congestion -verbose
 puts "groute: global route took [expr {[clock seconds] - $start}] s"
 set overflow [congestion $reports/congestion.png]
@@ -216,9 +221,61 @@ proc report_slack {label} {
 estimate_parasitics -global_routing
 report_slack "on global-route wires"
 
-# Antennas are repaired after detailed routing. Here, the incremental route behind
-# repair_antennas stops on the overflow left at the SRAM edges (GRT-0232, p8), and
-# setup already meets after the clock tree, so no repair runs at this stage.
+# Leave the repairs out of a probe, which only compares placements
+if {$probe} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    write_stage 5_1_probe
+    exit
+}
+
+# Repair slew and capacitance on the global route's wires, which detour where the
+# placement estimate ran straight. r3 skipped this, and sign-off then read 1,728
+# signal pins over 0.75 ns at ss besides the scan enable's. Without a margin, 210
+# pins besides diodes stayed over on r3's placement, on long broadcast nets; with a
+# fifth of the limit kept back, 33, most of them on a clock net.
+set cells [llength [$block getInsts]]
+set start [clock seconds]
+repair_design -slew_margin 20 -cap_margin 20
+report_slack "after repair of slew and capacitance"
+
+# Repair hold at the fast corner with the clock tree stage's margin, since the
+# drivers that the repair upsized took up to 50 ps from paths into the lanes'
+# pointer copies and the banks' write data
+repair_timing -hold -hold_margin 0.05
+
+# Legalize the new cells and route their nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+puts "groute: repair added [expr {[llength [$block getInsts]] - $cells}] cells in [expr {[clock seconds] - $start}] s"
+
+# Repair antennas on the global route, with diodes beside the gates and the nets
+# routed again, so that the detailed router starts from protected nets. r3 left this
+# to the detailed route's rounds, which never ran on its markers, and signed off
+# 810 nets over the ratio.
+set cells [llength [$block getInsts]]
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+puts "groute: antenna repair added [expr {[llength [$block getInsts]] - $cells}] diodes in [expr {[clock seconds] - $start}] s"
+
+# Repair slew again on the nets that the diodes' routes lengthened. On r3's placement
+# these were the traverse broadcasts to the lanes, back at 1.7 ns after the diodes.
+set cells [llength [$block getInsts]]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_antennas.rpt
+puts "groute: second repair added [expr {[llength [$block getInsts]] - $cells}] cells"
+check_placement -verbose
+
+set overflow [congestion $reports/congestion_final.png]
+puts [format "groute: %.0f tracks of overflow after repair, %.0f away from the SRAMs' edges" $overflow $::overflow_away]
+if {$::overflow_away > $overflow_limit} {
+    error "groute: $::overflow_away tracks of overflow away from the SRAMs after repair, see $reports/congestion_antennas.rpt"
+}
+estimate_parasitics -global_routing
+report_slack "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_stage [expr {$probe ? {5_1_probe} : {5_1_grt}}]
+write_stage 5_1_grt

@@ -73,7 +73,7 @@ mkdir -p "$flow/logs"
 # Build the layout from the committed files, then judge it
 step layout make FLOW_DIR="$flow" THREADS="$jobs" gds
 step signoff full_signoff
-step clock-report make FLOW_DIR="$flow" clock-report
+listed_step clock-report insertion_delay make FLOW_DIR="$flow" clock-report
 step clock-report-bad-input make FLOW_DIR="$flow" clock-report-bad
 step scan-shift scripts/scan_shift "$flow/6_final.odb" --out "$flow/scan_shift_final"
 step scan-shift-bad-input make FLOW_DIR="$flow" scan-shift-bad

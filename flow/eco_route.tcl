@@ -1,0 +1,87 @@
+# Route session of the ECO
+
+read_stage 5_3_eco_placed
+fast_rc
+define_process_corner -ext_model_index 0 routed
+set block [ord::get_db_block]
+source $reports/eco_before.tcl
+
+# Route on the session's threads. The rounds are bounded, since on a route with
+# markers left every round reworks all of them; ECO_ROUTE_ITERATIONS sets the bound.
+# The first round only routes the open nets, and on r3 it left 19,229 markers
+# against 15,303, so the second, which rips up around them, is needed.
+set iterations 1
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+    set iterations $::env(ECO_ROUTE_ITERATIONS)
+}
+set start [clock seconds]
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
+puts "eco: detailed route to round $iterations at [ord::thread_count] threads took [expr {[clock seconds] - $start}] s"
+set markers [count_violations $reports/eco_drc.rpt]
+puts "eco: $markers router markers after the ECO, $markers_before before"
+
+# Repair the antennas that rerouted nets broke, and route again. A router stopped
+# here by DRT-1231 ends the session, and the next attempt starts over.
+set rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+    set rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+puts "eco: $antennas antenna violations after the route, $antennas_before before"
+for {set round 1} {$round <= $rounds && $antennas > $antennas_before} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    set start [clock seconds]
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
+    puts "eco: detailed route after antenna repair $round took [expr {[clock seconds] - $start}] s"
+    set markers [count_violations $reports/eco_drc.rpt]
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    puts "eco: $markers router markers and $antennas antenna violations after antenna repair $round"
+}
+
+# Find signal nets that have pins to join but no wire
+set unrouted 0
+foreach net [signal_nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+        if {$unrouted <= 10} {
+            puts "eco: [$net getName] has no wire"
+        }
+    }
+}
+puts "eco: $unrouted unrouted nets"
+
+# Write the database before extraction
+write_stage 5_3_eco
+
+# Report the repaired design as the functional mode times it, with the test pins
+# held again by the constraints
+extract_corners
+set after [report_figures "after repair"]
+report_checks -path_delay max -scenes ss -format end -group_path_count 10
+report_checks -path_delay min -scenes {ss ff} -format end -group_path_count 20
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added in [expr {[clock seconds] - $stage_start}] s"
+
+# Refuse a result that lost routes, dirtied the route, or made timing worse
+set faults {}
+if {$unrouted} {
+    lappend faults "$unrouted unrouted nets"
+}
+if {$markers > $markers_before} {
+    lappend faults "$markers router markers against $markers_before before"
+}
+if {$antennas > $antennas_before} {
+    lappend faults "$antennas antenna violations against $antennas_before before"
+}
+foreach key {setup_wns hold_ss hold_ff} {
+    if {[dict get $after $key] < min(0.0, [dict get $before $key])} {
+        lappend faults [format "%s %.3f ns against %.3f ns before" $key [dict get $after $key] [dict get $before $key]]
+    }
+}
+foreach key {slew capacitance} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+        lappend faults "[dict get $after $key] $key violations against [dict get $before $key] before"
+    }
+}
+if {[llength $faults]} {
+    error "eco: [join $faults {; }]"
+}
