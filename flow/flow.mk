@@ -141,7 +141,7 @@ $(STAMPS)/cts: $(FLOW_DIR)/3_3_stitch.odb flow/cts.tcl flow/corners.tcl $(SESSIO
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call stage,cts)
 
-knobs_groute = GROUTE_ADJUSTMENTS=$(GROUTE_ADJUSTMENTS)
+knobs_groute = GROUTE_ADJUSTMENTS=$(GROUTE_ADJUSTMENTS) GROUTE_REPAIR=$(GROUTE_REPAIR)
 $(STAMPS)/groute: $(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/groute
 	$(call stage,groute)

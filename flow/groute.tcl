@@ -228,6 +228,19 @@ if {$probe} {
     exit
 }
 
+# Leave the repairs to the ECO stage unless GROUTE_REPAIR is 1. On m2 they took 100
+# minutes, most of it in single-threaded incremental routes, and the incremental
+# route inside repair_antennas then stopped on congestion (GRT-0232). The detailed
+# route repairs antennas, and the ECO stage repairs slew, capacitance, setup and
+# hold on extracted wires.
+if {![info exists ::env(GROUTE_REPAIR)] || !$::env(GROUTE_REPAIR)} {
+    report_checks -path_delay max -scenes ss -format end -group_path_count 10
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    write_stage 5_1_grt
+    exit
+}
+grt::set_allow_congestion 1
+
 # Repair slew and capacitance on the global route's wires, which detour where the
 # placement estimate ran straight. r3 skipped this, and sign-off then read 1,728
 # signal pins over 0.75 ns at ss besides the scan enable's. Without a margin, 210

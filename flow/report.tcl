@@ -52,7 +52,8 @@ worst "whole design"
 package require json
 puts "report: ---- hub to lane clock-gate enables"
 set hub_output u_stall_hub/u_stall_or/X
-foreach lane {0 1 2 3 4 5 6 7} {
+set lanes [llength [get_cells -hierarchical {g_lane*.u_lane/u_clock_gate/u_gate}]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
     set gate_pin "g_lane\[$lane\].u_lane/u_clock_gate/u_gate/GATE"
     sta::redirect_string_begin
     report_checks -through [get_pins $hub_output] -to [get_pins $gate_pin] -format json
