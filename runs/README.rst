@@ -226,6 +226,36 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 708,730
      - below
+   * - m2
+     - f7fe21a (clock tree), 22b7ee0 (global route)
+     - global route with repair, stopped with GRT-0232 in the antenna repair's incremental route
+     - -1.774 on global-route wires (+0.072 after the clock tree, placement parasitics)
+     - -12.8
+     - -0.408 at ss on global-route wires (+0.050 at ff after the clock tree)
+     - 0
+     - not routed
+     - 691,240 as placed
+     - ``m2-clock-and-route.rst``
+   * - m2r
+     - 1dbd70e
+     - global route of m2 without repair, detailed route running
+     - -1.774 on global-route wires
+     - -12.8
+     - -0.408 at ss on global-route wires
+     - 0
+     - 21,701 router markers after the third round
+     - 691,240 as placed
+     - ``m2-clock-and-route.rst``
+   * - f4
+     - 24500e7
+     - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
    * - f1
      - f000748
      - testbench, coverage and mutants on the RTL
@@ -286,4 +316,6 @@ c3 ran ``.ci/run`` the same way with ``JOBS=3``, while a detailed route and a se
 c4 ran ``.ci/run`` the same way with the default ``JOBS=8`` on an otherwise idle machine. Its seven steps passed in 854 s: function checks 214 s, the four-state check and its bad input 14 s, synthesis through detailed placement 459 s, the early sign-off run 119 s, and the floorplan check and its broken-floorplan case 48 s.
 
 p17 placed the 4-lane netlist of s1 at a target density of 0.3 instead of 0.5, so that the cells spread over more of the field. The global-route probe (capacity held back by 0.3, 0.25, 0.1, 0.1 and 0.1, no clock tree) gave 1,273 tracks of overflow outside the SRAMs against 1,551, and 495 away from the SRAMs' edges against 863, but wirelength rose from 5.45 to 6.45 m, repair added 4,028 buffers against 3,653, and setup after placement fell from -0.192 to -0.541 ns. The flow keeps 0.5.
+
+f4 ran ``signoff run signoff/dlp_top.toml --only lock,design,bench,coverage,mutants -j 4`` on the 4-lane RTL, and ``make bench-lanes8``. Every check passed. At 4 lanes ``appends_per_cycle`` was 4.000 (4,032 appends in 1,008 cycles) and a triangle took 4.000 cycles; at 8 lanes they were 8.000 and 4.000. Coverage was 99.795% of lines (974 of 976) and 99.776% of branches (446 of 447), and 30 of 30 mutants were caught, with one more proved equivalent. A first run left mutant 13 (the acknowledge synchronizer's first stage without reset) alive, and a reset case in scan mode now catches it. Lines 48 and 49 of the slot unit are reached only at 8 lanes.
 
