@@ -306,6 +306,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - below
+   * - c5
+     - 4eec2d8
+     - CI from a clean clone: as c2, with the 8-lane testbench run and the street-copy check and its bad input
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
@@ -319,3 +329,5 @@ p17 placed the 4-lane netlist of s1 at a target density of 0.3 instead of 0.5, s
 
 f4 ran ``signoff run signoff/dlp_top.toml --only lock,design,bench,coverage,mutants -j 4`` on the 4-lane RTL, and ``make bench-lanes8``. Every check passed. At 4 lanes ``appends_per_cycle`` was 4.000 (4,032 appends in 1,008 cycles) and a triangle took 4.000 cycles; at 8 lanes they were 8.000 and 4.000. Coverage was 99.795% of lines (974 of 976) and 99.776% of branches (446 of 447), and 30 of 30 mutants were caught, with one more proved equivalent. A first run left mutant 13 (the acknowledge synchronizer's first stage without reset) alive, and a reset case in scan mode now catches it. Lines 48 and 49 of the slot unit are reached only at 8 lanes.
 
+
+c5 ran ``.ci/run`` in a fresh clone with ``CI=true``, an empty ``HOME`` and ``JOBS=3``, while the detailed route of m2r used 8 other threads. Its ten steps passed in 1,098 s: function checks 431 s, the 8-lane testbench run 64 s, the four-state check and its bad input 15 s, synthesis through detailed placement 437 s, the street-copy check and its bad input 4 s, the early sign-off run 112 s, and the floorplan check and its broken-floorplan case 35 s.
