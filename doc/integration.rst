@@ -3,12 +3,12 @@ Integration notes
 
 ``dlp_top`` is delivered to the chip as one flat hard block in sky130 (sky130_fd_sc_hd cells and nine sky130_sram_2kbyte_1rw1r_32x512_8 macros), with its own supply grid up to met5 and its own clock tree. You place it as a macro, feed it at its outline and connect its ports by abutment or short wires. Its behavior at the ports is given in the interface specification, and its floorplan and clocking in the design plan.
 
-Layout figures below are from run r3 (commit 913db83), which was built with 8 binning lanes. The RTL now builds 4 lanes by default (interface specification, section Build options), and no layout of it exists yet, so every layout figure must be measured again on that build. Figures that are not measured yet are marked so.
+The block is built with 4 binning lanes (interface specification, section Build options). Its outline, pins, scan chains and clock tree below are from run m2 of that build (commit f7fe21a), which was routed but has not yet reached GDS. Figures marked r3 are from the 8-lane build (commit 913db83) and are to be measured again on the 4-lane layout.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 3156.52 x 2263.04 um (1.399:1), with its origin at the lower-left corner and a core of 3136.28 x 2241.28 um (r3). The abstract blocks every layer from nwell to met5 over the whole outline, so the chip must route no wire across the block.
+The block is a rectangle of about 3,133 x 2,249 um (1.397:1), with its origin at the lower-left corner and a core of about 3,113 x 2,228 um (m2). The abstract blocks every layer from nwell to met5 over the whole outline, so the chip must route no wire across the block.
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +168,14 @@ Test modes and scan chains
      - both 20 MHz
      - ``dlp_top_shift.sdc``
 
-Every flop is a scan flop, in eight chains stitched by placement. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains 0 to 6 on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]`` chain 7 on ``reg_clk``, so no chain crosses a clock. In r1 (commit f2bc55c) chains 0 to 6 held 1,585 flops each and chain 7 held 137, and every chain shifted on the final netlist. The chain lengths of r3 and of the 4-lane build are to be measured. ``scan_en`` also opens every clock gate. It drives 2,092 scan-enable pins without a buffer tree (r3), so its slew is over the limit and shift at 20 MHz rests on the shift mode's timing (setup +1.916 ns, hold +0.017 ns, r3) until it is buffered. Drive it from a strong cell at the chip level.
+Every flop is a scan flop, in eight chains stitched by placement. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains 0 to 6 on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]`` chain 7 on ``reg_clk``, so no chain crosses a clock. In m2, chains 0 to 6 hold 1,480 or 1,481 flops each and chain 7 holds 137. Shift through every chain has not yet been simulated on the 4-lane netlist. ``scan_en`` also opens every clock gate. Inside the block it drives a buffer tree of 1,271 buffers to its 10,504 loads, built from the loads' locations after placement. Drive it from a strong cell at the chip level.
 
 Steppings and the spare register
 --------------------------------
 
 Two steppings are delivered. The A step is the block as described. The B step is a metal-only change of the routed A-step database for the next rasterizer revision: every layer through li1 is the same as the A step's, the ports and outline do not change, and the views of the A step serve for placement. The B step has not been built, so none of its figures exist yet.
 
-The ``SPARE`` register (offset 0x2C, bits [7:0], reset 0) has no function in the A step and reads back what was written. In the B step, bit 0 set makes binning stall during the release strobe and for two cycles after it, and bit 7 becomes a sticky flag that is set when the return stack fills and cleared by writing one. Software can therefore tell the steppings apart with the block idle and the return stack empty: write 0x80 to ``SPARE`` and read it back. The A step returns 0x80 and the B step 0x00. This follows from the design plan, section B step, and is to be confirmed on the B step once it is built.
+The ``SPARE`` register (offset 0x2C, bits [7:0], reset 0) has no function in the A step and reads back what was written. In the B step, bit 0 set makes binning stall during the release strobe and for two cycles after it, and bit 7 becomes a sticky flag that is set when the return stack fills and cleared by writing one. Software can therefore tell the steppings apart with the block idle and the return stack empty: write 0x80 to ``SPARE`` and read it back. The A step returns 0x80 and the B step 0x00. The interface specification, section Steppings, gives the test. It is to be confirmed on the B step once it is built.
 
 ``scripts/compare_base_layers`` compares every layer through li1 of the two steppings' GDS files by XOR, with every cell resolved, and passes only with no difference. On r3's GDS it took 151 s on one thread. Run it as ``make compare-base B_GDS=PATH``.
 
@@ -220,24 +220,21 @@ These stand in the project's list of open sign-off items with their figures, and
    * - Item
      - Figure (run)
      - What it means for the chip
-   * - Routing
-     - 17,472 router markers (r3)
-     - The GDS is not DRC-clean, and DRC and LVS were not run on r3
-   * - Antennas
-     - 810 nets (r3)
-     - As above
+   * - Routing and antennas
+     - 0 router markers after the first detailed route, then 957 antenna nets and 7,215 diodes, rerouting (m2r)
+     - No GDS of the 4-lane build exists yet, so DRC and LVS have not run on it
    * - Electrical
-     - ``scan_en`` slew up to 2.106 ns on 2,092 pins, SRAM ``dout1`` capacitance up to 42.27 fF against 27.56 fF (r3)
-     - Drive ``scan_en`` strongly; shift timing may change once it is buffered
+     - 2,789 pins over the slew or capacitance limit on the global route's wires before the ECO stage (m2)
+     - The views' slews are not final until the ECO stage has run
    * - Insertion delay
-     - 3.806 ns at ss against 3.5 ns (r3)
-     - The balancing of the rasterizer and the fabric is not yet met at the latest register
+     - 3.223 ns at ss on placement parasitics, 4.713 ns on the global route's wires (m2)
+     - The latency that the neighbours balance to is not final until the routed tree is extracted
    * - B-step clock gates and stall paths
-     - lane clock gates clocked about 2 ns early, 35 free-map pins at 4.820 ns against 4.6 ns (r3)
+     - cloned lane clock gates clocked 0.568 to 1.033 ns early, enables reached in up to 3.043 ns against 3.0 ns, 51 other endpoints up to 4.902 ns against 4.6 ns (m2, placement parasitics)
      - The B step may need more than metal
    * - IR share
      - 1.00% measured inside the block (r3)
      - The chip and the block must agree on how the supply budget is split
    * - B step
-     - not built
+     - not built from a 4-lane layout
      - Its GDS, sign-off and base-layer comparison are still to come
