@@ -228,18 +228,34 @@ if {$probe} {
     exit
 }
 
-# Leave the repairs to the ECO stage unless GROUTE_REPAIR is 1. On m2 they took 100
-# minutes, most of it in single-threaded incremental routes, and the incremental
-# route inside repair_antennas then stopped on congestion (GRT-0232). The detailed
-# route repairs antennas, and the ECO stage repairs slew, capacitance, setup and
-# hold on extracted wires.
+# Let the incremental routes behind each repair keep some overflow, which the
+# check at the end judges. On m2 the one inside repair_antennas stopped with
+# GRT-0232.
+grt::set_allow_congestion 1
+
+# Leave slew, capacitance and hold to the ECO stage unless GROUTE_REPAIR is 1. On m2
+# they took 100 minutes, most of it in single-threaded incremental routes. Repair
+# antennas here, so that the detailed router places the diodes' wires once. On m2r
+# the detailed route reached no marker, but 957 nets then got 7,215 diodes, and
+# the second route stood at 6,684 markers after eight rounds.
 if {![info exists ::env(GROUTE_REPAIR)] || !$::env(GROUTE_REPAIR)} {
+    set cells [llength [$block getInsts]]
+    set start [clock seconds]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    puts "groute: antenna repair added [expr {[llength [$block getInsts]] - $cells}] diodes in [expr {[clock seconds] - $start}] s"
+    check_placement -verbose
+    set overflow [congestion $reports/congestion_final.png]
+    puts [format "groute: %.0f tracks of overflow after antenna repair, %.0f away from the SRAMs' edges" $overflow $::overflow_away]
+    if {$::overflow_away > $overflow_limit} {
+        error "groute: $::overflow_away tracks of overflow away from the SRAMs after antenna repair"
+    }
+    estimate_parasitics -global_routing
+    report_slack "after antenna repair"
     report_checks -path_delay max -scenes ss -format end -group_path_count 10
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     write_stage 5_1_grt
     exit
 }
-grt::set_allow_congestion 1
 
 # Repair slew and capacitance on the global route's wires, which detour where the
 # placement estimate ran straight. r3 skipped this, and sign-off then read 1,728
