@@ -238,12 +238,12 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - ``m2-clock-and-route.rst``
    * - m2r
      - 1dbd70e
-     - global route of m2 without repair, detailed route running
+     - global route of m2 without repair, detailed route to no marker, then 7,215 antenna diodes and a second route stopped
      - -1.774 on global-route wires
      - -12.8
      - -0.408 at ss on global-route wires
      - 0
-     - 21,701 router markers after the third round
+     - 0 router markers after 15 rounds, then 957 antenna nets; 6,684 markers after eight rounds of the route after the diodes
      - 691,240 as placed
      - ``m2-clock-and-route.rst``
    * - f4

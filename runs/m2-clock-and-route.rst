@@ -31,8 +31,8 @@ Stages and figures
      - 8 minutes
      - no overflow on any layer (met1 83.5%, met2 71.5%, met3 54.2%, met4 55.4%, met5 75.0% used)
    * - Detailed route (m2r)
-     - running when this record was written
-     - 53,118 markers after the first round, 23,411 after the second, 21,701 after the third
+     - 2,636 s, then stopped after 100 minutes more
+     - 0 markers after 15 rounds, then 957 nets over the antenna ratio; 7,215 diodes, and the route after them stood at 6,684 markers after eight rounds
 
 The clock tree stage reported these latencies of the rising edge at the register clock pins, on placement parasitics:
 
@@ -74,9 +74,24 @@ On m2, repair at global route (slew and capacitance with 20% margin, hold at 50 
 
 The global-route stage now writes its database without repair unless ``GROUTE_REPAIR=1``. The detailed route repairs antennas, and the ECO stage repairs slew, capacitance, setup and hold on extracted wires.
 
+Detailed route
+--------------
+
+The first detailed route of m2r converged on 8 threads. Its markers fell from round to round as follows, and the route was clean after round 15:
+
+.. code-block:: text
+
+   53118 23411 21701 3517 478 96 72 36 33 33 30 22 3 3 0
+   droute: pass 1 took 2636 s, 0 routing violations
+   droute: 957 antenna violations
+
+``repair_antennas`` with a ratio margin of 30 then added 5,944, 648, 334, 194 and 95 diodes in its five iterations. Legalizing 7,215 diodes moved the cells around them, and the detailed route after them started at 72,439 markers and fell slowly (26,798, 22,883, 13,242, 9,250, 7,666, 7,065 and 6,684) at up to 20 minutes a round. It was stopped after eight rounds, since it would not have converged within the session.
+
+The global-route stage now repairs antennas on its guides, with congestion allowed in the incremental route, so that the diodes are placed before the detailed route lays any wire (run m3).
+
 Not done
 --------
 
-The detailed route, the ECO stage, GDS and sign-off of m2r had not finished when this record was written. The clock's express wires on met1 and met2, the reader's spread, and the crowding along the gap are not fixed.
+The ECO stage, GDS and sign-off of the 4-lane build have not run. The clock's express wires on met1 and met2, the reader's spread, and the crowding along the gap are not fixed.
 
 .. image:: m2-congestion.png
