@@ -55,3 +55,8 @@ xcheck-bad:
 
 clean:
 	rm -rf build/*
+
+# B-step testbench on the patched sources
+.PHONY: b-bench
+b-bench: b-sources
+	signoff run signoff/dlp_top_b.toml --only lock,design,bench -j $(JOBS) --out build/b/bench

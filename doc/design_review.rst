@@ -44,7 +44,7 @@ First review
      - ECO flops on the nearest clock leaf could sit behind a stall clock gate, so release_d1 and release_d2 never load and change 1 stalls one cycle instead of three. A gated spare register would lose stack_fill.
      - medium
      - New flops join only ungated leaves. The A step's release port register is release_d1. The spare register is ungated, with a hold mux on each bit.
-     - B-step bench run and B-step equivalence. Neither exists yet.
+     - ``test=b_step`` on the patched RTL (the stall measured to the cycle: three cycles with SPARE bit 0 set, none with it clear), which fails on the A-step RTL. The B step's gate-level run and equivalence need a B netlist from a routed 4-lane A step, which does not exist yet.
    * - 7
      - The fetch kept one triangle per four cycles only to about 13 cycles of read latency, not 16.
      - medium
@@ -54,7 +54,7 @@ First review
      - Change 2's first equation cleared the flag when the eighth CALL met a write of one in the same cycle.
      - medium
      - ``stack_fill | (bit7 & ~(write_spare & wdata[7]))``.
-     - B-step bench case writing one in the cycle of the eighth CALL. Not written yet.
+     - ``test=b_step``, case ``collision``: writes of one to bit 7 one edge before, on and one edge after the edge at which the stack fills. With the first equation it fails (SPARE reads 0x2A, expected 0xAA).
    * - 9
      - A plain 212 um spare grid missed some 80 to 100 um channels, left capture flops 341 um from a group, and gave only 2.09% of cell area.
      - medium
@@ -107,7 +107,7 @@ Second review
      - In the B step the release stall could latch a false LISTS_FULL once the released slot was free.
      - medium
      - LISTS_FULL comes from the banks' flags alone, never from the spare input.
-     - B-step bench run. Not written yet.
+     - ``test=b_step``, case ``stall``: a release strobe with no frame busy while an append waits raises no LISTS_FULL. With LISTS_FULL taken from the hub output the case fails. A release with nothing to drain cannot show the fault in this RTL, because the drain keeps the slot busy through the stall.
    * - R6
      - A register-port reset in the cycle in which the core takes a write cleared the holding registers, so the core wrote zero or mixed data.
      - medium

@@ -42,6 +42,7 @@ mkdir -p build/ci
 
 step function run_signoff build/ci/function.log --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/function
 step bench-lanes8 make bench-lanes8 JOBS="$jobs"
+step b-bench make b-bench JOBS="$jobs"
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad
 step flow make ci-flow

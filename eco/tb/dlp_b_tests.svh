@@ -876,7 +876,6 @@
     void'($value$plusargs("case=%s", only));
     memory_timing(12, 0, 0);
     raster_timing(100, 100);
-    first_offset = 6;
 
     if (only == "" || only == "stepping")
       case_stepping();
