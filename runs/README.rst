@@ -246,6 +246,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers after 15 rounds, then 957 antenna nets; 6,684 markers after eight rounds of the route after the diodes
      - 691,240 as placed
      - ``m2-clock-and-route.rst``
+   * - m3
+     - 4fac085
+     - m2's clock tree, global route with antenna repair on its guides; detailed route started at the end of the session
+     - -2.022 on global-route wires after the diodes
+     - -47.5
+     - -0.808 at ss on global-route wires
+     - 0 after 4,237 diodes
+     - not finished
+     - 691,240 as placed, before the diodes
+     - ``m2-clock-and-route.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
@@ -326,6 +336,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - below
+   * - c7
+     - 9b480de
+     - CI from a clean clone, as c5, with the B-step testbench run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
@@ -343,3 +363,6 @@ f4 ran ``signoff run signoff/dlp_top.toml --only lock,design,bench,coverage,muta
 c5 ran ``.ci/run`` in a fresh clone with ``CI=true``, an empty ``HOME`` and ``JOBS=3``, while the detailed route of m2r used 8 other threads. Its ten steps passed in 1,098 s: function checks 431 s, the 8-lane testbench run 64 s, the four-state check and its bad input 15 s, synthesis through detailed placement 437 s, the street-copy check and its bad input 4 s, the early sign-off run 112 s, and the floorplan check and its broken-floorplan case 35 s.
 
 c6 ran ``.ci/run`` the same way as c5 with ``JOBS=3``, while the detailed route of m2r used 8 other threads. Its ten steps passed in 1,148 s: function checks 491 s, the 8-lane testbench run 62 s, the four-state check and its bad input 14 s, synthesis through detailed placement 421 s, the street-copy check and its bad input 3 s, the early sign-off run 105 s, and the floorplan check and its broken-floorplan case 52 s.
+
+c7 ran ``.ci/run`` the same way as c5 with ``JOBS=3``, while the global route of m3 and a B-step trial ran beside it. Its eleven steps passed in 1,107 s: function checks 425 s, the 8-lane testbench run 44 s, the B-step testbench run 81 s, the four-state check and its bad input 10 s, synthesis through detailed placement 389 s, the street-copy check and its bad input 3 s, the early sign-off run 115 s, and the floorplan check and its broken-floorplan case 40 s.
+

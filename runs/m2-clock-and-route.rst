@@ -87,7 +87,15 @@ The first detailed route of m2r converged on 8 threads. Its markers fell from ro
 
 ``repair_antennas`` with a ratio margin of 30 then added 5,944, 648, 334, 194 and 95 diodes in its five iterations. Legalizing 7,215 diodes moved the cells around them, and the detailed route after them started at 72,439 markers and fell slowly (26,798, 22,883, 13,242, 9,250, 7,666, 7,065 and 6,684) at up to 20 minutes a round. It was stopped after eight rounds, since it would not have converged within the session.
 
-The global-route stage now repairs antennas on its guides, with congestion allowed in the incremental route, so that the diodes are placed before the detailed route lays any wire (run m3).
+The global-route stage now repairs antennas on its guides, with congestion allowed in the incremental route, so that the diodes are placed before the detailed route lays any wire. Run m3 did so on m2's clock tree at commit 4fac085. Its five iterations added 2,661, 773, 445, 212 and 146 diodes (4,237 in 1,272 s, most of it in single-threaded incremental routes), with no overflow left, and setup and hold on the global route's wires fell further:
+
+.. code-block:: text
+
+   groute: antenna repair added 4237 diodes in 1272 s
+   groute: 0 tracks of overflow after antenna repair, 0 away from the SRAMs' edges
+   groute: after antenna repair at ss, setup WNS -2.022 ns TNS -47.5 ns, hold WNS -0.808 ns TNS -6.8 ns
+
+m3's detailed route started at the end of the session and has no result here.
 
 Not done
 --------
