@@ -248,12 +248,12 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - ``m2-clock-and-route.rst``
    * - m3
      - 4fac085
-     - m2's clock tree, global route with antenna repair on its guides; detailed route started at the end of the session
+     - m2's clock tree, global route with antenna repair on its guides, detailed route to no marker; antenna repair after it still running at the end of the session
      - -2.022 on global-route wires after the diodes
      - -47.5
      - -0.808 at ss on global-route wires
      - 0 after 4,237 diodes
-     - not finished
+     - 0 router markers after 17 rounds, then 309 antenna nets
      - 691,240 as placed, before the diodes
      - ``m2-clock-and-route.rst``
    * - f4

@@ -95,7 +95,15 @@ The global-route stage now repairs antennas on its guides, with congestion allow
    groute: 0 tracks of overflow after antenna repair, 0 away from the SRAMs' edges
    groute: after antenna repair at ss, setup WNS -2.022 ns TNS -47.5 ns, hold WNS -0.808 ns TNS -6.8 ns
 
-m3's detailed route started at the end of the session and has no result here.
+m3's detailed route on 8 threads was clean after 17 rounds (3,029 s), and 309 nets were then over the antenna ratio, against 957 on m2r:
+
+.. code-block:: text
+
+   60917 30029 27914 5234 939 380 257 150 129 105 43 6 5 4 4 4 0
+   droute: pass 1 took 3029 s, 0 routing violations
+   droute: 309 antenna violations
+
+Its antenna repair and the route after it were still running at the end of the session.
 
 Not done
 --------

@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. Its first layout, run m2, goes through placement, scan stitching with a scan-enable tree and buffered SRAM read outputs, and a scripted clock tree that meets the insertion-delay limit on placement parasitics (3.223 ns at ss). Its detailed route (m2r) reached no router marker after 15 rounds, but the 7,215 antenna diodes added after it left the reroute at 6,684 markers after eight rounds. Run m3 places the diodes at global route instead, and its detailed route had not finished at the end of the session, so the ECO stage, GDS and the sign-off run of the 4-lane build have not run yet. The B step's RTL and model patches, specification and sign-off configuration are in place, but no B step has been made from a routed 4-lane database. Every miss stands in `signoff/pending` with its figure and run.
+The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. Its first layout, run m2, goes through placement, scan stitching with a scan-enable tree and buffered SRAM read outputs, and a scripted clock tree that meets the insertion-delay limit on placement parasitics (3.223 ns at ss). Its detailed route (m2r) reached no router marker after 15 rounds, but the 7,215 antenna diodes added after it left the reroute at 6,684 markers after eight rounds. Run m3 places the diodes at global route instead, and its detailed route reached no marker after 17 rounds with 309 antenna nets left, whose repair had not finished at the end of the session, so the ECO stage, GDS and the sign-off run of the 4-lane build have not run yet. The B step's RTL and model patches, specification and sign-off configuration are in place, but no B step has been made from a routed 4-lane database. Every miss stands in `signoff/pending` with its figure and run.
 
 `make signoff` was last run from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. The flow has changed much since then and has not run through `make signoff` from a clean checkout. CI (`make ci`) passed from a clean clone at commit 9b480de in 1,107 s (run c7).
 
@@ -24,7 +24,7 @@ RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells aft
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
 | Routing layers | met1 to met5, no marker | 0 router markers after 15 rounds (2,636 s), before the antenna diodes; 6,684 after eight rounds of the reroute around them | m2r, 1dbd70e |
-| Antennas | none | 957 nets after the first route (m2r); 4,237 diodes placed at global route in m3, not yet routed | m2r, 1dbd70e; m3, 4fac085 |
+| Antennas | none | 957 nets after the first route (m2r); with 4,237 diodes placed at global route, 309 after the route of m3 | m2r, 1dbd70e; m3, 4fac085 |
 | Static IR drop | <= 3% per rail | 1.00% at 200.4 mW on the 8-lane layout; not yet measured at 4 lanes | r3, 913db83 |
 | Spare cells | >= 2% of cell area, a group within 150 um of every cell | 214 groups, 21,688 um2 (3.1%) in m2; every placed cell within 150 um by the floorplan check of c5 | m2, f7fe21a; c5, 4eec2d8 |
 | Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.043 ns (10 of 84 over), 4.902 ns (51 over) after the clock tree | m2, f7fe21a |
