@@ -187,9 +187,15 @@ proc write_heatmap {path columns rows use capacity overflow} {
 # 180 tracks of overflow at the read channel's mouths on r3's tree and 30 left none.
 # Note that the router drops the rule of a congested clock net and starts the rounds
 # again, so a run that overflows can take hours.
+#
+# Route resistance-aware. Once its rounds reach zero overflow, the router moves nets
+# between layers without regard to the clock layers, and the rounds push the express
+# wires out of the gap into detours. On m2's tree that left 15,435 um of express wire
+# on met1 and met2 and 4.489 ns of insertion delay at ss on the route's wires, and
+# resistance-aware 2,974 um and 3.751 ns (run h_clk).
 set start [clock seconds]
 global_route -congestion_iterations [expr {$probe ? 3 : 30}] -congestion_report_file $reports/congestion.rpt \
-    -allow_congestion -verbose
+    -allow_congestion -verbose {*}[expr {$probe ? "" : "-resistance_aware"}]
 puts "groute: global route took [expr {[clock seconds] - $start}] s"
 set overflow [congestion $reports/congestion.png]
 
