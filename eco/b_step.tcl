@@ -48,21 +48,6 @@ foreach net [signal_nets] {
     dict set connections [$net getName] [net_pins $net]
 }
 set placed [placement]
-set channel [open $reports/b_placement.txt w]
-dict for {name cell} $placed {
-    puts $channel [list $name {*}$cell]
-}
-close $channel
-
-# Take the global router's view of the routed nets, with the settings of the A
-# step's ECO stage, so that it follows each edit
-set_routing_layers -signal met1-met5 -clock met3-met5
-foreach layer {met1 met2 met3 met4 met5} adjustment {0.0 0.0 0.0 0.0 0.1} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set start [clock seconds]
-global_route -start_incremental
-puts "b_step: incremental global route set up in [expr {[clock seconds] - $start}] s"
 
 # Rewire the spare cells
 source eco/b_edit.tcl
@@ -107,49 +92,78 @@ foreach net $touched {
     }
 }
 puts "b_step: [llength $touched] nets touched, wires of $destroyed removed: [lmap net $touched { $net getName }]"
-set channel [open $reports/b_touched.txt w]
-puts $channel [join [lmap net $touched { $net getName }] \n]
-close $channel
 
-# Accept the overflow that the A step's global route left at the SRAM edges, as
-# its ECO stage does
-set start [clock seconds]
-global_route -end_incremental -congestion_iterations 10 -allow_congestion
-puts "b_step: incremental global route took [expr {[clock seconds] - $start}] s"
+# Hand the edited design to the route session
+write_def $b_dir/5_2_b_edit.def
+set ::env(B_START) $start_database
+set ::env(B_STAGE_START) $stage_start
 
-# Hand the figures before the change to the route session
-set channel [open $reports/b_before.tcl w]
-puts $channel [list set antennas_before $antennas_before]
-puts $channel [list set stage_start $stage_start]
-close $channel
-
-# Route in a new session until the router finds an access point for every pin.
-# Its route can stop with DRT-1231 on a pin whose net the change left alone, and
-# routing that net from scratch cures it, so the wires of each net it names are
-# removed and the route is started again.
+# Route in a new session until the touched nets are clean. Every pin is accessed by
+# a via inside its li1, so that li1 stays as the A step left it. Should the router
+# name a pin of a net that the change left alone (DRT-1231), or leave markers
+# between a touched net and a net that the session held, the wires of that net are
+# removed and the next attempt routes it with the touched nets.
 set attempts 3
 if {[info exists ::env(B_ROUTE_ATTEMPTS)]} {
     set attempts $::env(B_ROUTE_ATTEMPTS)
 }
 set routed 0
+set ::env(B_JUMPER_MARGIN) 20
 for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
     write_db $b_dir/5_2_b_edit.odb
+    set channel [open $reports/b_touched.txt w]
+    puts $channel [join [lmap net $touched { $net getName }] \n]
+    close $channel
     set log $b_dir/logs/b_route_$attempt.log
     puts "b_step: route attempt $attempt of $attempts, log in $log"
-    if {![catch {exec openroad -no_init -exit -threads [ord::thread_count] eco/b_route.tcl |& tee $log >@ stdout}]} {
+    file delete $reports/b_release.txt
+    if {![catch {exec openroad -no_init -exit -threads [ord::thread_count] -python eco/b_route.py |& tee $log >@ stdout}]} {
         set routed 1
         break
     }
 
-    # Find the pins without an access point and remove their nets' wires
+    # Find the pins without an access point, or the held nets beside markers, or
+    # else the reason the session gave
     set channel [open $log]
-    set matches [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    set text [read $channel]
     close $channel
+    set matches [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
     set pins [lsort -unique [lmap {match pin} $matches { set pin }]]
+    set neighbours {}
+    if {[file exists $reports/b_release.txt]} {
+        set channel [open $reports/b_release.txt]
+        set neighbours [split [string trim [read $channel]] \n]
+        close $channel
+    }
+    set reasons [regexp -all -inline -line {^(?:b_route: .*|\[ERROR .*|\w+Error: .*)$} $text]
+    set reason [expr {[llength $reasons] ? [lindex $reasons end] : "no reason given, the session may have crashed"}]
+    set antennas [regexp {^b_route: .*antenna violations on} $reason]
+    if {![llength $pins] && ![llength $neighbours] && !$antennas} {
+        error "b_step: the route session failed: $reason (see $log)"
+    }
+
+    # Widen the margin of the jumpers where a touched net kept an antenna violation
+    if {$antennas} {
+        incr ::env(B_JUMPER_MARGIN) 30
+        puts "b_step: jumpers at a margin of $::env(B_JUMPER_MARGIN)% from the next attempt"
+    }
     if {![llength $pins]} {
-        error "b_step: the route session failed without DRT-1231, see $log"
+        puts "b_step: $reason"
     }
     set cleared 0
+    foreach name $neighbours {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "b_step: the route session named $name, which is no net of the database"
+        }
+        if {$net ni $touched} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend touched $net
+            incr cleared
+        }
+    }
     foreach pin $pins {
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -162,18 +176,28 @@ for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
         }
         set net [$term getNet]
         puts "b_step: DRT-1231 on $pin, net [$net getName]"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$net ni $touched} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend touched $net
             incr cleared
         }
     }
-    if {!$cleared} {
-        error "b_step: DRT-1231 again on nets that have no wire left: [join $pins {, }]"
+
+    # A touched pin without a via inside its li1 can't be routed without a change
+    # of li1, which the base layers forbid
+    if {!$cleared && [llength $pins]} {
+        error "b_step: no access point inside the li1 of touched pins [join $pins {, }]"
     }
-    puts "b_step: wires of $cleared more nets removed after DRT-1231"
+    if {!$cleared && !$antennas} {
+        error "b_step: the route session failed on touched nets alone: $reason (see $log)"
+    }
+    write_def $b_dir/5_2_b_edit.def
+    puts "b_step: wires of $cleared more nets removed, [llength $touched] nets to route"
 }
 if {!$routed} {
-    error "b_step: detailed route still stopped on pins without access point after $attempts attempts"
+    error "b_step: the touched nets are still not routed clean after $attempts attempts: $reason (see $log)"
 }
-file delete $b_dir/5_2_b_edit.odb
+file delete $b_dir/5_2_b_edit.odb $b_dir/5_2_b_edit.def $b_dir/5_2_b_route.def
 puts "b_step: done in [expr {[clock seconds] - $stage_start}] s"

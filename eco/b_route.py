@@ -1,0 +1,390 @@
+# Route session of the B step
+
+import os
+import re
+import time
+
+import odb
+from openroad import Design, Tech
+
+b_dir = os.environ["B_DIR"]
+flow_dir = os.environ["FLOW_DIR"]
+reports = os.path.join(b_dir, "reports")
+iterations = int(os.environ.get("B_ROUTE_ITERATIONS", "6"))
+stage_start = float(os.environ["B_STAGE_START"])
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
+lef_files = [
+    os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
+    os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
+    os.path.join(b_dir, "views", "sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
+]
+
+
+def say(text):
+    print(f"b_route: {text}", flush=True)
+
+
+def read_odb(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            yield shape.shape
+
+
+def pin_name(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+# Read the nets that the change touched
+touched = set(open(os.path.join(reports, "b_touched.txt")).read().split())
+edit = read_odb(os.path.join(b_dir, "5_2_b_edit.odb"))
+start = read_odb(os.environ["B_START"])
+
+# Route in a copy of the design read from its DEF, which holds no access points.
+# Pin access on a database read from the .odb stopped with a segmentation fault in
+# the router's write-back of access points, once the other nets were held. The copy
+# becomes the B step's database.
+
+# Leave the placement blockages out of the copy and put them back after the route.
+# The DEF writer gives a soft blockage a partial density as well, which the reader
+# refuses.
+def_path = os.path.join(b_dir, "5_2_b_edit.def")
+routing_def = os.path.join(b_dir, "5_2_b_route.def")
+with open(def_path) as text, open(routing_def, "w") as copy:
+    section = []
+    for line in text:
+        if line.startswith("BLOCKAGES ") or section:
+            section.append(line)
+            if line.startswith("END BLOCKAGES"):
+                kept = [entry for entry in section[1:-1] if not entry.strip().startswith("- PLACEMENT")]
+                if kept:
+                    copy.write(f"BLOCKAGES {len(kept)} ;\n")
+                    copy.writelines(kept)
+                    copy.write(line)
+                section = []
+            continue
+        copy.write(line)
+tech = Tech()
+for path in lef_files:
+    tech.readLef(path)
+design = Design(tech)
+design.readDef(routing_def)
+scratch = design.getBlock()
+say(f"read the edited design, {len(touched)} touched nets")
+
+# Hold every other net: its wires become special wiring, which the router keeps and
+# routes around, and its pins get no access point. The router then accesses only
+# the touched nets' pins, each with a via inside the pin's li1, so that no li1
+# shape changes.
+started = time.time()
+held = []
+copies = {}
+boxes = 0
+for net in scratch.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in touched:
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        copy = odb.dbWire_create(scratch)
+        copy.append(wire)
+        copies[net.getName()] = copy
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for shape in wire_shapes(wire):
+            if shape.getType() == odb.dbShape.TECH_VIA:
+                odb.dbSBox_create(swire, shape.getTechVia(), *shape.getViaXY(), "NONE")
+            elif shape.getType() == odb.dbShape.VIA:
+                odb.dbSBox_create(swire, shape.getVia(), *shape.getViaXY(), "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+            boxes += 1
+        odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held.append(net)
+held_names = {net.getName() for net in held}
+say(f"{len(held)} nets held with {boxes} shapes in {time.time() - started:.0f} s")
+
+# Keep the A step's li1 vias at the touched nets' pins where they reach past the
+# pin's li1. Each stays as special wiring of the net that owns the pin in the B
+# step, and goes into that net's wire after the route. The global router gives a
+# net with special wiring no guides, so they are added after it.
+def li1_rects(iterm):
+    return [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+            for layer, rect in iterm.getGeometries() if layer.getName() == "li1"]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(a, b):
+    return a[0] <= b[0] and a[1] <= b[1] and b[2] <= a[2] and b[3] <= a[3]
+
+
+def keep_vias(names):
+    kept = []
+    for name in sorted(names):
+        net = start.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        for shape in wire_shapes(net.getWire()):
+            if shape.getType() != odb.dbShape.TECH_VIA or shape.getTechVia().getBottomLayer().getName() != "li1":
+                continue
+            x, y = shape.getViaXY()
+            via_li1 = [(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                       for box in shape.getTechVia().getBoxes() if box.getTechLayer().getName() == "li1"][0]
+            for iterm in net.getITerms():
+                rects = li1_rects(iterm)
+                if not any(overlaps(rect, via_li1) for rect in rects):
+                    continue
+                if not any(contains(rect, via_li1) for rect in rects):
+                    owner = edit.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()).getNet()
+                    kept.append((owner.getName(), shape.getTechVia().getName(), x, y, pin_name(iterm)))
+                break
+    for owner, via_name, x, y, pin in kept:
+        swire = odb.dbSWire_create(scratch.findNet(owner), "ROUTED")
+        odb.dbSBox_create(swire, scratch.getTech().findVia(via_name), x, y, "NONE")
+        say(f"keeps the A step's {via_name} at {pin}, now on {owner}")
+    return kept
+
+
+# Count the markers of a router report on a set of nets, and name the other nets
+# that those markers meet
+def markers(path, names):
+    count = 0
+    on_nets = 0
+    others = set()
+    if not os.path.isfile(path):
+        return 0, 0, others
+    with open(path) as text:
+        for line in text:
+            line = line.strip()
+            if line.startswith("violation type:"):
+                count += 1
+            elif line.startswith("srcs:"):
+                sources = [source[4:] for source in line.split()[1:] if source.startswith("net:")]
+                if any(source in names for source in sources):
+                    on_nets += 1
+                    others.update(source for source in sources if source not in names)
+    return count, on_nets, others
+
+
+a_report = os.path.join(flow_dir, "reports", "route_drc.rpt")
+if os.path.isfile(os.path.join(flow_dir, "reports", "eco_drc.rpt")):
+    a_report = os.path.join(flow_dir, "reports", "eco_drc.rpt")
+if not os.path.isfile(a_report):
+    raise SystemExit(f"b_route: no router report of the A step in {os.path.join(flow_dir, 'reports')}")
+violated = set(re.findall(r"^Net: (\S+)", open(os.path.join(reports, "b_antennas_before.rpt")).read(), re.M))
+
+# Boxes of a net's wires and special wires by layer, each via's boxes as one group
+def via_boxes(via, x, y):
+    return [(box.getTechLayer().getName(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+            for box in via.getBoxes() if box.getTechLayer().getType() == "ROUTING"]
+
+
+def net_groups(net):
+    groups = []
+    if net.getWire() is not None:
+        for shape in wire_shapes(net.getWire()):
+            if shape.getType() == odb.dbShape.TECH_VIA:
+                groups.append(via_boxes(shape.getTechVia(), *shape.getViaXY()))
+            elif shape.getType() == odb.dbShape.VIA:
+                groups.append(via_boxes(shape.getVia(), *shape.getViaXY()))
+            else:
+                groups.append([(shape.getTechLayer().getName(),
+                                (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))])
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                groups.append(via_boxes(box.getTechVia(), *box.getViaXY()))
+            else:
+                groups.append([(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))])
+    return groups
+
+
+# Name the pins of a net that its wires leave apart from the first pin
+def open_pins(net):
+    groups = net_groups(net)
+    pins = []
+    for iterm in net.getITerms():
+        boxes = [(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+                 for layer, rect in iterm.getGeometries() if layer.getType() == "ROUTING"]
+        pins.append((pin_name(iterm), boxes))
+    for bterm in net.getBTerms():
+        boxes = [(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                 for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        pins.append((bterm.getName(), boxes))
+    if len(pins) < 2:
+        return []
+    items = [boxes for name, boxes in pins] + groups
+    parent = list(range(len(items)))
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    flat = [(layer, box, index) for index, boxes in enumerate(items) for layer, box in boxes]
+    flat.sort(key=lambda item: (item[0], item[1][0]))
+    for first in range(len(flat)):
+        layer, box, index = flat[first]
+        for second in range(first + 1, len(flat)):
+            other_layer, other, other_index = flat[second]
+            if other_layer != layer or other[0] > box[2]:
+                break
+            if other[1] <= box[3] and box[1] <= other[3]:
+                parent[find(index)] = find(other_index)
+    root = find(0)
+    return [name for number, (name, boxes) in enumerate(pins) if find(number) != root]
+
+
+# Route the touched nets globally, hop long wires up a layer where a gate would
+# collect too much charge, and route them in detail. The jumpers follow the global
+# route's estimate of each gate's charge, which can fall short of the detailed
+# wires, so B_JUMPER_MARGIN sets a margin on the antenna ratios.
+routed = set(touched)
+design.evalTclString("set_routing_layers -signal met1-met5 -clock met3-met5")
+for layer, adjustment in zip(("met1", "met2", "met3", "met4", "met5"), (0.0, 0.0, 0.0, 0.0, 0.1)):
+    design.evalTclString(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+started = time.time()
+design.evalTclString("global_route -congestion_iterations 10 -allow_congestion")
+guides = sum(len(scratch.findNet(name).getGuides()) for name in routed)
+margin = int(os.environ.get("B_JUMPER_MARGIN", "20"))
+design.evalTclString(f"repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin {margin} -iterations 1")
+jumped = sum(len(scratch.findNet(name).getGuides()) for name in routed)
+say(f"global route of {len(routed)} nets with {guides} guides, {jumped} after jumper insertion at "
+    f"{margin}% margin, in {time.time() - started:.0f} s")
+kept_vias = keep_vias(touched)
+started = time.time()
+design.evalTclString(f"detailed_route -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 "
+                     f"-output_drc {reports}/b_drc.rpt -verbose 1 -droute_end_iter {iterations}")
+say(f"detailed route to iteration {iterations} took {time.time() - started:.0f} s")
+
+# Count the markers on the routed nets, and name the held nets that they meet for
+# the next attempt to route as well
+before_all, before_routed, _ = markers(a_report, routed)
+after_all, after_routed, neighbours = markers(os.path.join(reports, "b_drc.rpt"), routed)
+say(f"A step route has {before_all} markers in {a_report}, {before_routed} of them on the {len(routed)} routed nets")
+say(f"B step route has {after_all} markers, {after_routed} of them on the routed nets")
+neighbours = sorted(name for name in neighbours if name in held_names
+                    and scratch.findNet(name).getSigType() not in ("POWER", "GROUND"))
+with open(os.path.join(reports, "b_release.txt"), "w") as listing:
+    listing.write("".join(f"{name}\n" for name in neighbours) if after_routed > before_routed else "")
+
+# Check the antennas of the routed nets, since a repair would add diodes
+antennas = []
+for name in sorted(routed):
+    if int(design.evalTclString(f"check_antennas -net {{{name}}}") or 0) > 0:
+        antennas.append(name)
+        design.evalTclString(f"check_antennas -net {{{name}}} -verbose")
+new_antennas = [name for name in antennas if name not in violated]
+say(f"antenna violations on {len(antennas)} routed nets, {len(new_antennas)} of them new: {' '.join(new_antennas)}")
+
+
+# Give the held nets their wires back, and the kept vias to their nets' wires
+started = time.time()
+for net in held:
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    if net.getName() in copies:
+        odb.dbWire_create(net).append(copies[net.getName()])
+        odb.dbWire_destroy(copies[net.getName()])
+for name in {owner for owner, *rest in kept_vias}:
+    net = scratch.findNet(name)
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    encoder = odb.dbWireEncoder()
+    if net.getWire() is None:
+        encoder.begin(odb.dbWire_create(net))
+    else:
+        encoder.append(net.getWire())
+    for owner, via_name, x, y, pin in kept_vias:
+        if owner == name:
+            via = scratch.getTech().findVia(via_name)
+            encoder.newPath(via.getTopLayer(), "ROUTED")
+            encoder.addPoint(x, y)
+            encoder.addTechVia(via)
+    encoder.end()
+say(f"held nets restored in {time.time() - started:.0f} s")
+
+# Put back the placement blockages left out of the copy
+for blockage in edit.getBlockages():
+    box = blockage.getBBox()
+    if blockage.getInstance() is not None or any(
+            other.getBBox().xMin() == box.xMin() and other.getBBox().yMin() == box.yMin()
+            and other.getBBox().xMax() == box.xMax() and other.getBBox().yMax() == box.yMax()
+            for other in scratch.getBlockages()):
+        continue
+    copy = odb.dbBlockage_create(scratch, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if blockage.isSoft():
+        copy.setSoft()
+    copy.setMaxDensity(blockage.getMaxDensity())
+
+# Set dont_touch as the edited database has it, which the DEF doesn't carry
+for inst in edit.getInsts():
+    if inst.isDoNotTouch():
+        scratch.findInst(inst.getName()).setDoNotTouch(True)
+for net in edit.getNets():
+    if net.isDoNotTouch():
+        scratch.findNet(net.getName()).setDoNotTouch(True)
+
+# Compare every cell of the copy with the edited database
+changed = 0
+lost = 0
+for inst in edit.getInsts():
+    copy = scratch.findInst(inst.getName())
+    if copy is None:
+        lost += 1
+    elif (copy.getMaster().getName() != inst.getMaster().getName() or copy.getLocation() != inst.getLocation()
+            or copy.getOrient() != inst.getOrient()):
+        changed += 1
+added = len(scratch.getInsts()) - (len(edit.getInsts()) - lost)
+say(f"{changed} cells moved or resized, {lost} lost and {added} added in the copy")
+
+# Find the touched nets that have pins to join but no wire
+unrouted = [name for name in sorted(routed)
+            if scratch.findNet(name).getWire() is None
+            and len(scratch.findNet(name).getITerms()) + len(scratch.findNet(name).getBTerms()) >= 2]
+say(f"{len(unrouted)} routed nets left without a wire: {' '.join(unrouted)}")
+
+# Find the routed nets whose wires leave a pin apart
+opens = {}
+for name in sorted(routed):
+    pins = open_pins(scratch.findNet(name))
+    if pins:
+        opens[name] = pins
+        say(f"net {name} leaves {len(pins)} pins apart: {' '.join(pins[:5])}")
+say(f"{len(opens)} routed nets with pins left apart")
+
+# Refuse a route that left nets open, or markers or antenna violations on them
+faults = []
+if unrouted:
+    faults.append(f"{len(unrouted)} unrouted nets")
+if opens:
+    faults.append(f"{len(opens)} nets with pins left apart: {' '.join(opens)}")
+if changed or lost or added:
+    faults.append(f"{changed} cells moved or resized, {lost} lost and {added} added")
+if after_routed > before_routed:
+    faults.append(f"{after_routed} router markers on the routed nets against {before_routed} before, "
+                  f"{len(neighbours)} held nets beside them")
+if new_antennas:
+    faults.append(f"antenna violations on {len(new_antennas)} routed nets: {' '.join(new_antennas)}")
+routed_name = os.environ["B_ROUTED"]
+if faults:
+    design.writeDb(os.path.join(b_dir, "5_2_b_refused.odb"))
+    raise SystemExit(f"b_route: {'; '.join(faults)}; the route is in 5_2_b_refused.odb")
+
+# Hand the routed database to the A step's final stage
+design.writeDb(os.path.join(b_dir, routed_name + ".odb"))
+say(f"wrote {routed_name}.odb, {time.time() - stage_start:.0f} s since the B step started")
