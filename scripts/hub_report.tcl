@@ -14,7 +14,28 @@ source flow/load.tcl
 read_db $database
 read_sdc constraints/func.sdc
 source flow/max_rc.tcl
-estimate_parasitics -placement
+
+# Extract a routed database as sign-off does at ss, and estimate a placed one
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr routed
+    }
+}
+if {$routed} {
+    foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+    set spef [file rootname $database]_hub.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    puts "hub_report: extracted $routed routed nets"
+} else {
+    estimate_parasitics -placement
+}
 
 # Take the hub output's worst arrival
 set hub u_stall_hub/u_stall_or/X
@@ -55,8 +76,15 @@ puts [format "hub_report: %d clock-gate enables, worst %.3f ns (limit %.1f)" \
     [dict get $counts gate] [dict get $worst gate] $gate_limit]
 puts [format "hub_report: %d other endpoints, worst %.3f ns (limit %.1f)" \
     [dict get $counts other] [dict get $worst other] $flop_limit]
-if {[dict get $counts gate] != 8} {
-    error "hub_report: expected 8 clock-gate enables behind the hub"
+# Expect every lane clock gate and each of its copies behind the hub
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [string match */u_clock_gate/* [$inst getName]]} {
+        incr gates
+    }
+}
+if {[dict get $counts gate] != $gates} {
+    error "hub_report: [dict get $counts gate] clock-gate enables behind the hub, but the design has $gates lane clock gates"
 }
 if {$failed} {
     error "hub_report: $failed endpoints over their limit"
