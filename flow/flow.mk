@@ -314,3 +314,10 @@ street-copies-bad: $(FLOW_DIR)/1_synth.odb
 	    echo "street-copies-bad: the check passed merged copies"; exit 1; fi
 	@grep -q "street_copies: FAIL .* reach both streets" $(FLOW_DIR)/logs/street_copies_bad.log
 	@echo "street-copies-bad: fails as it should"
+
+# Picture of the final database, coloured by unit
+.PHONY: final-picture
+final-picture: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads 1 flow/instances.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/reports/final_instances.csv $(FLOW_DIR)/reports/final.png 1200

@@ -248,14 +248,44 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - ``m2-clock-and-route.rst``
    * - m3
      - 4fac085
-     - m2's clock tree, global route with antenna repair on its guides, detailed route to no marker; antenna repair after it still running at the end of the session
-     - -2.022 on global-route wires after the diodes
-     - -47.5
-     - -0.808 at ss on global-route wires
+     - m2's clock tree, global route with antenna repair on its guides, detailed route (0 markers after the first pass), two rounds of antenna diodes after it; ECO stage
+     - -1.942 routed and extracted before the ECO stage's repair
+     - -22.1
+     - -0.875 at ss
      - 0 after 4,237 diodes
-     - 0 router markers after 17 rounds, then 309 antenna nets
+     - 226 router markers and 42 antenna nets after the antenna rounds
      - 691,240 as placed, before the diodes
-     - ``m2-clock-and-route.rst``
+     - ``m3-route.rst``
+   * - m3n
+     - 4fac085
+     - m3's route through the final stage and GDS without the ECO stage, full sign-off run, clock report, hub report, release path, scan shift
+     - -1.973 (sign-off)
+     - 
+     - -0.873 at ss, -0.715 at tt, -0.521 at ff
+     - 0 (m3)
+     - 194 markers and 76 shorts in sign-off, 46 DRC markers (m1.2 18, m2.2 17, m1.7 6, m2.7 2, m3.2 1 beside bank 2's SRAM, npc.2 2 at x 1,923 um, y 2,011 um and x 1,721 um, y 796 um), 10 LVS shorts, 42 antenna nets
+     - 
+     - ``m3-route.rst``
+   * - h_clk
+     - 4fac085 (flow), 2acb086 (the fix)
+     - global routes of m2's clock tree with one setting changed at a time
+     - -0.376 on global-route wires, resistance-aware
+     - -0.5
+     - -0.154 at ss
+     - 0
+     - not routed
+     - 
+     - ``h_clk-clock-layers.rst``
+   * - m4
+     - 2acb086
+     - m2's clock tree, resistance-aware global route with 5,405 diodes, detailed route
+     - -1.310 on global-route wires after the diodes
+     - -2.8
+     - -0.000 at ss, -0.122 at ff on global-route wires
+     - 0
+     - 0 markers after the first pass of 17 rounds (3,011 s on 6 threads), 304 antenna nets; the antenna rounds had not finished at the end of the session
+     - 
+     - ``h_clk-clock-layers.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
@@ -346,6 +376,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - below
+   * - c8
+     - 01edf2c
+     - CI from a clean clone, as c5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
@@ -366,3 +406,4 @@ c6 ran ``.ci/run`` the same way as c5 with ``JOBS=3``, while the detailed route 
 
 c7 ran ``.ci/run`` the same way as c5 with ``JOBS=3``, while the global route of m3 and a B-step trial ran beside it. Its eleven steps passed in 1,107 s: function checks 425 s, the 8-lane testbench run 44 s, the B-step testbench run 81 s, the four-state check and its bad input 10 s, synthesis through detailed placement 389 s, the street-copy check and its bad input 3 s, the early sign-off run 115 s, and the floorplan check and its broken-floorplan case 40 s.
 
+c8 ran ``.ci/run`` the same way as c5 with ``JOBS=3``, while the detailed routes of m3 and m4 used 14 other threads. Its eleven steps passed in 847 s.
