@@ -3,7 +3,7 @@ Integration notes
 
 ``dlp_top`` is delivered to the chip as one flat hard block in sky130 (sky130_fd_sc_hd cells and nine sky130_sram_2kbyte_1rw1r_32x512_8 macros), with its own supply grid up to met5 and its own clock tree. You place it as a macro, feed it at its outline and connect its ports by abutment or short wires. Its behavior at the ports is given in the interface specification, and its floorplan and clocking in the design plan.
 
-The block is built with 4 binning lanes (interface specification, section Build options). Its outline, pins, scan chains and clock tree below are from run m2 of that build (commit f7fe21a), which was routed but has not yet reached GDS. Figures marked r3 are from the 8-lane build (commit 913db83) and are to be measured again on the 4-lane layout.
+The block is built with 4 binning lanes (interface specification, section Build options). Its outline, pins, scan chains and clock tree below are from run m2 of that build (commit f7fe21a), and its routed figures from run m3n, m2's route taken to GDS without the ECO stage and signed off. Figures marked r3 are from the 8-lane build (commit 913db83) and are to be measured again on the 4-lane layout.
 
 Outline and pins
 ----------------
@@ -98,15 +98,15 @@ The rasterizer and the memory fabric are balanced to the block's insertion delay
      - tt
      - ff
    * - ``core_clk``
-     - 3.020 ns
-     - 1.696 ns
-     - 1.123 ns
+     - 3.382 ns
+     - 1.955 ns
+     - 1.316 ns
    * - ``reg_clk``
-     - 2.222 ns
-     - 1.271 ns
-     - 0.839 ns
+     - 2.525 ns
+     - 1.415 ns
+     - 0.918 ns
 
-These are sign-off's figures on r3's extracted parasitics. The latest ``core_clk`` register was reached at 3.806 ns at ss after the clock tree (r3, placement parasitics), which is over the limit and stands as an open item. The Liberty models carry the arrival range as minimum and maximum clock-tree paths (1.615 to 3.612 ns rising at ss in the views of r3), so a chip-level tool can balance to them.
+These are the clock report's figures on m3n's extracted parasitics (``make clock-report``). The latest ``core_clk`` register is reached at 4.967 ns at ss, which is over the limit and stands as an open item, and the registers spread over 2.680 ns. The Liberty models carry the arrival range as minimum and maximum clock-tree paths (2.142 to 4.822 ns rising at ss in the views of m3n), so a chip-level tool can balance to them.
 
 Port budgets
 ------------
@@ -168,7 +168,7 @@ Test modes and scan chains
      - both 20 MHz
      - ``dlp_top_shift.sdc``
 
-Every flop is a scan flop, in eight chains stitched by placement. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains 0 to 6 on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]`` chain 7 on ``reg_clk``, so no chain crosses a clock. In m2, chains 0 to 6 hold 1,480 or 1,481 flops each and chain 7 holds 137. Shift through every chain has not yet been simulated on the 4-lane netlist. ``scan_en`` also opens every clock gate. Inside the block it drives a buffer tree of 1,271 buffers to its 10,504 loads, built from the loads' locations after placement. Drive it from a strong cell at the chip level.
+Every flop is a scan flop, in eight chains stitched by placement. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains 0 to 6 on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]`` chain 7 on ``reg_clk``, so no chain crosses a clock. In m2, chains 0 to 6 hold 1,480 or 1,481 flops each and chain 7 holds 137. Shift through every chain passes in simulation of m3n's final netlist, and 428 spare flops stay off the chains. ``scan_en`` also opens every clock gate. Inside the block it drives a buffer tree of 1,271 buffers to its 10,504 loads, built from the loads' locations after placement. Drive it from a strong cell at the chip level.
 
 Steppings and the spare register
 --------------------------------
@@ -220,17 +220,17 @@ These stand in the project's list of open sign-off items with their figures, and
    * - Item
      - Figure (run)
      - What it means for the chip
-   * - Routing and antennas
-     - 0 router markers after the first detailed route, then 957 antenna nets and 7,215 diodes, rerouting (m2r)
-     - No GDS of the 4-lane build exists yet, so DRC and LVS have not run on it
-   * - Electrical
-     - 2,789 pins over the slew or capacitance limit on the global route's wires before the ECO stage (m2)
-     - The views' slews are not final until the ECO stage has run
+   * - Routing, antennas, DRC and LVS
+     - 194 router markers, 42 antenna nets, 46 DRC markers and 10 LVS shorts beside bank 2's SRAM (m3n)
+     - The GDS is not clean and must not be used for tape-out
+   * - Timing and electrical
+     - setup -1.973 ns and hold -0.873 ns at ss, 4,771 pins over the slew limit, without the ECO stage (m3n)
+     - The views' timing and slews are not final until the ECO stage has run
    * - Insertion delay
-     - 3.223 ns at ss on placement parasitics, 4.713 ns on the global route's wires (m2)
-     - The latency that the neighbours balance to is not final until the routed tree is extracted
+     - 4.967 ns at ss, skew 2.680 ns (m3n); 3.750 ns on the global route's wires with resistance-aware routing (h_clk)
+     - The latency that the neighbours balance to will change
    * - B-step clock gates and stall paths
-     - cloned lane clock gates clocked 0.568 to 1.033 ns early, enables reached in up to 3.043 ns against 3.0 ns, 51 other endpoints up to 4.902 ns against 4.6 ns (m2, placement parasitics)
+     - enables reached in up to 3.223 ns against 3.0 ns, other endpoints up to 5.064 ns against 4.6 ns (m3n, extracted)
      - The B step may need more than metal
    * - IR share
      - 1.00% measured inside the block (r3)
