@@ -81,7 +81,9 @@ Extraction of the routed wires read setup -1.942 ns at ss, hold -0.875 ns at ss 
 
 The stage's route runs one round of rip-up by default. Here the router started from 73,652 markers, so one round could not bring it back under the 226 of the route, and the stage would have refused its result. It was stopped and started again with ``ECO_ROUTE_ITERATIONS=16``. Its route had not finished at the end of the session.
 
+The hand-off views of m3n were written by the commands of ``make views``, one OpenROAD session a part (abstract 12 s, ss 60 s, tt 53 s, ff 61 s, functional SDC 27 s, shift SDC 30 s), since make itself would have rebuilt the flow in that folder. ``scripts/check_views`` passed all its items (264 ports in every view, outline 3,133.06 x 2,249.44 um, pins by side and layer as the floorplan), and ``make views-bad`` failed on ports_netlist, pins_as_floorplan and pin_sides as it should.
+
 Not run
 -------
 
-``make signoff`` from a clean checkout, views, and sign-off of the ECO stage's database.
+``make signoff`` from a clean checkout, and sign-off of the ECO stage's database. A check of slack, clocks and record with the new pending rows (``--only slack,clocks,record``) reads all three as open.
