@@ -82,6 +82,21 @@ step xcheck-bad-input make xcheck-bad
 step floorplan final_check
 step floorplan-bad-input make FLOW_DIR="$flow" check-floorplan-bad
 listed_step hub-report hub_to_endpoints final_hub
+step views make FLOW_DIR="$flow" THREADS=4 views
+step views-bad-input make FLOW_DIR="$flow" views-bad
+
+# The B step from the A step's final database, and its sign-off
+b_signoff() {
+  signoff run signoff/dlp_top_b.toml -D flow="$flow" -D flow_b="$flow_b" -j "$jobs" --out build/signoff/dlp_top_b 2>&1 \
+    | tee "$flow_b/logs/signoff.log"
+  verdict "$flow_b/logs/signoff.log"
+}
+flow_b=${FLOW_B:-build/flow_b}
+mkdir -p "$flow_b/logs"
+listed_step b-step b_step make FLOW_DIR="$flow" FLOW_B="$flow_b" b-sources b-step
+listed_step b-checks b_step make FLOW_DIR="$flow" FLOW_B="$flow_b" b-checks
+listed_step b-signoff b_step b_signoff
+step compare-base-bad-input make FLOW_DIR="$flow" compare-base-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $open open, $failed failed in $(( (SECONDS - begin) / 60 )) minutes"

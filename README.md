@@ -48,14 +48,16 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants on the RTL, a short testbench run at 8 lanes, the four-state check after reset, synthesis and placement, the street-copy check of the synthesized netlist, the early sign-off run on the placed database, and the floorplan check, each check with its bad input |
-| `make signoff` | The whole flow from the committed files to GDS in `build/flow/`, the full sign-off run, and the project's own checks (clock report at each corner, scan shift on the final netlist, four-state check, floorplan and hub reports), each with its bad input |
+| `make signoff` | The whole flow from the committed files to GDS in `build/flow/`, the full sign-off run, the project's own checks (clock report at each corner, scan shift on the final netlist, four-state check, floorplan and hub reports), the hand-off views, and the B step with its checks and sign-off run, each check with its bad input |
 | `make bench`, `make bench-lanes8`, `make function` | Testbench runs on the RTL at 4 lanes, at 8 lanes, and with coverage and mutants |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | Flow stages, each writing its database to `build/flow/` (another folder with `FLOW_DIR=build/NAME`). A stage runs again when the content of one of its inputs changes |
-| `GROUTE_REPAIR=1` | Repair slew, hold and antennas at global route as well (off by default: 100 minutes and GRT-0232 on m2) |
+| `GROUTE_REPAIR=1` | Repair slew and hold at global route as well (off by default: 100 minutes and GRT-0232 on m2); antennas are repaired there by default |
 | `make groute-probe` | A global route of the tree stage's database with capacity held back and no overflow limit, to compare placements |
 | `make hub-report` | The stall hub to every stall endpoint, against the B step's budget |
+| `make clock-report`, `make final-picture` | Insertion delay and skew of each clock at each corner, and a picture of the final database by unit |
 | `make views`, `make views-bad` | Hand-off views from the final database and their check |
-| `make b-sources` | The B step's sources: a copy of the RTL, model and testbench with the patches of `eco/` applied, in `build/b/src` |
+| `make b-sources`, `make b-bench` | The B step's sources (a copy of the RTL, model and testbench with the patches of `eco/` applied, in `build/b/src`) and its testbench |
+| `make b-step`, `make b-checks` | The B step from the A step's final database, into `build/flow_b/` (`FLOW_B=build/NAME`), then its release-path report, scan shift and base-layer comparison |
 | `make compare-base B_GDS=PATH`, `make compare-base-bad` | Every layer through li1 of the two steppings' GDS files, by XOR |
 | `PLACE_DENSITY=D` | Target density of global placement (default 0.5; run p17 tried 0.3) |
 | `make model` | The two Murphi models of the tile-list protocol (outside CI) |
