@@ -36,7 +36,8 @@ b-step: $(FLOW_B)/6_final.gds $(FLOW_B)/dlp_top_b.v
 # Rewire the spare cells and route the touched nets, into the database that the
 # final stage reads
 B_ROUTED := $(shell sed -n 's/^read_stage //p' flow/finish.tcl)
-knobs_b_route = B_ROUTE_ITERATIONS=$(B_ROUTE_ITERATIONS) B_ROUTE_ATTEMPTS=$(B_ROUTE_ATTEMPTS)
+knobs_b_route = B_ROUTE_ITERATIONS=$(B_ROUTE_ITERATIONS) B_ROUTE_ATTEMPTS=$(B_ROUTE_ATTEMPTS) \
+  B_JUMPER_MARGIN=$(B_JUMPER_MARGIN)
 $(B_STAMPS)/route: $(B_START_ABS) eco/b_step.tcl eco/b_edit.tcl eco/b_route.py $(B_SESSION)
 $(FLOW_B)/$(B_ROUTED).odb: $(B_STAMPS)/route
 	$(call b_run,b_step,FLOW_DIR=$(FLOW_ABS) B_DIR=$(FLOW_B_ABS) B_START=$(B_START_ABS) \

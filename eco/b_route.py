@@ -159,7 +159,7 @@ def keep_vias(names):
 
 # Count the markers of a router report on a set of nets, and name the other nets
 # that those markers meet
-def markers(path, names):
+def markers(path, names, rename=lambda name: name):
     count = 0
     on_nets = 0
     others = set()
@@ -171,18 +171,33 @@ def markers(path, names):
             if line.startswith("violation type:"):
                 count += 1
             elif line.startswith("srcs:"):
-                sources = [source[4:] for source in line.split()[1:] if source.startswith("net:")]
+                sources = [rename(source[4:]) for source in line.split()[1:] if source.startswith("net:")]
                 if any(source in names for source in sources):
                     on_nets += 1
                     others.update(source for source in sources if source not in names)
     return count, on_nets, others
 
 
-a_report = os.path.join(flow_dir, "reports", "route_drc.rpt")
-if os.path.isfile(os.path.join(flow_dir, "reports", "eco_drc.rpt")):
-    a_report = os.path.join(flow_dir, "reports", "eco_drc.rpt")
+# Take the router report that belongs to the database the A step's final stage
+# read. A run that reuses another run's route links that database, and the report
+# then stays in the other run's folder.
+routed_database = os.path.realpath(os.path.join(flow_dir, os.environ["B_ROUTED"] + ".odb"))
+report_names = {"5_3_eco.odb": "eco_drc.rpt", "5_2_route.odb": "route_drc.rpt"}
+if os.path.basename(routed_database) not in report_names:
+    raise SystemExit(f"b_route: no router report is known for {routed_database}")
+a_report = os.path.join(os.path.dirname(routed_database), "reports", report_names[os.path.basename(routed_database)])
 if not os.path.isfile(a_report):
-    raise SystemExit(f"b_route: no router report of the A step in {os.path.join(flow_dir, 'reports')}")
+    raise SystemExit(f"b_route: no router report {a_report} for the A step's {routed_database}")
+
+
+# Name a net of the A step's router report as the final stage renamed it apart
+# from an instance
+def final_name(name):
+    if start.findNet(name) is None and start.findInst(name) is not None and start.findNet(name + "_net"):
+        return name + "_net"
+    return name
+
+
 violated = set(re.findall(r"^Net: (\S+)", open(os.path.join(reports, "b_antennas_before.rpt")).read(), re.M))
 
 # Boxes of a net's wires and special wires by layer, each via's boxes as one group
@@ -272,7 +287,7 @@ say(f"detailed route to iteration {iterations} took {time.time() - started:.0f} 
 
 # Count the markers on the routed nets, and name the held nets that they meet for
 # the next attempt to route as well
-before_all, before_routed, _ = markers(a_report, routed)
+before_all, before_routed, _ = markers(a_report, routed, final_name)
 after_all, after_routed, neighbours = markers(os.path.join(reports, "b_drc.rpt"), routed)
 say(f"A step route has {before_all} markers in {a_report}, {before_routed} of them on the {len(routed)} routed nets")
 say(f"B step route has {after_all} markers, {after_routed} of them on the routed nets")

@@ -108,7 +108,9 @@ if {[info exists ::env(B_ROUTE_ATTEMPTS)]} {
     set attempts $::env(B_ROUTE_ATTEMPTS)
 }
 set routed 0
-set ::env(B_JUMPER_MARGIN) 20
+if {![info exists ::env(B_JUMPER_MARGIN)] || $::env(B_JUMPER_MARGIN) eq ""} {
+    set ::env(B_JUMPER_MARGIN) 20
+}
 for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
     write_db $b_dir/5_2_b_edit.odb
     set channel [open $reports/b_touched.txt w]
