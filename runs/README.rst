@@ -266,6 +266,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 194 markers and 76 shorts in sign-off, 46 DRC markers (m1.2 18, m2.2 17, m1.7 6, m2.7 2, m3.2 1 beside bank 2's SRAM, npc.2 2 at x 1,923 um, y 2,011 um and x 1,721 um, y 796 um), 10 LVS shorts, 42 antenna nets
      - 
      - ``m3-route.rst``
+   * - m3nb
+     - cc583c6
+     - the B step from m3n: spare-cell edit, route of the touched nets refused in every attempt; checks by hand on the refused routes
+     - 
+     - 
+     - 
+     - 
+     - 27 to 57 markers on the touched nets against 0
+     - no cell added
+     - ``m3nb-b-step.rst``
    * - h_clk
      - 4fac085 (flow), 2acb086 (the fix)
      - global routes of m2's clock tree with one setting changed at a time

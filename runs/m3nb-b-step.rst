@@ -1,0 +1,62 @@
+Run m3nb: the B step from m3n's routed database
+================================================
+
+Run m3nb is the first try of the B step's ECO script (commits 01edf2c and cc583c6) on a routed 4-lane A step: m3n, which went to GDS without the ECO stage. It ran ``make b-step FLOW_DIR=build/m3n FLOW_B=build/m3nb B_THREADS=3``, and a second time with 16 router rounds, two attempts and a first jumper margin of 80%.
+
+The edit itself worked. Change 1 uses 7 spare cells (a flop, three nand2, two inverters and a mux2) and change 2 uses 6 (two inverters, two nand2, a mux2 and one more inverter), and the script checked both equations on every input combination. No cell was added, moved or resized. It touched 32 nets, 19 with their wires removed and 13 new, among them release_d1, spare[0], spare[7], stack_fill, a clock leaf net and a scan-enable net. None of m3n's 226 router markers lay on them.
+
+The route was refused every time, since it must leave no marker on the touched nets where the A step had none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Markers on them
+     - New antenna nets
+   * - 1 (margin 20%, 6 rounds)
+     - 32
+     - 33
+     - 2 (release_d1, spare[0])
+   * - 2 (50%)
+     - 49
+     - 40
+     - 1 (release_d1)
+   * - 3 (80%)
+     - 70
+     - 57
+     - 0
+   * - second run, 1 (80%, 16 rounds)
+     - 32
+     - 27, unchanged from round 9
+     - 0
+
+Every marker is a met1 or met2 short or spacing violation between a touched net and a held A-step net, most of them beside the stall hub (release_held, release_held_n, release_stall) and in the register block (spare7_write, spare7_clear_n). Releasing the neighbours with markers brought more markers with them (33, 40, 57). The touched nets have to pass between wires that the session may not move, so the cure is not in the retry rule. The second run's second attempt was stopped at the end of the time given to it.
+
+The checks ran by hand on two of the refused routes, not through make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second run, attempt 1 (27 markers)
+     - A database, change made in the session only (``make b-timing-a``)
+   * - final stage
+     - no cell added
+     - 
+   * - hub to 84 clock-gate enables (3.0 ns)
+     - 2.290 ns, worst slack +0.240 ns
+     - 3.130 ns, 32 over, worst slack -1.054 ns
+   * - hub to 1,029 other endpoints (4.6 ns)
+     - 3.250 ns, 48 below zero slack, worst -0.263 ns
+     - 5.060 ns, 72 over, worst slack -1.759 ns
+   * - scan shift through the 8 chains
+     - PASS, release_d2 on a core chain
+     - 
+   * - layers through li1 against the A step's GDS
+     - PASS, no difference on 33 layers
+     - 
+
+The two timing sessions disagree by 1.8 ns on the same endpoints, with the same cells and nearly the same extracted capacitance (1,011.8 pF against 1,012.0 pF over 61,860 nets), and the project's hub report on the A database (5.064 ns) agrees with ``make b-timing-a``. Which session is wrong was not found. The negative slacks in both lie on the path from rast_release, which arrives 4.6 ns into the cycle, through the hub to the free maps' alloc_chunk and free_map flops.
+
+Not run: synthesis of the B RTL and the equivalence check, ``make b-timing`` and ``make b-checks`` on a B database, and the B sign-off run, since no B database was accepted.
