@@ -236,5 +236,5 @@ These stand in the project's list of open sign-off items with their figures, and
      - 1.00% measured inside the block (r3)
      - The chip and the block must agree on how the supply budget is split
    * - B step
-     - not built from a 4-lane layout
+     - its route of the touched nets on m3n left 27 markers and was refused (m3nb)
      - Its GDS, sign-off and base-layer comparison are still to come
