@@ -6,11 +6,11 @@ define_process_corner -ext_model_index 0 routed
 set block [ord::get_db_block]
 source $reports/eco_before.tcl
 
-# Route on the session's threads. The rounds are bounded, since on a route with
-# markers left every round reworks all of them; ECO_ROUTE_ITERATIONS sets the bound.
-# The first round only routes the open nets, and on r3 it left 19,229 markers
-# against 15,303, so the second, which rips up around them, is needed.
-set iterations 1
+# Route on the session's threads, to the router's 16th round by default. On m3 the
+# repair moved 922 cells and left 5,002 nets to route, and the router's first round
+# left 73,652 markers, its second 22,449 and its sixth 3,541, so a bound of one or
+# two rounds would leave the route far dirtier than before the ECO.
+set iterations 16
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
     set iterations $::env(ECO_ROUTE_ITERATIONS)
 }
