@@ -98,6 +98,18 @@ write_def $b_dir/5_2_b_edit.def
 set ::env(B_START) $start_database
 set ::env(B_STAGE_START) $stage_start
 
+# Remove a net's wires and route it with the touched nets, once
+proc release_net {net} {
+    if {$net in $::touched} {
+        return 0
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::touched $net
+    return 1
+}
+
 # Route in a new session until the touched nets are clean. Every pin is accessed by
 # a via inside its li1, so that li1 stays as the A step left it. Should the router
 # name a pin of a net that the change left alone (DRT-1231), or leave markers
@@ -158,13 +170,7 @@ for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
         if {$net eq "NULL"} {
             error "b_step: the route session named $name, which is no net of the database"
         }
-        if {$net ni $touched} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend touched $net
-            incr cleared
-        }
+        incr cleared [release_net $net]
     }
     foreach pin $pins {
         set slash [string last / $pin]
@@ -178,13 +184,7 @@ for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
         }
         set net [$term getNet]
         puts "b_step: DRT-1231 on $pin, net [$net getName]"
-        if {$net ni $touched} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend touched $net
-            incr cleared
-        }
+        incr cleared [release_net $net]
     }
 
     # A touched pin without a via inside its li1 can't be routed without a change
