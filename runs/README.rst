@@ -293,7 +293,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - -2.8
      - -0.000 at ss, -0.122 at ff on global-route wires
      - 0
-     - 0 markers after the first pass of 17 rounds (3,011 s on 6 threads), 304 antenna nets; the antenna rounds had not finished at the end of the session
+     - 0 markers after the first pass of 17 rounds (3,011 s on 6 threads) and 304 antenna nets; 38 markers and 81 antenna nets after the first antenna round (3,530 diodes, 4,168 s); the second round (1,088 diodes) stood at 75 markers after 11 rounds when the session ended, and wrote no database
      - 
      - ``h_clk-clock-layers.rst``
    * - f4

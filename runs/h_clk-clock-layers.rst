@@ -65,4 +65,4 @@ Open
 - Why resistance-aware routing keeps the clock layers was not found. The router printed no count of nets that it routed that way.
 - The 8-lane build was not routed this way.
 
-The stage's database is run m4's start; its detailed route is in ``m3-route.rst``.
+The stage's database is run m4's start. m4's detailed route reached no marker in its first pass of 17 rounds (3,011 s on 6 threads) with 304 antenna nets, and 38 markers and 81 antenna nets after its first antenna round (3,530 diodes). Its second antenna round (1,088 diodes) stood at 75 markers after 11 rounds when the session ended, and wrote no database.

@@ -79,7 +79,7 @@ ECO stage on m3
 
 Extraction of the routed wires read setup -1.942 ns at ss, hold -0.875 ns at ss and -0.526 ns at ff, and 4,740 slew and 19 capacitance violations. The repairs took under a minute: 1,656 cells resized and 532 buffers on 1,098 nets for slew and capacitance, 4 cells resized for setup (WNS +0.065 ns on the estimate), 17 hold buffers (+0.080 ns). Legalization moved 922 cells, and 5,002 nets were left to route again, 3,808 of them with their wires removed.
 
-The stage's route runs one round of rip-up by default. Here the router started from 73,652 markers, so one round could not bring it back under the 226 of the route, and the stage would have refused its result. It was stopped and started again with ``ECO_ROUTE_ITERATIONS=16``. Its route had not finished at the end of the session.
+The stage's route runs one round of rip-up by default. Here the router started from 73,652 markers, so one round could not bring it back under the 226 of the route, and the stage would have refused its result. It was stopped and started again with ``ECO_ROUTE_ITERATIONS=16``, which is now the stage's default. That route left 73,652, 22,449, 18,338, 8,196, 4,895, 3,541, 2,743, 2,462, 2,061, 1,855 and 1,470 markers in its first eleven rounds (about 6 minutes a round on 8 threads) and had not finished when the session ended, so the stage wrote no database and its figures after repair are the estimate's only.
 
 The hand-off views of m3n were written by the commands of ``make views``, one OpenROAD session a part (abstract 12 s, ss 60 s, tt 53 s, ff 61 s, functional SDC 27 s, shift SDC 30 s), since make itself would have rebuilt the flow in that folder. ``scripts/check_views`` passed all its items (264 ports in every view, outline 3,133.06 x 2,249.44 um, pins by side and layer as the floorplan), and ``make views-bad`` failed on ports_netlist, pins_as_floorplan and pin_sides as it should.
 

@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The first routed 4-lane database, run m3n, was signed off without the ECO stage and ended `SIGNOFF OPEN`: function, equivalence, placement, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. Its route reached no router marker in its first pass, but the two rounds of antenna diodes after it left 226 markers beside bank 2's SRAM and 42 antenna nets. The core clock reaches its latest register at 4.967 ns at ss against 3.5 ns, because global route put the express clock wires partly on met1 and met2. Global route now runs resistance-aware, which keeps them on met3 to met5 and gives 3.750 ns on the route's wires (run h_clk), and run m4 is being routed that way. The ECO stage repaired m3's setup, hold, slew and capacitance misses on its estimate, but its route did not finish in the session. The B step's RTL and model patches, specification, testbench and sign-off configuration are in place. Its ECO script rewired the spare cells of m3n's routed database (run m3nb, 7 and 6 spare cells, no cell added, moved or resized), but its route of the touched nets left 27 to 57 markers between the wires that it must keep, so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
+The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The first routed 4-lane database, run m3n, was signed off without the ECO stage and ended `SIGNOFF OPEN`: function, equivalence, placement, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. Its route reached no router marker in its first pass, but the two rounds of antenna diodes after it left 226 markers beside bank 2's SRAM and 42 antenna nets. The core clock reaches its latest register at 4.967 ns at ss against 3.5 ns, because global route put the express clock wires partly on met1 and met2. Global route now runs resistance-aware, which keeps them on met3 to met5 and gives 3.750 ns on the route's wires (run h_clk), and run m4, routed that way, reached 38 markers and 81 antenna nets after its first antenna round; its second had not finished when the session ended. The ECO stage repaired m3's setup, hold, slew and capacitance misses on its estimate, but its route did not finish in the session. The B step's RTL and model patches, specification, testbench and sign-off configuration are in place. Its ECO script rewired the spare cells of m3n's routed database (run m3nb, 7 and 6 spare cells, no cell added, moved or resized), but its route of the touched nets left 27 to 57 markers between the wires that it must keep, so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
 
 `make signoff` was last run from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. The flow has changed much since then and has not run through `make signoff` from a clean checkout. CI (`make ci`) passed from a clean clone at commit 80ee414 in 909 s (run c10).
 
