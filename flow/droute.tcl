@@ -30,17 +30,26 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
 }
 
-# Repair antennas that the detailed wires broke, one round at a time. Each round
-# reroutes the nets that got a diode, so it costs another pass of the router. The
-# diodes are legalized with a free site kept beside every tie cell (npc.2).
+# Repair antennas that the detailed wires broke, one round at a time, where
+# DROUTE_ANTENNA_ROUNDS asks for it (none by default). Each round reroutes the nets
+# that got a diode, so it costs another pass of the router: on m3 the first round's
+# 3,444 diodes left 35,651 markers in the router's first round and took 3,675 s, the
+# second 5,694 s and left 226 markers. The ECO stage repairs them instead, with its
+# own edits, so that one route serves both. The diodes are legalized with a free
+# site kept beside every tie cell (npc.2). One iteration a round: the repair warns
+# (GRT-0121) that more serve only a global route.
+set rounds 0
+if {[info exists ::env(DROUTE_ANTENNA_ROUNDS)]} {
+    set rounds $::env(DROUTE_ANTENNA_ROUNDS)
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
     set antennas [check_antennas -report_file $reports/route_antennas_$round.rpt]
     puts "droute: $antennas antenna violations"
     if {$antennas == 0} {
         break
     }
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     set start [clock seconds]
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $rounds
     puts "droute: detailed route after antenna repair took [expr {[clock seconds] - $start}] s"

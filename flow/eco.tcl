@@ -98,6 +98,23 @@ puts "eco: [rename_nets_apart] nets renamed apart from instances"
 set antennas_before [check_antennas -report_file $reports/eco_antennas_before.rpt]
 puts "eco: $antennas_before antenna violations before the ECO"
 
+# Repair those antennas with diodes now, so that the ECO's one route places their
+# wires with its own edits, where a round in the detailed-route stage would cost a
+# route of its own. The repair removes the wires of each net that gets a diode and
+# legalizes the diodes, keeping a free site beside every tie cell (npc.2). On m3's
+# route, whose 42 nets over the ratio already had diodes, it added 534 diodes and
+# removed the wires of 59 nets in 89 s. ECO_ANTENNA_REPAIR=0 leaves them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {$antennas_before && (![info exists ::env(ECO_ANTENNA_REPAIR)] || $::env(ECO_ANTENNA_REPAIR))} {
+    set start [clock seconds]
+    set cells [llength [$block getInsts]]
+    set wired [llength [lmap net [$block getNets] { expr {[$net getWire] eq "NULL" ? [continue] : $net} }]]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    set rewired [llength [lmap net [$block getNets] { expr {[$net getWire] eq "NULL" ? [continue] : $net} }]]
+    puts "eco: antenna repair added [expr {[llength [$block getInsts]] - $cells}] diodes and removed the wires of\
+        [expr {$wired - $rewired}] nets in [expr {[clock seconds] - $start}] s"
+}
+
 # Estimate every net from the placement first and then annotate the extracted ones.
 # Repair then estimates each net that it makes or changes, where it would see no
 # wire at all (EST-0027) and sized a buffer for a net it later found 0.41 pF long.

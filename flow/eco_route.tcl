@@ -28,8 +28,10 @@ if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
 }
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts "eco: $antennas antenna violations after the route, $antennas_before before"
+# One iteration a round: the repair warns (GRT-0121) that more serve only a global
+# route, and on m3's first round its later iterations added 930 of 3,444 diodes.
 for {set round 1} {$round <= $rounds && $antennas > $antennas_before} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     set start [clock seconds]
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
     puts "eco: detailed route after antenna repair $round took [expr {[clock seconds] - $start}] s"
