@@ -21,7 +21,17 @@ read_db $database
 read_sdc constraints/func.sdc
 source flow/max_rc.tcl
 set block [ord::get_db_block]
-set prepared [expr {[$block findNet release_d2] eq "NULL"}]
+
+# Take the mode from the target, since a B database without the change must fail
+# here and not be timed as a prepared path
+set prepared [info exists ::env(B_TIMING_DATABASE)]
+set changed [expr {[$block findNet release_d2] ne "NULL"}]
+if {$prepared && $changed} {
+    error "b_timing: $database already holds release_d2, so it is not an A-step database"
+}
+if {!$prepared && !$changed} {
+    error "b_timing: $database has no release_d2, so the B step's change is not in it"
+}
 set label [expr {$prepared ? "a_release" : "b_release"}]
 
 # Extract the routed wires with the kit's maximum rules, as sign-off does for the
@@ -31,7 +41,78 @@ set start [clock seconds]
 define_process_corner -ext_model_index 0 ss
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 write_spef $reports/${label}_ss.spef
-read_spef $reports/${label}_ss.spef
+
+# Rename every net and cell whose flat name holds the hierarchy divider while the
+# wires are read, and restore the names after the check below. A database without
+# module instances (the B step's comes back through DEF) keeps such names, and the
+# SPEF reader finds none of them, so their nets would be timed as ideal wires.
+set restore {}
+if {[llength [$block getModInsts]] == 0} {
+    set spef $reports/${label}_ss_renamed.spef
+    foreach object [concat [$block getNets] [$block getInsts]] {
+        set name [$object getName]
+        if {[string first / $name] < 0} {
+            continue
+        }
+        set flat_name [string map {/ _hier_} $name]
+        if {[$block findNet $flat_name] ne "NULL" || [$block findInst $flat_name] ne "NULL"} {
+            error "b_timing: $flat_name is taken, so $name can't be renamed for the SPEF reader"
+        }
+        $object rename $flat_name
+        lappend restore $object $name
+    }
+    puts "b_timing: no module instances, [expr {[llength $restore] / 2}] names with the divider renamed while the wires are read"
+    write_spef $spef
+} else {
+    set spef $reports/${label}_ss.spef
+}
+read_spef $spef
+if {[llength $restore]} {
+    file delete $spef
+}
+
+# Check that every driver of a routed net has its extracted wires
+proc driver_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        return [$bterm getNet]
+    }
+    set divider [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$divider - 1}]]]
+    set iterm NULL
+    if {$divider > 0 && $inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name [expr {$divider + 1}] end]]
+    }
+    if {$iterm eq "NULL"} {
+        error "b_timing: the parasitics report names $name, which is not a pin"
+    }
+    return [$iterm getNet]
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set bare {}
+set unrouted 0
+foreach line $annotation {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set net [driver_net $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend bare $name
+    } else {
+        incr unrouted
+    }
+}
+puts "b_timing: parasitics [join [lsearch -all -inline $annotation Found*] { }] $unrouted of the pins named are on no routed net"
+if {[llength $bare]} {
+    error "b_timing: FAIL [llength $bare] pins of routed nets lack all or part of their extracted wires,\
+        among them [join [lrange $bare 0 9] {, }]"
+}
+foreach {object name} $restore {
+    $object rename $name
+}
 read_sdc constraints/func.sdc
 if {[llength $::unmatched]} {
     error "constraints match nothing: [join $::unmatched {; }]"
@@ -122,28 +203,44 @@ foreach {start_name from} [list rast_release [get_ports rast_release] release_d1
         [arrival_at $check [get_full_name $spare_input]] [expr {[dict get $check slack] * 1e9}] [dict get $check endpoint]]
 }
 
-# Measure every endpoint of the stall on the path from the pin. The mean clock
-# arrival is where the pin's 4.6 ns of input delay count from.
-set ends [checks -from [get_ports rast_release] -through $spare_input -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-set mean [expr {[arrival_at [lindex $ends 0] rast_release] - 4.6}]
-puts [format "b_timing: mean core_clk arrival %.3f ns, %d stall endpoints" $mean [llength $ends]]
+# Measure every endpoint of the stall on the path from the pin, once for each edge
+# at the spare input. The two edges often have nearly the same slack at an endpoint,
+# and the one with the longer leg from the hub need not be the one with the least
+# slack. The mean clock arrival is where the pin's 4.6 ns of input delay count from.
+set ends [dict create]
+foreach edge {rise fall} {
+    foreach check [checks -from [get_ports rast_release] -${edge}_through $spare_input -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict lappend ends [dict get $check endpoint] [list $edge $check]
+    }
+}
+set mean [expr {[arrival_at [lindex [dict values $ends] 0 0 1] rast_release] - 4.6}]
+puts [format "b_timing: mean core_clk arrival %.3f ns, %d stall endpoints" $mean [dict size $ends]]
 set counts [dict create gate 0 other 0]
 set over [dict create gate 0 other 0]
 set late [dict create gate 0 other 0]
 set worst_delay [dict create gate 0.0 other 0.0]
 set worst_slack [dict create gate 1e9 other 1e9]
 set channel [open $reports/${label}.txt w]
-puts $channel [join {endpoint kind spare_input_ns hub_ns endpoint_ns hub_to_endpoint_ns limit_ns clock_pin_ns clock_early_ns slack_ns} \t]
-foreach check $ends {
-    set pin [dict get $check endpoint]
+puts $channel [join {endpoint kind edge spare_input_ns hub_ns endpoint_ns hub_to_endpoint_ns limit_ns clock_pin_ns clock_early_ns slack_ns} \t]
+dict for {pin paths} $ends {
     set kind [expr {[string match */GATE $pin] ? "gate" : "other"}]
     set limit [expr {$kind eq "gate" ? $gate_limit : $other_limit}]
-    set hub [arrival_at $check $hub_output]
-    set arrival [expr {[dict get $check data_arrival_time] * 1e9}]
-    set delay [expr {$arrival - $hub}]
-    set slack [expr {[dict get $check slack] * 1e9}]
-    set clock_arrival [expr {[dict get [lindex [dict get $check target_clock_path] end] arrival] * 1e9 - 11.574}]
+    set delay 0.0
+    set slack 1e9
+    foreach path $paths {
+        lassign $path edge check
+        set hub [arrival_at $check $hub_output]
+        set arrival [expr {[dict get $check data_arrival_time] * 1e9}]
+        set edge_delay [expr {$arrival - $hub}]
+        set edge_slack [expr {[dict get $check slack] * 1e9}]
+        set clock_arrival [expr {[dict get [lindex [dict get $check target_clock_path] end] arrival] * 1e9}]
+        set delay [expr {max($delay, $edge_delay)}]
+        set slack [expr {min($slack, $edge_slack)}]
+        puts $channel [join [list $pin $kind $edge [format %.3f [arrival_at $check [get_full_name $spare_input]]] \
+            [format %.3f $hub] [format %.3f $arrival] [format %.3f $edge_delay] $limit [format %.3f $clock_arrival] \
+            [format %.3f [expr {$mean - $clock_arrival}]] [format %.3f $edge_slack]] \t]
+    }
     dict incr counts $kind
     if {$delay > $limit} {
         dict incr over $kind
@@ -157,9 +254,6 @@ foreach check $ends {
     if {$slack < [dict get $worst_slack $kind]} {
         dict set worst_slack $kind $slack
     }
-    puts $channel [join [list $pin $kind [format %.3f [arrival_at $check [get_full_name $spare_input]]] \
-        [format %.3f $hub] [format %.3f $arrival] [format %.3f $delay] $limit [format %.3f $clock_arrival] \
-        [format %.3f [expr {$mean - $clock_arrival}]] [format %.3f $slack]] \t]
 }
 close $channel
 foreach kind {gate other} {

@@ -45,10 +45,10 @@ The checks ran by hand on two of the refused routes, not through make:
      - no cell added
      - 
    * - hub to 84 clock-gate enables (3.0 ns)
-     - 2.290 ns, worst slack +0.240 ns
+     - 2.290 ns, worst slack +0.240 ns (wires unread, see below)
      - 3.130 ns, 32 over, worst slack -1.054 ns
    * - hub to 1,029 other endpoints (4.6 ns)
-     - 3.250 ns, 48 below zero slack, worst -0.263 ns
+     - 3.250 ns, 48 below zero slack, worst -0.263 ns (wires unread, see below)
      - 5.060 ns, 72 over, worst slack -1.759 ns
    * - scan shift through the 8 chains
      - PASS, release_d2 on a core chain
@@ -57,6 +57,21 @@ The checks ran by hand on two of the refused routes, not through make:
      - PASS, no difference on 33 layers
      - 
 
-The two timing sessions disagree by 1.8 ns on the same endpoints, with the same cells and nearly the same extracted capacitance (1,011.8 pF against 1,012.0 pF over 61,860 nets), and the project's hub report on the A database (5.064 ns) agrees with ``make b-timing-a``. Which session is wrong was not found. The negative slacks in both lie on the path from rast_release, which arrives 4.6 ns into the cycle, through the hub to the free maps' alloc_chunk and free_map flops.
+The two timing sessions disagreed by 1.8 ns on the same endpoints, and the B database's figures were the wrong ones. The B route comes back through DEF, so its database has no module instances, and the SPEF reader then finds no net or pin whose flat name holds the divider (``u_reader/net4324``). ``report_parasitic_annotation`` on that session listed 55,822 drivers without wires and 6,327 with part of them, against 2,703 drivers of unrouted nets and none partly annotated on the A database, and the session timed them as ideal wires. The first arc to part is the rast_release input buffer (0.075 pF against 0.093 pF). The release-path script now renames such names while it reads the wires on a database without hierarchy, fails if a routed net's driver is still unannotated, fails ``b-timing`` on a database without release_d2 and ``b-timing-a`` on one with it, and measures both edges at the spare input. Run again on the same two databases (run h_bt, directly with the environment of ``eco/b.mk``), the two agree within 10 ps from the hub on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B database (refused route)
+     - A database with change 1 in the session
+   * - hub to 84 gate enables (3.0 ns)
+     - 3.220 ns, 32 over, worst slack -1.117 ns
+     - 3.220 ns, 32 over, worst slack -1.054 ns
+   * - hub to 1,029 other endpoints (4.6 ns)
+     - 5.060 ns, 72 over, worst slack -1.820 ns
+     - 5.060 ns, 72 over, worst slack -1.759 ns
+
+Up to the hub the B database is 60 ps later, since its new nets are routed with resistance where the A session estimates them. The fixed script was seen to fail on the old name-for-name read (102,472 pins of routed nets without all their wires), on a session without parasitics, and on the A database given to ``b-timing``. The hub report reads the wires the same way and does not yet check them, and the B step's route should keep the hierarchy rather than rebuild the database from DEF. The negative slacks lie on the path from rast_release, which arrives 4.6 ns into the cycle, through the hub to the free maps' alloc_chunk and free_map flops.
 
 Not run: synthesis of the B RTL and the equivalence check, ``make b-timing`` and ``make b-checks`` on a B database, and the B sign-off run, since no B database was accepted.
