@@ -44,7 +44,7 @@ $(FLOW_B)/$(B_ROUTED).odb: $(B_STAMPS)/route
 	    B_ROUTED=$(B_ROUTED) $(B_OPENROAD) eco/b_step.tcl)
 
 # The A step's final stage, which finds every site filled and so adds no cell
-$(B_STAMPS)/finish: $(FLOW_B)/$(B_ROUTED).odb flow/finish.tcl $(B_SESSION)
+$(B_STAMPS)/finish: $(FLOW_B)/$(B_ROUTED).odb flow/finish.tcl flow/npc_abutments.tcl $(B_SESSION)
 $(FLOW_B)/6_final.odb: $(B_STAMPS)/finish
 	$(call b_run,finish,FLOW_DIR=$(FLOW_B_ABS) $(B_OPENROAD) flow/finish.tcl)
 	@grep -q "^finish: 0 fill cells beside tie cells" $(FLOW_B)/logs/finish.log \

@@ -345,6 +345,7 @@ foreach net [lrange $trunk_nets 0 end-1] {
 
 # Legalize the tree
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement
 
 # Build the reg_clk tree below its trunk
@@ -918,6 +919,7 @@ puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells}] cells
 
 # Legalize the tree and the repair cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

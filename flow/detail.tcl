@@ -3,9 +3,10 @@
 source flow/load.tcl
 read_stage 3_2_spares
 
-# Keep a site free on both sides of every tie cell, since conb_1 beside some cells
-# breaks the poly rule npc.2
+# Keep a site free on both sides of every tie cell and left of every and2_0, since
+# either beside some cells breaks the poly rule npc.2 (flow/npc_abutments.tcl)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # Open the channel blockages to the legalizer, which takes a partial blockage for a
 # hard one. Global placement has kept the channels sparse; what is placed there

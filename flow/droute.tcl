@@ -43,6 +43,7 @@ if {[info exists ::env(DROUTE_ANTENNA_ROUNDS)]} {
     set rounds $::env(DROUTE_ANTENNA_ROUNDS)
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 for {set round 1} {$round <= $rounds} {incr round} {
     set antennas [check_antennas -report_file $reports/route_antennas_$round.rpt]
     puts "droute: $antennas antenna violations"

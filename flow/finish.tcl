@@ -6,6 +6,63 @@ read_stage 5_3_eco
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Abutments that break npc
+source flow/npc_abutments.tcl
+
+proc npc_breaks {left right} {
+    if {![dict exists $::npc_right_profile $left] || ![dict exists $::npc_left_profile $right]} {
+        return 0
+    }
+    set profile [dict get $::npc_right_profile $left]
+    if {![dict exists $::npc_breaking_pairs $profile]} {
+        return 0
+    }
+    return [expr {[dict get $::npc_left_profile $right] in [dict get $::npc_breaking_pairs $profile]}]
+}
+
+# Return each pair of abutting cells that the table marks, left cell first
+proc npc_abutments {} {
+    set rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$inst getOrient] ni {R0 MX}} {
+            error "finish: [$inst getName] is placed [$inst getOrient], which the npc table does not cover"
+        }
+        set name [$master getName]
+        if {[dict exists $::npc_right_profile $name] || [dict exists $::npc_left_profile $name]} {
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst $name]
+        }
+    }
+    set pairs {}
+    dict for {y cells} $rows {
+        set previous {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell x0 x1 inst name
+            if {[llength $previous] && [lindex $previous 1] == $x0 && [npc_breaks [lindex $previous 3] $name]} {
+                lappend pairs [list [lindex $previous 2] $inst]
+            }
+            set previous $cell
+        }
+    }
+    return $pairs
+}
+
+proc is_filler {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match {*__decap_*} $name] || [string match {*__fill_*} $name]}]
+}
+
+# Refuse a table that misses a pair of the npc.2 markers in run m3n
+foreach {left right} {decap_12 and2_0 a21boi_0 and2_0} {
+    if {![npc_breaks sky130_fd_sc_hd__$left sky130_fd_sc_hd__$right]} {
+        error "finish: the npc table does not mark $left beside $right"
+    }
+}
+
 # Put a fill_1 into the free site on each side of every tie cell before the decaps
 # go in. The decaps draw npc like the cells whose contact with conb_1 breaks npc.2.
 set rows {}
@@ -57,13 +114,79 @@ foreach inst [$block getInsts] {
 }
 puts "finish: $guards fill cells beside tie cells"
 
+# Count the marked pairs of placed cells
+puts "finish: [llength [npc_abutments]] abutting pairs break npc before filler placement"
+
 # Fill every free site, decaps first
-set start [clock seconds]
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set start [clock seconds]
+filler_placement $fillers
 puts "finish: filler placement took [expr {[clock seconds] - $start}] s"
+
+# Rebuild each filler of a marked pair from fillers that the table does not list,
+# widest first. decap_12 then becomes decap_8 and decap_4, whose edges break nothing.
+set safe_fillers {}
+foreach name $fillers {
+    if {![dict exists $npc_right_profile $name] && ![dict exists $npc_left_profile $name]} {
+        lappend safe_fillers [$db findMaster $name]
+    }
+}
+set marked [dict create]
+foreach pair [npc_abutments] {
+    foreach inst $pair {
+        if {[is_filler $inst]} {
+            dict set marked [$inst getName] $inst
+        }
+    }
+}
+set rebuilt 0
+dict for {name inst} $marked {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set end [$box xMax]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    while {$x < $end} {
+        foreach master $safe_fillers {
+            if {$x + [$master getWidth] <= $end} {
+                break
+            }
+        }
+        set filler [odb::dbInst_create $block $master "npc_fill_$rebuilt"]
+        $filler setOrient $orient
+        $filler setLocation $x $y
+        $filler setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+        incr rebuilt
+    }
+}
+puts "finish: [dict size $marked] fillers in marked pairs rebuilt from $rebuilt cells"
 check_placement -verbose
+
+# Report the marked pairs that remain. A pair of logic cells needs placement padding
+# in the earlier stages and is only listed here.
+set microns [expr {double([$block getDefUnits])}]
+set logic_pairs 0
+set filler_pairs 0
+foreach pair [npc_abutments] {
+    lassign $pair left right
+    if {[is_filler $left] || [is_filler $right]} {
+        incr filler_pairs
+        continue
+    }
+    incr logic_pairs
+    set box [$right getBBox]
+    puts [format "finish: npc pair %s (%s) beside %s (%s) at x %.2f um, y %.2f um" \
+        [$left getName] [[$left getMaster] getName] [$right getName] [[$right getMaster] getName] \
+        [expr {[$box xMin] / $microns}] [expr {[$box yMin] / $microns}]]
+}
+puts "finish: $logic_pairs pairs of logic cells break npc, $filler_pairs pairs with a filler"
+if {$filler_pairs} {
+    error "finish: $filler_pairs marked pairs with a filler remain"
+}
 
 # Count the cells by kind
 set counts [dict create logic 0 decap 0 fill 0 tap 0 sram 0]

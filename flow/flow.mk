@@ -165,7 +165,7 @@ $(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/co
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,eco)
 
-$(STAMPS)/finish: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(SESSION)
+$(STAMPS)/finish: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl flow/npc_abutments.tcl $(SESSION)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call stage,finish)
 

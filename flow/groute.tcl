@@ -37,9 +37,10 @@ puts "groute: layer adjustments $adjustments"
 # runs three rounds of rip-up, sets no limit on overflow and writes 5_1_probe
 set probe [expr {[info exists ::env(GROUTE_PROBE)] && $::env(GROUTE_PROBE)}]
 
-# Keep a free site beside every tie cell in each legalization, since conb_1 beside
-# some cells breaks npc.2
+# Keep a free site beside every tie cell and left of every and2_0 in each
+# legalization, since either beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # Take the tree builder's own rules off its root nets and keep the trunk's. The
 # router gives up a rule on a congested net one net at a time, and starts its rip-up

@@ -385,8 +385,10 @@ set_case_analysis 0 [get_ports scan_en]
 puts "stitch: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize the port buffers and the repair buffers. Keep a site free on both sides
-# of every tie cell, since conb_1 beside some cells breaks the poly rule npc.2.
+# of every tie cell and left of every and2_0, since either beside some cells breaks
+# the poly rule npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement
 check_placement -verbose
 puts "stitch: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
