@@ -105,6 +105,7 @@ puts "eco: $antennas_before antenna violations before the ECO"
 # route, whose 42 nets over the ratio already had diodes, it added 534 diodes and
 # removed the wires of 59 nets in 89 s. ECO_ANTENNA_REPAIR=0 leaves them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 if {$antennas_before && (![info exists ::env(ECO_ANTENNA_REPAIR)] || $::env(ECO_ANTENNA_REPAIR))} {
     set start [clock seconds]
     set cells [llength [$block getInsts]]
@@ -199,6 +200,7 @@ puts "eco: [llength $changed] cells new or resized, [expr {[llength [$block getI
 # Legalize only those. Every other movable cell is locked for the placer and
 # released after it.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set locked {}
 set movable [dict create]
 foreach name $changed {
