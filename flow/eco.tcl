@@ -104,8 +104,13 @@ puts "eco: $antennas_before antenna violations before the ECO"
 # legalizes the diodes, keeping a free site beside every tie cell (npc.2). On m3's
 # route, whose 42 nets over the ratio already had diodes, it added 534 diodes and
 # removed the wires of 59 nets in 89 s. ECO_ANTENNA_REPAIR=0 leaves them.
+# A database placed before the and2_0 padding (m4 and earlier) fails the placement
+# check with it, since its locked cells can't move: ECO_AND2_PADDING=0 leaves it out.
+set and2_padding [expr {![info exists ::env(ECO_AND2_PADDING)] || $::env(ECO_AND2_PADDING)}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+if {$and2_padding} {
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+}
 if {$antennas_before && (![info exists ::env(ECO_ANTENNA_REPAIR)] || $::env(ECO_ANTENNA_REPAIR))} {
     set start [clock seconds]
     set cells [llength [$block getInsts]]
@@ -200,7 +205,9 @@ puts "eco: [llength $changed] cells new or resized, [expr {[llength [$block getI
 # Legalize only those. Every other movable cell is locked for the placer and
 # released after it.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+if {$and2_padding} {
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+}
 set locked {}
 set movable [dict create]
 foreach name $changed {

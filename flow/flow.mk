@@ -154,13 +154,15 @@ groute-probe: $(FLOW_DIR)/4_cts.odb
 	    $(OPENROAD) flow/groute.tcl 2>&1 | tee $(FLOW_DIR)/logs/groute_probe.log; \
 	    exit $${PIPESTATUS[0]}
 
+knobs_droute = DROUTE_ANTENNA_ROUNDS=$(DROUTE_ANTENNA_ROUNDS)
 $(STAMPS)/droute: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl $(SESSION)
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/droute
 	$(call stage,droute)
 
 # Timing and electrical ECO on the routed database, on the way to GDS
 knobs_eco = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_AND2_PADDING=$(ECO_AND2_PADDING) \
+  ECO_ANTENNA_REPAIR=$(ECO_ANTENNA_REPAIR) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 $(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,eco)
