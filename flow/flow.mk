@@ -192,6 +192,13 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
+# Route the nets in REROUTE_NETS again, from the ECO's database into 5_4_reroute.odb,
+# which the final stage reads once it takes the place of 5_3_eco.odb
+.PHONY: reroute
+reroute: $(FLOW_DIR)/5_3_eco.odb
+	@test -n "$(REROUTE_NETS)" || { echo "reroute: name the nets in REROUTE_NETS"; exit 1; }
+	$(call stage,reroute)
+
 # Insertion delay and skew of each clock at each corner, one session a corner
 clock-report:
 	@status=0; for corner in ss tt ff; do \
