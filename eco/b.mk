@@ -37,19 +37,20 @@ b-step: $(FLOW_B)/6_final.gds $(FLOW_B)/dlp_top_b.v
 # final stage reads
 B_ROUTED := $(shell sed -n 's/^read_stage //p' flow/finish.tcl)
 knobs_b_route = B_ROUTE_ITERATIONS=$(B_ROUTE_ITERATIONS) B_ROUTE_ATTEMPTS=$(B_ROUTE_ATTEMPTS) \
-  B_JUMPER_MARGIN=$(B_JUMPER_MARGIN)
-$(B_STAMPS)/route: $(B_START_ABS) eco/b_step.tcl eco/b_edit.tcl eco/b_route.py $(B_SESSION)
+  B_JUMPER_MARGIN=$(B_JUMPER_MARGIN) B_RELEASE_HALO=$(B_RELEASE_HALO)
+$(B_STAMPS)/route: $(B_START_ABS) eco/b_step.tcl eco/b_edit.tcl eco/b_route.py $(B_SESSION) $(B_RELEASE_NETS)
 $(FLOW_B)/$(B_ROUTED).odb: $(B_STAMPS)/route
 	$(call b_run,b_step,FLOW_DIR=$(FLOW_ABS) B_DIR=$(FLOW_B_ABS) B_START=$(B_START_ABS) \
 	    B_ROUTED=$(B_ROUTED) $(B_OPENROAD) eco/b_step.tcl)
 
-# The A step's final stage, which finds every site filled and so adds no cell
+# The A step's final stage, which finds every site filled and so adds no cell. A
+# filler that it rebuilds for npc is a change of the base layers too.
 $(B_STAMPS)/finish: $(FLOW_B)/$(B_ROUTED).odb flow/finish.tcl flow/npc_abutments.tcl $(B_SESSION)
 $(FLOW_B)/6_final.odb: $(B_STAMPS)/finish
 	$(call b_run,finish,FLOW_DIR=$(FLOW_B_ABS) $(B_OPENROAD) flow/finish.tcl)
 	@grep -q "^finish: 0 fill cells beside tie cells" $(FLOW_B)/logs/finish.log \
-	    && ! grep -E "DPL-0001\] Placed [1-9]" $(FLOW_B)/logs/finish.log \
-	    || { echo "b: the final stage added cells to the B step"; rm -f $@; exit 1; }
+	    && ! grep -E "DPL-0001\] Placed [1-9]|^finish: [1-9][0-9]* fillers in marked pairs rebuilt" $(FLOW_B)/logs/finish.log \
+	    || { echo "b: the final stage added or rebuilt cells in the B step"; rm -f $@; exit 1; }
 
 $(FLOW_B)/6_final.def: $(FLOW_B)/6_final.odb ;
 

@@ -93,11 +93,6 @@ foreach net $touched {
 }
 puts "b_step: [llength $touched] nets touched, wires of $destroyed removed: [lmap net $touched { $net getName }]"
 
-# Hand the edited design to the route session
-write_def $b_dir/5_2_b_edit.def
-set ::env(B_START) $start_database
-set ::env(B_STAGE_START) $stage_start
-
 # Remove a net's wires and route it with the touched nets, once
 proc release_net {net} {
     if {$net in $::touched} {
@@ -110,18 +105,43 @@ proc release_net {net} {
     return 1
 }
 
+# Release the nets listed in B_RELEASE_NETS before the first attempt, for example
+# those that an earlier run's attempt listed in its b_release_nets file
+if {[info exists ::env(B_RELEASE_NETS)] && $::env(B_RELEASE_NETS) ne ""} {
+    set channel [open $::env(B_RELEASE_NETS)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    set cleared 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            error "b_step: $::env(B_RELEASE_NETS) names $name, which is no signal net of the database"
+        }
+        incr cleared [release_net $net]
+    }
+    puts "b_step: wires of $cleared nets listed in $::env(B_RELEASE_NETS) removed, [llength $touched] nets to route"
+}
+
+# Hand the edited design to the route session
+write_def $b_dir/5_2_b_edit.def
+set ::env(B_START) $start_database
+set ::env(B_STAGE_START) $stage_start
+
 # Route in a new session until the touched nets are clean. Every pin is accessed by
 # a via inside its li1, so that li1 stays as the A step left it. Should the router
-# name a pin of a net that the change left alone (DRT-1231), or leave markers
-# between a touched net and a net that the session held, the wires of that net are
-# removed and the next attempt routes it with the touched nets.
-set attempts 3
+# name a pin of a net that the change left alone (DRT-1231), or leave markers on
+# the touched nets, the wires of that net, or of every held net that passes close
+# to a marker, are removed and the next attempt routes them with the touched nets.
+set attempts 4
 if {[info exists ::env(B_ROUTE_ATTEMPTS)]} {
     set attempts $::env(B_ROUTE_ATTEMPTS)
 }
 set routed 0
+
+# Start the jumpers at a margin of 50%. At 20% the first attempt on m3n (run h_b4)
+# left new antenna violations on release_d1, spare[0] and stack_fill_relay_2.
 if {![info exists ::env(B_JUMPER_MARGIN)] || $::env(B_JUMPER_MARGIN) eq ""} {
-    set ::env(B_JUMPER_MARGIN) 20
+    set ::env(B_JUMPER_MARGIN) 50
 }
 for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
     write_db $b_dir/5_2_b_edit.odb
@@ -130,8 +150,14 @@ for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
     close $channel
     set log $b_dir/logs/b_route_$attempt.log
     puts "b_step: route attempt $attempt of $attempts, log in $log"
-    file delete $reports/b_release.txt
-    if {![catch {exec openroad -no_init -exit -threads [ord::thread_count] -python eco/b_route.py |& tee $log >@ stdout}]} {
+    file delete $reports/b_release_nets.txt
+    set failed [catch {exec openroad -no_init -exit -threads [ord::thread_count] -python eco/b_route.py |& tee $log >@ stdout}]
+    foreach name {b_drc.rpt b_release_nets.txt} {
+        if {[file exists $reports/$name]} {
+            file copy -force $reports/$name $reports/[file rootname $name]_$attempt[file extension $name]
+        }
+    }
+    if {!$failed} {
         set routed 1
         break
     }
@@ -144,8 +170,8 @@ for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
     set matches [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
     set pins [lsort -unique [lmap {match pin} $matches { set pin }]]
     set neighbours {}
-    if {[file exists $reports/b_release.txt]} {
-        set channel [open $reports/b_release.txt]
+    if {[file exists $reports/b_release_nets.txt]} {
+        set channel [open $reports/b_release_nets.txt]
         set neighbours [split [string trim [read $channel]] \n]
         close $channel
     }
