@@ -142,9 +142,9 @@ proc drive_groups {groups prefix {master ""}} {
 # millimetre of wire only about 0.2 ns more through its driver, so the depth sets
 # the insertion delay. r3's trunk and taps, with the tree builder's three levels
 # below each tap, put seven buffers between the pin and the far registers (3.806
-# ns at ss). The express wires and the zones are driven by clkinv_16, whose delay
+# ns at ss). The zones and most express wires are driven by clkinv_16, whose delay
 # grows by 0.67 ns/pF of load at ss against 1.04 for a clkbuf_16's rising edge.
-# The two inverters keep the clock's edge.
+# Every path passes two inverters, which keep the clock's edge.
 set leaf_limit 16
 set leaf_span [expr {100 * $dbu}]
 set region_limit 10
@@ -259,10 +259,10 @@ set zones [drive_groups [split_groups [concat $regions $gate_regions] $zone_limi
 set zone_cells [lmap zone $zones { [lindex $zone 0] getInst }]
 puts "cts: [llength $regions] free regions and [llength $gate_regions] gated regions in [llength $zones] zones"
 
-# Drive each zone from an express inverter beside the pin, a few express inverters
-# from each branch buffer, and the branch buffers from one root buffer, so that the
-# port drives a single input. Zones within 1.2 mm get a clkinv_8, which loads the
-# branch buffer half as much and delays the near zones, which arrive early.
+# Drive each zone within 2 mm from an express inverter beside the pin, a few express
+# inverters from each branch buffer, and the branch buffers from one root buffer, so
+# that the port drives a single input. Zones within 1.2 mm get a clkinv_8, which
+# loads the branch buffer half as much and delays the near zones, which arrive early.
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -270,34 +270,63 @@ set root_net [new_clock_net clock_root_net]
 add_buffer clock_root $pin_x $pin_y $clock_net $root_net
 set small_inverter [$db findMaster sky130_fd_sc_hd__clkinv_8]
 set zones [lsort -integer -index 2 $zones]
-set branches [expr {([llength $zones] + $branch_limit - 1) / $branch_limit}]
 
-# Repeat the express wires over 2 mm halfway along their path, east along the gap
-# first. On global-route wires the longest reached their zones with 0.7 to 2.0 ns
-# of slew, which the placement estimate put at under 0.8 ns.
+# Separate the zones past 2 mm, whose express wires are repeated halfway. Unrepeated,
+# the longest reached their zones with 0.7 to 2.0 ns of slew on global-route wires,
+# which the placement estimate put at under 0.8 ns.
 set repeat_length [expr {2000 * $dbu}]
+set near_zones {}
+set far_zones {}
+foreach zone $zones {
+    lassign $zone zone_input zone_x zone_y
+    if {abs($zone_x - $pin_x) + abs($zone_y - $pin_y) > $repeat_length} {
+        lappend far_zones $zone
+    } else {
+        lappend near_zones $zone
+    }
+}
+
+# Branch the near zones
 set index 0
+set branches [expr {([llength $near_zones] + $branch_limit - 1) / $branch_limit}]
 for {set branch 0} {$branch < $branches} {incr branch} {
     set branch_net [new_clock_net clock_branch_${branch}_net]
     add_buffer clock_branch_$branch $pin_x $pin_y $root_net $branch_net
-    foreach zone [lrange $zones [expr {$branch * $branch_limit}] [expr {($branch + 1) * $branch_limit - 1}]] {
+    foreach zone [lrange $near_zones [expr {$branch * $branch_limit}] [expr {($branch + 1) * $branch_limit - 1}]] {
         set net [new_clock_net clock_express_${index}_net]
         lassign $zone zone_input zone_x zone_y
         set length [expr {abs($zone_x - $pin_x) + abs($zone_y - $pin_y)}]
         add_buffer clock_express_$index $pin_x $pin_y $branch_net $net \
             [expr {$length > 1200 * $dbu ? $inverter : $small_inverter}]
-        if {$length > $repeat_length} {
-            set repeated [new_clock_net clock_express_${index}_repeated_net]
-            set run [expr {min($length / 2, abs($zone_x - $pin_x))}]
-            add_buffer clock_express_${index}_repeater [expr {$pin_x + ($zone_x > $pin_x ? $run : -$run)}] \
-                [expr {$pin_y + ($zone_y > $pin_y ? 1 : -1) * ($length / 2 - $run)}] $net $repeated
-            set net $repeated
-        }
         $zone_input connect $net
         puts [format "cts: express %d runs %.0f um to its zone" $index [expr {$length / double($dbu)}]]
         incr index
     }
 }
+
+# Drive each far zone from a clkbuf_16 on the root net and a clkinv_16 repeater
+# halfway, east along the gap first. The second half is the one that detours: on
+# m4's global route the repeated wires to the far zones in the gap left it for the
+# core's south edge, with up to 3.2 mm of route for 1.4 mm of span, and the latest
+# registers (3.750 ns at ss) hung on one of them. The inverter drives that load at
+# 0.67 ns/pF against a clkbuf_16's 1.04. The clkbuf_16 keeps the edge without a
+# branch buffer and loads the root a fifth as much as an inverter would. The root's
+# 26 loads still cost every path 0.13 ns (0.494 against 0.366 ns at ss), and a root
+# of its own for each ten far zones left 50 tracks of overflow beside the pin.
+foreach zone $far_zones {
+    set net [new_clock_net clock_express_${index}_net]
+    lassign $zone zone_input zone_x zone_y
+    set length [expr {abs($zone_x - $pin_x) + abs($zone_y - $pin_y)}]
+    add_buffer clock_express_$index $pin_x $pin_y $root_net $net
+    set repeated [new_clock_net clock_express_${index}_repeated_net]
+    set run [expr {min($length / 2, abs($zone_x - $pin_x))}]
+    add_buffer clock_express_${index}_repeater [expr {$pin_x + ($zone_x > $pin_x ? $run : -$run)}] \
+        [expr {$pin_y + ($zone_y > $pin_y ? 1 : -1) * ($length / 2 - $run)}] $net $repeated $inverter
+    $zone_input connect $repeated
+    puts [format "cts: express %d runs %.0f um to its zone, repeated" $index [expr {$length / double($dbu)}]]
+    incr index
+}
+puts "cts: [llength $near_zones] zones on $branches branches, [llength $far_zones] far zones on the root"
 
 # Drive reg_clk from a buffer beside its pin, with repeaters every 1.2 mm at most on
 # the way to the register-port flops. The tree builder would otherwise leave the

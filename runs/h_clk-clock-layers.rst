@@ -66,3 +66,37 @@ Open
 - The 8-lane build was not routed this way.
 
 The stage's database is run m4's start. m4's detailed route reached no marker in its first pass of 17 rounds (3,011 s on 6 threads) with 304 antenna nets, and 38 markers and 81 antenna nets after its first antenna round (3,530 diodes). Its second antenna round (1,088 diodes) stood at 75 markers after 11 rounds when the session ended, and wrote no database.
+
+Far zones on the root (run h_clk2)
+----------------------------------
+
+On m4's global route the latest register (g_lane[3].u_lane/tile_head[156], 3.750 ns at ss) hangs on clock_express_14_repeated_net, whose 1,405 um of span took 3,160 um of route, 904 um of it on met2, since met3 in the gap between the bank rows is 60 to 100% full east of x 1,000 um. That net's wire took 0.366 ns and gave the zone buffer 1,190 ps of slew, against 0.034 ns and 346 ps at a register at the mean. The express nets 5, 12, 13 and 17 detoured the same way and came next (3.37 to 3.47 ns).
+
+The tree stage now drives each of the 20 zones past 2 mm from a clkbuf_16 on the root net with a clkinv_16 repeater halfway, with no branch buffer between. The near zones are branched as before. Judged at global route from m2's placement (flow of 55033da with this change, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - m4 (before)
+     - far zones on the root
+   * - insertion min / mean / max at ss (ns)
+     - 2.383 / 3.038 / 3.750
+     - 2.334 / 2.917 / 3.438
+   * - max at tt / ff (ns)
+     - 2.311 / 1.444
+     - 2.117 / 1.342
+   * - port register farthest from the mean at ss (ns)
+     - -0.455
+     - +0.464
+   * - clock-pin slew at tt
+     - 120.0 ps
+     - 120.3 ps
+   * - overflow
+     - 0
+     - 0
+   * - setup at ss / hold at ff, new session on the stage's database (ns)
+     - -1.320 / -0.122
+     - -0.863 / -0.083
+
+Most of the gain is the repeated net, now routed on met4 and met5 (0.130 ns of wire, 678 ps of slew at the zone), which the stronger inverter helped but doesn't ensure, and the root's 26 loads cost every path 0.13 ns. Four far nets still take 2.8 to 3.2 mm of route for 1.2 to 1.5 mm of span. A root of its own for each ten far zones left 50 tracks of overflow beside the pin and was not kept. The stage itself printed setup at -1.360 ns after the diodes, where a new session on the same database read -0.863 ns, on input-port paths into the reader whose budgets count from the register that the constraints pick at the mean arrival; the cause was not confirmed. The change has not been routed in detail or extracted, where the 3.5 ns limit applies, and the 8-lane build was not run.

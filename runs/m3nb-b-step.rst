@@ -74,4 +74,40 @@ The two timing sessions disagreed by 1.8 ns on the same endpoints, and the B dat
 
 Up to the hub the B database is 60 ps later, since its new nets are routed with resistance where the A session estimates them. The fixed script was seen to fail on the old name-for-name read (102,472 pins of routed nets without all their wires), on a session without parasitics, and on the A database given to ``b-timing``. The hub report reads the wires the same way and does not yet check them, and the B step's route should keep the hierarchy rather than rebuild the database from DEF. The negative slacks lie on the path from rast_release, which arrives 4.6 ns into the cycle, through the hub to the free maps' alloc_chunk and free_map flops.
 
-Not run: synthesis of the B RTL and the equivalence check, ``make b-timing`` and ``make b-checks`` on a B database, and the B sign-off run, since no B database was accepted.
+Route attempts of run h_b4
+--------------------------
+
+Run h_b4 took the B step on m3n further (commit 6e0d15f). The route's wires now go back into the edited database, which keeps m3n's 38 module instances, so the release-path report reads every routed net's wires without renaming (2,692 unannotated drivers, all on unrouted nets). The first attempt, of the 32 touched nets alone, left 28 markers, all met1 and met2 shorts or spacing against held wires at three spare groups::
+
+    Short met1 VPWR release_stall (2260.600, 883.760)
+    Short met1 g_lane[2].u_lane/tile_valid[14] release_held_n (2209.925, 808.620)
+
+The router can't rip up a held wire, so the neighbours within 1.5 um of a marker are released and routed with the touched nets. Released nets guided afresh took other corridors (71 markers, 31 of them on one net up to 850 um from the change), so they now keep the A step's guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed (released)
+     - Markers on them
+     - New antenna nets
+   * - 32 touched nets alone
+     - 32 (0)
+     - 28
+     - 3
+   * - released nets guided afresh
+     - 138 (106)
+     - 71
+     - 2
+   * - released nets on the A step's guides
+     - 138 (106)
+     - 43
+     - 4
+   * - release lists pruned from earlier attempts' reports
+     - 125 to 142
+     - 23, 7, 0 and 0
+     - 3, 2, 2 and 1
+
+The two attempts with no marker were each refused for new antenna nets on released nets (u_slot/net5221 in the last), which lose their jumpers with the A step's guides. The release loop of the script did not converge on its own (125 nets grew to 246 with 114 markers), and the pruned lists of the later attempts came from earlier reports by hand, so the script can't yet reproduce them. On two refused routes the base layers showed no difference on 33 layers, scan shift passed on all 8 chains, and the release path read 3.220 ns and 5.060 ns as above.
+
+Not run: the equivalence check of the B netlist, ``make b-checks`` on an accepted B database, and the B sign-off run, since no B database was accepted.
