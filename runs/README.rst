@@ -296,6 +296,86 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 markers after the first pass of 17 rounds (3,011 s on 6 threads) and 304 antenna nets; 38 markers and 81 antenna nets after the first antenna round (3,530 diodes, 4,168 s); the second round (1,088 diodes) stood at 75 markers after 11 rounds when the session ended, and wrote no database
      - 
      - ``h_clk-clock-layers.rst``
+   * - m3 ECO
+     - fa325c5
+     - the ECO stage's route on m3, resumed from its placed database, then one antenna round
+     - +0.065 on the repair's estimate
+     - 
+     - +0.080 on the estimate
+     - 
+     - 346 markers after 16 rounds (10,587 s on 7 threads) against 226 before, 191 antenna nets against 42; stopped during its antenna round's route, since m4 was ahead
+     - 
+     - ``m4-route.rst``
+   * - m4e
+     - fa325c5 (route), 1be2100 (final stage)
+     - m4's route (no antenna round), the ECO stage with the route's antenna repair, final stage, GDS, full sign-off run, clock report at ss, hub report
+     - -0.910 (sign-off)
+     - -16.61
+     - met at ss, -0.087 at tt, -0.099 at ff
+     - 0
+     - 90 router markers; sign-off: 29 shorts, 24 DRC markers, 8 LVS shorts and 1 open (clock_register_0_net), 236 antenna nets; core_clk insertion 3.772 ns at ss, port-register skew 0.520 ns
+     - 
+     - ``m4-route.rst``
+   * - m4b
+     - 1be2100
+     - a second ECO round on m4e's ECO database
+     - -0.170 on the first extraction, with 356 nets unrouted
+     - -0.525
+     - met at ss, -0.091 at ff
+     - 
+     - the router stopped on the open clock net (DRT-0206) after four rounds; no database
+     - 
+     - ``m4-route.rst``
+   * - m4r
+     - 55033da
+     - the reroute stage on m4's ECO database for clock_register_0_net
+     - 
+     - 
+     - 
+     - 
+     - 90 markers before, 25 after 16 rounds (3,164 s on 4 threads)
+     - 
+     - ``m4-route.rst``
+   * - h_bt
+     - a386918
+     - the release-path report on m3nb's refused B route and on m3n
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``m3nb-b-step.rst``
+   * - h_npc
+     - d8467d9
+     - npc.2 table from the library, final stage on m3n, DRC only
+     - 
+     - 
+     - 
+     - 
+     - npc.2 from 2 to 1 (45 DRC markers)
+     - 
+     - the commit message
+   * - h_b4
+     - 6e0d15f
+     - B-step route attempts on m3n with released neighbours
+     - 
+     - 
+     - 
+     - 
+     - 0 markers on 140 routed nets in the best attempt, refused for one new antenna net
+     - 
+     - ``m3nb-b-step.rst``
+   * - h_clk2
+     - 8afd580
+     - tree and global route from m2's placement, far zones on the root
+     - -0.863 on global-route wires after the diodes (new session)
+     - -1.8
+     - -0.083 at ff
+     - 0
+     - not routed; insertion 3.438 ns at ss on the global route's wires
+     - 
+     - ``h_clk-clock-layers.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run

@@ -1,7 +1,7 @@
 Run m4: resistance-aware route, and the ECO stage with the route's antenna repair
 =================================================================================
 
-Run m4 takes m2's clock tree through the resistance-aware global route of run h_clk (5,405 diodes on the guides, no overflow), the detailed route, and the ECO stage. Run m4e takes the ECO's database to the final stage, GDS and a full sign-off run. Run m4r routes m4's open clock net again, and m4rf signs that off. Run m4b is a second ECO round on m4's ECO database. The flow is that of commits fa325c5 to 1be2100.
+Run m4 takes m2's clock tree through the resistance-aware global route of run h_clk (5,405 diodes on the guides, no overflow), the detailed route, and the ECO stage. Run m4e takes the ECO's database to the final stage, GDS and a full sign-off run. Run m4r routes m4's open clock net again, and m4rf signs that off. Runs m4b and m4b2 are a second ECO round, on m4's ECO database and on m4r's. The flow is that of commits fa325c5 to 55033da.
 
 Antennas
 --------
@@ -94,3 +94,19 @@ Run m4b started a second ECO round from m4's ECO database with 12 router rounds.
     [ERROR DRT-0206] checkConnectivity error.
 
 So a database with an open net can't go through another ECO round. Run m4r removes that net's wires and routes it again from a new global route (``flow/reroute.tcl``, ``REROUTE_NETS``), and the router's rounds took the other markers down as well.
+
+Run m4r routed the net again in 3,164 s on 4 threads, and its 16 rounds took the router's markers from 90 to 25. Run m4rf is m4r's database through the final stage, GDS and a full sign-off run (2,153 s at ``-j 8``), which ended ``SIGNOFF OPEN``: 22 groups passed, parasitics among them, and routing, antenna, DRC, LVS, slack, clocks, electrical and record stayed open. Timing, slew and antennas read as on m4e within 2 ps and two pins. The routing check found 23 rule markers (met1 short 17, met1 spacing 3, met2 spacing 2, mcon spacing 1) and 15 shorts, DRC 9 markers (m1.2 5, m2.2 2, ct.2 1, npc.2 1) and LVS 3 shorts, one of them joining VPWR, VGND and g_lane[2].lane_data[21], all at x 1,917 to 1,952 um. Scan shift passed through all 8 chains of m4rf's netlist.
+
+Run m4b2 is the second ECO round on m4r's database, with 10 router rounds on 7 threads::
+
+    eco: antenna repair added 1584 diodes and removed the wires of 356 nets in 30 s
+    eco: 387 cells new or resized, 1687 added
+    eco: 150 cells moved, 672 nets to route again
+    eco: detailed route to round 10 at 7 threads took 1527 s
+    eco: 12 router markers after the ECO, 25 before
+    eco: 83 antenna violations after the route, 236 before
+    eco: after repair: setup WNS -0.376 ns, TNS -0.420 ns at ss
+    eco: after repair: hold WNS 0.389 ns, TNS 0.000 ns at ss; WNS 0.072 ns, TNS 0.000 ns at ff
+    eco: after repair: 1314 slew and 0 capacitance violations
+
+The stage refused the result, since its first extraction had read setup at -0.170 ns with the 356 nets of the new diodes still unrouted, but wrote the database. The two setup misses left are u_reader/walking (-0.38 ns) and a copy pointer of lane 1 (-0.04 ns).

@@ -2,36 +2,36 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top routed, run m3n (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
+![dlp_top routed, run m4rf (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers in both steppings (`doc/interface.rst`), the notes for chip integration (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The first routed 4-lane database, run m3n, was signed off without the ECO stage and ended `SIGNOFF OPEN`: function, equivalence, placement, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. Its route reached no router marker in its first pass, but the two rounds of antenna diodes after it left 226 markers beside bank 2's SRAM and 42 antenna nets. The core clock reaches its latest register at 4.967 ns at ss against 3.5 ns, because global route put the express clock wires partly on met1 and met2. Global route now runs resistance-aware, which keeps them on met3 to met5 and gives 3.750 ns on the route's wires (run h_clk), and run m4, routed that way, reached 38 markers and 81 antenna nets after its first antenna round; its second had not finished when the session ended. The ECO stage repaired m3's setup, hold, slew and capacitance misses on its estimate, but its route did not finish in the session. The B step's RTL and model patches, specification, testbench and sign-off configuration are in place. Its ECO script rewired the spare cells of m3n's routed database (run m3nb, 7 and 6 spare cells, no cell added, moved or resized), but its route of the touched nets left 27 to 57 markers between the wires that it must keep, so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
+The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round (m4b2) was still routing when the session's runs stopped. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
 
-`make signoff` was last run from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. The flow has changed much since then and has not run through `make signoff` from a clean checkout. CI (`make ci`) passed from a clean clone at commit 80ee414 in 909 s (run c10).
+`make signoff` was last run from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. The flow has changed much since then and has not run through `make signoff` from a clean checkout. CI (`make ci`) passed from a clean clone at commit 3688f7a in 970 s (run c11).
 
 RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | -1.973 ns routed and extracted, without the ECO stage (43 endpoints, the reader's bank-read loop); +0.065 ns on the ECO stage's estimate after repair | m3n, 4fac085 |
-| Hold at ss, tt and ff | >= 0 | -0.873 ns at ss, -0.715 ns at tt, -0.521 ns at ff, routed and extracted without the ECO stage | m3n, 4fac085 |
-| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 4.967 ns max, 3.382 ns mean, routed and extracted; 3.750 ns on the global route's wires with resistance-aware routing | m3n, 4fac085; h_clk, 2acb086 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | -0.910 ns routed and extracted after one ECO round (63 endpoints, the slot's copy index to lane 0's copy pointers); -1.973 ns on m3n without the ECO stage | m4rf, 55033da |
+| Hold at ss, tt and ff | >= 0 | met at ss, -0.087 ns at tt, -0.099 ns at ff (5 scan inputs in lane 2); recovery -0.379 ns on core_rst_n in shift mode | m4rf, 55033da |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.772 ns max, 3.084 ns mean, routed and extracted; 3.438 ns on the global route's wires with the far zones on the root | m4e, 1be2100; h_clk2, 8afd580 |
 | Clock-pin slew | <= 150 ps | 149.1 ps at ss after the clock tree | m2, f7fe21a |
-| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | core_clk port-register skew 0.729 ns at ss (91 of 226 over); the port paths are timed in sign-off's slack check, which misses as above | m3n, 4fac085 |
+| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | core_clk port-register skew 0.520 ns at ss (2 of 226 over); the port paths are timed in sign-off's slack check, which misses as above | m4rf, 55033da |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
 | Routing layers | met1 to met5, no marker | 0 markers after the first pass of 17 rounds; 226 after two rounds of antenna diodes (194 in sign-off, 76 shorts) | m3n, 4fac085 |
-| Antennas | none | 42 nets after 8,707 diodes in three rounds | m3n, 4fac085 |
+| Antennas | none | 236 nets, laid anew by the ECO's route after its repair of the route's 304 | m4rf, 55033da |
 | DRC and LVS | clean | 46 DRC markers (m1.2 18, m2.2 17, m1.7 6, m2.7 2, m3.2 1 beside bank 2's SRAM, npc.2 2 at x 1,923 um, y 2,011 um and x 1,721 um, y 796 um); LVS 10 shorts | m3n, 4fac085 |
-| Slew and capacitance | within the library's and the specification's limits | 4,771 slew and 19 capacitance pins over at ss without the ECO stage | m3n, 4fac085 |
-| Static IR drop | <= 3% per rail | passes in sign-off (ir group) | m3n, 4fac085 |
+| Slew and capacitance | within the library's and the specification's limits | 1,777 slew and 3 capacitance pins over at ss after one ECO round | m4rf, 55033da |
+| Static IR drop | <= 3% per rail | passes in sign-off (ir group) | m4rf, 55033da |
 | Spare cells | >= 2% of cell area, a group within 150 um of every cell | 214 groups, 21,688 um2 (3.1%) in m2; every placed cell within 150 um by the floorplan check of c5 | m2, f7fe21a; c5, 4eec2d8 |
-| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.223 ns and 5.064 ns, 94 endpoints over, routed and extracted | m3n, 4fac085 |
+| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.273 ns and 5.265 ns, routed and extracted (3.223 ns and 5.064 ns on m3n) | m4e, 1be2100 |
 | Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.568 to 1.033 ns after the clock tree | m2, f7fe21a |
-| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist: seven core_clk chains of 1,480 or 1,481 flops and the reg_clk chain of 137, with 428 spare flops off the chains | m3n, 4fac085 |
+| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist, with 428 spare flops off the chains | m4rf, 55033da |
 | Triangle rate | <= 4.0 cycles a triangle | 4.000 | f4, 24500e7 |
 | Append rate | >= 4.0 a cycle | 4.000 at 4 lanes (8.000 at 8 lanes) | f4, 24500e7 |
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
