@@ -23,9 +23,9 @@ RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells aft
 | Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | core_clk port-register skew 0.520 ns at ss (2 of 226 over); the port paths are timed in sign-off's slack check, which misses as above | m4rf, 55033da |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
-| Routing layers | met1 to met5, no marker | 0 markers after the first pass of 17 rounds; 226 after two rounds of antenna diodes (194 in sign-off, 76 shorts) | m3n, 4fac085 |
+| Routing layers | met1 to met5, no marker | 0 markers after the first pass; 90 after the ECO's route and 25 after the reroute stage (sign-off: 23 rule markers, 15 shorts, all at x 1,917 to 1,952 um) | m4rf, 55033da |
 | Antennas | none | 236 nets, laid anew by the ECO's route after its repair of the route's 304 | m4rf, 55033da |
-| DRC and LVS | clean | 46 DRC markers (m1.2 18, m2.2 17, m1.7 6, m2.7 2, m3.2 1 beside bank 2's SRAM, npc.2 2 at x 1,923 um, y 2,011 um and x 1,721 um, y 796 um); LVS 10 shorts | m3n, 4fac085 |
+| DRC and LVS | clean | 9 DRC markers (m1.2 5, m2.2 2, ct.2 1 beside the router's markers, npc.2 1 at an a21boi_0 beside an and2_0 placed before the padding); LVS 3 shorts, one joining VPWR and VGND | m4rf, 55033da |
 | Slew and capacitance | within the library's and the specification's limits | 1,777 slew and 3 capacitance pins over at ss after one ECO round | m4rf, 55033da |
 | Static IR drop | <= 3% per rail | passes in sign-off (ir group) | m4rf, 55033da |
 | Spare cells | >= 2% of cell area, a group within 150 um of every cell | 214 groups, 21,688 um2 (3.1%) in m2; every placed cell within 150 um by the floorplan check of c5 | m2, f7fe21a; c5, 4eec2d8 |
