@@ -106,7 +106,7 @@ The rasterizer and the memory fabric are balanced to the block's insertion delay
      - 1.415 ns
      - 0.918 ns
 
-These are the clock report's figures on m3n's extracted parasitics (``make clock-report``). The latest ``core_clk`` register is reached at 4.967 ns at ss, which is over the limit and stands as an open item, and the registers spread over 2.680 ns. The Liberty models carry the arrival range as minimum and maximum clock-tree paths (2.142 to 4.822 ns rising at ss in the views of m3n), so a chip-level tool can balance to them.
+These are the clock report's figures on m3n's extracted parasitics (``make clock-report``). The latest ``core_clk`` register is reached at 4.967 ns at ss, which is over the limit and stands as an open item, and the registers spread over 2.680 ns. The Liberty models carry the arrival range as minimum and maximum clock-tree paths (2.142 to 4.822 ns rising at ss in the views of m3n), so a chip-level tool can balance to them. On m4e, the latest routed database with its clock report, the latest register is reached at 3.772 ns at ss and the mean is 3.084 ns; its views and its report at tt and ff were not made.
 
 Port budgets
 ------------
@@ -221,20 +221,20 @@ These stand in the project's list of open sign-off items with their figures, and
      - Figure (run)
      - What it means for the chip
    * - Routing, antennas, DRC and LVS
-     - 194 router markers, 42 antenna nets, 46 DRC markers and 10 LVS shorts beside bank 2's SRAM (m3n)
+     - 23 router rule markers and 15 shorts, 236 antenna nets, 9 DRC markers and 3 LVS shorts beside bank 2's SRAM (m4rf)
      - The GDS is not clean and must not be used for tape-out
    * - Timing and electrical
-     - setup -1.973 ns and hold -0.873 ns at ss, 4,771 pins over the slew limit, without the ECO stage (m3n)
+     - setup -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins over the slew limit after one ECO round (m4rf)
      - The views' timing and slews are not final until the ECO stage has run
    * - Insertion delay
-     - 4.967 ns at ss, skew 2.680 ns (m3n); 3.750 ns on the global route's wires with resistance-aware routing (h_clk)
+     - 3.772 ns at ss, mean 3.084 ns (m4e); 3.438 ns on the global route's wires with the far zones on the root (h_clk2)
      - The latency that the neighbours balance to will change
    * - B-step clock gates and stall paths
-     - enables reached in up to 3.223 ns against 3.0 ns, other endpoints up to 5.064 ns against 4.6 ns (m3n, extracted)
+     - enables reached in up to 3.273 ns against 3.0 ns, other endpoints up to 5.265 ns against 4.6 ns (m4e, extracted)
      - The B step may need more than metal
    * - IR share
      - 1.00% measured inside the block (r3)
      - The chip and the block must agree on how the supply budget is split
    * - B step
-     - its route of the touched nets on m3n left 27 markers and was refused (m3nb)
+     - its best route of the touched and released nets on m3n left no marker but a new antenna net and was refused (h_b4)
      - Its GDS, sign-off and base-layer comparison are still to come
