@@ -336,6 +336,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 90 markers before, 25 after 16 rounds (3,164 s on 4 threads)
      - 
      - ``m4-route.rst``
+   * - m4b2
+     - 55033da
+     - a second ECO round on m4r's database, final stage, GDS, full sign-off run
+     - -0.376 (sign-off)
+     - -0.42
+     - met at ss, tt and ff
+     - 
+     - 12 router markers; sign-off: 5 shorts, DRC_M4B2, LVS 3 shorts and the trunk net clock_register_0_net open again (parasitics fails), 83 antenna nets, 1,314 slew pins
+     - 
+     - ``m4-route.rst``
    * - h_bt
      - a386918
      - the release-path report on m3nb's refused B route and on m3n
@@ -506,6 +516,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - below
+   * - c12
+     - 28b8dfd
+     - CI from a clean clone, as c5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
@@ -533,3 +553,5 @@ c9 ran ``.ci/run`` the same way with ``JOBS=3``, while the ECO stage of m3 and t
 c10 ran ``.ci/run`` the same way with ``JOBS=3``, while the ECO stage of m3 and the detailed route of m4 used 14 other threads. Its eleven steps passed in 909 s.
 
 c11 ran ``.ci/run`` the same way with ``JOBS=3`` on 3688f7a, while the ECO routes of m3 and m4 used 14 other threads. Its eleven steps passed in 970 s.
+
+c12 ran ``.ci/run`` the same way with ``JOBS=3`` on 28b8dfd, while the sign-off run of m4b2 used 12 jobs. Its eleven steps passed in 908 s.

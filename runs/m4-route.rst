@@ -110,3 +110,41 @@ Run m4b2 is the second ECO round on m4r's database, with 10 router rounds on 7 t
     eco: after repair: 1314 slew and 0 capacitance violations
 
 The stage refused the result, since its first extraction had read setup at -0.170 ns with the 356 nets of the new diodes still unrouted, but wrote the database. The two setup misses left are u_reader/walking (-0.38 ns) and a copy pointer of lane 1 (-0.04 ns).
+
+Sign-off of m4b2 (``-j 12``) ended ``SIGNOFF FAIL``: parasitics failed, because the ECO's route had left clock_register_0_net open again, with the same met3 and met4 stubs at x 446.66 um and 793.50 um as on m4e and two met5 pieces under the minimum width at x 1,817 um and 1,898 um. The router's log shows no connectivity break, neither as it read the database nor in its check at the end of the route (m4's ECO route likewise), so the break arises as the wires are written back or later. Where exactly was not found, and the reroute stage, which routes the net from a new global route, joined it on m4r. The other groups read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - m4rf
+     - m4b2
+   * - setup at ss, functional mode
+     - -0.910 ns (63 endpoints)
+     - -0.376 ns (2 endpoints, u_reader/pointer_q[10] to u_reader/walking)
+   * - hold at ss / tt / ff
+     - met / -0.087 / -0.099 ns
+     - met at every corner
+   * - shift mode on core_rst_n, recovery / max delay
+     - -0.379 / -0.257 ns
+     - -0.430 / -0.346 ns
+   * - slew / capacitance pins over at ss
+     - 1,777 / 3
+     - 1,314 / 0 (worst 4.217 ns at the output rast_rsp_data[4])
+   * - port-register skew at ss
+     - 0.520 ns
+     - 0.517 ns
+   * - antenna nets
+     - 236
+     - 83
+   * - router check: rule markers / shorts
+     - 23 / 15
+     - 14 / 5, besides the open net's stubs
+   * - DRC
+     - 9
+     - DRC_M4B2
+   * - LVS
+     - 3 shorts
+     - 3 shorts among u_regs cells, 1 open
+
+No time was left in the session for another reroute of the trunk net and a sign-off run, so m4b2 stays as the best timing and m4rf as the database that signs off ``OPEN``. Not run on m4b2: the clock report, hub report, scan shift, views and the B step.

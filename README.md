@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round (m4b2) was still routing when the session's runs stopped. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
+The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round on m4rf's database (run m4b2) met hold at every corner and brought setup to -0.376 ns, the slew misses to 1,314 and the antenna nets to 83, but its route left the same trunk net open again, so its sign-off ends `SIGNOFF FAIL` on parasitics; the break is not yet understood. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
 
 `make signoff` was last run from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. The flow has changed much since then and has not run through `make signoff` from a clean checkout. CI (`make ci`) passed from a clean clone at commit 3688f7a in 970 s (run c11).
 
@@ -16,8 +16,8 @@ RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells aft
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | -0.910 ns routed and extracted after one ECO round (63 endpoints, the slot's copy index to lane 0's copy pointers); -1.973 ns on m3n without the ECO stage | m4rf, 55033da |
-| Hold at ss, tt and ff | >= 0 | met at ss, -0.087 ns at tt, -0.099 ns at ff (5 scan inputs in lane 2); recovery -0.379 ns on core_rst_n in shift mode | m4rf, 55033da |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | -0.910 ns routed and extracted after one ECO round (63 endpoints, the slot's copy index to lane 0's copy pointers); -0.376 ns after a second round (2 endpoints), whose database has the open trunk net | m4rf, 55033da; m4b2, 55033da |
+| Hold at ss, tt and ff | >= 0 | met at ss, -0.087 ns at tt, -0.099 ns at ff (5 scan inputs in lane 2) after one ECO round; met at every corner after the second; recovery -0.379 ns on core_rst_n in shift mode | m4rf, 55033da; m4b2, 55033da |
 | Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.772 ns max, 3.084 ns mean, routed and extracted; 3.438 ns on the global route's wires with the far zones on the root | m4e, 1be2100; h_clk2, 8afd580 |
 | Clock-pin slew | <= 150 ps | 149.1 ps at ss after the clock tree | m2, f7fe21a |
 | Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | core_clk port-register skew 0.520 ns at ss (2 of 226 over); the port paths are timed in sign-off's slack check, which misses as above | m4rf, 55033da |
