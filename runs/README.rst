@@ -343,7 +343,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - -0.42
      - met at ss, tt and ff
      - 
-     - 12 router markers; sign-off: 5 shorts, DRC_M4B2, LVS 3 shorts and the trunk net clock_register_0_net open again (parasitics fails), 83 antenna nets, 1,314 slew pins
+     - 12 router markers; sign-off: 5 shorts, 11 DRC markers (8 on the open net's stubs), LVS 3 shorts and the trunk net clock_register_0_net open again (parasitics fails), 83 antenna nets, 1,314 slew pins
      - 
      - ``m4-route.rst``
    * - h_bt

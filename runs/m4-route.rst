@@ -111,7 +111,7 @@ Run m4b2 is the second ECO round on m4r's database, with 10 router rounds on 7 t
 
 The stage refused the result, since its first extraction had read setup at -0.170 ns with the 356 nets of the new diodes still unrouted, but wrote the database. The two setup misses left are u_reader/walking (-0.38 ns) and a copy pointer of lane 1 (-0.04 ns).
 
-Sign-off of m4b2 (``-j 12``) ended ``SIGNOFF FAIL``: parasitics failed, because the ECO's route had left clock_register_0_net open again, with the same met3 and met4 stubs at x 446.66 um and 793.50 um as on m4e and two met5 pieces under the minimum width at x 1,817 um and 1,898 um. The router's log shows no connectivity break, neither as it read the database nor in its check at the end of the route (m4's ECO route likewise), so the break arises as the wires are written back or later. Where exactly was not found, and the reroute stage, which routes the net from a new global route, joined it on m4r. The other groups read:
+Sign-off of m4b2 (``-j 12``, 2,094 s) ended ``SIGNOFF FAIL``: parasitics failed, because the ECO's route had left clock_register_0_net open again, with the same met3 and met4 stubs at x 446.66 um and 793.50 um as on m4e and two met5 pieces under the minimum width at x 1,817 um and 1,898 um. The router's log shows no connectivity break, neither as it read the database nor in its check at the end of the route (m4's ECO route likewise), so the break arises as the wires are written back or later. Where exactly was not found, and the reroute stage, which routes the net from a new global route, joined it on m4r. The other groups read:
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ Sign-off of m4b2 (``-j 12``) ended ``SIGNOFF FAIL``: parasitics failed, because 
      - 14 / 5, besides the open net's stubs
    * - DRC
      - 9
-     - DRC_M4B2
+     - 11 (m3.6 2, m4.4a 2, m5.1 2 and m5.4 2 on the open net's stubs, m1.2 1, m2.2 1, npc.2 1)
    * - LVS
      - 3 shorts
      - 3 shorts among u_regs cells, 1 open
