@@ -526,6 +526,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - below
+   * - c13
+     - 4248604
+     - CI from a clean clone, as c5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - below
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
@@ -555,3 +565,5 @@ c10 ran ``.ci/run`` the same way with ``JOBS=3``, while the ECO stage of m3 and 
 c11 ran ``.ci/run`` the same way with ``JOBS=3`` on 3688f7a, while the ECO routes of m3 and m4 used 14 other threads. Its eleven steps passed in 970 s.
 
 c12 ran ``.ci/run`` the same way with ``JOBS=3`` on 28b8dfd, while the sign-off run of m4b2 used 12 jobs. Its eleven steps passed in 908 s.
+
+c13 ran ``.ci/run`` the same way with the default ``JOBS=8`` on 4248604, on an otherwise idle machine. Its eleven steps passed in 730 s.
