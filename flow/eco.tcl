@@ -271,6 +271,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved cells moved, [dict size $touched] nets to route again"
 
+# Route the touched nets under the default rule. On m4 the global route dropped the
+# clock trunk's double-width rule for congestion (GRT-0273) while the database kept
+# it, and each ECO route that laid clock_register_0_net anew (m4e, m4b2) left it in
+# pieces, with met3 and met4 stubs under the minimum area and met5 pieces under the
+# minimum width, without a router marker. The reroute stage, which kept the rule,
+# joined it. Taking the rule off gives the global and detailed routes the same net.
+set unruled 0
+dict for {name net} $touched {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        puts "eco: rule [$rule getName] taken off $name for its route"
+        $net setNonDefaultRule NULL
+        incr unruled
+    }
+}
+puts "eco: $unruled touched nets lose their non-default rule"
+
 # Remove the wires of those nets and route them again
 set destroyed 0
 dict for {name net} $touched {
