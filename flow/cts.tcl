@@ -347,13 +347,11 @@ set from_y [expr {([$register_pin yMin] + [$register_pin yMax]) / 2}]
 set distance [expr {abs($register_x - $pin_x) + abs($register_y - $from_y)}]
 set stages [expr {int(ceil($distance / (1200.0 * $dbu)))}]
 set net $register_net
-set trunk_nets {}
 for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {double($stage) / $stages}]
     set next [odb::dbNet_create $block clock_register_$stage]
     add_buffer clock_register_$stage [expr {$pin_x + $fraction * ($register_x - $pin_x)}] \
         [expr {$from_y + $fraction * ($register_y - $from_y)}] $net $next
-    lappend trunk_nets $next
     set net $next
 }
 foreach iterm $register_flops {
@@ -364,13 +362,10 @@ set register_root [$net getName]
 puts [format "cts: reg_clk drives %d flops through %d buffers over %.0f um" \
     [llength $register_flops] $stages [expr {$distance / double($dbu)}]]
 
-# Give the reg_clk trunk double width and spacing. The express wires keep the
-# default rule: with it on all 41, global route kept overflow around the pin and
-# dropped the rules one net at a time.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-foreach net [lrange $trunk_nets 0 end-1] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The reg_clk trunk and the express wires keep the default rule. With a rule on all
+# 41 express wires, global route kept overflow around the pin and dropped the rules
+# one net at a time; the trunk's double-width rule, which global route also dropped,
+# is no longer given, for the open net and the stop that groute.tcl tells of.
 
 # Legalize the tree
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -42,12 +42,20 @@ set probe [expr {[info exists ::env(GROUTE_PROBE)] && $::env(GROUTE_PROBE)}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
-# Take the tree builder's own rules off its root nets and keep the trunk's. The
-# router gives up a rule on a congested net one net at a time, and starts its rip-up
-# rounds again after each, which took global route past 40 minutes on p8.
+# Take every non-default rule off: the tree builder's on its root nets and the
+# reg_clk trunk's. The router gives up a rule on a congested net one net at a time,
+# and starts its rip-up rounds again after each, which took global route past 40
+# minutes on p8. It gave up the trunk's rule on clock_register_0 on m4 (GRT-0273)
+# while the database kept it, and each ECO route that laid that net anew under the
+# rule left it open (m4e, m4b2). On the clean build n1 (commit a632001) it gave the
+# rule up in the third iteration of the antenna repair's incremental route, and the
+# next net's maze route stopped the stage:
+#   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_register_0
+#   [ERROR GRT-0183] Net net1264: heap underflow during 3D maze routing.
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && ($probe || [string match CTS_NDR_* [$rule getName]])} {
+    if {$rule ne "NULL"} {
+        puts "groute: rule [$rule getName] taken off [$net getName]"
         $net setNonDefaultRule NULL
     }
 }
