@@ -386,6 +386,26 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed; insertion 3.438 ns at ss on the global route's wires
      - 
      - ``h_clk-clock-layers.rst``
+   * - n1
+     - 65643d2
+     - the flow from an empty build folder; global route stopped with GRT-0183 in the antenna repair, after GRT-0273 dropped the trunk rule
+     - -2.844 on global-route wires before the diodes
+     - -21.6
+     - -0.211 at ss, -0.213 at ff on global-route wires
+     - 28 (12 away from the SRAMs)
+     - not routed
+     - 
+     - ``n1-clean-build.rst``
+   * - n2
+     - 67b4a57
+     - n1 again from its placement, with no non-default rule; running at the end of the session, no figure recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``n1-clean-build.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
@@ -567,3 +587,5 @@ c11 ran ``.ci/run`` the same way with ``JOBS=3`` on 3688f7a, while the ECO route
 c12 ran ``.ci/run`` the same way with ``JOBS=3`` on 28b8dfd, while the sign-off run of m4b2 used 12 jobs. Its eleven steps passed in 908 s.
 
 c13 ran ``.ci/run`` the same way with the default ``JOBS=8`` on 4248604, on an otherwise idle machine. Its eleven steps passed in 730 s.
+
+c14 ran ``.ci/run`` the same way with ``JOBS=4`` on a632001, while run n1's global route used 8 threads. Its eleven steps passed in 711 s (``real 11m51s``).

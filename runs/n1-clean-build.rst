@@ -1,0 +1,56 @@
+Runs n1 and n2: the flow from an empty build folder, and the trunk rule
+=======================================================================
+
+The session that made these runs found its build folder empty, so every stage ran again from the committed files. Run n1 started at commit 65643d2 with ``make route THREADS=8``; the ECO changes of 6cda6a1 and a632001 were committed while it ran and touch no stage before the ECO. Run n2 is the same command at 67b4a57, which reruns the clock tree stage and everything after it.
+
+Run n1
+------
+
+Stage times from ``logs/times.log``: synthesis 50 s, scan 2 s, floorplan 1 s, power grid 11 s, global placement 167 s, spares 4 s, detailed placement 4 s, scan stitching 28 s, clock tree 197 s, global route 812 s (stopped).
+
+The clock tree is the one of h_clk2, with the zones past 2 mm hung on the root. On placement parasitics:
+
+.. code-block:: text
+
+   cts: reg_clk drives 137 flops through 2 buffers over 2223 um
+   cts: core_clk ss register 10363 pins, latency min 2.248 mean 2.799 max 3.083 ns
+   cts: core_clk ss SRAM        18 pins, latency min 2.234 mean 2.657 max 2.844 ns
+   cts: reg_clk  ss register   137 pins, latency min 2.083 mean 2.103 max 2.113 ns
+   cts: port registers at ss: mean arrival 2.799 ns, farthest -0.377 ns (u_reader/bank_q[0]$_DFFE_PN0P_/CLK), 0 of 227 over 0.5 ns
+   cts: clock-pin slew at ss: worst 148.3 ps, 0 pins over 150 ps
+   cts: after repair: setup WNS 0.077 ns, TNS 0.0 ns at ss; hold WNS 0.051 ns, TNS 0.000 ns at ff
+   cts: 84 lane clock gate pins see the clock 0.601 to 1.074 ns ahead of the mean register arrival at ss
+
+Global route before the antenna repair:
+
+.. code-block:: text
+
+   groute: met1  use  83.4%, overflow 1, 1 of it outside the SRAMs
+   groute: met2  use  71.9%, overflow 5, 5 of it outside the SRAMs
+   groute: met3  use  54.2%, overflow 4, 4 of it outside the SRAMs
+   groute: met4  use  55.4%, overflow 18, 18 of it outside the SRAMs
+   groute: met5  use  74.8%, overflow 0, 0 of it outside the SRAMs
+   groute: 12 tracks of overflow away from the SRAMs' edges
+   groute: on global-route wires at ss, setup WNS -2.844 ns TNS -21.6 ns, hold WNS -0.211 ns TNS -2.7 ns
+
+The antenna repair on the guides added 2,602, 982 and 456 diodes in its first three iterations. In the third iteration's incremental route the router gave up the reg_clk trunk's double-width rule, and the maze route of the next net stopped the stage:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_register_0
+   [ERROR GRT-0183] Net net1264: heap underflow during 3D maze routing.
+   Error: groute.tcl, 265 GRT-0183
+
+So a clean build of the committed flow at 65643d2 did not reach the detailed route, and ``make signoff`` from a clean checkout of that commit would have failed at global route.
+
+Cause and fix
+-------------
+
+The trunk rule is the same one that global route gave up on m4 while the database kept it, and under which every ECO route that laid clock_register_0_net anew left it open (m4e, m4b2; ``m4-route.rst``). The router's rule drop was followed here by a stop in the next maze route; that the drop causes the stop is likely from the order of the lines but not proven. Commit 67b4a57 gives the trunk no rule in the clock tree stage, and the global-route stage takes every remaining rule off before it routes. Commit 6cda6a1 also routes every net that the ECO touches under the default rule.
+
+Two other changes to the ECO stage came before n2 reached it (commit a632001): an antenna round now follows the ECO's route wherever an antenna net is left (one round by default, ``ECO_ANTENNA_ROUNDS``), where before a round ran only if the count had risen (m4e kept 236 nets); and a result worse than before in a class that sign-off measures is kept and listed in ``reports/eco_faults.rpt`` rather than refused, since the refusal ended ``make signoff`` before the sign-off run (on m4 the route before the ECO had no marker, so any marker after it refused a result whose setup, hold and slew were better). Only unrouted nets still stop the stage.
+
+Run n2
+------
+
+Run n2 started at 16:21 on 67b4a57 from n1's placement (the clock tree stage's inputs changed, so it and every later stage ran again). Its figures are not in this record: the session had too little time left to take it through the detailed route, the ECO stage and sign-off before its end. Whether the global route now completes, and whether the ECO's route keeps the trunk net whole, are open.
