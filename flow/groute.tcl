@@ -264,11 +264,18 @@ if {![info exists ::env(GROUTE_REPAIR)] || !$::env(GROUTE_REPAIR)} {
     if {$::overflow_away > $overflow_limit} {
         error "groute: $::overflow_away tracks of overflow away from the SRAMs after antenna repair"
     }
-    estimate_parasitics -global_routing
+    write_stage 5_1_grt
+    # On n2 (commit 67b4a57) the estimate after the repair stopped the stage with
+    # EST-0005 (no global route), where m3 and h_clk2 reported from it. The database
+    # is written first, and a report that can't run says so; the ECO stage and
+    # sign-off time the routed design.
+    if {[catch {estimate_parasitics -global_routing} message]} {
+        puts "groute: NOT REPORTED: timing on global-route wires after antenna repair: $message"
+        exit
+    }
     report_slack "after antenna repair"
     report_checks -path_delay max -scenes ss -format end -group_path_count 10
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    write_stage 5_1_grt
     exit
 }
 
