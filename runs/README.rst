@@ -398,7 +398,17 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - ``n1-clean-build.rst``
    * - n2
      - 67b4a57
-     - n1 again from its placement, with no non-default rule; running at the end of the session, no figure recorded
+     - n1 again from its placement, with no non-default rule; the antenna repair on the guides finished (5,013 diodes, 27 tracks of overflow, 14 away from the SRAMs), then the stage stopped on EST-0005 in its own report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``n1-clean-build.rst``
+   * - n3
+     - e7e0f4d
+     - n2's global route again, database written before the report; running at the end of the session, no figure recorded
      - 
      - 
      - 

@@ -53,4 +53,17 @@ Two other changes to the ECO stage came before n2 reached it (commit a632001): a
 Run n2
 ------
 
-Run n2 started at 16:21 on 67b4a57 from n1's placement (the clock tree stage's inputs changed, so it and every later stage ran again). Its figures are not in this record: the session had too little time left to take it through the detailed route, the ECO stage and sign-off before its end. Whether the global route now completes, and whether the ECO's route keeps the trunk net whole, are open.
+Run n2 ran on 67b4a57 from n1's placement (the clock tree stage's inputs changed, so it and every later stage ran again). Global route passed the point where n1 stopped: the antenna repair's five iterations added 1,057, 589, 375, 192 diodes in its last four and 5,013 in all (349 s), with no GRT-0273 and no stop, and left 27 tracks of overflow, 14 of them away from the SRAMs' edges. The stage then stopped on its own report:
+
+.. code-block:: text
+
+   groute: antenna repair added 5013 diodes in 349 s
+   groute: 27 tracks of overflow after antenna repair, 14 away from the SRAMs' edges
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+m3 and h_clk2 had reported from the same estimate; why the router holds no route here was not found. Commit e7e0f4d writes the database before that report and prints ``NOT REPORTED`` with the message when the report can't run.
+
+Run n3
+------
+
+Run n3 is ``make route THREADS=8`` on e7e0f4d, which reruns the global route from n2's clock tree, started at 16:49. The session ended before it could be taken through the detailed route, the ECO stage and sign-off, and no figure of it is recorded. Whether the ECO's route keeps the trunk net whole without the rule is open.
