@@ -408,12 +408,12 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - ``n1-clean-build.rst``
    * - n3
      - e7e0f4d
-     - n2's global route again, database written before the report; running at the end of the session, no figure recorded
+     - n2's global route again, database written before the report; the detailed route refused the guides (DRT-0352)
      - 
      - 
      - 
-     - 
-     - 
+     - 27 (14 away from the SRAMs, on met4 beside the core_clk pin)
+     - not routed
      - 
      - ``n1-clean-build.rst``
    * - f4

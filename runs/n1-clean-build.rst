@@ -66,4 +66,16 @@ m3 and h_clk2 had reported from the same estimate; why the router holds no route
 Run n3
 ------
 
-Run n3 is ``make route THREADS=8`` on e7e0f4d, which reruns the global route from n2's clock tree, started at 16:49. The session ended before it could be taken through the detailed route, the ECO stage and sign-off, and no figure of it is recorded. Whether the ECO's route keeps the trunk net whole without the rule is open.
+Run n3 is ``make route THREADS=8`` on e7e0f4d, which reran the global route from n2's clock tree (751 s). The database was written, and the report on global-route wires printed ``NOT REPORTED`` with EST-0005 as designed. The detailed route then refused the guides after pin access (124 s):
+
+.. code-block:: text
+
+   groute: met4  use  55.4%, overflow 42, 42 of it outside the SRAMs
+   groute: overflow 4 on met4 at 14 862 um
+   groute: overflow 4 on met4 at 14 869 um
+   groute: overflow 3 on met4 at 14 842 um
+   groute: WARNING 49.0 tracks of overflow left to the detailed router
+   groute: 27 tracks of overflow after antenna repair, 14 away from the SRAMs' edges
+   [ERROR DRT-0352] Input route guides are congested.
+
+The overflow that is left lies on met4 in the west column of the core, at y 828 to 869 um, beside the core_clk pin. There the clock tree stage puts the root buffer, the branch buffers and every express driver of h_clk2's tree at one point, and their nets leave it on met3 to met5. h_clk2 had no overflow on m2's placement, and the flow's placement of n1 differs from it. The stage's own limit, 100 tracks away from the SRAMs, let the overflow through to the detailed router, which refuses any. So the committed flow at e7e0f4d does not reach a detailed route from a clean checkout either, and ``make signoff`` fails there. The fix is for the clock tree stage to spread the drivers around the pin and for the global-route stage to accept no overflow away from the SRAMs' edges. Neither was done in this session.
