@@ -271,6 +271,26 @@ add_buffer clock_root $pin_x $pin_y $clock_net $root_net
 set small_inverter [$db findMaster sky130_fd_sc_hd__clkinv_8]
 set zones [lsort -integer -index 2 $zones]
 
+# Spread the drivers beside the pin over columns CTS_DRIVER_SPREAD um apart, eight
+# of them, each moved up to 40 um toward its zone's row. With every driver at one
+# point, run n3's global route left 27 tracks of overflow on met4 in the core's west
+# column beside the pin, and the detailed route refused its guides (DRT-0352).
+# 0 keeps them at the pin.
+set driver_spread 0
+if {[info exists ::env(CTS_DRIVER_SPREAD)]} {
+    set driver_spread $::env(CTS_DRIVER_SPREAD)
+}
+set driver_count 0
+proc driver_point {toward_y} {
+    set column [expr {$::driver_count % 8}]
+    incr ::driver_count
+    if {!$::driver_spread} {
+        return [list $::pin_x $::pin_y]
+    }
+    set shift [expr {max(-40 * $::dbu, min(40 * $::dbu, $toward_y - $::pin_y))}]
+    return [list [expr {$::pin_x + $column * $::driver_spread * $::dbu}] [expr {$::pin_y + $shift}]]
+}
+
 # Separate the zones past 2 mm, whose express wires are repeated halfway. Unrepeated,
 # the longest reached their zones with 0.7 to 2.0 ns of slew on global-route wires,
 # which the placement estimate put at under 0.8 ns.
@@ -291,12 +311,12 @@ set index 0
 set branches [expr {([llength $near_zones] + $branch_limit - 1) / $branch_limit}]
 for {set branch 0} {$branch < $branches} {incr branch} {
     set branch_net [new_clock_net clock_branch_${branch}_net]
-    add_buffer clock_branch_$branch $pin_x $pin_y $root_net $branch_net
+    add_buffer clock_branch_$branch {*}[driver_point $pin_y] $root_net $branch_net
     foreach zone [lrange $near_zones [expr {$branch * $branch_limit}] [expr {($branch + 1) * $branch_limit - 1}]] {
         set net [new_clock_net clock_express_${index}_net]
         lassign $zone zone_input zone_x zone_y
         set length [expr {abs($zone_x - $pin_x) + abs($zone_y - $pin_y)}]
-        add_buffer clock_express_$index $pin_x $pin_y $branch_net $net \
+        add_buffer clock_express_$index {*}[driver_point $zone_y] $branch_net $net \
             [expr {$length > 1200 * $dbu ? $inverter : $small_inverter}]
         $zone_input connect $net
         puts [format "cts: express %d runs %.0f um to its zone" $index [expr {$length / double($dbu)}]]
@@ -317,7 +337,7 @@ foreach zone $far_zones {
     set net [new_clock_net clock_express_${index}_net]
     lassign $zone zone_input zone_x zone_y
     set length [expr {abs($zone_x - $pin_x) + abs($zone_y - $pin_y)}]
-    add_buffer clock_express_$index $pin_x $pin_y $root_net $net
+    add_buffer clock_express_$index {*}[driver_point $zone_y] $root_net $net
     set repeated [new_clock_net clock_express_${index}_repeated_net]
     set run [expr {min($length / 2, abs($zone_x - $pin_x))}]
     add_buffer clock_express_${index}_repeater [expr {$pin_x + ($zone_x > $pin_x ? $run : -$run)}] \

@@ -137,6 +137,7 @@ $(STAMPS)/stitch: $(FLOW_DIR)/3_place.odb flow/stitch.tcl $(SESSION)
 $(FLOW_DIR)/3_3_stitch.odb: $(STAMPS)/stitch
 	$(call stage,stitch)
 
+knobs_cts = CTS_DRIVER_SPREAD=$(CTS_DRIVER_SPREAD)
 $(STAMPS)/cts: $(FLOW_DIR)/3_3_stitch.odb flow/cts.tcl flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call stage,cts)
