@@ -274,9 +274,11 @@ set zones [lsort -integer -index 2 $zones]
 # Spread the drivers beside the pin over columns CTS_DRIVER_SPREAD um apart, eight
 # of them, each moved up to 40 um toward its zone's row. With every driver at one
 # point, run n3's global route left 27 tracks of overflow on met4 in the core's west
-# column beside the pin, and the detailed route refused its guides (DRT-0352).
-# 0 keeps them at the pin.
-set driver_spread 0
+# column beside the pin, and the detailed route refused its guides (DRT-0352). With
+# 8 um (run h_pin) the overflow beside the pin was gone and the core_clk registers'
+# latest arrival at ss on placement parasitics rose from 3.083 to 3.112 ns. 0 keeps
+# the drivers at the pin.
+set driver_spread 8
 if {[info exists ::env(CTS_DRIVER_SPREAD)]} {
     set driver_spread $::env(CTS_DRIVER_SPREAD)
 }

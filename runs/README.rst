@@ -416,6 +416,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 
      - ``n1-clean-build.rst``
+   * - h_pin
+     - 203819f
+     - clock tree with the drivers spread beside the pin (8 um), global route; the detailed route refused the guides (DRT-0352)
+     - 
+     - 
+     - 0.050 at ff after the tree (placement parasitics)
+     - 23 after the diodes (1 away from the SRAMs; 22 at their edges)
+     - not routed
+     - 
+     - ``n1-clean-build.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run

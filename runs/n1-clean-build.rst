@@ -78,4 +78,19 @@ Run n3 is ``make route THREADS=8`` on e7e0f4d, which reran the global route from
    groute: 27 tracks of overflow after antenna repair, 14 away from the SRAMs' edges
    [ERROR DRT-0352] Input route guides are congested.
 
-The overflow that is left lies on met4 in the west column of the core, at y 828 to 869 um, beside the core_clk pin. There the clock tree stage puts the root buffer, the branch buffers and every express driver of h_clk2's tree at one point, and their nets leave it on met3 to met5. h_clk2 had no overflow on m2's placement, and the flow's placement of n1 differs from it. The stage's own limit, 100 tracks away from the SRAMs, let the overflow through to the detailed router, which refuses any. So the committed flow at e7e0f4d does not reach a detailed route from a clean checkout either, and ``make signoff`` fails there. The fix is for the clock tree stage to spread the drivers around the pin and for the global-route stage to accept no overflow away from the SRAMs' edges. Neither was done in this session.
+The overflow that is left lies on met4 in the west column of the core, at y 828 to 869 um, beside the core_clk pin. There the clock tree stage puts the root buffer, the branch buffers and every express driver of h_clk2's tree at one point, and their nets leave it on met3 to met5. h_clk2 had no overflow on m2's placement, and the flow's placement of n1 differs from it. The stage's own limit, 100 tracks away from the SRAMs, let the overflow through to the detailed router, which refuses any. So the committed flow at e7e0f4d does not reach a detailed route from a clean checkout either, and ``make signoff`` fails there. Run h_pin tries the first half of the cure below.
+
+Run h_pin
+---------
+
+Run h_pin (commit 203819f, ``CTS_DRIVER_SPREAD=8``) reran the clock tree stage from n1's scan-stitched placement with the drivers beside the core_clk pin spread over eight columns 8 um apart, each moved up to 40 um toward its zone's row, and then the global route (225 s and 535 s on 8 threads). On placement parasitics the core_clk registers' arrival at ss was min 2.285, mean 2.836 and max 3.112 ns (n1: 2.248, 2.799, 3.083 ns), the port registers were 0 of 227 over 0.5 ns, and the clock-pin slew was at most 148.3 ps. The overflow beside the pin was gone:
+
+.. code-block:: text
+
+   groute: met4  use  55.2%, overflow 16, 16 of it outside the SRAMs
+   groute: 2 tracks of overflow away from the SRAMs' edges
+   groute: antenna repair added 4573 diodes in 164 s
+   groute: 23 tracks of overflow after antenna repair, 1 away from the SRAMs' edges
+   [ERROR DRT-0352] Input route guides are congested.
+
+The detailed route still refused the guides. The 22 tracks that are left lie at the SRAMs' edges, one or two per cell, on met3 in the columns at x 1,180 um and 1,773 um and on met3 and met4 along the row gap at y 738 to 745 um. The stage's overflow limit passes them on to the detailed router, which refuses them. m3's and m4's global routes had no overflow left after their antenna repairs. The spread is now the default (8 um). The SRAM-edge overflow has no fix yet: the congestion map (``h_pin-congestion.png``) shows the use concentrated in the row gap and in the street between columns 2 and 3, and the stage's limit should accept none, because the detailed router accepts none.

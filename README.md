@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round on m4rf's database (run m4b2) met hold at every corner and brought setup to -0.376 ns, the slew misses to 1,314 and the antenna nets to 83, but its route left the same trunk net open again, so its sign-off ends `SIGNOFF FAIL` on parasitics; the break is not yet understood. A clean build of the committed flow (run n1, commit 65643d2) stopped in global route: the router dropped the trunk's double-width rule in the antenna repair and its next maze route ended with GRT-0183. The trunk now has no rule and global route takes every rule off (commit 67b4a57), the ECO routes its touched nets under the default rule, repairs the antennas that its route leaves, and keeps a result that is worse in a class sign-off measures, listing it, so that `make signoff` reaches the sign-off run (commits 6cda6a1, a632001). With them global route completes its antenna repair (run n2, 5,013 diodes), but none of these changes has yet been taken through the detailed route and sign-off; run n3 left 27 tracks of overflow on met4 beside the core_clk pin, where the clock tree stage puts all its drivers, and the detailed route refused the guides (DRT-0352), so `make signoff` from a clean checkout does not yet reach a routed database. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
+The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round on m4rf's database (run m4b2) met hold at every corner and brought setup to -0.376 ns, the slew misses to 1,314 and the antenna nets to 83, but its route left the same trunk net open again, so its sign-off ends `SIGNOFF FAIL` on parasitics; the break is not yet understood. A clean build of the committed flow (run n1, commit 65643d2) stopped in global route: the router dropped the trunk's double-width rule in the antenna repair and its next maze route ended with GRT-0183. The trunk now has no rule and global route takes every rule off (commit 67b4a57), the ECO routes its touched nets under the default rule, repairs the antennas that its route leaves, and keeps a result that is worse in a class sign-off measures, listing it, so that `make signoff` reaches the sign-off run (commits 6cda6a1, a632001). With them global route completes its antenna repair (run n2, 5,013 diodes), but none of these changes has yet been taken through the detailed route and sign-off; run n3 left 27 tracks of overflow on met4 beside the core_clk pin, where the clock tree stage puts all its drivers, and the detailed route refused the guides (DRT-0352), so `make signoff` from a clean checkout does not yet reach a routed database. With the drivers spread (run h_pin, now the default) the overflow beside the pin is gone, but 22 tracks at the SRAMs' edges remain and the detailed route still refuses the guides. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
 
 `make signoff` was last run from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. The flow has changed much since then and has not run through `make signoff` from a clean checkout. CI (`make ci`) passed from a clean clone at commit 4248604 in 730 s (run c13).
 
