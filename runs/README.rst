@@ -611,3 +611,5 @@ c13 ran ``.ci/run`` the same way with the default ``JOBS=8`` on 4248604, on an o
 c14 ran ``.ci/run`` the same way with ``JOBS=4`` on a632001, while run n1's global route used 8 threads. Its eleven steps passed in 711 s (``real 11m51s``).
 
 c15 ran ``.ci/run`` the same way with ``JOBS=4`` on 8c1ad61, while run n3's global route used 8 threads. Its eleven steps passed in 925 s. The later commits e7e0f4d and 4d60c45 change only the global-route stage and records, which CI does not run.
+
+c16 ran ``.ci/run`` the same way with ``JOBS=8`` on 86c8881, on an otherwise idle machine. Its eleven steps passed in 619 s.
