@@ -138,7 +138,8 @@ proc congestion {{picture ""}} {
                     }
                     lset cell_overflow $index 1
                     lappend hot [list [expr {$used - $available}] $name \
-                        [expr {[lindex $xs $x] / double($::dbu)}] [expr {[lindex $ys $y] / double($::dbu)}]]
+                        [expr {[lindex $xs $x] / double($::dbu)}] [expr {[lindex $ys $y] / double($::dbu)}] \
+                        $used $available]
                 }
             }
         }
@@ -146,9 +147,9 @@ proc congestion {{picture ""}} {
             [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}] $overflow $outside]
         set total [expr {$total + $overflow}]
     }
-    foreach spot [lrange [lsort -real -decreasing -index 0 $hot] 0 9] {
-        lassign $spot amount name x y
-        puts [format "groute: overflow %.0f on %s at %.0f %.0f um" $amount $name $x $y]
+    foreach spot [lrange [lsort -real -decreasing -index 0 $hot] 0 49] {
+        lassign $spot amount name x y used available
+        puts [format "groute: overflow %.0f on %s at %.1f %.1f um (%.0f used of %.0f)" $amount $name $x $y $used $available]
     }
     if {$picture ne ""} {
         write_heatmap $picture $columns $rows $cell_use $cell_capacity $cell_overflow
@@ -192,33 +193,37 @@ proc write_heatmap {path columns rows use capacity overflow} {
     puts "groute: wrote $path"
 }
 
-# Route with 30 rounds of rip-up. With the capacity kept back above, 10 rounds left
+# Route with 100 rounds of rip-up. With the capacity kept back above, 10 rounds left
 # 180 tracks of overflow at the read channel's mouths on r3's tree and 30 left none.
-# Note that the router drops the rule of a congested clock net and starts the rounds
-# again, so a run that overflows can take hours.
+# On the clean build's placement with h_clk2's tree (n1, h_pin, n4), 30 rounds left
+# 23 to 27 tracks, one or two a cell at the SRAMs' edges and along the row gap, and
+# the detailed router refused the guides (DRT-0352). The cells' guides belonged to
+# clock express nets that the rounds had pushed out of the row gap into detours of
+# up to 450 um along the SRAMs' edges (clock_express_25_net, a two-pin net along the
+# gap, went down to y 380 um), and setup read -3.017 ns at ss on those wires. 100
+# rounds (run it100) left no overflow before or after the antenna repair, and setup
+# read -0.360 ns before the diodes.
 #
 # Route resistance-aware. Once its rounds reach zero overflow, the router moves nets
 # between layers without regard to the clock layers, and the rounds push the express
 # wires out of the gap into detours. On m2's tree that left 15,435 um of express wire
 # on met1 and met2 and 4.489 ns of insertion delay at ss on the route's wires, and
 # resistance-aware 2,974 um and 3.751 ns (run h_clk).
-set start [clock seconds]
-global_route -congestion_iterations [expr {$probe ? 3 : 30}] -congestion_report_file $reports/congestion.rpt \
-    -allow_congestion -verbose {*}[expr {$probe ? "" : "-resistance_aware"}]
+set route_args [list -congestion_iterations [expr {$probe ? 3 : 100}] {*}[expr {$probe ? "" : "-resistance_aware"}]]
+if {[info exists ::env(GROUTE_ARGS)]} {
+    set route_args $::env(GROUTE_ARGS)
+}
+puts "groute: global_route $route_args"
+global_route {*}$route_args -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 puts "groute: global route took [expr {[clock seconds] - $start}] s"
 set overflow [congestion $reports/congestion.png]
 
-# Leave to the detailed router the overflow within 10 um of the SRAMs' edges, where
-# the global grid counts the pins' own tracks as blocked, and at most 100 tracks
-# anywhere else. r1 left 69 tracks, all at the edges; with the port balancing of
-# the tree, 103, of which 58 lie at the read channels' mouths, one track each.
-# More than that is congestion to be fixed in placement.
-set overflow_limit 100
-puts [format "groute: %.0f tracks of overflow away from the SRAMs' edges" $::overflow_away]
-if {!$probe && $::overflow_away > $overflow_limit} {
-    error "groute: global route overflows by $::overflow_away tracks away from the SRAMs, see $reports/congestion.rpt"
-} elseif {$overflow > 0} {
-    puts "groute: WARNING $overflow tracks of overflow left to the detailed router"
+# Stop at any overflow. The detailed router refuses guides that global route marks
+# congested (DRT-0352), which it did on n3 and h_pin for 27 and 23 tracks, most of
+# them at the SRAMs' edges. A probe reports and goes on.
+puts [format "groute: %.0f tracks of overflow, %.0f away from the SRAMs' edges" $overflow $::overflow_away]
+if {!$probe && $overflow > 0} {
+    error "groute: global route overflows by $overflow tracks, see $reports/congestion.rpt"
 }
 
 # Time both corners on the global route's wires
@@ -261,8 +266,8 @@ if {![info exists ::env(GROUTE_REPAIR)] || !$::env(GROUTE_REPAIR)} {
     check_placement -verbose
     set overflow [congestion $reports/congestion_final.png]
     puts [format "groute: %.0f tracks of overflow after antenna repair, %.0f away from the SRAMs' edges" $overflow $::overflow_away]
-    if {$::overflow_away > $overflow_limit} {
-        error "groute: $::overflow_away tracks of overflow away from the SRAMs after antenna repair"
+    if {$overflow > 0} {
+        error "groute: $overflow tracks of overflow after antenna repair, see $reports/congestion_final.png"
     }
     write_stage 5_1_grt
     # On n2 (commit 67b4a57) the estimate after the repair stopped the stage with
@@ -322,8 +327,8 @@ check_placement -verbose
 
 set overflow [congestion $reports/congestion_final.png]
 puts [format "groute: %.0f tracks of overflow after repair, %.0f away from the SRAMs' edges" $overflow $::overflow_away]
-if {$::overflow_away > $overflow_limit} {
-    error "groute: $::overflow_away tracks of overflow away from the SRAMs after repair, see $reports/congestion_antennas.rpt"
+if {$overflow > 0} {
+    error "groute: $overflow tracks of overflow after repair, see $reports/congestion_antennas.rpt"
 }
 estimate_parasitics -global_routing
 report_slack "after repair"
