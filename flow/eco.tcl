@@ -298,10 +298,12 @@ dict for {name net} $touched {
     }
 }
 puts "eco: wires of $destroyed nets removed"
-# Accept the overflow that the first global route left at the SRAM edges, as
-# groute.tcl does. Without that the incremental route stops on it (GRT-0232).
+# Route the touched nets with as many rip-up rounds as the global route stage, since
+# the detailed router refuses guides that overflow (DRT-0352) and 30 rounds left
+# 23 tracks on the clean build's placement. Overflow is allowed here only so that
+# the incremental route does not stop on it (GRT-0232) before it is reported.
 set start [clock seconds]
-global_route -end_incremental -congestion_iterations 10 -allow_congestion
+global_route -end_incremental -congestion_iterations 100 -allow_congestion
 puts "eco: incremental global route took [expr {[clock seconds] - $start}] s"
 
 # Take the markers that the detailed route left as the starting point. A route that
