@@ -202,8 +202,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells new or resized, [expr {[llength [$block getInsts]] - $cells_before}] added"
 
-# Legalize only those. Every other movable cell is locked for the placer and
-# released after it.
+# Legalize only those, and the cells that the padding is for. Every other movable
+# cell is locked for the placer and released after it. On n4 a new cell was put
+# against the west side of a locked and2_0, and the placement check failed
+# (DPL-0011); a tie cell or and2_0 left free is moved only where its padding
+# needs it, and its nets are then routed again with the rest.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {$and2_padding} {
     set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
@@ -212,6 +215,15 @@ set locked {}
 set movable [dict create]
 foreach name $changed {
     dict set movable $name [[$block findInst $name] getLocation]
+}
+set padded [list sky130_fd_sc_hd__conb_1]
+if {$and2_padding} {
+    lappend padded sky130_fd_sc_hd__and2_0
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $padded && ![dict exists $movable [$inst getName]]} {
+        dict set movable [$inst getName] [$inst getLocation]
+    }
 }
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
