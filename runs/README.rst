@@ -426,6 +426,26 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 
      - ``n1-clean-build.rst``
+   * - n4
+     - 29d128d, 10d6ea7, 168e59b
+     - every stage from an empty build folder; global route with 30 rounds (26 tracks, 23 after the diodes), then it100's global route, the detailed route and the ECO
+     - -3.017 on the 30-round global route's wires; -0.859 routed and extracted before the ECO
+     - -3.3 before the ECO
+     - -0.207 at ss and -0.179 at ff before the ECO
+     - 0 (it100's route)
+     - 1 router marker, 269 antenna nets after the detailed route
+     - 
+     - ``n4-route.rst``
+   * - it100
+     - 10d6ea7 (same setting)
+     - n4's global route from its clock tree database with 100 rip-up rounds, and the antenna repair
+     - -0.360 before the diodes, -1.017 after (global-route wires)
+     - -3.1 after the diodes
+     - -0.029 at ss, -0.118 at ff after the diodes
+     - 0 before and after 5,085 diodes
+     - not routed here
+     - 
+     - ``n4-route.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
@@ -613,3 +633,5 @@ c14 ran ``.ci/run`` the same way with ``JOBS=4`` on a632001, while run n1's glob
 c15 ran ``.ci/run`` the same way with ``JOBS=4`` on 8c1ad61, while run n3's global route used 8 threads. Its eleven steps passed in 925 s. The later commits e7e0f4d and 4d60c45 change only the global-route stage and records, which CI does not run.
 
 c16 ran ``.ci/run`` the same way with ``JOBS=8`` on 86c8881, on an otherwise idle machine. Its eleven steps passed in 619 s.
+
+c17 ran ``.ci/run`` the same way with ``JOBS=4`` on 10d6ea7, while run n4's detailed route used 8 threads. Its eleven steps passed in 766 s (``real 12m46s``). The later commits 7a0b945 and 168e59b change only the ECO stage, which CI does not run.
