@@ -214,6 +214,7 @@ if {[info exists ::env(GROUTE_ARGS)]} {
     set route_args $::env(GROUTE_ARGS)
 }
 puts "groute: global_route $route_args"
+set start [clock seconds]
 global_route {*}$route_args -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 puts "groute: global route took [expr {[clock seconds] - $start}] s"
 set overflow [congestion $reports/congestion.png]
