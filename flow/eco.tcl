@@ -76,10 +76,13 @@ proc signal_nets {} {
 }
 
 # Route in a session of its own, started below. A router stopped by an error keeps
-# its state in the session, so each attempt starts from the written database.
+# its state in the session, so each attempt starts from the written database. The
+# session ends with exit: a return here is outside any procedure in the session's
+# main script, which ended n4's route session with an error after it had written
+# its database, and make then deleted that database.
 if {[info exists ::env(ECO_ROUTE_SESSION)]} {
     source flow/eco_route.tcl
-    return
+    exit
 }
 
 read_stage 5_2_route
