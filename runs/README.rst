@@ -428,12 +428,12 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - ``n1-clean-build.rst``
    * - n4
      - 29d128d, 10d6ea7, 168e59b
-     - every stage from an empty build folder; global route with 30 rounds (26 tracks, 23 after the diodes), then it100's global route, the detailed route and the ECO
-     - -3.017 on the 30-round global route's wires; -0.859 routed and extracted before the ECO
-     - -3.3 before the ECO
-     - -0.207 at ss and -0.179 at ff before the ECO
+     - every stage from an empty build folder; global route with 30 rounds (26 tracks, 23 after the diodes), then it100's global route, the detailed route and the ECO, whose route session ended on a stray return after writing its database, which make then deleted
+     - -3.017 on the 30-round global route's wires; -0.859 routed and extracted before the ECO, -1.576 after it
+     - -3.3 before the ECO, -4.4 after it
+     - -0.207 at ss and -0.179 at ff before the ECO; met at both after it (0.326 and 0.027)
      - 0 (it100's route)
-     - 1 router marker, 269 antenna nets after the detailed route
+     - 1 router marker and 269 antenna nets after the detailed route; 116 markers and 64 antenna nets after the ECO
      - 
      - ``n4-route.rst``
    * - it100
@@ -444,6 +444,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - -0.029 at ss, -0.118 at ff after the diodes
      - 0 before and after 5,085 diodes
      - not routed here
+     - 
+     - ``n4-route.rst``
+   * - n5
+     - 168e59b, df2dd95
+     - ``make signoff JOBS=6`` from a clean checkout; stopped once after global route on a dropped line, then ran on to the ECO stage, where it was stopped
+     - 
+     - 
+     - 
+     - 0 before and after the diodes
+     - 1 router marker and 269 antenna nets after the detailed route, as n4
      - 
      - ``n4-route.rst``
    * - f4

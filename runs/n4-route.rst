@@ -83,3 +83,41 @@ The first ECO (commit 7a0b945) stopped in its placement check:
    [ERROR DPL-0033] detailed placement checks failed.
 
 ``_3425_`` is an and2_0, which the stage had locked, and a new cell was legalized against its west side, where npc.2 needs a free site. The stage now leaves tie cells and and2_0 cells free in that legalization (168e59b), and routes their nets again if they move. The second ECO passed the check (898 cells moved, 4,118 nets to route again) and went on to its route.
+
+The second ECO (commit 168e59b) ran for 10,765 s on 8 threads:
+
+.. code-block:: text
+
+   eco: antenna repair added 2348 diodes and removed the wires of 433 nets in 24 s
+   eco: 2312 cells new or resized, 3083 added
+   eco: 898 cells moved, 4118 nets to route again
+   eco: wires of 3335 nets removed
+   eco: incremental global route took 119 s
+   eco: detailed route to round 16 at 8 threads took 6641 s
+   eco: 77 router markers after the ECO, 1 before
+   eco: 202 antenna violations after the route, 269 before
+   eco: detailed route after antenna repair 1 took 3693 s
+   eco: 116 router markers and 64 antenna violations after antenna repair 1
+   eco: 0 unrouted nets
+   eco: after repair: setup WNS -1.576 ns, TNS -4.415 ns at ss
+   eco: after repair: hold WNS 0.326 ns, TNS 0.000 ns at ss; WNS 0.027 ns, TNS 0.000 ns at ff
+   eco: after repair: 1667 slew and 1 capacitance violations
+   Error: eco.tcl, 83 invoked "return" outside of a proc.
+   make: *** Deleting file 'build/flow/5_3_eco.odb'
+
+The repairs on the extracted route (1,574 cells resized, 465 buffers, 3 cells sized for setup, 270 hold buffers) took under a minute, and the route of their nets took the rest. Its first round left 52,387 markers, so the router was laying the 4,118 nets almost anew between held wires; its rounds took up to 13 minutes each on 8 threads. Hold was met at both corners. Setup was worse than before the ECO: the worst endpoint is ``u_reader/streaming`` at -1.58 ns, then ``u_reader/walking`` at -0.64 ns and ``u_reader/bank_q[2]`` at -0.56 ns, where the repair's own estimate had ended at +0.120 ns. The paths themselves were not read before the database was lost. The antenna round took 138 of the 202 antenna nets away and added 39 router markers.
+
+The route session had written ``5_3_eco.odb`` before this report, but it ended on the ``return`` that hands control back from its branch of the script. That ``return`` stands outside any procedure in the session's main script, and the session had never reached it before: every earlier ECO route ended on the refusal that a632001 removed. The parent stage took the error for a failed route, and make deleted the database. The session now ends with ``exit`` (commit cc9cca9), and a three-line script with the old form was seen to fail (``rc=1``, the same message) and with the new form to pass. The route session was started again by hand from the stage's ``5_3_eco_placed.odb`` (run n4b), with the same 8 threads; this record was written while it ran.
+
+Run n5: ``make signoff`` from a clean checkout
+---------------------------------------------
+
+Run n5 started ``make signoff JOBS=6`` in a clean clone of commit 168e59b with an empty build folder. Its global route found no overflow (demand 721,783, as in it100), and then stopped on a line that 10d6ea7 had dropped (``can't read "start"``). Commit df2dd95 restores it, and the run started again at df2dd95 from the stages it had built. The global route again had no overflow before or after the diodes, and the detailed route on 6 threads ended as n4's had on 8:
+
+.. code-block:: text
+
+   groute: 0 tracks of overflow after antenna repair, 0 away from the SRAMs' edges
+   droute: 0 unrouted nets
+   droute: WARNING 1 routing violations and 269 antenna violations left to sign-off
+
+The run was stopped in its ECO stage once n4's route session had shown the ``return`` fault, since its own route session would have ended the same way three hours later. ``make signoff`` from a clean checkout therefore reaches a routed database now, and has not yet reached a sign-off run.
