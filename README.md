@@ -8,23 +8,23 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round on m4rf's database (run m4b2) met hold at every corner and brought setup to -0.376 ns, the slew misses to 1,314 and the antenna nets to 83, but its route left the same trunk net open again, so its sign-off ends `SIGNOFF FAIL` on parasitics; the break is not yet understood. A clean build of the committed flow (run n1, commit 65643d2) stopped in global route: the router dropped the trunk's double-width rule in the antenna repair and its next maze route ended with GRT-0183. The trunk now has no rule and global route takes every rule off (commit 67b4a57), the ECO routes its touched nets under the default rule, repairs the antennas that its route leaves, and keeps a result that is worse in a class sign-off measures, listing it, so that `make signoff` reaches the sign-off run (commits 6cda6a1, a632001). With them global route completes its antenna repair (run n2, 5,013 diodes), but none of these changes has yet been taken through the detailed route and sign-off; run n3 left 27 tracks of overflow on met4 beside the core_clk pin, where the clock tree stage puts all its drivers, and the detailed route refused the guides (DRT-0352), so `make signoff` from a clean checkout does not yet reach a routed database. With the drivers spread (run h_pin, now the default) the overflow beside the pin is gone, but 22 tracks at the SRAMs' edges remain and the detailed route still refuses the guides. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
+The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round on m4rf's database (run m4b2) met hold at every corner and brought setup to -0.376 ns, the slew misses to 1,314 and the antenna nets to 83, but its route left the same trunk net open again, so its sign-off ends `SIGNOFF FAIL` on parasitics; the break is not yet understood. A clean build of the committed flow now reaches a routed database. Runs n1 to h_pin stopped in global route or at the detailed router's refusal of congested guides (DRT-0352): 30 rip-up rounds left 23 to 27 tracks of overflow, from clock express nets that the rounds had pushed out of the row gap into detours along the SRAMs' edges. With 100 rounds global route leaves none before or after its 5,085 diodes, and now stops at any overflow (run it100, commit 10d6ea7). Run n4 (every stage from an empty build folder) then routed in detail to 1 router marker and 269 antenna nets, and `make signoff` from a clean checkout (run n5, commit df2dd95) reached the same route on 6 threads. n4's ECO met hold at every corner it times (0.027 ns at ff), but its route of 4,118 nets took 2 h 52 min and left setup at -1.576 ns at ss (u_reader/streaming), 116 router markers, 64 antenna nets and 1,667 slew pins. The route session then ended on a stray `return`, and make deleted its database (fixed in cc9cca9); the session was started again by hand (run n4b). So no database of the current flow has been through sign-off yet. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
 
-`make signoff` was last run from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. The flow has changed much since then and has not run through `make signoff` from a clean checkout. CI (`make ci`) passed from a clean clone at commit 4248604 in 730 s (run c13).
+`make signoff` last ran to its end from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. On the 4-lane flow it reached the ECO stage (run n5, df2dd95), where it was stopped. CI (`make ci`) passed from a clean clone at commit 10d6ea7 in 766 s (run c17).
 
 RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | -0.910 ns routed and extracted after one ECO round (63 endpoints, the slot's copy index to lane 0's copy pointers); -0.376 ns after a second round (2 endpoints), whose database has the open trunk net | m4rf, 55033da; m4b2, 55033da |
-| Hold at ss, tt and ff | >= 0 | met at ss, -0.087 ns at tt, -0.099 ns at ff (5 scan inputs in lane 2) after one ECO round; met at every corner after the second; recovery -0.379 ns on core_rst_n in shift mode | m4rf, 55033da; m4b2, 55033da |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | -0.910 ns routed and extracted after one ECO round (63 endpoints, the slot's copy index to lane 0's copy pointers); -0.376 ns after a second round (2 endpoints), whose database has the open trunk net; clean build -1.576 ns on the ECO stage's own extraction (u_reader/streaming), not signed off | m4rf, 55033da; m4b2, 55033da; n4, 168e59b |
+| Hold at ss, tt and ff | >= 0 | met at ss, -0.087 ns at tt, -0.099 ns at ff (5 scan inputs in lane 2) after one ECO round; met at every corner after the second; recovery -0.379 ns on core_rst_n in shift mode. The ECO stage's own extraction of the clean build read hold met at ss and ff (0.326 and 0.027 ns; tt not timed there), not signed off | m4rf, 55033da; m4b2, 55033da; n4, 168e59b |
 | Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.772 ns max, 3.084 ns mean, routed and extracted; 3.438 ns on the global route's wires with the far zones on the root | m4e, 1be2100; h_clk2, 8afd580 |
 | Clock-pin slew | <= 150 ps | 149.1 ps at ss after the clock tree | m2, f7fe21a |
 | Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | core_clk port-register skew 0.520 ns at ss (2 of 226 over); the port paths are timed in sign-off's slack check, which misses as above | m4rf, 55033da |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
-| Routing layers | met1 to met5, no marker | 0 markers after the first pass; 90 after the ECO's route and 25 after the reroute stage (sign-off: 23 rule markers, 15 shorts, all at x 1,917 to 1,952 um) | m4rf, 55033da |
-| Antennas | none | 236 nets, laid anew by the ECO's route after its repair of the route's 304 | m4rf, 55033da |
+| Routing layers | met1 to met5, no marker | 0 markers after the first pass; 90 after the ECO's route and 25 after the reroute stage (sign-off: 23 rule markers, 15 shorts, all at x 1,917 to 1,952 um). Clean build: no global-route overflow, 1 marker after the detailed route, 116 after the ECO's route and its antenna round | m4rf, 55033da; n4, 168e59b |
+| Antennas | none | 236 nets, laid anew by the ECO's route after its repair of the route's 304. Clean build: 269 after the detailed route, 64 after the ECO's antenna round (router's check) | m4rf, 55033da; n4, 168e59b |
 | DRC and LVS | clean | 9 DRC markers (m1.2 5, m2.2 2, ct.2 1 beside the router's markers, npc.2 1 at an a21boi_0 beside an and2_0 placed before the padding); LVS 3 shorts, one joining VPWR and VGND | m4rf, 55033da |
 | Slew and capacitance | within the library's and the specification's limits | 1,777 slew and 3 capacitance pins over at ss after one ECO round | m4rf, 55033da |
 | Static IR drop | <= 3% per rail | passes in sign-off (ir group) | m4rf, 55033da |
