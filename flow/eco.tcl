@@ -321,6 +321,24 @@ set start [clock seconds]
 global_route -end_incremental -congestion_iterations 100 -allow_congestion
 puts "eco: incremental global route took [expr {[clock seconds] - $start}] s"
 
+# Remove every other signal wire as well, so that the route session lays the whole
+# design afresh on the guides: the untouched nets keep theirs, the touched ones have
+# the incremental route's. On n4 the route of the 4,118 touched nets between held
+# wires started at 52,387 markers, took 6,641 s and left 77, and its antenna round
+# 3,693 s more, where the whole first route from its guides took 2,229 s to one
+# marker. ECO_REROUTE_ALL=0 keeps the untouched wires.
+if {![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL)} {
+    set cleared 0
+    foreach net [signal_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "eco: wires of $cleared more nets removed, so that the whole design is routed again"
+}
+
 # Take the markers that the detailed route left as the starting point. A route that
 # left none has no report.
 set markers_before 0
