@@ -645,3 +645,5 @@ c15 ran ``.ci/run`` the same way with ``JOBS=4`` on 8c1ad61, while run n3's glob
 c16 ran ``.ci/run`` the same way with ``JOBS=8`` on 86c8881, on an otherwise idle machine. Its eleven steps passed in 619 s.
 
 c17 ran ``.ci/run`` the same way with ``JOBS=4`` on 10d6ea7, while run n4's detailed route used 8 threads. Its eleven steps passed in 766 s (``real 12m46s``). The later commits 7a0b945 and 168e59b change only the ECO stage, which CI does not run.
+
+c18 ran ``.ci/run`` the same way with ``JOBS=4`` on cc9cca9, while run n4b's route session and then n4f's ECO used 8 threads. Its eleven steps passed in 872 s (``real 14m32s``). The next commit changes only the ECO stage, which CI does not run.
