@@ -107,7 +107,35 @@ The second ECO (commit 168e59b) ran for 10,765 s on 8 threads:
 
 The repairs on the extracted route (1,574 cells resized, 465 buffers, 3 cells sized for setup, 270 hold buffers) took under a minute, and the route of their nets took the rest. Its first round left 52,387 markers, so the router was laying the 4,118 nets almost anew between held wires; its rounds took up to 13 minutes each on 8 threads. Hold was met at both corners. Setup was worse than before the ECO: the worst endpoint is ``u_reader/streaming`` at -1.58 ns, then ``u_reader/walking`` at -0.64 ns and ``u_reader/bank_q[2]`` at -0.56 ns, where the repair's own estimate had ended at +0.120 ns. The paths themselves were not read before the database was lost. The antenna round took 138 of the 202 antenna nets away and added 39 router markers.
 
-The route session had written ``5_3_eco.odb`` before this report, but it ended on the ``return`` that hands control back from its branch of the script. That ``return`` stands outside any procedure in the session's main script, and the session had never reached it before: every earlier ECO route ended on the refusal that a632001 removed. The parent stage took the error for a failed route, and make deleted the database. The session now ends with ``exit`` (commit cc9cca9), and a three-line script with the old form was seen to fail (``rc=1``, the same message) and with the new form to pass. The route session was started again by hand from the stage's ``5_3_eco_placed.odb`` (run n4b), with the same 8 threads; this record was written while it ran.
+The route session had written ``5_3_eco.odb`` before this report, but it ended on the ``return`` that hands control back from its branch of the script. That ``return`` stands outside any procedure in the session's main script, and the session had never reached it before: every earlier ECO route ended on the refusal that a632001 removed. The parent stage took the error for a failed route, and make deleted the database. The session now ends with ``exit`` (commit cc9cca9), and a three-line script with the old form was seen to fail (``rc=1``, the same message) and with the new form to pass. The route session was started again by hand from the stage's ``5_3_eco_placed.odb`` (run n4b), with the same 8 threads, and stopped after a few minutes in favour of n4f below, since it would have needed the same three hours.
+
+Setup before the ECO
+--------------------
+
+The worst setup paths before the ECO were read on n4's routed database with the ECO's extraction at ss (a probe in a scratch folder, not committed). They are rasterizer input paths that cross the die twice. ``rast_rsp_ready`` enters on the east edge at x 3,132 um, runs through seven repair buffers (``wire5893`` to ``wire5887``, 2.5 ns) to ``input80`` and ``u_reader/_3102_`` at x 1,435 um, in the row gap beside the reader's bank registers. It then comes back east through ``u_reader/wire3987`` (a buf_16 driving 0.500 pF, 0.691 ns of wire to the next buffer at a slew of 1.431 ns) and ``wire3986`` to ``u_reader/streaming`` at x 3,072 um:
+
+.. code-block:: text
+
+   Startpoint: rast_rsp_ready (input port clocked by core_clk)
+   Endpoint: u_reader/streaming$_DFF_PN0_
+                            4.600    7.680 ^ input external delay
+                   1.431    0.691   12.534 ^ u_reader/wire3986/A (sky130_fd_sc_hd__buf_16)
+                                    13.734   data arrival time
+                                    13.473   data required time
+                                    -0.261   slack (VIOLATED)
+
+``u_reader/bank_q[2]`` (-0.86 ns, from ``rast_req_tile[3]``) sits at x 1,507 um, beside the same gate. The cure is in placement: the reader's port logic belongs beside the rasterizer pins, as the plan places it, and here it is pulled to the middle of the gap. Not tried.
+
+Run n4f: the ECO with the whole design routed again
+---------------------------------------------------
+
+The ECO's route between held wires cost three hours and left 116 markers, where the whole first route took 37 minutes to one. The stage now removes every signal wire once its repairs are legalized and their nets globally routed, so that the route session lays the whole design afresh on the guides (``ECO_REROUTE_ALL``, on by default, commit 101a6c2). Run n4f ran ``make eco THREADS=8 ECO_ANTENNA_ROUNDS=0`` from n4's routed database, so that the antennas it leaves go to sign-off without another route, then ``make gds`` and the sign-off run. Its repairs matched n4's, and it removed the wires of 56,076 more nets:
+
+.. code-block:: text
+
+   eco: 898 cells moved, 4118 nets to route again
+   eco: incremental global route took 131 s
+   eco: wires of 56076 more nets removed, so that the whole design is routed again
 
 Run n5: ``make signoff`` from a clean checkout
 ---------------------------------------------
