@@ -8,7 +8,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round on m4rf's database (run m4b2) met hold at every corner and brought setup to -0.376 ns, the slew misses to 1,314 and the antenna nets to 83, but its route left the same trunk net open again, so its sign-off ends `SIGNOFF FAIL` on parasitics; the break is not yet understood. A clean build of the committed flow now reaches a routed database. Runs n1 to h_pin stopped in global route or at the detailed router's refusal of congested guides (DRT-0352): 30 rip-up rounds left 23 to 27 tracks of overflow, from clock express nets that the rounds had pushed out of the row gap into detours along the SRAMs' edges. With 100 rounds global route leaves none before or after its 5,085 diodes, and now stops at any overflow (run it100, commit 10d6ea7). Run n4 (every stage from an empty build folder) then routed in detail to 1 router marker and 269 antenna nets, and `make signoff` from a clean checkout (run n5, commit df2dd95) reached the same route on 6 threads. n4's ECO met hold at every corner it times (0.027 ns at ff), but its route of 4,118 nets took 2 h 52 min and left setup at -1.576 ns at ss (u_reader/streaming), 116 router markers, 64 antenna nets and 1,667 slew pins. The route session then ended on a stray `return`, and make deleted its database (fixed in cc9cca9); the session was started again by hand (run n4b). So no database of the current flow has been through sign-off yet. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
+The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest routed database, run m4rf, ended `SIGNOFF OPEN`: function, equivalence, placement, parasitics, power, IR drop and the constraint checks pass, and routing, antennas, DRC, LVS, slack, electrical limits and clocks miss. It is m2's clock tree, routed resistance-aware with no marker in its first pass (run m4), through one round of the ECO stage, which now also repairs the route's antennas so that one route serves both, and a reroute of a trunk net that the ECO's route had left open. Setup is -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins are over the slew limit and 236 nets over the antenna ratio, because the ECO's route laid its nets anew and no repair followed it. The core clock reaches its latest register at 3.772 ns at ss against 3.5 ns. A tree that hangs the far zones on the root gives 3.438 ns on the global route's wires (run h_clk2) and is the flow's tree now, but it has not been routed in detail. A second ECO round on m4rf's database (run m4b2) met hold at every corner and brought setup to -0.376 ns, the slew misses to 1,314 and the antenna nets to 83, but its route left the same trunk net open again, so its sign-off ends `SIGNOFF FAIL` on parasitics; the break is not yet understood. A clean build of the committed flow now reaches a routed database. Runs n1 to h_pin stopped in global route or at the detailed router's refusal of congested guides (DRT-0352): 30 rip-up rounds left 23 to 27 tracks of overflow, from clock express nets that the rounds had pushed out of the row gap into detours along the SRAMs' edges. With 100 rounds global route leaves none before or after its 5,085 diodes, and now stops at any overflow (run it100, commit 10d6ea7). Run n4 (every stage from an empty build folder) then routed in detail to 1 router marker and 269 antenna nets, and `make signoff` from a clean checkout (run n5, commit df2dd95) reached the same route on 6 threads. n4's ECO met hold at every corner it times (0.027 ns at ff), but its route of 4,118 nets took 2 h 52 min and left setup at -1.576 ns at ss (u_reader/streaming), 116 router markers, 64 antenna nets and 1,667 slew pins. The route session then ended on a stray `return`, and make deleted its database (fixed in cc9cca9); the ECO now routes the whole design again from the guides after its repairs, since the route between held wires took three times as long as the first route of the whole design (commit 101a6c2, run n4f, not finished when this was written). The worst setup paths before the ECO run from the rasterizer pins on the east edge to the reader's gate in the row gap and back, a placement fault that is not yet cured. So no database of the current flow has been through sign-off yet. The B step keeps the A step's hierarchy now, and its best route attempt on m3n left no marker on 140 routed nets but was refused for a new antenna net (run h_b4), so no B database exists yet. Every miss stands in `signoff/pending` with its figure and run.
 
 `make signoff` last ran to its end from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. On the 4-lane flow it reached the ECO stage (run n5, df2dd95), where it was stopped. CI (`make ci`) passed from a clean clone at commit 10d6ea7 in 766 s (run c17).
 
