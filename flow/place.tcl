@@ -68,6 +68,54 @@ proc move_to {name insts x y} {
         [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
+# Move a group of cells into a box at a given density, east edge and middle given in
+# database units, keeping their order from global placement: each cell's place in
+# the group's bounding box maps to the same place in the new box. Moved to one spot,
+# the reader's 873 port cells filled their rows and overflowed global route by 11,226
+# tracks around it (run p17b).
+proc move_into_box {name insts east middle density} {
+    set area 0.0
+    set x0 inf
+    set y0 inf
+    set x1 -inf
+    set y1 -inf
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        lassign [$inst getLocation] x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set side [expr {int(sqrt($area / $density))}]
+    set west [expr {$east - $side}]
+    set south [expr {$middle - $side / 2}]
+    # Keep the box 15 um clear of every SRAM: shift it south below one that it meets
+    foreach macro [$::block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set box [$macro getBBox]
+        set clear [expr {15 * $::dbu}]
+        if {$west < [$box xMax] + $clear && $east > [$box xMin] - $clear
+            && $south < [$box yMax] + $clear && $south + $side > [$box yMin] - $clear} {
+            set south [expr {[$box yMin] - $clear - $side}]
+        }
+    }
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set fx [expr {$x1 > $x0 ? ($x - $x0) / double($x1 - $x0) : 0.5}]
+        set fy [expr {$y1 > $y0 ? ($y - $y0) / double($y1 - $y0) : 0.5}]
+        $inst setLocation [expr {$west + int($fx * $side)}] [expr {$south + int($fy * $side)}]
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "place: %d cells of %s (%.0f um2) moved into a box of %.0f um a side, %.1f %.1f to %.1f %.1f" \
+        [llength $insts] $name [expr {$area / double($::dbu) / $::dbu}] [expr {$side / double($::dbu)}] \
+        [expr {$west / double($::dbu)}] [expr {$south / double($::dbu)}] \
+        [expr {$east / double($::dbu)}] [expr {($south + $side) / double($::dbu)}]]
+}
+
 # Add to a group of cells the logic that feeds only them or a macro, up to a depth,
 # so that a register and the gates in front of it move together
 proc with_cone {insts depth} {
@@ -189,35 +237,142 @@ foreach bank [lsort -integer [dict keys $columns_of_bank]] {
     move_to read_channel_$bank $read_cells $x [expr {$pins_y / $pins}]
 }
 
-# Place the request handshake beside the rasterizer pins. The ready and streaming
-# flops, their own input logic and the gate that takes a request stay together, so
-# that a request reaches the ready flop without crossing the field twice.
-set request_cells {}
-foreach name {u_reader/rast_req_ready u_reader/streaming} {
-    set flop [$block findInst "$name\$_DFF_PN0_"]
-    if {$flop eq "NULL"} {
-        error "place: no flop $name"
+# READER_PORT_BOX=1 moves the reader's port logic into a box beside the rasterizer
+# pins; it is off by default until a global route of it has no overflow. Run p17c
+# read +0.313 ns at placement and +0.274 ns after the tree, against -0.055 and +0.027
+# with the default, but its global route ended at 63 tracks of overflow after 100
+# rounds, with a demand of 820,542 against 721,783.
+if {[info exists ::env(READER_PORT_BOX)] && $::env(READER_PORT_BOX) eq "1"} {
+    # Place the reader's port registers beside the rasterizer pins: every reader flop that
+    # a rasterizer input reaches through logic alone (the request handshake, the bank and
+    # seen flags, the request tile, the output queue that rast_rsp_ready selects), the
+    # logic between the pins and those flops, port buffers included, and the logic in
+    # front of the flops that serves only the group. On n4's routed database the queue
+    # stayed in the row gap with rast_rsp_ready's gates, and that input crossed the die to
+    # them and back to the streaming flop (-0.261 ns). Moving the flops alone left the
+    # gates in the gap and read -4.249 ns on rast_rsp_ready at placement (run p17a).
+    proc port_logic {ports prefix depth} {
+        set flops [dict create]
+        set visited [dict create]
+        set frontier {}
+        foreach port $ports {
+            foreach load [[[$::block findBTerm $port] getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend frontier [$load getInst]
+                }
+            }
+        }
+        for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+            set next {}
+            foreach inst $frontier {
+                set name [$inst getName]
+                if {[dict exists $visited $name] || [dict exists $flops $name]} {
+                    continue
+                }
+                set master [$inst getMaster]
+                if {[$master isSequential]} {
+                    if {[string match $prefix $name]} {
+                        dict set flops $name $inst
+                    }
+                    continue
+                }
+                if {[$master getType] ne "CORE" || [$inst isFixed]} {
+                    continue
+                }
+                dict set visited $name $inst
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        foreach sink [[$out getNet] getITerms] {
+                            if {[$sink isInputSignal]} {
+                                lappend next [$sink getInst]
+                            }
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+        # Keep the visited gates that lead to one of the flops
+        set between [dict create]
+        set frontier [dict values $flops]
+        while {[llength $frontier]} {
+            set next {}
+            foreach inst $frontier {
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach source [[$iterm getNet] getITerms] {
+                        set driver [$source getInst]
+                        set name [$driver getName]
+                        if {[$source isOutputSignal] && [dict exists $visited $name] && ![dict exists $between $name]} {
+                            dict set between $name $driver
+                            lappend next $driver
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+        return [list [dict values $flops] [dict values $between]]
     }
-    lappend request_cells $flop
-}
-foreach port {rast_req_valid rast_release} {
-    foreach load [[[$block findBTerm $port] getNet] getITerms] {
-        set buffer [$load getInst]
-        foreach out [$buffer getITerms] {
-            if {[$out isOutputSignal]} {
-                foreach sink [[$out getNet] getITerms] {
-                    if {[$sink isInputSignal] && [string match u_reader/* [[$sink getInst] getName]]} {
-                        lappend request_cells [$sink getInst]
+    set rast_inputs {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^rast_(req_valid|req_tile|rsp_ready|release)} [$bterm getName]]} {
+            lappend rast_inputs [$bterm getName]
+        }
+    }
+    lassign [port_logic $rast_inputs u_reader/* 10] port_flops port_gates
+    foreach name {u_reader/rast_req_ready u_reader/streaming} {
+        if {[lsearch -exact [lmap flop $port_flops { $flop getName }] "$name\$_DFF_PN0_"] < 0} {
+            error "place: $name not among the reader's port registers"
+        }
+    }
+    set request_cells [lsort -unique [concat [with_cone $port_flops 3] $port_gates]]
+    puts "place: [llength $port_flops] reader port registers, [llength $port_gates] gates from the pins to them,\
+        [llength $request_cells] cells in all"
+    set rast_y 0
+    set rast_x 0
+    set rast_count 0
+    foreach bterm [$block getBTerms] {
+        if {[string match rast_* [$bterm getName]]} {
+            set box [$bterm getBBox]
+            incr rast_x [$box xMin]
+            incr rast_y [$box yMin]
+            incr rast_count
+        }
+    }
+    move_into_box request_port $request_cells [expr {$rast_x / $rast_count - 30 * $dbu}] [expr {$rast_y / $rast_count}] 0.35
+} else {
+    # Place the request handshake beside the rasterizer pins. The ready and streaming
+    # flops, their own input logic and the gate that takes a request stay together, so
+    # that a request reaches the ready flop without crossing the field twice.
+    set request_cells {}
+    foreach name {u_reader/rast_req_ready u_reader/streaming} {
+        set flop [$block findInst "$name\$_DFF_PN0_"]
+        if {$flop eq "NULL"} {
+            error "place: no flop $name"
+        }
+        lappend request_cells $flop
+    }
+    foreach port {rast_req_valid rast_release} {
+        foreach load [[[$block findBTerm $port] getNet] getITerms] {
+            set buffer [$load getInst]
+            foreach out [$buffer getITerms] {
+                if {[$out isOutputSignal]} {
+                    foreach sink [[$out getNet] getITerms] {
+                        if {[$sink isInputSignal] && [string match u_reader/* [[$sink getInst] getName]]} {
+                            lappend request_cells [$sink getInst]
+                        }
                     }
                 }
             }
         }
     }
+    set request_cells [with_cone [lsort -unique $request_cells] 4]
+    set request_pin [[$block findBTerm rast_req_valid] getBBox]
+    move_to request_port $request_cells [expr {[$request_pin xMin] - 60 * $dbu}] [$request_pin yMin]
 }
-set request_cells [with_cone [lsort -unique $request_cells] 4]
-set request_pin [[$block findBTerm rast_req_valid] getBBox]
-move_to request_port $request_cells [expr {[$request_pin xMin] - 60 * $dbu}] [$request_pin yMin]
-
 
 # Repair slew, capacitance and fanout, and buffer the long wires
 set start [clock seconds]

@@ -456,6 +456,36 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 1 router marker and 269 antenna nets after the detailed route, as n4
      - 
      - ``n4-route.rst``
+   * - p17a
+     - 8645d8d with the reader's 112 port flops moved beside the rasterizer pins
+     - scan stitching, then the clock tree, where it was stopped
+     - -4.249 (placement parasitics)
+     - -261.1
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - ``p17-reader-port.rst``
+   * - p17b
+     - as p17a, with the 750 gates between the pins and those flops, to one spot
+     - global route (100 rounds)
+     - -2.074 at placement, -0.103 after the clock tree's repair
+     - -4.8 at placement
+     - 0.050 at ff after the tree's repair
+     - 11,226 around the moved cells
+     - not routed
+     - 
+     - ``p17-reader-port.rst``
+   * - p17c
+     - as p17b, into a box at 35% density below the pointer SRAM (``READER_PORT_BOX=1``)
+     - global route (100 rounds)
+     - +0.313 at placement, +0.274 after the clock tree's repair
+     - 0.0
+     - 0.050 at ff after the tree's repair
+     - 63, at the SRAMs' edges and in the gap; demand 820,542
+     - not routed
+     - 
+     - ``p17-reader-port.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
