@@ -40,8 +40,8 @@ Results
      - +0.256 ns, +0.274 ns
      - 63 tracks of overflow after 2,559 s, demand 820,542: one or two tracks a cell at the SRAMs' edges (y 745 um, x 1,180 um) and in the gap, none at the box; the router stopped raising overflow (GRT-0230)
 
-The box cured the timing that it was made for: the rasterizer input paths no longer appear among the worst, and setup after the tree is 0.25 ns better than the reference. Its global route did not converge. The overflow is not at the box (the congestion map shows the east band below the pointer SRAM light), but scattered over the SRAM edges where the reference's route also had its last tracks (n4's 30-round route, ``n4-route.rst``), and the router's demand rose by 98,759 units (14%). What raised the demand was not found in this session: the moved cells sit beside the ``served`` flops (centroid x 2,873 um, y 717 um on both placements), and the output queue, whose 29 data inputs come from the capture multiplexer in the gap, moved from x 1,316 um to x 2,964 um.
+The box cured the timing that it was made for: the rasterizer input paths no longer appear among the worst, and setup after the tree is 0.25 ns better than the reference. Its global route did not converge. The overflow is not at the box (the congestion map shows the east band below the pointer SRAM light), but scattered over the SRAM edges where the reference's route also had its last tracks (n4's 30-round route, ``n4-route.rst``), and the router's demand rose by 98,759 units (14%). Half-perimeter wire length after detailed placement rose from 3,817 mm to 4,022 mm (a scratch script over both databases' nets, not committed). Nets of the same name account for 34 mm of it: each of the 160 ``served`` nets grew by about 400 um (64 mm together), since the ``served`` flops (centroid x 2,873 um, y 717 um on both placements) now feed the moved multiplexer in the east and still feed the drain scan's multiplexer in the gap. The rest is in repair buffers, whose nets differ by name: the placement stage's repair buffered 2,676 nets against 2,267, with 1,042 mm of wire against 872 mm. The output queue, whose 29 data inputs come from the capture multiplexer in the gap, moved from x 1,316 um to x 2,964 um.
 
-The change stands in ``flow/place.tcl`` behind ``READER_PORT_BOX=1``, off by default, since with it ``make signoff`` would stop at the global route's overflow check. Open: find the source of the added demand (the clock tree's zones for the moved flops, or the queue's data wires) and route p17c's placement.
+The change stands in ``flow/place.tcl`` behind ``READER_PORT_BOX=1``, off by default, since with it ``make signoff`` would stop at the global route's overflow check. Open: move the drain scan's ``served`` multiplexer with the other, find which moved nets the placement repair buffered, and route the placement once its global route has no overflow.
 
 Pictures of the global route's use of all layers (white to red as use rises to capacity, magenta where a layer overflows): ``p17b-congestion.png`` and ``p17c-congestion.png``.
