@@ -241,8 +241,9 @@ foreach bank [lsort -integer [dict keys $columns_of_bank]] {
 # pins; it is off by default until a global route of it has no overflow. Run p17c
 # read +0.313 ns at placement and +0.274 ns after the tree, against -0.055 and +0.027
 # with the default, but its global route ended at 63 tracks of overflow after 100
-# rounds, with a demand of 820,542 against 721,783.
-if {[info exists ::env(READER_PORT_BOX)] && $::env(READER_PORT_BOX) eq "1"} {
+# rounds, with a demand of 820,542 against 721,783. READER_PORT_BOX=2 (p17d) moves
+# the drain scan's multiplexer too, and overflowed by 703 tracks at the box.
+if {[info exists ::env(READER_PORT_BOX)] && $::env(READER_PORT_BOX) in {1 2}} {
     # Place the reader's port registers beside the rasterizer pins: every reader flop that
     # a rasterizer input reaches through logic alone (the request handshake, the bank and
     # seen flags, the request tile, the output queue that rast_rsp_ready selects), the
@@ -251,12 +252,20 @@ if {[info exists ::env(READER_PORT_BOX)] && $::env(READER_PORT_BOX) eq "1"} {
     # stayed in the row gap with rast_rsp_ready's gates, and that input crossed the die to
     # them and back to the streaming flop (-0.261 ns). Moving the flops alone left the
     # gates in the gap and read -4.249 ns on rast_rsp_ready at placement (run p17a).
-    proc port_logic {ports prefix depth} {
+    proc port_logic {ports sources prefix depth} {
         set flops [dict create]
         set visited [dict create]
         set frontier {}
-        foreach port $ports {
-            foreach load [[[$::block findBTerm $port] getNet] getITerms] {
+        set nets [lmap port $ports { [$::block findBTerm $port] getNet }]
+        foreach source $sources {
+            foreach out [$source getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+        foreach net $nets {
+            foreach load [$net getITerms] {
                 if {[$load isInputSignal]} {
                     lappend frontier [$load getInst]
                 }
@@ -322,7 +331,19 @@ if {[info exists ::env(READER_PORT_BOX)] && $::env(READER_PORT_BOX) eq "1"} {
             lappend rast_inputs [$bterm getName]
         }
     }
-    lassign [port_logic $rast_inputs u_reader/* 10] port_flops port_gates
+    # READER_PORT_BOX=2 also walks from the slot's served flops, so that the drain
+    # scan's multiplexer over them moves too: in p17c each served net ran to both
+    # multiplexers, 400 um longer than before
+    set sources {}
+    if {$::env(READER_PORT_BOX) eq "2"} {
+        foreach inst [$block getInsts] {
+            if {[string match {u_slot/served\\\[*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+                lappend sources $inst
+            }
+        }
+        puts "place: walks start from [llength $sources] served flops too"
+    }
+    lassign [port_logic $rast_inputs $sources u_reader/* 10] port_flops port_gates
     foreach name {u_reader/rast_req_ready u_reader/streaming} {
         if {[lsearch -exact [lmap flop $port_flops { $flop getName }] "$name\$_DFF_PN0_"] < 0} {
             error "place: $name not among the reader's port registers"

@@ -486,6 +486,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 
      - ``p17-reader-port.rst``
+   * - p17d
+     - as p17c, with the drain scan's multiplexer over the served flops (``READER_PORT_BOX=2``)
+     - global route (100 rounds)
+     - +0.494 at placement, +0.111 after the clock tree's repair
+     - 0.0
+     - 0.049 at ff after the tree's repair
+     - 703, most of it at the box; demand 830,921
+     - not routed
+     - 
+     - ``p17-reader-port.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
