@@ -456,6 +456,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 1 router marker and 269 antenna nets after the detailed route, as n4
      - 
      - ``n4-route.rst``
+   * - n6
+     - 8645d8d
+     - every stage from an empty build folder on a new machine, through the ECO (whole design routed again), GDS and ``signoff run``; clock, hub, scan and floorplan scripts on the final database
+     - -0.360 on the global route's wires, -1.073 routed and extracted before the ECO, -1.861 in sign-off
+     - -9.6 in sign-off
+     - met at every corner in sign-off (0.025 at worst)
+     - 0 before and after the diodes
+     - 0 router markers after the detailed route, 94 after the ECO; sign-off DRC m1.2 15, m2.2 5, 9 LVS shorts, 225 antenna nets
+     - 774,840 (sign-off)
+     - ``n6-signoff.rst``
    * - p17a
      - 8645d8d with the reader's 112 port flops moved beside the rasterizer pins
      - scan stitching, then the clock tree, where it was stopped
