@@ -697,3 +697,5 @@ c16 ran ``.ci/run`` the same way with ``JOBS=8`` on 86c8881, on an otherwise idl
 c17 ran ``.ci/run`` the same way with ``JOBS=4`` on 10d6ea7, while run n4's detailed route used 8 threads. Its eleven steps passed in 766 s (``real 12m46s``). The later commits 7a0b945 and 168e59b change only the ECO stage, which CI does not run.
 
 c18 ran ``.ci/run`` the same way with ``JOBS=4`` on cc9cca9, while run n4b's route session and then n4f's ECO used 8 threads. Its eleven steps passed in 872 s (``real 14m32s``). The next commit changes only the ECO stage, which CI does not run.
+
+c19 ran ``.ci/run`` the same way with ``JOBS=4`` on 9195944, on a new machine, while the B step's route on n6's database used 4 threads. Its eleven steps passed in ``real 14m11s``. The commits after it change only records and the README.
