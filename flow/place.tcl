@@ -73,7 +73,7 @@ proc move_to {name insts x y} {
 # the group's bounding box maps to the same place in the new box. Moved to one spot,
 # the reader's 873 port cells filled their rows and overflowed global route by 11,226
 # tracks around it (run p17b).
-proc move_into_box {name insts east middle density} {
+proc move_into_box {name insts east middle density {anchor east}} {
     set area 0.0
     set x0 inf
     set y0 inf
@@ -89,7 +89,12 @@ proc move_into_box {name insts east middle density} {
         set y1 [expr {max($y1, $y)}]
     }
     set side [expr {int(sqrt($area / $density))}]
-    set west [expr {$east - $side}]
+    if {$anchor eq "west"} {
+        set west $east
+        set east [expr {$west + $side}]
+    } else {
+        set west [expr {$east - $side}]
+    }
     set south [expr {$middle - $side / 2}]
     # Keep the box 15 um clear of every SRAM: shift it south below one that it meets
     foreach macro [$::block getInsts] {
@@ -393,6 +398,26 @@ if {[info exists ::env(READER_PORT_BOX)] && $::env(READER_PORT_BOX) in {1 2}} {
     set request_cells [with_cone [lsort -unique $request_cells] 4]
     set request_pin [[$block findBTerm rast_req_valid] getBBox]
     move_to request_port $request_cells [expr {[$request_pin xMin] - 60 * $dbu}] [$request_pin yMin]
+}
+
+# REGPORT_WEST=1 moves the register port's reg_clk logic into a box at the west edge,
+# beside the register pins, as the plan places it. Global placement put its 253 cells
+# with the register unit in the street between columns 2 and 3 (x 1,921 um, y
+# 1,274 um on n6), where every router marker, DRC marker and short of n6 lies. Off by
+# default: run p18 raised the global-route probe's demand by 13% and its overflow
+# from 10,490 to 14,838 tracks, since the port's wires to the register unit are many.
+if {[info exists ::env(REGPORT_WEST)] && $::env(REGPORT_WEST) eq "1"} {
+    set regport_cells [lmap inst [$block getInsts] { expr {[string match u_regport/* [$inst getName]] ? $inst : [continue]} }]
+    set pin_y 0
+    set pin_count 0
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^reg_(req|write|addr|wdata|rdata|ack)} [$bterm getName]]} {
+            incr pin_y [[$bterm getBBox] yMin]
+            incr pin_count
+        }
+    }
+    set core [$block getCoreArea]
+    move_into_box register_port $regport_cells [expr {[$core xMin] + 20 * $dbu}] [expr {$pin_y / $pin_count}] 0.35 west
 }
 
 # Repair slew, capacitance and fanout, and buffer the long wires

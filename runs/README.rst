@@ -506,6 +506,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 
      - ``p17-reader-port.rst``
+   * - p18
+     - as n6, with the register port's reg_clk logic moved to the west edge (``REGPORT_WEST=1``)
+     - clock tree, then the global-route probe
+     - +0.027 after the clock tree's repair
+     - 0.0
+     - 0.050 at ff after the tree's repair
+     - probe 14,838 against n6's 10,490 (demand 727,841 against 643,328)
+     - not routed
+     - 
+     - ``p18-register-port.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
