@@ -466,6 +466,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers after the detailed route, 94 after the ECO; sign-off DRC m1.2 15, m2.2 5, 9 LVS shorts, 225 antenna nets
      - 774,840 (sign-off)
      - ``n6-signoff.rst``
+   * - n6b
+     - 8645d8d
+     - ``make b-step`` on n6's final database: the spare-cell edit, then route attempts of the touched nets, stopped in the third
+     - 
+     - 
+     - 
+     - 
+     - 42 markers on the routed nets in attempt 1, 214 in attempt 2, 564 in the third's 13th round; every attempt refused
+     - 
+     - ``n6-signoff.rst``
    * - p17a
      - 8645d8d with the reader's 112 port flops moved beside the rasterizer pins
      - scan stitching, then the clock tree, where it was stopped

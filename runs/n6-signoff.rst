@@ -95,4 +95,20 @@ Project scripts on the final database
 
 The scan shift passed through all eight chains of the final netlist, each pattern out after exactly its length. The release-stall budgets of the B step miss by more than on m4e (3.273 ns and 5.265 ns there).
 
+B step on n6 (run n6b)
+----------------------
+
+``make b-step`` (``B_THREADS=4``) started from n6's final database with the B step's scripts of 8645d8d:
+
+.. code-block:: text
+
+   b_step: 433303 cells, 0 added, moved or resized, 0 removed
+   b_edit: change1 uses 7 spare cells: spare_97_flop_0 spare_97_nand_0 spare_97_nand_1 spare_63_inv_0 spare_105_inv_1 spare_97_mux_1 spare_80_nand_0
+   b_edit: change2 uses 6 spare cells: spare_98_inv_0 spare_66_inv_0 spare_65_inv_0 spare_98_nand_1 spare_98_nand_0 spare_98_mux_1
+   b_step: b_route: 42 router markers on the routed nets against 0 before, 194 held nets within 1.5 um of them; antenna violations on 1 routed nets: stack_fill_relay_2; the route is in 5_2_b_refused.odb
+   b_step: b_route: 214 router markers on the routed nets against 1 before, 784 held nets within 1.5 um of them; antenna violations on 5 routed nets: net1282 net6949 u_regs/_0215_ u_regs/_1362_ u_regs/_1398_; the route is in 5_2_b_refused.odb
+   b_step: wires of 784 more nets removed, 1010 nets to route
+
+The third attempt stood at 564 markers in its 13th round when the session stopped it, before its fourth. The spare register (``u_regs/spare[0]`` and ``spare[7]``) lies in the hot spot by the register unit, where n6's own route has its markers, so each attempt released more neighbours there and left more markers. No B database, B sign-off or base-layer comparison exists.
+
 Pictures: ``n6-final.png`` (the final database, coloured by unit) and ``n6-congestion.png`` (the global route after the diodes).
