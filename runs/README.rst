@@ -718,4 +718,6 @@ c17 ran ``.ci/run`` the same way with ``JOBS=4`` on 10d6ea7, while run n4's deta
 
 c18 ran ``.ci/run`` the same way with ``JOBS=4`` on cc9cca9, while run n4b's route session and then n4f's ECO used 8 threads. Its eleven steps passed in 872 s (``real 14m32s``). The next commit changes only the ECO stage, which CI does not run.
 
-c19 ran ``.ci/run`` the same way with ``JOBS=4`` on 9195944, on a new machine, while the B step's route on n6's database used 4 threads. Its eleven steps passed in ``real 14m11s``. The commits after it change only records and the README.
+c19 ran ``.ci/run`` the same way with ``JOBS=4`` on 9195944, on a new machine, while the B step's route on n6's database used 4 threads. Its eleven steps passed in ``real 14m11s``. Run c20 followed a change of the placement stage.
+
+c20 ran ``.ci/run`` the same way with ``JOBS=4`` on 8b021dd, whose placement stage has the ``REGPORT_WEST`` knob (off), while the B step's route used 4 threads. Its eleven steps passed in ``real 18m19s``. The commits after it change only records and the README.

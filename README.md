@@ -10,7 +10,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest database through sign-off is run n6: commit 8645d8d built from an empty build folder on a new machine, through global route (no overflow), detailed route (no marker, 296 antenna nets), one ECO round that routes the whole design again after its repairs, GDS and `signoff run`. It ended `SIGNOFF FAIL` only on two pending rows that no longer fail (the clock trunk net stayed whole, and the port-register skew is within 0.5 ns); both rows are removed, so the same database now reads `SIGNOFF OPEN`. Function, equivalence, the bench, coverage, mutants, crossings, placement, the grid, IR drop, power, gate-level simulation, corners and the constraint checks pass, and hold, recovery and the shift mode are met at every corner. Open: setup -1.861 ns at ss (12 endpoints, the slot's copy index into lane 2), 1,671 slew and 3 capacitance pins at ss, 225 antenna nets (the run left the ECO's antenna round out), 94 router markers with 20 DRC markers and 9 LVS shorts, all in one spot of the street between columns 2 and 3 where the register unit is packed (as on m3n and m4rf), and the core clock's insertion delay, 3.622 ns at ss against 3.5 ns. The ECO's route of the whole design took 91 minutes on 7 threads and stopped at its 16th round with 94 markers. Moving the reader's port logic beside the rasterizer pins met setup at placement (+0.313 ns, run p17c) but its global route did not converge (63 tracks), so it stays behind `READER_PORT_BOX`, off by default. The B step's edit ran on n6's database with spare cells only (run n6b), but its route was refused each time beside the same hot spot, so no B database exists. Every miss stands in `signoff/pending` with its figure and run.
 
-`make signoff` last ran to its end from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. On the 4-lane flow it reached the ECO stage (run n5, df2dd95), where it was stopped. CI (`make ci`) passed from a clean clone at commit 9195944 in 851 s (run c19).
+`make signoff` last ran to its end from a clean checkout as run r2 (commit 7d54fc7, 8 lanes), in 161 minutes, and ended `SIGNOFF OPEN`. On the 4-lane flow it reached the ECO stage (run n5, df2dd95), where it was stopped. CI (`make ci`) passed from a clean clone at commit 8b021dd in 1,099 s (run c20).
 
 RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
