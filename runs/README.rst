@@ -468,12 +468,12 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - ``n6-signoff.rst``
    * - n6b
      - 8645d8d
-     - ``make b-step`` on n6's final database: the spare-cell edit, then route attempts of the touched nets, stopped in the third
+     - ``make b-step`` on n6's final database: the spare-cell edit, then route attempts of the touched nets, stopped at the start of the fourth
      - 
      - 
      - 
      - 
-     - 42 markers on the routed nets in attempt 1, 214 in attempt 2, 564 in the third's 13th round; every attempt refused
+     - 42 markers on the routed nets in attempt 1, 214 in attempt 2, 513 in attempt 3; every attempt refused, the fourth stopped at its start
      - 
      - ``n6-signoff.rst``
    * - p17a

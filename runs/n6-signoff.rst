@@ -108,7 +108,9 @@ B step on n6 (run n6b)
    b_step: b_route: 42 router markers on the routed nets against 0 before, 194 held nets within 1.5 um of them; antenna violations on 1 routed nets: stack_fill_relay_2; the route is in 5_2_b_refused.odb
    b_step: b_route: 214 router markers on the routed nets against 1 before, 784 held nets within 1.5 um of them; antenna violations on 5 routed nets: net1282 net6949 u_regs/_0215_ u_regs/_1362_ u_regs/_1398_; the route is in 5_2_b_refused.odb
    b_step: wires of 784 more nets removed, 1010 nets to route
+   b_step: b_route: 513 router markers on the routed nets against 81 before, 1412 held nets within 1.5 um of them; antenna violations on 18 routed nets: ...
+   b_step: wires of 1412 more nets removed, 2422 nets to route
 
-The third attempt stood at 564 markers in its 13th round when the session stopped it, before its fourth. The spare register (``u_regs/spare[0]`` and ``spare[7]``) lies in the hot spot by the register unit, where n6's own route has its markers, so each attempt released more neighbours there and left more markers. No B database, B sign-off or base-layer comparison exists.
+The third attempt, with 1,010 nets, ended at 513 markers on the routed nets (81 before) and 18 antenna nets, and the session stopped the fourth (2,422 nets) at its start. The spare register (``u_regs/spare[0]`` and ``spare[7]``) lies in the hot spot by the register unit, where n6's own route has its markers, so each attempt released more neighbours there and left more markers. No B database, B sign-off or base-layer comparison exists.
 
 Pictures: ``n6-final.png`` (the final database, coloured by unit) and ``n6-congestion.png`` (the global route after the diodes).
