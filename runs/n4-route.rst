@@ -149,3 +149,5 @@ Run n5 started ``make signoff JOBS=6`` in a clean clone of commit 168e59b with a
    droute: WARNING 1 routing violations and 269 antenna violations left to sign-off
 
 The run was stopped in its ECO stage once n4's route session had shown the ``return`` fault, since its own route session would have ended the same way three hours later. ``make signoff`` from a clean checkout therefore reaches a routed database now, and has not yet reached a sign-off run.
+
+Run n4f was still in its route session when the machine that ran it was replaced, and its build folder was lost with it, so it has no result. Run n6 (``n6-signoff.rst``) made the same ECO from an empty build folder and took it through sign-off.
