@@ -40,7 +40,7 @@ ECO
 
 The route of the whole design after the repairs fell from 61,285 markers in its first round to 603 in its tenth and 94 in its sixteenth, where the first route of the same design had reached none by its eleventh: the 3,126 added cells (2,412 of them diodes) crowd the pins. Of the slew misses before the repair, most were on diode pins and on long nets that the diodes lengthened; the global-route stage leaves slew to the ECO. A repair of slew on the global route's wires was tried on n6's global-route database in a scratch script (not committed): ``repair_design`` stopped there with ``[ERROR GRT-0183] Net u_setup/_06784_: heap underflow during 3D maze routing``, with incremental routing started before it and after it, so that repair stays in the ECO.
 
-``make gds`` without the ECO's knob started the ECO stage again, since the knobs belong to the stage's stamp. It was stopped before it wrote anything, and ``make -t eco ECO_ANTENNA_ROUNDS=0`` marked the database, which was compared byte for byte with a copy taken before, as built with the knob it was built with. A later ``make`` on such a folder needs the same knobs on its command line.
+``make gds`` without the ECO's knob started the ECO stage again, since the knobs belong to the stage's stamp. It was stopped before it replaced ``5_3_eco.odb`` (it had already rewritten the stage's log, its reports before repair, ``5_3_eco_placed.odb`` and its SPEF files, so the ECO figures above are from the first run's own output, kept beside the build folder), and ``make -t eco ECO_ANTENNA_ROUNDS=0`` marked the database, which was compared byte for byte with a copy taken before, as built with the knob it was built with. A later ``make`` on such a folder needs the same knobs on its command line.
 
 Sign-off
 --------
