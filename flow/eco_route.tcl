@@ -9,8 +9,11 @@ source $reports/eco_before.tcl
 # Route on the session's threads, to the router's 16th round by default. On m3 the
 # repair moved 922 cells and left 5,002 nets to route, and the router's first round
 # left 73,652 markers, its second 22,449 and its sixth 3,541, so a bound of one or
-# two rounds would leave the route far dirtier than before the ECO.
-set iterations 16
+# two rounds would leave the route far dirtier than before the ECO. On n6 the whole
+# design's route fell from 70,434 markers to 173 by its 13th round and was still
+# falling at its 16th (96, then 94), each late round taking 3 to 7 minutes on one
+# busy region, so the bound is 24 rounds.
+set iterations 24
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
     set iterations $::env(ECO_ROUTE_ITERATIONS)
 }
@@ -24,8 +27,11 @@ puts "eco: $markers router markers after the ECO, $markers_before before"
 # by DRT-1231 ends the session, and the next attempt starts over. On m4 the route
 # left 236 antenna nets, all of them nets that it had laid anew, and no repair
 # followed, since a round ran only where the count had risen above the 304 before
-# the ECO; a round now runs wherever one is left, once by default.
-set rounds 1
+# the ECO; a round runs wherever one is left. Each round is another detailed route
+# of the whole die (3,693 s on n4 for 64 nets left), so none runs by default
+# (ECO_ANTENNA_ROUNDS=0, as n6 ran), and sign-off judges the antennas that the
+# route leaves.
+set rounds 0
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
     set rounds $::env(ECO_ANTENNA_ROUNDS)
 }

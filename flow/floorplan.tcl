@@ -72,9 +72,10 @@ set gap 250.0
 set south_channel 50.0
 
 # Keep both long edges of an SRAM about 8 um clear of the grid's met4 straps (1.6 um
-# every 27.14 um from 13.57 um past the core edge), which would otherwise run right
-# beside the pins on those edges. An SRAM is 15 pitches and 9.44 um wide, so its west
-# edge goes 8.85 um past a strap's centre.
+# wide, on the steps of 13.57 um from 13.57 um past the core edge that a per-rail
+# pitch of 27.14 um fills; the grid's pitch of 54.28 um uses every other step), which
+# would otherwise run right beside the pins on those edges. An SRAM is 15 pitches and
+# 9.44 um wide, so its west edge goes 8.85 um past a strap's centre.
 proc clear_of_straps {x} {
     set past [expr {fmod($x - $::core_x0 - 13.57, 27.14)}]
     set shift [expr {8.85 - $past}]

@@ -86,11 +86,13 @@ $(FLOW_DIR)/2_2_floorplan.odb: $(STAMPS)/floorplan
 
 pdn: $(FLOW_DIR)/2_3_pdn.odb
 
+knobs_pdn = PDN_MET4_PITCH=$(PDN_MET4_PITCH)
 $(STAMPS)/pdn: $(FLOW_DIR)/2_2_floorplan.odb flow/pdn.tcl $(SESSION)
 $(FLOW_DIR)/2_3_pdn.odb: $(STAMPS)/pdn
 	$(call stage,pdn)
 
-knobs_place = PLACE_DENSITY=$(PLACE_DENSITY) READER_PORT_BOX=$(READER_PORT_BOX) REGPORT_WEST=$(REGPORT_WEST)
+knobs_place = PLACE_DENSITY=$(PLACE_DENSITY) READER_PORT_BOX=$(READER_PORT_BOX) REGPORT_WEST=$(REGPORT_WEST) \
+  STREET_DENSITY=$(STREET_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY)
 $(STAMPS)/place: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl $(SESSION)
 $(FLOW_DIR)/3_1_place.odb: $(STAMPS)/place
 	$(call stage,place)

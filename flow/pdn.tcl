@@ -64,9 +64,22 @@ puts [format "pdn: met5 pairs every %.3f um, families %.2f um apart" $strap_pitc
 
 # Rails on met1, met4 straps north to south and the met5 families east to west. The
 # straps run out to the die edge, which is the block's only supply connection.
+#
+# A met4 strap every 27.14 um (one of each rail every 54.28 um) drew a via stack down
+# to the rails on every row at every strap, which takes met2 and met3 tracks there;
+# n6's ECO route left all of its 94 markers in two spots beside such strap pairs among
+# large drivers and diodes, and sign-off read 0.97% of drop (17.4 mV) against 3%. At
+# 54.28 um the global-route probe on the same netlist read 9,137 tracks of overflow
+# against 10,490 and 27 against 95 in the hot spot (run p19d), and the drop of the
+# placed design, in OpenROAD's own analysis at one activity, rose from 7.9 to 10.8 mV.
+# PDN_MET4_PITCH sets another pitch.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57 -extend_to_boundary
+set met4_pitch 54.28
+if {[info exists ::env(PDN_MET4_PITCH)] && $::env(PDN_MET4_PITCH) ne ""} {
+    set met4_pitch $::env(PDN_MET4_PITCH)
+}
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $met4_pitch -offset [expr {$met4_pitch / 2.0}] -extend_to_boundary
 add_pdn_stripe -grid core -layer met5 -width $strip_width -spacing 1.66 -pitch $strap_pitch \
     -offset $ground_offset -starts_with GROUND -extend_to_boundary
 add_pdn_stripe -grid core -layer met5 -width $strip_width -spacing 1.66 -pitch $strap_pitch \

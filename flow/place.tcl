@@ -53,8 +53,34 @@ set density 0.5
 if {[info exists ::env(PLACE_DENSITY)]} {
     set density $::env(PLACE_DENSITY)
 }
+
+# STREET_DENSITY=N puts a partial blockage of N% over the street between columns 2
+# and 3 in the top row, where n6's ECO route left all of its 94 markers among u_regs,
+# the traverse and lane 2. The placer scales the free part of a blockage by its
+# target density, so 70 there gives 35% against 50% elsewhere. Off by default: the
+# global-route probe read the hot spot clear at 70 and 50 (runs p19a and p19b), but
+# the cells went west into the read channel between columns 1 and 2, and overflow
+# rose from 10,490 tracks to 13,978 and 15,316.
+if {[info exists ::env(STREET_DENSITY)] && $::env(STREET_DENSITY) ne ""} {
+    set halo [expr {10 * $dbu}]
+    set x0 [expr {[lindex [dict get $columns 2] 1] + $halo}]
+    set x1 [expr {[lindex [dict get $columns 3] 0] - $halo}]
+    lassign [dict get $rows 0] y0 y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $::env(STREET_DENSITY)
+    puts [format "place: partial blockage of %s%% over %.1f %.1f to %.1f %.1f" $::env(STREET_DENSITY) \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+# PLACE_ROUTABILITY=1 places routability-driven: the placer inflates cells where
+# its congestion estimate overflows. Off by default: on n6's netlist it placed every
+# cell as the plain mode does (run p19c, the same 10,490 tracks in the probe).
+set place_args [list -density $density -skip_io]
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+    lappend place_args -routability_driven
+}
 set start [clock seconds]
-global_placement -density $density -skip_io
+global_placement {*}$place_args
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # Move a group of cells to a spot given in database units; detailed placement
