@@ -526,6 +526,56 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 
      - ``p18-register-port.rst``
+   * - p19a
+     - 065f9b6
+     - as n6 from its power grid, with a partial blockage of 70% over the top row's street between columns 2 and 3 (``STREET_DENSITY=70``); clock tree, then the global-route probe
+     - +0.004 after the clock tree's repair
+     - 0.0
+     - 0.048 at ff after the tree's repair
+     - probe 13,978 against n6's 10,490; hot spot 0 against 166
+     - not routed
+     - 
+     - ``p19-street-and-grid.rst``
+   * - p19b
+     - 065f9b6
+     - as p19a at 50% (``STREET_DENSITY=50``)
+     - -0.015 after the clock tree's repair
+     - -0.0
+     - 0.053 at ff after the tree's repair
+     - probe 15,316; hot spot 0
+     - not routed
+     - 
+     - ``p19-street-and-grid.rst``
+   * - p19c
+     - 065f9b6
+     - as n6, placed routability-driven (``PLACE_ROUTABILITY=1``)
+     - +0.027 after the clock tree's repair
+     - 0.0
+     - 0.050 at ff after the tree's repair
+     - probe 10,490, the same placement as n6's
+     - not routed
+     - 
+     - ``p19-street-and-grid.rst``
+   * - p19d
+     - 065f9b6
+     - as n6 from its floorplan, with met4 straps every 27.14 um (``PDN_MET4_PITCH=54.28``, now the default)
+     - +0.027 after the clock tree's repair
+     - 0.0
+     - 0.050 at ff after the tree's repair
+     - probe 9,137; hot spot 51
+     - not routed
+     - 
+     - ``p19-street-and-grid.rst``
+   * - p19e
+     - 065f9b6
+     - as p19d with met4 straps every 40.71 um (``PDN_MET4_PITCH=81.42``)
+     - +0.027 after the clock tree's repair
+     - 0.0
+     - 0.050 at ff after the tree's repair
+     - probe 8,929; hot spot 35
+     - not routed
+     - 
+     - ``p19-street-and-grid.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
