@@ -527,7 +527,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - ``p18-register-port.rst``
    * - p19a
-     - 065f9b6
+     - 065f9b6 with ``PDN_MET4_PITCH=27.14``, n6's grid
      - as n6 from its power grid, with a partial blockage of 70% over the top row's street between columns 2 and 3 (``STREET_DENSITY=70``); clock tree, then the global-route probe
      - +0.004 after the clock tree's repair
      - 0.0
@@ -537,7 +537,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - ``p19-street-and-grid.rst``
    * - p19b
-     - 065f9b6
+     - 065f9b6 with ``PDN_MET4_PITCH=27.14``, n6's grid
      - as p19a at 50% (``STREET_DENSITY=50``)
      - -0.015 after the clock tree's repair
      - -0.0
@@ -547,7 +547,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - ``p19-street-and-grid.rst``
    * - p19c
-     - 065f9b6
+     - 065f9b6 with ``PDN_MET4_PITCH=27.14``, n6's grid
      - as n6, placed routability-driven (``PLACE_ROUTABILITY=1``)
      - +0.027 after the clock tree's repair
      - 0.0

@@ -5,7 +5,7 @@ Run n6's ECO route left its 94 markers in two spots, not across the whole street
 
 The grid had a met4 strap every 13.57 um (a pitch of 27.14 um a rail), each with a via stack down to the met1 rails on every row. Sign-off read 0.97% of static drop on n6 (17.4 mV) against the limit of 3%.
 
-Each run below rebuilt the stages from the power grid (or the placement) to the clock tree from n6's synthesis and floorplan databases (commit 8645d8d's netlist, this commit's scripts, 4 threads), and was judged with the global-route probe (``make groute-probe``: capacity kept back on every layer, three rip-up rounds). The hot spot is the box x 1,850 to 2,030 um, y 980 to 1,380 um; its overflow is the sum of the probe report's entries whose centre lies in the box (scratch script, not committed). That script reads 166 for n6's probe, where ``p18-register-port.rst`` quotes 158 for the same report from an earlier scratch script.
+Each run below rebuilt the stages from the power grid (or the placement) to the clock tree from n6's synthesis and floorplan databases (commit 8645d8d's netlist and the scripts of commit 065f9b6, 4 threads; p19a to p19c with n6's grid, which ``PDN_MET4_PITCH=27.14`` gives there), and was judged with the global-route probe (``make groute-probe``: capacity kept back on every layer, three rip-up rounds). The hot spot is the box x 1,850 to 2,030 um, y 980 to 1,380 um; its overflow is the sum of the probe report's entries whose centre lies in the box (scratch script, not committed). That script reads 166 for n6's probe, where ``p18-register-port.rst`` quotes 158 for the same report from an earlier scratch script.
 
 .. list-table::
    :header-rows: 1
