@@ -101,9 +101,20 @@ puts "eco: [rename_nets_apart] nets renamed apart from instances"
 set antennas_before [check_antennas -report_file $reports/eco_antennas_before.rpt]
 puts "eco: $antennas_before antenna violations before the ECO"
 
-# Repair those antennas with diodes now, so that the ECO's one route places their
-# wires with its own edits, where a round in the detailed-route stage would cost a
-# route of its own. The repair removes the wires of each net that gets a diode and
+# Estimate every net from the placement first and then annotate the extracted ones.
+# Repair then estimates each net that it makes or changes, where it would see no
+# wire at all (EST-0027) and sized a buffer for a net it later found 0.41 pF long.
+estimate_parasitics -placement
+
+# Report the routed design as the functional mode times it, before any edit
+extract_corners
+set before [report_figures "before repair"]
+report_checks -path_delay max -scenes ss -format end -group_path_count 10
+report_checks -path_delay min -scenes {ss ff} -format end -group_path_count 20
+
+# Repair those antennas with diodes once the routed design is timed, so that the
+# ECO's one route places their wires with its own edits, where a round in the
+# detailed-route stage would cost a route of its own. The repair removes the wires of each net that gets a diode and
 # legalizes the diodes, keeping a free site beside every tie cell (npc.2). On m3's
 # route, whose 42 nets over the ratio already had diodes, it added 534 diodes and
 # removed the wires of 59 nets in 89 s. ECO_ANTENNA_REPAIR=0 leaves them.
@@ -122,18 +133,21 @@ if {$antennas_before && (![info exists ::env(ECO_ANTENNA_REPAIR)] || $::env(ECO_
     set rewired [llength [lmap net [$block getNets] { expr {[$net getWire] eq "NULL" ? [continue] : $net} }]]
     puts "eco: antenna repair added [expr {[llength [$block getInsts]] - $cells}] diodes and removed the wires of\
         [expr {$wired - $rewired}] nets in [expr {[clock seconds] - $start}] s"
+
+    # Annotate the extraction again. The nets that got diodes have no wire now, and
+    # timed from the placement they read short. This stage used to repair antennas
+    # before it timed: on n6's final database, which sign-off read at -1.861 ns, it
+    # then read -0.583 ns once the repair had taken the wires of 399 nets (run n6c),
+    # and n6's own ECO repaired to -1.073 ns on such a view and ended at -1.860 ns.
+    # Their extracted wires serve until the route. The estimate comes first, as at
+    # the first extraction: read alone after the repair, the extraction left repair
+    # to stop on an inconsistent parasitics state (EST-0104).
+    estimate_parasitics -placement
+    foreach scene {ss ff} {
+        read_spef -corner $scene $flow_dir/5_3_eco_$scene.spef
+    }
+    report_figures "after antenna repair"
 }
-
-# Estimate every net from the placement first and then annotate the extracted ones.
-# Repair then estimates each net that it makes or changes, where it would see no
-# wire at all (EST-0027) and sized a buffer for a net it later found 0.41 pF long.
-estimate_parasitics -placement
-
-# Report the routed design as the functional mode times it
-extract_corners
-set before [report_figures "before repair"]
-report_checks -path_delay max -scenes ss -format end -group_path_count 10
-report_checks -path_delay min -scenes {ss ff} -format end -group_path_count 20
 
 # Take the global router's view of the routed nets, so that it follows each edit
 set_routing_layers -signal met1-met5 -clock met3-met5
