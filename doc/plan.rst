@@ -232,9 +232,9 @@ First sizes were 250 um streets, 100 um read channels, 80 um outer channels and 
 Power grid
 ----------
 
-The grid has met1 rails, met4 straps running north to south and met5 straps running east to west. Both top layers also carry signals, and over the SRAMs only met5 is free. An SRAM's met4 supply strips run along its two short edges, 1.36 to 3.1 um (vssd1) and 4.76 to 6.5 um (vccd1) in from the edge, so at R90 they run east to west, parallel to met5, and a regular met5 pitch would miss them. A macro grid therefore lays one met5 strap for each rail exactly over each short-edge strip pair of every SRAM.
+The grid has met1 rails, met4 straps running north to south and met5 straps running east to west. Both top layers also carry signals, and over the SRAMs only met5 is free. An SRAM's met4 supply strips run along its two short edges, 1.36 to 3.1 um (vssd1) and 4.76 to 6.5 um (vccd1) in from the edge, so at R90 they run east to west, parallel to met5, and a regular met5 pitch would miss them. A macro grid therefore lays one met5 strap for each rail exactly over each short-edge strip pair of every SRAM. The met4 straps are 1.6 um wide, one of each rail every 54.28 um, so a strap every 27.14 um; at half that pitch each strap's via stack to the rails took met2 and met3 tracks on every row, and the ECO's route left its markers beside such strap pairs (runs n6 and p19). The met5 straps are 1.74 um wide, in pairs every 78.2 um.
 
-The block is fed only at its outline, through VPWR and VGND pins on met5 at the east and west edges and on met4 at the north and south edges, and static drop is judged from those pins at the workload's power. Sign-off takes each SRAM at 8 mW above its own Liberty power, which is about 4.8 mW from its two clock pins at 86.4 MHz, so the nine SRAMs draw about 115 mW and the block about 145 mW, or 81 mA at 1.8 V. 3% of 1.8 V is 54 mV on each rail. A first model of straps fed at the east and west ends gives about 41 mV in met4 and met5, leaving 13 mV for vias and rails, so the strap width is set from the placed design's power.
+The block is fed only at its outline, through VPWR and VGND pins on met5 at the east and west edges and on met4 at the north and south edges, and static drop is judged from those pins at the workload's power. Sign-off takes each SRAM at 8 mW above its own Liberty power, which is about 4.8 mW from its two clock pins at 86.4 MHz, so the nine SRAMs draw about 115 mW and the block about 145 mW, or 81 mA at 1.8 V. 3% of 1.8 V is 54 mV on each rail. A first model of straps fed at the east and west ends gives about 41 mV in met4 and met5, leaving 13 mV for vias and rails, so the strap width is set from the placed design's power. Sign-off read 1.04% (18.8 mV) on each rail with this grid (run n7).
 
 Scan and spare cells
 --------------------

@@ -476,6 +476,46 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 42 markers on the routed nets in attempt 1, 214 in attempt 2, 513 in attempt 3; every attempt refused, the fourth stopped at its start
      - 
      - ``n6-signoff.rst``
+   * - n7
+     - 065f9b6, fast-forwarded to b393714 before its ECO stage
+     - ``make signoff`` from a clean clone: every stage, sign-off, the project's scripts, the views and the B step (262 minutes)
+     - -0.732 (sign-off, 3 endpoints)
+     - -1.557 (sign-off)
+     - 0.051 at ff
+     - 0
+     - 7 rule markers, 4 shorts; DRC m1.2 3; LVS 3 shorts, all among u_regs cells at x 1,946 to 1,963 um, y 1,323 to 1,334 um
+     - 773,526
+     - ``n7-signoff.rst``
+   * - n7b
+     - b393714
+     - the B step inside n7's ``make signoff``: the spare-cell edit, then four route attempts, all refused
+     - 
+     - 
+     - 
+     - 
+     - 11, 16, 98 and 192 markers on the routed nets
+     - 
+     - ``n7-signoff.rst``
+   * - n6c
+     - 6dc6be6
+     - a second ECO round on n6's final database (``flow/eco.tcl`` with ``ECO_REROUTE_ALL=0``), stopped at the start of its route
+     - -0.583 on the stage's view after its antenna repair, where sign-off read -1.861 on the same database
+     - -0.794
+     - -0.001 at ff
+     - 
+     - not routed
+     - 
+     - ``n7-signoff.rst``
+   * - n6d
+     - b393714
+     - the ECO stage with its antenna repair after the timing, on n6's detailed route, stopped in its route's 14th round (230 markers after the 13th)
+     - -1.933 before any edit, +0.070 after the setup repair (stage's extraction; n6's own ECO read -1.073 there)
+     - -9.487 before any edit
+     - -0.165 at ff before any edit
+     - 
+     - not finished
+     - 
+     - ``n7-signoff.rst``
    * - p17a
      - 8645d8d with the reader's 112 port flops moved beside the rasterizer pins
      - scan stitching, then the clock tree, where it was stopped
@@ -576,6 +616,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 
      - ``p19-street-and-grid.rst``
+   * - p20
+     - b393714 with ``READER_PORT_BOX=1``
+     - as n7 from its power grid, with the reader's port logic in a box beside the rasterizer pins; global route (100 rounds)
+     - +0.274 after the clock tree's repair
+     - 0.0
+     - 
+     - 40 after 100 rounds (2,354 s), 8 away from the SRAMs' edges
+     - not routed
+     - 
+     - ``n7-signoff.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
@@ -771,3 +821,5 @@ c18 ran ``.ci/run`` the same way with ``JOBS=4`` on cc9cca9, while run n4b's rou
 c19 ran ``.ci/run`` the same way with ``JOBS=4`` on 9195944, on a new machine, while the B step's route on n6's database used 4 threads. Its eleven steps passed in ``real 14m11s``. Run c20 followed a change of the placement stage.
 
 c20 ran ``.ci/run`` the same way with ``JOBS=4`` on 8b021dd, whose placement stage has the ``REGPORT_WEST`` knob (off), while the B step's route used 4 threads. Its eleven steps passed in ``real 18m19s``. The commits after it change only records and the README.
+
+c21 ran ``.ci/run`` the same way with ``JOBS=4`` on b393714, whose grid has met4 straps at 54.28 um a rail and whose ECO stage times the route before its antenna repair, while run n7's ECO route used 8 threads and run n6d's 7. Its eleven steps passed in ``real 13m56s``.
