@@ -822,4 +822,4 @@ c19 ran ``.ci/run`` the same way with ``JOBS=4`` on 9195944, on a new machine, w
 
 c20 ran ``.ci/run`` the same way with ``JOBS=4`` on 8b021dd, whose placement stage has the ``REGPORT_WEST`` knob (off), while the B step's route used 4 threads. Its eleven steps passed in ``real 18m19s``. The commits after it change only records and the README.
 
-c21 ran ``.ci/run`` the same way with ``JOBS=4`` on b393714, whose grid has met4 straps at 54.28 um a rail and whose ECO stage times the route before its antenna repair, while run n7's ECO route used 8 threads and run n6d's 7. Its eleven steps passed in ``real 13m56s``.
+c21 ran ``.ci/run`` the same way with ``JOBS=4`` on b393714, whose grid has met4 straps at 54.28 um a rail and whose ECO stage times the route before its antenna repair, while run n7's ECO route used 8 threads and run n6d's 7. Its eleven steps passed in ``real 13m56s``. The commits after it change records, the README, the plan, ``signoff/pending`` and ``runs/signoff.csv``; CI's sign-off runs (``--only`` and ``--early``) judge neither the pending rows nor the record.
