@@ -69,6 +69,11 @@ set street 250.0
 set read_channel 180.0
 set outer_channel 80.0
 set gap 250.0
+# FLOORPLAN_GAP=N sets the row gap to N um, taken from the north band, for probes of
+# the gap's routing capacity (runs g1 and g2); the default stays 250 um.
+if {[info exists ::env(FLOORPLAN_GAP)] && $::env(FLOORPLAN_GAP) ne ""} {
+    set gap $::env(FLOORPLAN_GAP)
+}
 set south_channel 50.0
 
 # Keep both long edges of an SRAM about 8 um clear of the grid's met4 straps (1.6 um

@@ -80,6 +80,7 @@ $(FLOW_DIR)/2_1_scan.odb: $(STAMPS)/scan
 
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 
+knobs_floorplan = FLOORPLAN_GAP=$(FLOORPLAN_GAP)
 $(STAMPS)/floorplan: $(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl $(SESSION)
 $(FLOW_DIR)/2_2_floorplan.odb: $(STAMPS)/floorplan
 	$(call stage,floorplan)

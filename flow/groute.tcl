@@ -24,7 +24,16 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # the mouths of the read channel between columns 1 and 2. This setting is read
 # here only, since the placer would inflate cells by it. met5 keeps 0.1, since at
 # zero the router stops counting the power straps against it.
-set adjustments {0.5 0.25 0.0 0.0 0.1}
+# Since n7, 0.3 on met1 and 0.15 on met2. With half and a quarter kept back, the
+# rounds that cleared overflow did so by detours: on n7's tree 423 nets had guides
+# over twice their pin box's half perimeter plus 100 um, 543 mm of wire beyond it,
+# many of them out along the die's south and north edges, and n7's failing reader
+# paths ran on such wires (u_reader/net3983, 541 um across, routed 2,199 um). With
+# 0.3 and 0.15 on the same tree (probe a1) 241 nets and 238 mm, the route took 18
+# rounds against 24, setup on its wires read -0.328 ns against -0.383 ns, and the
+# antenna repair after it added 3,162 diodes against 4,499 and left -0.352 ns
+# against -0.934 ns. n7's detailed route had ended at no marker from the 0.5 guides.
+set adjustments {0.3 0.15 0.0 0.0 0.1}
 if {[info exists ::env(GROUTE_ADJUSTMENTS)]} {
     set adjustments $::env(GROUTE_ADJUSTMENTS)
 }

@@ -242,7 +242,11 @@ puts "stitch: chains stitched in [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 set scan_enable_port [$block findBTerm scan_en]
 set port_loads [[$scan_enable_port getNet] getITerms]
-if {[llength $port_loads] != 1 || ![string match *__buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+# The pin's one load is its port buffer, or a repeater that repair put between the
+# pin and that buffer, as with the row gap at 350 um (probe g1); the tree below it
+# is taken down either way.
+if {[llength $port_loads] != 1
+        || ![regexp {__(buf|clkbuf)_[0-9]+$} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
     error "stitch: scan_en has no single port buffer"
 }
 set scan_enable [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
