@@ -175,6 +175,33 @@ foreach net [signal_nets] {
     dict set connections [$net getName] [net_pins $net]
 }
 
+# Bring the early registers on port paths toward the mean clock arrival. Sign-off
+# holds each register on a path from or to a port within 0.5 ns of the mean arrival
+# of its clock at every corner; n7 read u_reader/bank_q[0] and bank_q[1] 0.543 ns
+# early at ss, on a leaf of four registers. Each core_clk port register whose clock
+# arrives more than ECO_PORT_SKEW ns (0.42 by default) before the mean gets a clock
+# delay buffer of its own in front of its clock pin, placed at the register and
+# legalized with the other new cells. The timer's own port paths name the
+# registers: on n7's final database with its extraction this found 228 core_clk
+# port registers where sign-off counts 226, and bank_q[0] and bank_q[1] 0.562 ns
+# early. There a clkbuf_1 moved them to 0.423 ns early, a clkdlybuf4s15_1 to
+# 0.239 ns and a clkdlybuf4s25_1 to 0.097 ns, with 59 to 71 ps of slew at the
+# clock pin; the middle one leaves room on both sides of the window.
+source flow/skew.tcl
+set port_skew 0.42
+if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
+    set port_skew $::env(ECO_PORT_SKEW)
+}
+if {[delay_early_port_registers core_clk $port_skew $reports/eco_port_paths sky130_fd_sc_hd__clkdlybuf4s15_1]} {
+    # The new nets have no parasitics, and repair stops on such a state (EST-0104,
+    # run e4): estimate again and annotate the extraction, as after antenna repair
+    estimate_parasitics -placement
+    foreach scene {ss ff} {
+        read_spef -corner $scene $flow_dir/5_3_eco_$scene.spef
+    }
+    report_figures "after the clock delay buffers"
+}
+
 # Case analysis holds scan_en and scan_mode constant, and repair skips a constant
 # net. Lift it for the repairs, so that the scan enable's loads get their slew and
 # the shift paths their hold.

@@ -164,10 +164,10 @@ $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/droute
 	$(call stage,droute)
 
 # Timing and electrical ECO on the routed database, on the way to GDS
-knobs_eco = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+knobs_eco = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
   ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_AND2_PADDING=$(ECO_AND2_PADDING) \
   ECO_ANTENNA_REPAIR=$(ECO_ANTENNA_REPAIR) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
-$(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(SESSION)
+$(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/skew.tcl flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,eco)
 
