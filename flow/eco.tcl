@@ -149,16 +149,34 @@ if {$antennas_before && (![info exists ::env(ECO_ANTENNA_REPAIR)] || $::env(ECO_
     report_figures "after antenna repair"
 }
 
-# Take the global router's view of the routed nets, so that it follows each edit
+# Global route of the edited design. ECO_GLOBAL_ROUTE=incremental takes the global
+# router's view of the routed nets here, so that it follows each edit, and routes
+# the touched nets alone after legalization, with met1 to met4 at full capacity.
+# Routed that way, the touched nets went last into a full row gap and round the
+# SRAM columns: n8's route, 253 nets over twice their half perimeter plus 100 um
+# and 226 mm beyond them after the detailed-route stage, had 326 and 347 mm after
+# the ECO, most of the new ones two-pin nets of the ECO's wire buffers (net6873,
+# 551 um across, 3,837 um long), and its worst slew pins at ss sat on them
+# (wire5553/A 3.928 ns, wire6873/A 3.501 ns). Since the detailed route lays the
+# whole design again in any case, the default (full) routes every net again from
+# scratch after legalization, as the global-route stage does: its capacity kept
+# back, 100 rip-up rounds, resistance-aware.
+set full_route [expr {![info exists ::env(ECO_GLOBAL_ROUTE)] || $::env(ECO_GLOBAL_ROUTE) ne "incremental"}]
+set reroute_all [expr {![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL)}]
+if {$full_route && !$reroute_all} {
+    error "eco: a full global route needs the whole design routed again (ECO_REROUTE_ALL=1)"
+}
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.0
-set_global_routing_layer_adjustment met2 0.0
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
-set_global_routing_layer_adjustment met5 0.1
-set start [clock seconds]
-global_route -start_incremental
-puts "eco: incremental global route set up in [expr {[clock seconds] - $start}] s"
+if {!$full_route} {
+    set_global_routing_layer_adjustment met1 0.0
+    set_global_routing_layer_adjustment met2 0.0
+    set_global_routing_layer_adjustment met3 0.0
+    set_global_routing_layer_adjustment met4 0.0
+    set_global_routing_layer_adjustment met5 0.1
+    set start [clock seconds]
+    global_route -start_incremental
+    puts "eco: incremental global route set up in [expr {[clock seconds] - $start}] s"
+}
 
 # Record every cell and the pins of every signal net
 set placed [dict create]
@@ -358,9 +376,11 @@ puts "eco: wires of $destroyed nets removed"
 # the detailed router refuses guides that overflow (DRT-0352) and 30 rounds left
 # 23 tracks on the clean build's placement. Overflow is allowed here only so that
 # the incremental route does not stop on it (GRT-0232) before it is reported.
-set start [clock seconds]
-global_route -end_incremental -congestion_iterations 100 -allow_congestion
-puts "eco: incremental global route took [expr {[clock seconds] - $start}] s"
+if {!$full_route} {
+    set start [clock seconds]
+    global_route -end_incremental -congestion_iterations 100 -allow_congestion
+    puts "eco: incremental global route took [expr {[clock seconds] - $start}] s"
+}
 
 # Remove every other signal wire as well, so that the route session lays the whole
 # design afresh on the guides: the untouched nets keep theirs, the touched ones have
@@ -368,7 +388,7 @@ puts "eco: incremental global route took [expr {[clock seconds] - $start}] s"
 # wires started at 52,387 markers, took 6,641 s and left 77, and its antenna round
 # 3,693 s more, where the whole first route from its guides took 2,229 s to one
 # marker. ECO_REROUTE_ALL=0 keeps the untouched wires.
-if {![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL)} {
+if {$reroute_all} {
     set cleared 0
     foreach net [signal_nets] {
         set wire [$net getWire]
@@ -378,6 +398,25 @@ if {![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL)} {
         }
     }
     puts "eco: wires of $cleared more nets removed, so that the whole design is routed again"
+}
+
+# The full global route, on the design without signal wires
+if {$full_route} {
+    set start [clock seconds]
+    set ruled 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ruled
+        }
+    }
+    puts "eco: $ruled more nets lose their non-default rule"
+    foreach layer {met1 met2 met3 met4 met5} adjustment {0.3 0.15 0.0 0.0 0.1} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100 -resistance_aware -allow_congestion \
+        -congestion_report_file $reports/eco_congestion.rpt
+    puts "eco: global route of the whole design took [expr {[clock seconds] - $start}] s"
 }
 
 # Take the markers that the detailed route left as the starting point. A route that
