@@ -626,6 +626,96 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - not routed
      - 
      - ``n7-signoff.rst``
+   * - a1
+     - d321b5e (scripts), n7's clock-tree database
+     - global route with met1 and met2 kept back 0.3 and 0.15 (``GROUTE_ADJUSTMENTS``), antenna repair, then detailed route (8 threads)
+     - -0.352 on the global route's wires after the antenna repair
+     - -0.6
+     - -0.006 at ff on those wires
+     - 0 after 18 rounds; 241 detoured nets, 238 mm beyond their half perimeters
+     - 30 router markers after the detailed route (2,613 s)
+     - 
+     - ``a1-route-detours.rst``
+   * - a2
+     - b393714, n7's clock-tree database
+     - global route as n7 with ``-critical_nets_percentage 10`` (``GROUTE_ARGS``)
+     - -0.934 after the antenna repair, as n7
+     - 
+     - 
+     - 0 after 24 rounds; the same route as n7's
+     - not routed
+     - 
+     - ``a1-route-detours.rst``
+   * - g1
+     - d321b5e, n7's scan database
+     - floorplan with a row gap of 350 um (``FLOORPLAN_GAP=350``) through global route
+     - -10.208 after the antenna repair (6,365 diodes in 6,654 s)
+     - -54.4
+     - 
+     - 0 after 24 rounds; 488 detoured nets, 551 mm
+     - not routed
+     - 
+     - ``a1-route-detours.rst``
+   * - g2
+     - d321b5e, n7's scan database
+     - as g1 with a gap of 450 um (``FLOORPLAN_GAP=450``)
+     - 
+     - 
+     - 
+     - 397 after 100 rounds (1,735 s)
+     - not routed
+     - 
+     - ``a1-route-detours.rst``
+   * - d1
+     - d321b5e, n7's scan database
+     - as n7 at 40% placement density (``PLACE_DENSITY=0.40``) through global route
+     - 
+     - 
+     - 
+     - stopped by hand at round 63 of 100
+     - not routed
+     - 
+     - ``a1-route-detours.rst``
+   * - n8
+     - d321b5e
+     - ``make signoff`` from a clean clone: every stage, sign-off, the project's scripts, the views and the B step
+     - +0.082 (sign-off)
+     - 0.0
+     - 0.062 at ff
+     - 0
+     - 8 rule markers, 2 shorts, DRC via4.2 1, LVS 1 short, all on u_reader/net4667 at bank 1's SRAM
+     - 767,625
+     - ``n8-signoff.rst``
+   * - e4
+     - a2007b0 on n7's detailed route
+     - ECO stage with the port registers' clock delay buffers, stopped by hand at its route session (4 threads)
+     - -1.183 before repair
+     - -10.380
+     - 
+     - 
+     - not routed
+     - 
+     - ``n8-signoff.rst``
+   * - e5
+     - a2007b0 on n8's detailed route
+     - ECO stage with the clock delay buffers and the incremental global route (7 threads), stopped by hand at round 9 of its route for cores
+     - +0.027 before repair
+     - 0.0
+     - 
+     - 347 detoured nets in its guides, 373 mm
+     - 222 router markers at round 9
+     - 
+     - ``n8-signoff.rst``
+   * - e6
+     - 61b80bc on n8's detailed route
+     - ECO stage with the clock delay buffers and one global route of the whole edited design (7 threads), final stage, GDS, sign-off
+     - +0.186 (sign-off)
+     - 0.0
+     - 0.036 at ff
+     - 339 detoured nets in its guides, 331 mm
+     - 0 router markers after the ECO's route; sign-off: no rule marker, DRC and LVS clean; 535 antenna nets
+     - 767,635
+     - ``n8-signoff.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
@@ -823,3 +913,5 @@ c19 ran ``.ci/run`` the same way with ``JOBS=4`` on 9195944, on a new machine, w
 c20 ran ``.ci/run`` the same way with ``JOBS=4`` on 8b021dd, whose placement stage has the ``REGPORT_WEST`` knob (off), while the B step's route used 4 threads. Its eleven steps passed in ``real 18m19s``. The commits after it change only records and the README.
 
 c21 ran ``.ci/run`` the same way with ``JOBS=4`` on b393714, whose grid has met4 straps at 54.28 um a rail and whose ECO stage times the route before its antenna repair, while run n7's ECO route used 8 threads and run n6d's 7. Its eleven steps passed in ``real 13m56s``. The commits after it change records, the README, the plan, ``signoff/pending`` and ``runs/signoff.csv``; CI's sign-off runs (``--only`` and ``--early``) judge neither the pending rows nor the record.
+
+c22 ran ``.ci/run`` the same way with ``JOBS=4`` on 61b80bc, whose global route keeps back 0.3 of met1 and 0.15 of met2 and whose ECO stage adds the port registers' clock delay buffers and routes the edited design in one global route, while run n8's script (8 threads) and run e6's ECO route (7 threads) ran beside it. Its eleven steps passed in ``real 13m27s``. The commits after it change records, the README, ``signoff/pending`` and ``runs/signoff.csv``.
