@@ -172,7 +172,13 @@ $(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/sk
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,eco)
 
-$(STAMPS)/finish: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl flow/npc_abutments.tcl $(SESSION)
+# Antenna rounds on the ECO's route, each a repair and a route of the repaired nets
+knobs_antenna = ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
+$(STAMPS)/antenna: $(FLOW_DIR)/5_3_eco.odb flow/antenna.tcl $(SESSION)
+$(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna
+	$(call stage,antenna)
+
+$(STAMPS)/finish: $(FLOW_DIR)/5_4_antenna.odb flow/finish.tcl flow/npc_abutments.tcl $(SESSION)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call stage,finish)
 
@@ -188,17 +194,18 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	echo "== flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.log; \
 	exit $$status
 
-.PHONY: stitch cts groute groute-probe route eco final gds clock-report clock-report-bad scan-shift scan-shift-bad
+.PHONY: stitch cts groute groute-probe route eco antenna final gds clock-report clock-report-bad scan-shift scan-shift-bad
 stitch: $(FLOW_DIR)/3_3_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+antenna: $(FLOW_DIR)/5_4_antenna.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # Route the nets in REROUTE_NETS again, from the ECO's database into 5_4_reroute.odb,
-# which the final stage reads once it takes the place of 5_3_eco.odb
+# which the final stage reads once it takes the place of 5_4_antenna.odb
 .PHONY: reroute
 reroute: $(FLOW_DIR)/5_3_eco.odb
 	@test -n "$(REROUTE_NETS)" || { echo "reroute: name the nets in REROUTE_NETS"; exit 1; }

@@ -1,0 +1,122 @@
+# Antenna rounds on the ECO's routed database
+#
+# The ECO's own route lays every wire again, and its diodes can't be placed for that
+# route beforehand: placed for the detailed route that it replaces (run e6) they
+# left 535 nets over the ratio, and placed for its global route (run e8) they left
+# 237 and lengthened a clock net by 1 mm (see the ECO stage). Each round here
+# repairs the routed nets that check_antennas names, with diodes beside their gates,
+# and routes them again among the wires that stand.
+# Probe x2 ran one round on run e6's ECO database (535 nets): the repair added 3,250
+# diodes, the route reached no marker in 2,578 s on 4 threads, and 80 nets were
+# left. ANTENNA_ROUNDS sets the number of rounds (1 by default; 0 copies the ECO's
+# database). A route that stops on a pin without an access point (DRT-1231, x2's
+# first attempt, u_fetch/fetch_pc[23]) gets the wires of that pin's net removed,
+# and the round's route starts again in a new session, as in the ECO stage.
+
+source flow/load.tcl
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Route session of a round: route, count, write
+if {[info exists ::env(ANTENNA_ROUTE_SESSION)]} {
+    read_stage 5_4_antenna_placed
+    set start [clock seconds]
+    detailed_route -output_drc $reports/antenna_drc.rpt -verbose 1 -droute_end_iter 24
+    puts "antenna: detailed route at [ord::thread_count] threads took [expr {[clock seconds] - $start}] s,\
+        [count_violations $reports/antenna_drc.rpt] router markers"
+    write_db $flow_dir/5_4_antenna_routed.odb
+    exit
+}
+
+set rounds 1
+if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} {
+    set rounds $::env(ANTENNA_ROUNDS)
+}
+set stage_start [clock seconds]
+set input 5_3_eco
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+    # A session of its own reads the round's starting database and repairs it
+    set log $flow_dir/logs/antenna_repair_$round.log
+    set script [string cat \
+        "source flow/load.tcl\n" \
+        "read_stage $input\n" \
+        "set block \[ord::get_db_block\]\n" \
+        "set antennas \[check_antennas -report_file $reports/antenna_$round.rpt\]\n" \
+        "puts \"antenna: round $round starts with \$antennas nets over the ratio\"\n" \
+        "set channel \[open $reports/antenna_count.txt w\]; puts \$channel \$antennas; close \$channel\n" \
+        "if {\$antennas && $round <= $rounds} {\n" \
+        "    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1\n" \
+        "    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1\n" \
+        "    set cells \[llength \[\$block getInsts\]\]\n" \
+        "    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30\n" \
+        "    check_placement -verbose\n" \
+        "    puts \"antenna: round $round added \[expr {\[llength \[\$block getInsts\]\] - \$cells}\] diodes\"\n" \
+        "}\n" \
+        "write_db $flow_dir/5_4_antenna_placed.odb\n"]
+    set channel [open $flow_dir/antenna_repair.tcl w]
+    puts $channel $script
+    close $channel
+    exec env FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 $flow_dir/antenna_repair.tcl |& tee $log >@ stdout
+    set channel [open $reports/antenna_count.txt]
+    set antennas [string trim [read $channel]]
+    close $channel
+    if {!$antennas || $round > $rounds} {
+        break
+    }
+
+    # Route the round, removing the wires of each net whose pin the router can't
+    # reach and starting again
+    set routed 0
+    for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+        set log $flow_dir/logs/antenna_route_${round}_$attempt.log
+        puts "antenna: round $round, route attempt $attempt, log in $log"
+        if {![catch {exec env ANTENNA_ROUTE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit \
+                -threads [ord::thread_count] flow/antenna.tcl |& tee $log >@ stdout}]} {
+            set routed 1
+            break
+        }
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        set pins [lsort -unique [lmap {match pin} \
+            [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
+        if {![llength $pins]} {
+            error "antenna: the route session failed without DRT-1231, see $log"
+        }
+        set script [string cat \
+            "source flow/load.tcl\n" \
+            "read_stage 5_4_antenna_placed\n" \
+            "set block \[ord::get_db_block\]\n" \
+            "foreach pin [list $pins] {\n" \
+            "    set slash \[string last / \$pin\]\n" \
+            "    set inst \[\$block findInst \[string range \$pin 0 \[expr {\$slash - 1}\]\]\]\n" \
+            "    set term \[\$block findBTerm \$pin\]\n" \
+            "    if {\$inst ne \"NULL\"} { set term \[\$inst findITerm \[string range \$pin \[expr {\$slash + 1}\] end\]\] }\n" \
+            "    if {\$term eq \"NULL\" || \[\$term getNet\] eq \"NULL\"} { error \"antenna: the router named \$pin, which is no connected pin\" }\n" \
+            "    set net \[\$term getNet\]\n" \
+            "    puts \"antenna: DRT-1231 on \$pin, wires of net \[\$net getName\] removed\"\n" \
+            "    if {\[\$net getWire\] ne \"NULL\"} { odb::dbWire_destroy \[\$net getWire\] }\n" \
+            "}\n" \
+            "write_db $flow_dir/5_4_antenna_placed.odb\n"]
+        set channel [open $flow_dir/antenna_cure.tcl w]
+        puts $channel $script
+        close $channel
+        exec env FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 $flow_dir/antenna_cure.tcl |& tee -a $log >@ stdout
+    }
+    if {!$routed} {
+        error "antenna: round $round still stopped on pins without access point after 4 attempts"
+    }
+    file rename -force $flow_dir/5_4_antenna_routed.odb $flow_dir/5_4_antenna_round.odb
+    set input 5_4_antenna_round
+}
+
+# The last session wrote the round's result, repaired no further, as the placed file.
+# The router's report of the final database is the last round's, or the ECO's where
+# no round routed, so that the B step finds the markers that it starts from.
+if {$round == 1} {
+    file copy -force $reports/eco_drc.rpt $reports/antenna_drc.rpt
+}
+file rename -force $flow_dir/5_4_antenna_placed.odb $flow_dir/5_4_antenna.odb
+file delete $flow_dir/5_4_antenna_round.odb $flow_dir/antenna_repair.tcl $flow_dir/antenna_cure.tcl
+puts "antenna: $antennas nets over the ratio after [expr {$round - 1}] rounds, stage took\
+    [expr {[clock seconds] - $stage_start}] s"
