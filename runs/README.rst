@@ -716,6 +716,46 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers after the ECO's route; sign-off: no rule marker, DRC and LVS clean; 535 antenna nets
      - 767,635
      - ``n8-signoff.rst``
+   * - e7
+     - cdf82e5's ECO without its hold repair and with an antenna repair on its global route, on n8's detailed route
+     - ECO stage to the start of its route session (7 threads), stopped by hand
+     - -0.366 on the global route's estimate
+     - -0.7
+     - -0.539 at ss on that estimate
+     - 
+     - not routed
+     - 
+     - ``e8-eco-repair-and-antennas.rst``
+   * - e8
+     - as e7, with the hold repair, on n8's detailed route
+     - ECO stage (7 threads), final stage and GDS; not signed off
+     - +0.210 (stage's extraction)
+     - 0.0
+     - -0.734 at ss, -0.462 at ff (a clock net rerouted by the antenna repair)
+     - 0
+     - 0 router markers; 237 antenna nets; 195 slew pins at ss
+     - 
+     - ``e8-eco-repair-and-antennas.rst``
+   * - x1
+     - probe on e6's ECO database
+     - antenna repair on the detailed route (3,250 diodes) and a route, stopped by DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``e8-eco-repair-and-antennas.rst``
+   * - x2
+     - probe on e6's ECO database
+     - as x1, with the wires of the DRT-1231 net removed and the route started again (4 threads)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers in 2,578 s; 80 antenna nets of 535
+     - 
+     - ``e8-eco-repair-and-antennas.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
