@@ -716,6 +716,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers after the ECO's route; sign-off: no rule marker, DRC and LVS clean; 535 antenna nets
      - 767,635
      - ``n8-signoff.rst``
+   * - r9
+     - cfd9182
+     - ``make signoff`` from a clean clone: every stage, sign-off, the project's scripts, the views and the B step
+     - +0.186 (sign-off)
+     - 0.0
+     - 0.036 at ff
+     - 0
+     - 0 router markers; sign-off: no rule marker, DRC and LVS clean; 535 antenna nets
+     - 767,635
+     - ``r9-signoff.rst``
    * - e7
      - cdf82e5's ECO without its hold repair and with an antenna repair on its global route, on n8's detailed route
      - ECO stage to the start of its route session (7 threads), stopped by hand
