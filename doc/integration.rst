@@ -3,7 +3,7 @@ Integration notes
 
 ``dlp_top`` is delivered to the chip as one flat hard block in sky130 (sky130_fd_sc_hd cells and nine sky130_sram_2kbyte_1rw1r_32x512_8 macros), with its own supply grid up to met5 and its own clock tree. You place it as a macro, feed it at its outline and connect its ports by abutment or short wires. Its behavior at the ports is given in the interface specification, and its floorplan and clocking in the design plan.
 
-The block is built with 4 binning lanes (interface specification, section Build options). Its outline, pins, scan chains and clock tree below are from run m2 of that build (commit f7fe21a), and its routed figures from run m3n, m2's route taken to GDS without the ECO stage and signed off. Figures marked r3 are from the 8-lane build (commit 913db83) and are to be measured again on the 4-lane layout.
+The block is built with 4 binning lanes (interface specification, section Build options). Its outline, pins, scan chains and clock tree below are from run m2 of that build (commit f7fe21a), and its routed figures, unless another run is named, from run r9 (commit cfd9182), ``make signoff`` from a clean checkout. Figures marked r3 are from the 8-lane build (commit 913db83) and are to be measured again on the 4-lane layout.
 
 Outline and pins
 ----------------
@@ -98,15 +98,15 @@ The rasterizer and the memory fabric are balanced to the block's insertion delay
      - tt
      - ff
    * - ``core_clk``
-     - 3.382 ns
-     - 1.955 ns
-     - 1.316 ns
+     - 2.905 ns
+     - 1.659 ns
+     - 1.107 ns
    * - ``reg_clk``
-     - 2.525 ns
-     - 1.415 ns
-     - 0.918 ns
+     - 2.370 ns
+     - 1.330 ns
+     - 0.853 ns
 
-These are the clock report's figures on m3n's extracted parasitics (``make clock-report``). The latest ``core_clk`` register is reached at 4.967 ns at ss, which is over the limit and stands as an open item, and the registers spread over 2.680 ns. The Liberty models carry the arrival range as minimum and maximum clock-tree paths (2.142 to 4.822 ns rising at ss in the views of m3n), so a chip-level tool can balance to them. On m4e, the latest routed database with its clock report, the latest register is reached at 3.772 ns at ss and the mean is 3.084 ns; its views and its report at tt and ff were not made.
+These are the clock report's figures on the final database of the clean-checkout run r9 (commit cfd9182), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 3.294 ns at ss, within the limit, and the registers spread over 1.063 ns (2.231 ns earliest); at tt the range is 1.275 to 1.918 ns, at ff 0.865 to 1.275 ns. The SRAM clock pins are reached at 2.174 to 3.107 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,703 clock nets without parasitics, and it says so.
 
 Port budgets
 ------------
@@ -137,7 +137,7 @@ Each input goes to a port register, or for the tile request to the pointer SRAM'
      - sky130_fd_sc_hd__buf_2, 20 fF
      - to be measured
 
-The worst output of the routed block at ss had 2.611 ns of slack (``rast_req_ready``, r3, sign-off), and the port registers lie within 0.471 ns of the mean arrival (r3). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
+The worst output of the routed block at ss had 1.889 ns of slack (``rast_req_ready``, r9, sign-off), and the ``core_clk`` port registers lie within 0.407 ns of the mean arrival at ss (r9). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
 
 Resets
 ------
@@ -168,7 +168,7 @@ Test modes and scan chains
      - both 20 MHz
      - ``dlp_top_shift.sdc``
 
-Every flop is a scan flop, in eight chains stitched by placement. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains 0 to 6 on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]`` chain 7 on ``reg_clk``, so no chain crosses a clock. In m2, chains 0 to 6 hold 1,480 or 1,481 flops each and chain 7 holds 137. Shift through every chain passes in simulation of m3n's final netlist, and 428 spare flops stay off the chains. ``scan_en`` also opens every clock gate. Inside the block it drives a buffer tree of 1,271 buffers to its 10,504 loads, built from the loads' locations after placement. Drive it from a strong cell at the chip level.
+Every flop is a scan flop, in eight chains stitched by placement. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains 0 to 6 on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]`` chain 7 on ``reg_clk``, so no chain crosses a clock. In m2, chains 0 to 6 hold 1,480 or 1,481 flops each and chain 7 holds 137. Shift through every chain passes in simulation of the final netlist of run r9, and 428 spare flops stay off the chains. ``scan_en`` also opens every clock gate. Inside the block it drives a buffer tree of 1,271 buffers to its 10,504 loads, built from the loads' locations after placement. Drive it from a strong cell at the chip level.
 
 Steppings and the spare register
 --------------------------------
@@ -220,20 +220,17 @@ These stand in the project's list of open sign-off items with their figures, and
    * - Item
      - Figure (run)
      - What it means for the chip
-   * - Routing, antennas, DRC and LVS
-     - 23 router rule markers and 15 shorts, 236 antenna nets, 9 DRC markers and 3 LVS shorts beside bank 2's SRAM (m4rf)
-     - The GDS is not clean and must not be used for tape-out
-   * - Timing and electrical
-     - setup -0.910 ns at ss, hold -0.099 ns at ff, 1,777 pins over the slew limit after one ECO round (m4rf)
-     - The views' timing and slews are not final until the ECO stage has run
-   * - Insertion delay
-     - 3.772 ns at ss, mean 3.084 ns (m4e); 3.438 ns on the global route's wires with the far zones on the root (h_clk2)
-     - The latency that the neighbours balance to will change
+   * - Antennas
+     - 535 nets over the ratio (r9); an antenna stage after the ECO's route is new in commit cdf82e5 (probe x2: 535 to 80)
+     - The GDS must not be used for tape-out until none is left
+   * - Slew
+     - 703, 272 and 82 pins over the limit at ss, tt and ff, worst 3.51 ns at the output ``rast_rsp_data[10]`` (r9)
+     - Slews at the rasterizer outputs are not final; setup (+0.186 ns at ss) and hold (0.036 ns at ff) are met in r9 with them
    * - B-step clock gates and stall paths
-     - enables reached in up to 3.273 ns against 3.0 ns, other endpoints up to 5.265 ns against 4.6 ns (m4e, extracted)
+     - enables reached in up to 3.245 ns against 3.0 ns, other endpoints up to 5.070 ns against 4.6 ns (r9, extracted)
      - The B step may need more than metal
    * - IR share
-     - 1.00% measured inside the block (r3)
+     - 1.04% measured inside the block (r9)
      - The chip and the block must agree on how the supply budget is split
    * - B step
      - its best route of the touched and released nets on m3n left no marker but a new antenna net and was refused (h_b4)

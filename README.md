@@ -2,36 +2,36 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top routed, run n8 (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
+![dlp_top routed, run r9 (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers in both steppings (`doc/interface.rst`), the notes for chip integration (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest database through sign-off from a clean checkout is run n8: `make signoff` in a fresh clone of commit d321b5e with an empty build folder (`runs/n8-signoff.rst`). Against run n7, its global route keeps back 0.3 of met1 and 0.15 of met2 in place of 0.5 and 0.25: n7's failing reader paths ran on wires that the global route had sent round the SRAM columns (423 detoured nets, 543 mm of wire beyond their half perimeters), and the new setting halves them (`runs/a1-route-detours.rst`). Setup and hold are now met at every corner in both modes (+0.082 ns at ss, 0.062 ns of hold at ff), and the core clock's insertion delay meets 3.5 ns (3.344 ns at ss). Function, equivalence, the bench, coverage, mutants, crossings, placement, the grid, IR drop (1.04%), power, gate-level simulation, corners and the constraint checks pass. Sign-off ended `SIGNOFF FAIL` because the slack row in `signoff/pending` no longer matched a miss (it is now removed) and because the run had no `--record`; open: 583 slew and 1 capacitance pins at ss, 273 antenna nets, 8 router markers with 1 DRC marker and 1 LVS short, all on one net at bank 1's SRAM, the port-register skew (0.514 ns against 0.5 ns) and the release-stall budgets (hub report).
+The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest database through sign-off from a clean checkout is run r9: `make signoff` in a fresh clone of commit cfd9182 with an empty build folder (`runs/r9-signoff.rst`). Its ECO stage gives each early port register a clock delay buffer and routes the whole edited design from one global route. Setup and hold are met at every corner in both modes (+0.186 ns at ss, 0.036 ns of hold at ff). The core clock's insertion delay meets 3.5 ns (3.294 ns at ss), and the port-register skew is 0.407 ns. Sign-off found no router marker and no short, and DRC and LVS are clean. Function, equivalence, the bench, coverage, mutants, crossings, placement, the grid, IR drop (1.04%), power, gate-level simulation, corners and the constraint checks pass. The verdict was `SIGNOFF FAIL` only because four rows of `signoff/pending` (routing, DRC, LVS, clocks) no longer matched a miss; they are removed. Open: 535 antenna nets, 703 slew pins at ss (none over capacitance), the release-stall budgets (hub report), the placed size and the B step.
 
-Run e6 took n8's detailed route through the ECO stage of commit 61b80bc with `make` (7 threads), which adds two changes: each core_clk register on a port path whose clock arrives over 0.42 ns before the mean gets a clock delay buffer (`flow/skew.tcl`), and the edited design is routed in one global route in place of an incremental one. Its sign-off (not from a clean checkout) read setup +0.186 ns at ss, hold 0.036 ns at ff, port-register skew 0.407 ns, no router marker, no DRC marker, LVS clean, no capacitance miss and IR drop 1.04%; open are 703, 272 and 82 slew pins at ss, tt and ff (worst 3.51 ns at the output rast_rsp_data[10]) and 535 antenna nets, twice n8's, since the ECO's diodes were placed for the route that its global route then replaced. Its verdict was `SIGNOFF FAIL` only on rows of `signoff/pending` that its database no longer needs and on the record; those rows stay until a clean checkout reproduces it. The B step was not tried on it.
+Commit cdf82e5 changes the ECO stage and adds an antenna stage after it (`runs/e8-eco-repair-and-antennas.rst`). The ECO now repairs slew, capacitance and hold on its own global route as well: run e8, on n8's route, fell from 703 slew pins to 195. It no longer places diodes before its route. A new antenna stage repairs the routed database and routes the repaired nets again: probe x2, on e6's database, went from 535 nets to 80 with no router marker. The clean-checkout run r10 of cdf82e5 was started in this session; its figures are in its record only if it ended before the session's stop.
 
-`runs/signoff.csv` holds n8's figures, recorded by a second sign-off run on its database (`--record`, verdict `SIGNOFF FAIL` on the stale slack row). CI (`make ci`) passed from a clean clone at commit 61b80bc in 806 s (run c22).
+`runs/signoff.csv` holds n8's figures, recorded by a second sign-off run on its database (`--record`). CI (`make ci`) passed from a clean clone at commit 61b80bc in 806 s (run c22).
 
 RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.082 ns at ss in sign-off (+2.981 ns at tt, +3.726 ns at ff; shift mode +1.778 ns at ss); -0.732 ns on n7; run e6: +0.186 ns at ss | n8, d321b5e; e6, 61b80bc |
-| Hold at ss, tt and ff | >= 0 | met at every corner in both modes (0.062 ns at ff at worst), recovery met | n8, d321b5e |
-| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.344 ns max, 2.930 ns mean, 2.251 ns min, routed and extracted (clock report, PASS at every corner) | n8, d321b5e |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.186 ns at ss in sign-off (+2.935 ns at tt, +3.719 ns at ff; shift mode +2.253 ns at ss); n8: +0.082 ns | r9, cfd9182; n8, d321b5e |
+| Hold at ss, tt and ff | >= 0 | met at every corner in both modes (0.036 ns at ff at worst, 0.098 ns at tt), recovery met | r9, cfd9182 |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.294 ns max, 2.905 ns mean, 2.231 ns min, routed and extracted (clock report, PASS at every corner) | r9, cfd9182 |
 | Clock-pin slew | <= 150 ps | 149.1 ps at ss after the clock tree | m2, f7fe21a |
-| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.514 ns at ss (2 of 226 port registers, u_reader/bank_q[0] at 2.416 ns against the mean of 2.930 ns); the port paths are timed in sign-off's slack check; run e6: 0.407 ns, 0 over, after the ECO's clock delay buffers | n8, d321b5e; e6, 61b80bc |
+| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.407 ns at ss, none of 226 over, after the ECO's clock delay buffers (n8 without them: 0.514 ns); the port paths are timed in sign-off's slack check | r9, cfd9182 |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
-| Routing layers | met1 to met5, no marker | no global-route overflow, 30 markers after the detailed route, 9 after the ECO's route of the whole design (sign-off: 8 rule markers and 2 shorts, all on u_reader/net4667 at the south edge of bank 1's SRAM); run e6: 0 markers after the ECO's single global route, none in sign-off | n8, d321b5e; e6, 61b80bc |
-| Antennas | none | 273 nets in sign-off (276 after the detailed route; no antenna round after the ECO's route); run e6: 535 nets | n8, d321b5e; e6, 61b80bc |
-| DRC and LVS | clean | DRC via4.2 1; LVS 1 short (VPWR and VGND with u_reader/net4667), at the router's markers; run e6: DRC and LVS clean | n8, d321b5e; e6, 61b80bc |
-| Slew and capacitance | within the library's and the specification's limits | 583, 253 and 153 slew pins over at ss, tt and ff (worst 3.928 ns at the input of an ECO wire buffer); 1 capacitance pin at ss (108.9 fF); run e6: 703, 272 and 82 slew pins, no capacitance pin | n8, d321b5e; e6, 61b80bc |
-| Static IR drop | <= 3% per rail | 1.04% (18.8 mV) on each rail in sign-off | n8, d321b5e |
+| Routing layers | met1 to met5, no marker | no global-route overflow, 30 markers after the detailed route, 0 after the ECO's route of the whole design, no rule marker or short in sign-off | r9, cfd9182 |
+| Antennas | none | 535 nets in sign-off (276 after the detailed route; the ECO's diodes were placed for the route that it replaced); n8: 273; an antenna stage after the ECO's route is new in cdf82e5 (probe x2 on e6: 80 nets left) | r9, cfd9182; x2 |
+| DRC and LVS | clean | DRC clean, LVS clean | r9, cfd9182 |
+| Slew and capacitance | within the library's and the specification's limits | 703, 272 and 82 slew pins over at ss, tt and ff (worst 3.51 ns at the output rast_rsp_data[10]), no capacitance pin; the ECO of cdf82e5 repairs on its own global route as well (run e8: 195 at ss on the stage's extraction) | r9, cfd9182; e8 |
+| Static IR drop | <= 3% per rail | 1.04% (18.8 mV) on each rail in sign-off | r9, cfd9182 |
 | Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,688 um2 (2.91% of the final cell area), every cell within 149 um, groups 21.0 um from the hub and 8.6 um from the spare register (floorplan check on the final database) | n8, d321b5e |
-| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.306 ns to 84 enables and 5.007 ns to 1,029 other endpoints, routed and extracted | n8, d321b5e |
+| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.245 ns to 84 enables and 5.070 ns to 1,029 other endpoints, 86 over, routed and extracted | r9, cfd9182 |
 | Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.568 to 1.033 ns after the clock tree | m2, f7fe21a |
 | Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | n8, d321b5e |
 | Triangle rate | <= 4.0 cycles a triangle | 4.000 | f4, 24500e7 |
