@@ -965,3 +965,5 @@ c20 ran ``.ci/run`` the same way with ``JOBS=4`` on 8b021dd, whose placement sta
 c21 ran ``.ci/run`` the same way with ``JOBS=4`` on b393714, whose grid has met4 straps at 54.28 um a rail and whose ECO stage times the route before its antenna repair, while run n7's ECO route used 8 threads and run n6d's 7. Its eleven steps passed in ``real 13m56s``. The commits after it change records, the README, the plan, ``signoff/pending`` and ``runs/signoff.csv``; CI's sign-off runs (``--only`` and ``--early``) judge neither the pending rows nor the record.
 
 c22 ran ``.ci/run`` the same way with ``JOBS=4`` on 61b80bc, whose global route keeps back 0.3 of met1 and 0.15 of met2 and whose ECO stage adds the port registers' clock delay buffers and routes the edited design in one global route, while run n8's script (8 threads) and run e6's ECO route (7 threads) ran beside it. Its eleven steps passed in ``real 13m27s``. The commits after it change records, the README, ``signoff/pending`` and ``runs/signoff.csv``.
+
+c23 ran ``.ci/run`` the same way with ``JOBS=4`` on 50b156e, whose ECO stage repairs on its own global route and whose antenna stage follows it, while run r9's B step (8 threads) and run r10's detailed route (7 threads) ran beside it. Its eleven steps passed in ``real 17m4s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.
