@@ -443,12 +443,23 @@ if {$full_route} {
     grt::set_allow_congestion 1
     estimate_parasitics -global_routing
     report_figures "on the full global route"
-    repair_design -slew_margin 20 -cap_margin 20
-    report_figures "after repair of slew and capacitance on the full global route"
+    # The repair routes each net that it changes incrementally on this estimate. On
+    # run r10 (commit cdf82e5) that route stopped the stage at its first net with
+    # GRT-0183 (heap underflow during 3D maze routing, net7192), where e8 and e9
+    # had passed on n8's route. Such a stop leaves the repair out, says so, and
+    # routes the whole design again below, so that the stage goes on as e6 did.
+    set repair_failed [catch {
+        repair_design -slew_margin 20 -cap_margin 20
+        report_figures "after repair of slew and capacitance on the full global route"
 
-    # Repair hold again with the stage's margin, since the repair's buffers speed up
-    # short paths (run e8: hold at ff on this estimate from -0.070 ns to -0.092 ns)
-    repair_timing -hold -hold_margin $hold_margin
+        # Repair hold again with the stage's margin, since the repair's buffers speed
+        # up short paths (run e8: hold at ff on this estimate from -0.070 ns to
+        # -0.092 ns)
+        repair_timing -hold -hold_margin $hold_margin
+    } message]
+    if {$repair_failed} {
+        puts "eco: NOT REPAIRED on the full global route, the repair stopped: $message"
+    }
 
     # Legalize the new and resized cells alone, so that no clock-tree cell moves and
     # no clock net is routed again
@@ -461,12 +472,24 @@ if {$full_route} {
             lappend locked $inst
         }
     }
-    global_route -start_incremental
-    detailed_placement
+    if {$repair_failed} {
+        detailed_placement
+    } else {
+        global_route -start_incremental
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental -congestion_iterations 100 -allow_congestion
+    if {$repair_failed} {
+        set restart [clock seconds]
+        global_route -congestion_iterations 100 -resistance_aware -allow_congestion \
+            -congestion_report_file $reports/eco_congestion.rpt
+        puts "eco: global route of the whole design again after the stopped repair took\
+            [expr {[clock seconds] - $restart}] s"
+    } else {
+        global_route -end_incremental -congestion_iterations 100 -allow_congestion
+    }
     check_placement -verbose
     puts "eco: repair on the full global route added [expr {[llength [$block getInsts]] - $cells}] cells in\
         [expr {[clock seconds] - $start}] s"
