@@ -47,6 +47,8 @@ Synthesis through the detailed route reported what n8 reported: 3,162 diodes at 
 
 Sign-off ended ``SIGNOFF FAIL`` on four rows of ``signoff/pending`` (dlp_top:routing, drc, lvs and clocks) that nothing failed under any more; they are removed. Open, as listed: 535 antenna nets, 703 slew pins at ss, the hub's budgets, the placed size and the B step. The scan shift through every chain, the four-state check, the floorplan and spare check, the clock report at every corner and the views check passed, each with its bad input failing as it should.
 
+A second sign-off run on r9's final database (``--record``, 4 jobs, with the pending list of commit 50b156e, where those four rows are gone) ended ``SIGNOFF OPEN``: 27 checks passed, antenna and electrical open. ``runs/signoff.csv`` is recorded from it.
+
 The B step of this run is in the section below once it ends. The antenna and slew classes are the subject of runs e8 and x2 (``e8-eco-repair-and-antennas.rst``) and of the clean-checkout run r10 of commit cdf82e5.
 
 ``r9-final.png`` is the final database by unit (``flow/instances.tcl`` and ``flow/picture.py``); the placement is n8's, since no stage before the ECO changed.

@@ -12,7 +12,7 @@ The design is not signed off. The lane count was set by size to 4 (run s1), and 
 
 Commit cdf82e5 changes the ECO stage and adds an antenna stage after it (`runs/e8-eco-repair-and-antennas.rst`). The ECO now repairs slew, capacitance and hold on its own global route as well: run e8, on n8's route, fell from 703 slew pins to 195. It no longer places diodes before its route. A new antenna stage repairs the routed database and routes the repaired nets again: probe x2, on e6's database, went from 535 nets to 80 with no router marker. The clean-checkout run r10 of cdf82e5 was started in this session; its figures are in its record only if it ended before the session's stop.
 
-`runs/signoff.csv` holds n8's figures, recorded by a second sign-off run on its database (`--record`). CI (`make ci`) passed from a clean clone at commit 61b80bc in 806 s (run c22).
+`runs/signoff.csv` holds r9's figures, recorded by a second sign-off run on its final database (`--record`, 4 jobs) with the pending list of commit 50b156e: its verdict was `SIGNOFF OPEN`, every failure on that list (antennas and slew). CI (`make ci`) passed from a clean clone at commit 50b156e in 17 min (run c23).
 
 RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
