@@ -49,6 +49,30 @@ Sign-off ended ``SIGNOFF FAIL`` on four rows of ``signoff/pending`` (dlp_top:rou
 
 A second sign-off run on r9's final database (``--record``, 4 jobs, with the pending list of commit 50b156e, where those four rows are gone) ended ``SIGNOFF OPEN``: 27 checks passed, antenna and electrical open. ``runs/signoff.csv`` is recorded from it.
 
-The B step of this run is in the section below once it ends. The antenna and slew classes are the subject of runs e8 and x2 (``e8-eco-repair-and-antennas.rst``) and of the clean-checkout run r10 of commit cdf82e5.
+B step
+------
+
+The B step (``make b-step``) read r9's final database, rewired the spare cells (32 nets touched; no cell added, moved, resized or removed) and routed the touched nets among the held wires of the rest. All four attempts were refused, each releasing the held nets within 1.5 um of the last attempt's markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Markers on the routed nets
+     - Held nets released for the next attempt
+   * - 1
+     - 28 (met1 shorts and spacing)
+     - 134
+   * - 2
+     - 68
+     - 418
+   * - 3
+     - 153
+     - 689
+   * - 4
+     - 172
+     - 685
+
+The first attempt's markers sit at the spare cells' pins beside held wires: at x 2,208 to 2,265 um, y 809 to 886 um by lane 2 (the release-stall spares, ``release_stall``, ``release_held_n``, ``spare0_relay_2``, one of them against the VGND rail), and at x 1,910 to 1,931 um, y 1,290 to 1,310 um among u_regs (``spare_98_low``, ``stack_fill_relay_2``). As on n6, n7 and n8, each release makes the route worse. The step took 4,388 s, and no B database exists. The antenna and slew classes are the subject of runs e8 and x2 (``e8-eco-repair-and-antennas.rst``) and of the clean-checkout run r10 of commit cdf82e5.
 
 ``r9-final.png`` is the final database by unit (``flow/instances.tcl`` and ``flow/picture.py``); the placement is n8's, since no stage before the ECO changed.
