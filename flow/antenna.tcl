@@ -1,11 +1,12 @@
 # Antenna rounds on the ECO's routed database
 #
 # The ECO's own route lays every wire again, and its diodes can't be placed for that
-# route beforehand: placed for the detailed route that it replaces (run e6) they
-# left 535 nets over the ratio, and placed for its global route (run e8) they left
-# 237 and lengthened a clock net by 1 mm (see the ECO stage). Each round here
-# repairs the routed nets that check_antennas names, with diodes beside their gates,
-# and routes them again among the wires that stand.
+# route beforehand: placed for the detailed route that it replaces (runs e6 and r9)
+# they left 535 nets over the ratio, and placed for its global route (run e8) they
+# left 237 and lengthened the clock net clock_express_35_repeated_net from 1,836 um
+# to 2,850 um, which broke hold by 0.734 ns. Each round here repairs the routed nets
+# that check_antennas names, with diodes beside their gates, and routes them again
+# among the wires that stand.
 # Probe x2 ran one round on run e6's ECO database (535 nets): the repair added 3,250
 # diodes, the route reached no marker in 2,578 s on 4 threads, and 80 nets were
 # left. ANTENNA_ROUNDS sets the number of rounds (1 by default; 0 copies the ECO's

@@ -112,13 +112,6 @@ set before [report_figures "before repair"]
 report_checks -path_delay max -scenes ss -format end -group_path_count 10
 report_checks -path_delay min -scenes {ss ff} -format end -group_path_count 20
 
-# The global route of the edited design, full by default (see below)
-set full_route [expr {![info exists ::env(ECO_GLOBAL_ROUTE)] || $::env(ECO_GLOBAL_ROUTE) ne "incremental"}]
-set reroute_all [expr {![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL)}]
-if {$full_route && !$reroute_all} {
-    error "eco: a full global route needs the whole design routed again (ECO_REROUTE_ALL=1)"
-}
-
 # Repair those antennas with diodes once the routed design is timed, so that the
 # ECO's one route places their wires with its own edits, where a round in the
 # detailed-route stage would cost a route of its own. The repair removes the wires of each net that gets a diode and
@@ -132,17 +125,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {$and2_padding} {
     set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 }
-# A full global route replaces every wire that this repair would judge: run e6 took
-# n8's route with 276 nets over the ratio, added 2,206 diodes on 468 nets here, and
-# its own route then left 535, 551 of their violations on nets without a diode. With
-# the full route the repair runs on the new global route instead (below), and
-# ECO_ANTENNA_REPAIR=1 asks for this one as well.
-if {[info exists ::env(ECO_ANTENNA_REPAIR)] && $::env(ECO_ANTENNA_REPAIR) ne ""} {
-    set antenna_repair $::env(ECO_ANTENNA_REPAIR)
-} else {
-    set antenna_repair [expr {!$full_route}]
-}
-if {$antennas_before && $antenna_repair} {
+if {$antennas_before && (![info exists ::env(ECO_ANTENNA_REPAIR)] || $::env(ECO_ANTENNA_REPAIR))} {
     set start [clock seconds]
     set cells [llength [$block getInsts]]
     set wired [llength [lmap net [$block getNets] { expr {[$net getWire] eq "NULL" ? [continue] : $net} }]]
@@ -178,6 +161,11 @@ if {$antennas_before && $antenna_repair} {
 # whole design again in any case, the default (full) routes every net again from
 # scratch after legalization, as the global-route stage does: its capacity kept
 # back, 100 rip-up rounds, resistance-aware.
+set full_route [expr {![info exists ::env(ECO_GLOBAL_ROUTE)] || $::env(ECO_GLOBAL_ROUTE) ne "incremental"}]
+set reroute_all [expr {![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL)}]
+if {$full_route && !$reroute_all} {
+    error "eco: a full global route needs the whole design routed again (ECO_REROUTE_ALL=1)"
+}
 set_routing_layers -signal met1-met5 -clock met3-met5
 if {!$full_route} {
     set_global_routing_layer_adjustment met1 0.0
@@ -429,79 +417,6 @@ if {$full_route} {
     global_route -congestion_iterations 100 -resistance_aware -allow_congestion \
         -congestion_report_file $reports/eco_congestion.rpt
     puts "eco: global route of the whole design took [expr {[clock seconds] - $start}] s"
-
-    # Repair slew and capacitance on the new route's wires. The repair above judged
-    # the wires that this route replaced: on e6 it left no slew pin on the old
-    # extraction, and the new route's extraction read 703 at ss (rast_rsp_data[10]
-    # 3.51 ns). The global-route stage repairs on the same estimate.
-    set start [clock seconds]
-    set cells [llength [$block getInsts]]
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    grt::set_allow_congestion 1
-    estimate_parasitics -global_routing
-    report_figures "on the full global route"
-    # The repair routes each net that it changes incrementally on this estimate. On
-    # run r10 (commit cdf82e5) that route stopped the stage at its first net with
-    # GRT-0183 (heap underflow during 3D maze routing, net7192), where e8 and e9
-    # had passed on n8's route. Such a stop leaves the repair out, says so, and
-    # routes the whole design again below, so that the stage goes on as e6 did.
-    set repair_failed [catch {
-        repair_design -slew_margin 20 -cap_margin 20
-        report_figures "after repair of slew and capacitance on the full global route"
-
-        # Repair hold again with the stage's margin, since the repair's buffers speed
-        # up short paths (run e8: hold at ff on this estimate from -0.070 ns to
-        # -0.092 ns)
-        repair_timing -hold -hold_margin $hold_margin
-    } message]
-    if {$repair_failed} {
-        puts "eco: NOT REPAIRED on the full global route, the repair stopped: $message"
-    }
-
-    # Legalize the new and resized cells alone, so that no clock-tree cell moves and
-    # no clock net is routed again
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    if {$repair_failed} {
-        detailed_placement
-    } else {
-        global_route -start_incremental
-        detailed_placement
-    }
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    if {$repair_failed} {
-        set restart [clock seconds]
-        global_route -congestion_iterations 100 -resistance_aware -allow_congestion \
-            -congestion_report_file $reports/eco_congestion.rpt
-        puts "eco: global route of the whole design again after the stopped repair took\
-            [expr {[clock seconds] - $restart}] s"
-    } else {
-        global_route -end_incremental -congestion_iterations 100 -allow_congestion
-    }
-    check_placement -verbose
-    puts "eco: repair on the full global route added [expr {[llength [$block getInsts]] - $cells}] cells in\
-        [expr {[clock seconds] - $start}] s"
-
-    # Antennas are left to the antenna stage after this route. Repaired on this
-    # global route, as the global-route stage does, they cost the clock (run e8):
-    # the repair gave clock_express_35_repeated_net a diode, and its incremental
-    # route took the net from 1,836 um to 2,850 um, so that 0.608 pF slowed
-    # clock_zone_35 to 1.837 ns and hold fell to -0.734 ns at ss after the route.
-    # The repair has no way to leave clock nets out.
-    estimate_parasitics -global_routing
-    report_figures "after repair on the full global route"
 }
 
 # Take the markers that the detailed route left as the starting point. A route that
