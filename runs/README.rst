@@ -726,6 +726,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers; sign-off: no rule marker, DRC and LVS clean; 535 antenna nets
      - 767,635
      - ``r9-signoff.rst``
+   * - r10
+     - cdf82e5, then 38fe63f in the same folder
+     - ``make signoff`` from a clean clone (7 threads); the ECO stage stopped in the global router (GRT-0183, then GRT-0187 after 38fe63f)
+     - -0.006 before the ECO's repair
+     - -0.006
+     - 
+     - 
+     - 28 router markers and 281 antenna nets after the detailed route
+     - 
+     - ``e8-eco-repair-and-antennas.rst``
    * - e7
      - cdf82e5's ECO without its hold repair and with an antenna repair on its global route, on n8's detailed route
      - ECO stage to the start of its route session (7 threads), stopped by hand

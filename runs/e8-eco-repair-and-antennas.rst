@@ -70,13 +70,18 @@ x1 and x2 read e6's ECO database, ran ``repair_antennas`` on the detailed route 
 - x2's second attempt reached 0 markers in 2,578 s on 4 threads and left 80 antenna nets of 535.
 - 20 of the 1,193 clock nets changed: a diode each, and up to 155 um more wire (clock_express_32_repeated_net, 2,497 um to 2,652 um). Timing was not measured on x2's database.
 
-The new antenna stage (``flow/antenna.tcl``, ``make antenna``, ``ANTENNA_ROUNDS=1``) runs x2's round on the ECO's database into ``5_4_antenna.odb``, which the final stage and the B step read. Its first full run is the clean-checkout run r10 (commit cdf82e5).
+The new antenna stage (``flow/antenna.tcl``, ``make antenna``, ``ANTENNA_ROUNDS=1``) runs x2's round on the ECO's database into ``5_4_antenna.odb``, which the final stage and the B step read. Its first full run is run r11 (``r9-signoff.rst``).
 
 e9 ran the stage of commit cdf82e5 on a copy of n8's folder with ``ECO_ROUTE_ATTEMPTS=0`` (2 threads), so that it stopped before its route session, as it should with no attempt. On the global route's estimate the new repair left hold at 0.408 ns at ss and 0.081 ns at ff, setup at -0.369 ns and 14 slew pins (293 cells added in 118 s).
+
+r10: the repair on the global route stops in the global router
+---------------------------------------------------------------
+
+Run r10 is ``make signoff`` (``JOBS=7``) in a fresh clone of commit cdf82e5. Its detailed route at 7 threads differs from n8's and r9's at 8 (28 markers and 281 antenna nets against 30 and 276). In the ECO stage, after the whole-design global route (216 s; setup -0.404 ns, hold 0.347 ns at ss and 0.042 ns at ff, 486 slew pins on its estimate), ``repair_design`` stopped at its first net in the global router's incremental route: ``[ERROR GRT-0183] Net net7192: heap underflow during 3D maze routing.`` Commit 38fe63f caught that stop and routed the whole design globally again. In the same folder the stage then stopped in that route with ``[ERROR GRT-0187] In 3D maze routing, type 1 node shift, cnt_n1A1 is 1.`` The stage went back to 61b80bc's in commit 3caa5f9. The repair on the global route is not in the flow, and r10 has no database after its detailed route.
 
 What was not done
 -----------------
 
 - e8's figures after the route come from the stage's own extraction. e8 was not taken through sign-off, since its hold misses rule it out.
-- The hold repair on the global route's estimate, with the new cells legalized alone, was not run through a route before r10 (e9 stopped before its route).
+- The repair on the global route's estimate, with the new cells legalized alone, never ran through a route: e9 stopped before its route, and r10 stopped in the global router. The GRT-0183 stop was not reduced to a small case.
 - x2 ran one round. The 80 nets that it left were not repaired again.
