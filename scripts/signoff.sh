@@ -94,7 +94,17 @@ b_signoff() {
 flow_b=${FLOW_B:-build/flow_b}
 mkdir -p "$flow_b/logs"
 listed_step b-step b_step make FLOW_DIR="$flow" FLOW_B="$flow_b" b-sources b-step
-listed_step b-checks b_step make FLOW_DIR="$flow" FLOW_B="$flow_b" b-checks
+# The checks of the B step need its database. Where the step was refused, make would
+# start the whole step again as their prerequisite (70 minutes on n8 and r9), so
+# they fail at once and say why.
+b_checks() {
+  if [ ! -f "$flow_b/6_final.gds" ]; then
+    echo "b-checks: no B-step GDS in $flow_b, since the B step did not finish; nothing checked"
+    return 1
+  fi
+  make FLOW_DIR="$flow" FLOW_B="$flow_b" b-checks
+}
+listed_step b-checks b_step b_checks
 listed_step b-signoff b_step b_signoff
 step compare-base-bad-input make FLOW_DIR="$flow" compare-base-bad
 
