@@ -726,6 +726,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers; sign-off: no rule marker, DRC and LVS clean; 535 antenna nets
      - 767,635
      - ``r9-signoff.rst``
+   * - r11
+     - 3caa5f9 in r9's clone (stages through the ECO kept by their stamps)
+     - antenna stage, final stage, GDS and sign-off; stopped by the session at its clock report
+     - +0.175 (sign-off)
+     - 0.0
+     - 0.031 at ff
+     - 0
+     - 0 router markers; DRC and LVS clean; 80 antenna nets; 615 slew pins at ss
+     - 775,768
+     - ``r9-signoff.rst``
    * - r10
      - cdf82e5, then 38fe63f in the same folder
      - ``make signoff`` from a clean clone (7 threads); the ECO stage stopped in the global router (GRT-0183, then GRT-0187 after 38fe63f)

@@ -76,3 +76,15 @@ The B step (``make b-step``) read r9's final database, rewired the spare cells (
 The first attempt's markers sit at the spare cells' pins beside held wires: at x 2,208 to 2,265 um, y 809 to 886 um by lane 2 (the release-stall spares, ``release_stall``, ``release_held_n``, ``spare0_relay_2``, one of them against the VGND rail), and at x 1,910 to 1,931 um, y 1,290 to 1,310 um among u_regs (``spare_98_low``, ``stack_fill_relay_2``). As on n6, n7 and n8, each release makes the route worse. The step took 4,388 s, and no B database exists. The antenna and slew classes are the subject of runs e8 and x2 (``e8-eco-repair-and-antennas.rst``) and of the clean-checkout run r10 of commit cdf82e5.
 
 ``r9-final.png`` is the final database by unit (``flow/instances.tcl`` and ``flow/picture.py``); the placement is n8's, since no stage before the ECO changed.
+
+Run r11: the antenna stage on r9's folder
+-----------------------------------------
+
+Run r11 is ``make signoff`` (``JOBS=8``) in r9's clone after pulling commit 3caa5f9, so it is not a clean checkout of that commit. The stamps kept every stage through the ECO, whose inputs are byte for byte cfd9182's. The antenna stage, the final stage, GDS and sign-off ran anew.
+
+- Antenna stage (2,640 s): the repair found 535 nets and added 3,250 diodes. The first route stopped with DRT-1231 at u_fetch/fetch_pc[23]/RESET_B. With net818's wires removed, the second route reached 0 markers in 2,092 s, and 80 nets were left.
+- Sign-off (2,079 s): setup +0.175 ns at ss, hold 0.031 ns at ff and 0.091 ns at tt, port-register skew 0.405 ns. Routing, DRC, LVS and IR drop passed.
+- Open: 80 antenna nets (copy_pointer[11] at 3,734.89 on met3 against 2,956.40 among them), and 615, 190 and 41 slew pins at ss, tt and ff (worst 3.423 ns at the output rast_rsp_data[10]).
+- Counts: 72,756 cells, 775,768 um2, 196.6 mW.
+- The verdict was ``SIGNOFF FAIL`` on the record alone: excepted_endpoints 4,806 against the 4,702 recorded from r9. ``runs/signoff.csv`` was not recorded from r11.
+- The session stopped the script after sign-off, during its clock report. The project's scripts were not run on r11's database.

@@ -10,7 +10,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest database through sign-off from a clean checkout is run r9: `make signoff` in a fresh clone of commit cfd9182 with an empty build folder (`runs/r9-signoff.rst`). Its ECO stage gives each early port register a clock delay buffer and routes the whole edited design from one global route. Setup and hold are met at every corner in both modes (+0.186 ns at ss, 0.036 ns of hold at ff). The core clock's insertion delay meets 3.5 ns (3.294 ns at ss), and the port-register skew is 0.407 ns. Sign-off found no router marker and no short, and DRC and LVS are clean. Function, equivalence, the bench, coverage, mutants, crossings, placement, the grid, IR drop (1.04%), power, gate-level simulation, corners and the constraint checks pass. The verdict was `SIGNOFF FAIL` only because four rows of `signoff/pending` (routing, DRC, LVS, clocks) no longer matched a miss; they are removed. Open: 535 antenna nets, 703 slew pins at ss (none over capacitance), the release-stall budgets (hub report), the placed size and the B step.
 
-Commit cdf82e5 added a new antenna stage after the ECO, and a repair of slew, capacitance and hold on the ECO's own global route (`runs/e8-eco-repair-and-antennas.rst`). The antenna stage repairs the routed database and routes the repaired nets again: probe x2, on e6's database, went from 535 nets to 80 with no router marker. The repair on the global route cut the slew pins of run e8 (on n8's route) from 703 to 195. In the clean-checkout run r10 (7 threads), though, the global router's incremental maze route stopped the ECO twice (GRT-0183, then GRT-0187). The ECO stage is therefore back to 61b80bc's (commit 3caa5f9), and that repair is left as an open idea. Run r11 takes r9's clean-clone folder, whose stages through the ECO have the same inputs, through the antenna stage and the rest of `make signoff` at commit 3caa5f9; its figures are in `runs/r9-signoff.rst` only if it ended before the session stopped.
+Commit cdf82e5 added a new antenna stage after the ECO, and a repair of slew, capacitance and hold on the ECO's own global route (`runs/e8-eco-repair-and-antennas.rst`). The antenna stage repairs the routed database and routes the repaired nets again: probe x2, on e6's database, went from 535 nets to 80 with no router marker. The repair on the global route cut the slew pins of run e8 (on n8's route) from 703 to 195. In the clean-checkout run r10 (7 threads), though, the global router's incremental maze route stopped the ECO twice (GRT-0183, then GRT-0187). The ECO stage is therefore back to 61b80bc's (commit 3caa5f9), and that repair is left as an open idea. Run r11 takes r9's clean-clone folder, whose stages through the ECO have the same inputs, through the antenna stage and the rest of `make signoff` at commit 3caa5f9; its sign-off read setup +0.175 ns, hold 0.031 ns, DRC and LVS clean, 80 antenna nets and 615 slew pins at ss, and failed only on the record, which is r9's (`runs/r9-signoff.rst`).
 
 `runs/signoff.csv` holds r9's figures, recorded by a second sign-off run on its final database (`--record`, 4 jobs) with the pending list of commit 50b156e: its verdict was `SIGNOFF OPEN`, every failure on that list (antennas and slew). CI (`make ci`) passed from a clean clone at commit 50b156e in 17 min (run c23).
 
@@ -26,7 +26,7 @@ RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells aft
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
 | Routing layers | met1 to met5, no marker | no global-route overflow, 30 markers after the detailed route, 0 after the ECO's route of the whole design, no rule marker or short in sign-off | r9, cfd9182 |
-| Antennas | none | 535 nets in sign-off (276 after the detailed route; the ECO's diodes were placed for the route that it replaced); n8: 273; an antenna stage after the ECO's route is new in cdf82e5 (probe x2 on e6: 80 nets left; run r11) | r9, cfd9182; x2 |
+| Antennas | none | 535 nets in sign-off (276 after the detailed route; the ECO's diodes were placed for the route that it replaced); n8: 273; with the new antenna stage 80 nets (run r11, r9's folder at 3caa5f9) | r9, cfd9182; r11, 3caa5f9 |
 | DRC and LVS | clean | DRC clean, LVS clean | r9, cfd9182 |
 | Slew and capacitance | within the library's and the specification's limits | 703, 272 and 82 slew pins over at ss, tt and ff (worst 3.51 ns at the output rast_rsp_data[10]), no capacitance pin; a repair on the ECO's own global route gave 195 at ss on the stage's extraction (e8), but stopped r10's ECO in the global router (GRT-0183) and is not in the flow | r9, cfd9182; e8; r10 |
 | Static IR drop | <= 3% per rail | 1.04% (18.8 mV) on each rail in sign-off | r9, cfd9182 |
