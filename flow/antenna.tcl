@@ -9,8 +9,12 @@
 # among the wires that stand.
 # Probe x2 ran one round on run e6's ECO database (535 nets): the repair added 3,250
 # diodes, the route reached no marker in 2,578 s on 4 threads, and 80 nets were
-# left. ANTENNA_ROUNDS sets the number of rounds (1 by default; 0 copies the ECO's
-# database). A route that stops on a pin without an access point (DRT-1231, x2's
+# left; r11 ran the same round in the flow and also left 80. Each round now also
+# repairs slew and capacitance on its own extraction (flow/antenna_round.tcl), and a
+# second round takes the nets that the first one left or laid anew. ANTENNA_ROUNDS
+# sets the number of rounds (2 by default; 0 copies the ECO's database), and
+# ANTENNA_SLEW_REPAIR=0 leaves the slew repair out. A round that changes nothing
+# ends the stage. A route that stops on a pin without an access point (DRT-1231, x2's
 # first attempt, u_fetch/fetch_pc[23]) gets the wires of that pin's net removed,
 # and the round's route starts again in a new session, as in the ECO stage.
 
@@ -29,7 +33,7 @@ if {[info exists ::env(ANTENNA_ROUTE_SESSION)]} {
     exit
 }
 
-set rounds 1
+set rounds 2
 if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} {
     set rounds $::env(ANTENNA_ROUNDS)
 }
@@ -37,31 +41,18 @@ set stage_start [clock seconds]
 set input 5_3_eco
 for {set round 1} {$round <= $rounds + 1} {incr round} {
     # A session of its own reads the round's starting database and repairs it
+    # (flow/antenna_round.tcl); the session after the last round only counts
     set log $flow_dir/logs/antenna_repair_$round.log
-    set script [string cat \
-        "source flow/load.tcl\n" \
-        "read_stage $input\n" \
-        "set block \[ord::get_db_block\]\n" \
-        "set antennas \[check_antennas -report_file $reports/antenna_$round.rpt\]\n" \
-        "puts \"antenna: round $round starts with \$antennas nets over the ratio\"\n" \
-        "set channel \[open $reports/antenna_count.txt w\]; puts \$channel \$antennas; close \$channel\n" \
-        "if {\$antennas && $round <= $rounds} {\n" \
-        "    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1\n" \
-        "    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1\n" \
-        "    set cells \[llength \[\$block getInsts\]\]\n" \
-        "    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30\n" \
-        "    check_placement -verbose\n" \
-        "    puts \"antenna: round $round added \[expr {\[llength \[\$block getInsts\]\] - \$cells}\] diodes\"\n" \
-        "}\n" \
-        "write_db $flow_dir/5_4_antenna_placed.odb\n"]
-    set channel [open $flow_dir/antenna_repair.tcl w]
-    puts $channel $script
-    close $channel
-    exec env FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 $flow_dir/antenna_repair.tcl |& tee $log >@ stdout
+    exec env FLOW_DIR=$flow_dir ANTENNA_INPUT=$input ANTENNA_ROUND=$round \
+        ANTENNA_REPAIR=[expr {$round <= $rounds}] openroad -no_init -exit -threads 1 \
+        flow/antenna_round.tcl |& tee $log >@ stdout
     set channel [open $reports/antenna_count.txt]
     set antennas [string trim [read $channel]]
     close $channel
-    if {!$antennas || $round > $rounds} {
+    set channel [open $reports/antenna_changed.txt]
+    set changed [string trim [read $channel]]
+    close $channel
+    if {!$changed || $round > $rounds} {
         break
     }
 
@@ -118,6 +109,7 @@ if {$round == 1} {
     file copy -force $reports/eco_drc.rpt $reports/antenna_drc.rpt
 }
 file rename -force $flow_dir/5_4_antenna_placed.odb $flow_dir/5_4_antenna.odb
-file delete $flow_dir/5_4_antenna_round.odb $flow_dir/antenna_repair.tcl $flow_dir/antenna_cure.tcl
+file delete $flow_dir/5_4_antenna_round.odb $flow_dir/antenna_cure.tcl \
+    {*}[glob -nocomplain $flow_dir/5_4_antenna_*_ss.spef $flow_dir/5_4_antenna_*_ff.spef]
 puts "antenna: $antennas nets over the ratio after [expr {$round - 1}] rounds, stage took\
     [expr {[clock seconds] - $stage_start}] s"

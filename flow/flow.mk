@@ -172,9 +172,11 @@ $(STAMPS)/eco: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/sk
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,eco)
 
-# Antenna rounds on the ECO's route, each a repair and a route of the repaired nets
-knobs_antenna = ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
-$(STAMPS)/antenna: $(FLOW_DIR)/5_3_eco.odb flow/antenna.tcl $(SESSION)
+# Antenna rounds on the ECO's route, each a repair of antennas, slew and capacitance
+# and a route of the repaired nets
+knobs_antenna = ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_SLEW_REPAIR=$(ANTENNA_SLEW_REPAIR)
+$(STAMPS)/antenna: $(FLOW_DIR)/5_3_eco.odb flow/antenna.tcl flow/antenna_round.tcl flow/extract.tcl \
+  flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna
 	$(call stage,antenna)
 
