@@ -9,12 +9,11 @@
 # among the wires that stand.
 # Probe x2 ran one round on run e6's ECO database (535 nets): the repair added 3,250
 # diodes, the route reached no marker in 2,578 s on 4 threads, and 80 nets were
-# left; r11 ran the same round in the flow and also left 80. Each round now also
-# repairs slew and capacitance on its own extraction (flow/antenna_round.tcl), and a
-# second round takes the nets that the first one left or laid anew. ANTENNA_ROUNDS
-# sets the number of rounds (2 by default; 0 copies the ECO's database), and
-# ANTENNA_SLEW_REPAIR=0 leaves the slew repair out. A round that changes nothing
-# ends the stage. A route that stops on a pin without an access point (DRT-1231, x2's
+# left; r11 ran the same round in the flow and also left 80. A second round takes
+# the nets that the first one left. ANTENNA_ROUNDS sets the number of rounds (2 by
+# default; 0 copies the ECO's database). ANTENNA_SLEW_REPAIR=1 adds a repair of slew,
+# capacitance and hold on the round's own extraction (flow/antenna_round.tcl, off by
+# default after probe x3). A round that changes nothing ends the stage. A route that stops on a pin without an access point (DRT-1231, x2's
 # first attempt, u_fetch/fetch_pc[23]) gets the wires of that pin's net removed,
 # and the round's route starts again in a new session, as in the ECO stage.
 

@@ -7,19 +7,22 @@
 # the number of cells that it added or changed and of nets whose wires it removed,
 # which the route session lays again.
 #
-# A repairing round first puts diodes beside the gates of each net that is over the
-# ratio, as the stage always did. It then times the routed database on its own
-# extraction, repairs slew and capacitance there, and hold to 50 ps after that
-# (ANTENNA_SLEW_REPAIR=0 leaves both repairs out). The ECO stage repairs on the
-# extraction of the detailed route that it replaces, and then lays every wire again
-# from one global route; r9 and r11 read 703 and 615 slew pins over at ss after it,
-# most on nets that its route laid longer than the repair had seen. Each net whose
-# pins change, or whose cells move or change size, gets its wires removed and a new
-# guide from an incremental global route, as flow/reroute.tcl routes named nets, and
-# the round's route session lays them among the wires that stand. Probe x3 ran the
-# stage on r12's detailed route before its ECO (2,267 slew pins at ss): the repair
-# changed 1,752 cells (406 buffers added), legalization moved 704 placed cells, 31 of
-# them 20 to 50 um and 3 further, and the wires of 4,886 nets were laid again.
+# A repairing round puts diodes beside the gates of each net that is over the ratio.
+# With ANTENNA_SLEW_REPAIR=1 it then also times the routed database on its own
+# extraction, repairs slew and capacitance there, and hold to 50 ps after that. The
+# ECO stage repairs on the extraction of the detailed route that it replaces, and
+# then lays every wire again from one global route; r9 and r11 read 703 and 615 slew
+# pins over at ss after it, most on nets that its route laid longer than the repair
+# had seen. Each net whose pins change, or whose cells move or change size, gets its
+# wires removed and a new guide from an incremental global route, as
+# flow/reroute.tcl routes named nets, and the round's route session lays them among
+# the wires that stand. Probe x3 ran the stage with it on r12's detailed route
+# before its ECO (2,267 slew pins at ss, setup +0.088 ns): the repair changed 1,752
+# cells (406 buffers added), legalization moved 704 placed cells, 31 of them 20 to
+# 50 um and 3 further, and the wires of 4,886 nets were laid again in 2,139 s at 7
+# threads, to 9 markers (shorts of u_reader/net4667 at an SRAM's edge). The second
+# round's extraction then read 799 slew pins, but setup at -2.273 ns and 219 nets
+# over the antenna ratio, so the slew repair is off by default.
 
 source flow/load.tcl
 source flow/corners.tcl
@@ -27,7 +30,7 @@ source flow/extract.tcl
 set reports $flow_dir/reports
 set round $::env(ANTENNA_ROUND)
 set repair $::env(ANTENNA_REPAIR)
-set slew_repair [expr {![info exists ::env(ANTENNA_SLEW_REPAIR)] || $::env(ANTENNA_SLEW_REPAIR) ne "0"}]
+set slew_repair [expr {[info exists ::env(ANTENNA_SLEW_REPAIR)] && $::env(ANTENNA_SLEW_REPAIR) eq "1"}]
 
 load_corners
 read_stage $::env(ANTENNA_INPUT)
