@@ -786,6 +786,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers in 2,578 s; 80 antenna nets of 535
      - 
      - ``e8-eco-repair-and-antennas.rst``
+   * - x3
+     - 7d06642 (session scripts before its hold repair) on r12's detailed route
+     - antenna stage with the round's slew repair (7 threads): round 1 and the start of round 2, stopped in round 2's route for cores
+     - -2.273 at round 2's extraction (+0.088 before round 1)
+     - 
+     - -0.238 at ff (estimate)
+     - 4,886 nets guided again, GRT-0115
+     - 9 router markers after round 1 (u_reader/net4667 at an SRAM's edge); 219 antenna nets; 799 slew pins at ss, from 2,267
+     - 
+     - ``x3-antenna-round-slew-repair.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
@@ -987,3 +997,5 @@ c21 ran ``.ci/run`` the same way with ``JOBS=4`` on b393714, whose grid has met4
 c22 ran ``.ci/run`` the same way with ``JOBS=4`` on 61b80bc, whose global route keeps back 0.3 of met1 and 0.15 of met2 and whose ECO stage adds the port registers' clock delay buffers and routes the edited design in one global route, while run n8's script (8 threads) and run e6's ECO route (7 threads) ran beside it. Its eleven steps passed in ``real 13m27s``. The commits after it change records, the README, ``signoff/pending`` and ``runs/signoff.csv``.
 
 c23 ran ``.ci/run`` the same way with ``JOBS=4`` on 50b156e, whose ECO stage repairs on its own global route and whose antenna stage follows it, while run r9's B step (8 threads) and run r10's detailed route (7 threads) ran beside it. Its eleven steps passed in ``real 17m4s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.
+
+c24 ran ``.ci/run`` the same way with ``JOBS=4`` on ce14ae0, whose antenna stage runs two rounds and holds the round's slew repair as an option (off), while run r12's antenna stage used 8 threads. Its eleven steps passed in ``real 13m15s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.
