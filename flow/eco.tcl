@@ -227,9 +227,18 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
 # Repair slew and capacitance with 20% of margin, since the placement estimate of
-# a long net on r3 was 0.28 pF where extraction read 0.50
+# a long net on r3 was 0.28 pF where extraction read 0.50. ECO_MAX_WIRE_LENGTH (um,
+# none by default) also splits every longer net. The worst slew pins of r9 and r12
+# are the outputs rast_rsp_data[10] and [13], each driven by a buf_16 at x = 1,563
+# um whose wire to the east pin the stage's route laid 3,728 um long. Probe x4 (800
+# um) cured those, but at its own extraction left 619 slew pins against 703, setup
+# at -0.255 ns and hold at -0.109 ns at ff.
 set start [clock seconds]
-repair_design -slew_margin 20 -cap_margin 20
+set wire_limit {}
+if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne ""} {
+    set wire_limit [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin 20 -cap_margin 20 {*}$wire_limit
 puts "eco: repair of slew and capacitance took [expr {[clock seconds] - $start}] s"
 
 # Repair setup at the slow corner. On r1 this extraction read endpoints up to 23 ps

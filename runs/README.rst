@@ -796,6 +796,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 9 router markers after round 1 (u_reader/net4667 at an SRAM's edge); 219 antenna nets; 799 slew pins at ss, from 2,267
      - 
      - ``x3-antenna-round-slew-repair.rst``
+   * - x4
+     - 7352c32 with the knob ECO_MAX_WIRE_LENGTH (800) on r12's detailed route
+     - ECO stage (7 threads); stopped in the antenna stage's first route
+     - -0.255 (own extraction)
+     - 
+     - -0.109 at ff
+     - 0
+     - 0 router markers; 558 antenna nets after the ECO; 619 slew pins at ss (r12's ECO: 703)
+     - 
+     - ``x4-eco-wire-length.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
