@@ -3,7 +3,7 @@ Integration notes
 
 ``dlp_top`` is delivered to the chip as one flat hard block in sky130 (sky130_fd_sc_hd cells and nine sky130_sram_2kbyte_1rw1r_32x512_8 macros), with its own supply grid up to met5 and its own clock tree. You place it as a macro, feed it at its outline and connect its ports by abutment or short wires. Its behavior at the ports is given in the interface specification, and its floorplan and clocking in the design plan.
 
-The block is built with 4 binning lanes (interface specification, section Build options). Its outline, pins, scan chains and clock tree below are from run m2 of that build (commit f7fe21a), and its routed figures, unless another run is named, from run r9 (commit cfd9182), ``make signoff`` from a clean checkout. Figures marked r3 are from the 8-lane build (commit 913db83) and are to be measured again on the 4-lane layout.
+The block is built with 4 binning lanes (interface specification, section Build options). Its outline, pins, scan chains and clock tree below are from run m2 of that build (commit f7fe21a), and its routed figures, unless another run is named, from run r12 (commit 7352c32), ``make signoff`` from a clean checkout, continued in its clone after the ECO stage (``runs/r12-signoff.rst``). Figures marked r3 are from the 8-lane build (commit 913db83) and are to be measured again on the 4-lane layout.
 
 Outline and pins
 ----------------
@@ -98,15 +98,15 @@ The rasterizer and the memory fabric are balanced to the block's insertion delay
      - tt
      - ff
    * - ``core_clk``
-     - 2.905 ns
-     - 1.659 ns
-     - 1.107 ns
+     - 2.899 ns
+     - 1.656 ns
+     - 1.106 ns
    * - ``reg_clk``
-     - 2.370 ns
-     - 1.330 ns
-     - 0.853 ns
+     - 2.341 ns
+     - 1.321 ns
+     - 0.849 ns
 
-These are the clock report's figures on the final database of the clean-checkout run r9 (commit cfd9182), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 3.294 ns at ss, within the limit, and the registers spread over 1.063 ns (2.231 ns earliest); at tt the range is 1.275 to 1.918 ns, at ff 0.865 to 1.275 ns. The SRAM clock pins are reached at 2.174 to 3.107 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,703 clock nets without parasitics, and it says so.
+These are the clock report's figures on the final database of the clean-checkout run r12 (commit 7352c32), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 3.310 ns at ss, within the limit, and the registers spread over 1.077 ns (2.233 ns earliest); at tt the range is 1.278 to 1.940 ns, at ff 0.867 to 1.294 ns. The SRAM clock pins are reached at 2.177 to 3.113 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,703 clock nets without parasitics, and it says so.
 
 Port budgets
 ------------
@@ -137,7 +137,7 @@ Each input goes to a port register, or for the tile request to the pointer SRAM'
      - sky130_fd_sc_hd__buf_2, 20 fF
      - to be measured
 
-The worst output of the routed block at ss had 1.889 ns of slack (``rast_req_ready``, r9, sign-off), and the ``core_clk`` port registers lie within 0.407 ns of the mean arrival at ss (r9). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
+The worst output of the routed block at ss had 1.889 ns of slack (``rast_req_ready``, r9, sign-off), and the ``core_clk`` port registers lie within 0.405 ns of the mean arrival at ss (r12). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
 
 Resets
 ------
@@ -221,16 +221,16 @@ These stand in the project's list of open sign-off items with their figures, and
      - Figure (run)
      - What it means for the chip
    * - Antennas
-     - 535 nets over the ratio (r9); an antenna stage after the ECO's route is new in commit cdf82e5 (probe x2: 535 to 80)
+     - 50 nets over the ratio after two antenna rounds on the routed database (r12; 535 after the ECO's route)
      - The GDS must not be used for tape-out until none is left
    * - Slew
-     - 703, 272 and 82 pins over the limit at ss, tt and ff, worst 3.51 ns at the output ``rast_rsp_data[10]`` (r9)
-     - Slews at the rasterizer outputs are not final; setup (+0.186 ns at ss) and hold (0.036 ns at ff) are met in r9 with them
+     - 761, 187 and 45 pins over the limit at ss, tt and ff, worst 3.432 ns at the output ``rast_rsp_data[10]`` (r12)
+     - Slews at the rasterizer outputs are not final; setup (+0.105 ns at ss) and hold (0.033 ns at ff) are met in r12 with them
    * - B-step clock gates and stall paths
-     - enables reached in up to 3.245 ns against 3.0 ns, other endpoints up to 5.070 ns against 4.6 ns (r9, extracted)
+     - enables reached in up to 3.282 ns against 3.0 ns, other endpoints up to 5.018 ns against 4.6 ns (r12, extracted)
      - The B step may need more than metal
    * - IR share
-     - 1.04% measured inside the block (r9)
+     - 1.04% measured inside the block (r12)
      - The chip and the block must agree on how the supply budget is split
    * - B step
      - its best route of the touched and released nets on m3n left no marker but a new antenna net and was refused (h_b4)

@@ -736,6 +736,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers; DRC and LVS clean; 80 antenna nets; 615 slew pins at ss
      - 775,768
      - ``r9-signoff.rst``
+   * - r12
+     - e567146 from a clean clone through the ECO, then 7352c32 in the same clone
+     - ``make signoff``: every stage, the antenna stage with two rounds, sign-off, the project's scripts, the views and the B step
+     - +0.105 (sign-off)
+     - 0.0
+     - 0.033 at ff
+     - 0
+     - 0 router markers; sign-off: no rule marker, DRC and LVS clean; 50 antenna nets; 761 slew pins at ss
+     - 778,768
+     - ``r12-signoff.rst``
    * - r10
      - cdf82e5, then 38fe63f in the same folder
      - ``make signoff`` from a clean clone (7 threads); the ECO stage stopped in the global router (GRT-0183, then GRT-0187 after 38fe63f)
