@@ -816,6 +816,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers; 558 antenna nets after the ECO; 619 slew pins at ss (r12's ECO: 703)
      - 
      - ``x4-eco-wire-length.rst``
+   * - x5
+     - 7352c32 on r12's antenna database
+     - one more antenna round (7 threads, 605 s)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers; 50 antenna nets to 47
+     - 
+     - ``r12-signoff.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run

@@ -60,6 +60,10 @@ Figures
      - 2,098 s
      - 2,152 s
 
+The views (``make views``) and their check passed, with the bad input failing as it should.
+
+Probe x5 ran one more round (``ANTENNA_ROUNDS=1`` on a copy of r12's antenna database, 7 threads, 605 s): 0 router markers, 50 nets to 47. A third round is not in the flow.
+
 The second round took the antenna nets from 80 to 50 and added 146 slew pins at ss (615 in r11 after one round, 761 here): its diodes load nets that were already slow. Setup lost 0.081 ns against r9 (+0.175 ns in r11).
 
 Sign-off in ``make signoff`` ended ``SIGNOFF FAIL`` on the record alone, against r9's figures in ``runs/signoff.csv``. A second sign-off run on r12's final database (``--record``, 4 jobs) ended ``SIGNOFF OPEN``: 27 checks passed, antenna and electrical open. ``runs/signoff.csv`` is recorded from it.
