@@ -1029,3 +1029,5 @@ c22 ran ``.ci/run`` the same way with ``JOBS=4`` on 61b80bc, whose global route 
 c23 ran ``.ci/run`` the same way with ``JOBS=4`` on 50b156e, whose ECO stage repairs on its own global route and whose antenna stage follows it, while run r9's B step (8 threads) and run r10's detailed route (7 threads) ran beside it. Its eleven steps passed in ``real 17m4s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.
 
 c24 ran ``.ci/run`` the same way with ``JOBS=4`` on ce14ae0, whose antenna stage runs two rounds and holds the round's slew repair as an option (off), while run r12's antenna stage used 8 threads. Its eleven steps passed in ``real 13m15s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.
+
+c25 ran ``.ci/run`` the same way with ``JOBS=4`` on 4c4fabc, whose ECO stage has the ``ECO_MAX_WIRE_LENGTH`` knob (off), while run r12's views and B step used 4 and 8 threads. Its eleven steps passed in ``real 14m20s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.

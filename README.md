@@ -12,7 +12,7 @@ The design is not signed off. The lane count was set by size to 4 (run s1), and 
 
 The slew pins are left by the ECO's route of the whole design, which lays some nets about twice as long as the repair before it saw: the worst, the output `rast_rsp_data[10]` (3.432 ns), is driven by a buf_16 1,570 um from its pin over a 3,728 um wire. Three repairs were tried and are not in the flow. A repair on the ECO's own global route (e8, 703 to 195 pins) stopped r10's ECO in the global router (GRT-0183). A repair in each antenna round on the round's own extraction (probe x3, `runs/x3-antenna-round-slew-repair.rst`; `ANTENNA_SLEW_REPAIR=1`) took 2,267 pins to 799, but its incremental global route detoured the changed nets, and setup fell to -2.273 ns. A wire-length limit in the ECO's repair (probe x4, `runs/x4-eco-wire-length.rst`; `ECO_MAX_WIRE_LENGTH`) cured the outputs, but left 619 pins and broke setup (-0.255 ns) and hold.
 
-`runs/signoff.csv` holds r12's figures, recorded by a second sign-off run on its final database (`--record`, 4 jobs): its verdict was `SIGNOFF OPEN`, every failure on the pending list (antennas and slew). CI (`make ci`) passed from a clean clone at commit ce14ae0 in 13 min (run c24).
+`runs/signoff.csv` holds r12's figures, recorded by a second sign-off run on its final database (`--record`, 4 jobs): its verdict was `SIGNOFF OPEN`, every failure on the pending list (antennas and slew). CI (`make ci`) passed from a clean clone at commit 4c4fabc in 14 min (run c25).
 
 RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
