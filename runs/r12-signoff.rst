@@ -71,3 +71,21 @@ Sign-off in ``make signoff`` ended ``SIGNOFF FAIL`` on the record alone, against
 The clock report at every corner, the scan shift through every chain of the final netlist (seven core_clk chains of 1,480 or 1,481 flops and one reg_clk chain of 137), the four-state check and the floorplan and spare check passed, each with its bad input failing as it should. The hub report is open as listed (``hub_to_endpoints``).
 
 ``r12-final.png`` is the final database by unit (``flow/instances.tcl`` and ``flow/picture.py``); ``doc/layout.png`` is the same picture at 480 pixels.
+
+B step
+------
+
+The B step (``make b-step``, 8 threads) read r12's final database (50 antenna nets before the change), rewired the spare cells (32 nets touched, the wires of 19 removed; no cell added, moved, resized or removed) and routed the touched nets among the held wires of the rest. As in r9, each attempt was refused and released the held nets within 1.5 um of its markers for the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Markers on the routed nets
+     - Held nets released for the next attempt
+   * - 1
+     - 24
+     - 109
+   * - 2
+     - 53, and new antenna violations on 4 routed nets (g_lane[2].u_lane/_0302_, net1304, net7012, u_slot/net5221)
+     - 358
