@@ -89,3 +89,11 @@ The B step (``make b-step``, 8 threads) read r12's final database (50 antenna ne
    * - 2
      - 53, and new antenna violations on 4 routed nets (g_lane[2].u_lane/_0302_, net1304, net7012, u_slot/net5221)
      - 358
+   * - 3
+     - 104
+     - 532
+   * - 4
+     - 127, and new antenna violations on 8 routed nets
+     - (none; the step stopped)
+
+The step took 3,526 s and left no B database. The script then listed b-checks and the B sign-off as open under ``b_step``: sign-off of ``dlp_top_b`` found no B database, GDS or netlist and failed every check that needs them (5 passed), and the record has no B row.

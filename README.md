@@ -39,7 +39,7 @@ RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells aft
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
 | Coverage and mutants | 90% of lines and of branches | 99.8% and 99.8%, 30 of 30 mutants caught | f4, 24500e7 |
 | Size as placed | about 37,000 cells | 60,684 cells, 691,240 um2 | m2, f7fe21a |
-| B step (metal-only) | both steppings signed off | patches, specification, testbench (16 of 16) and configuration; on r12's final database (no router marker in the A step) the edit used spare cells only and added, moved or resized none, but the route attempts of the touched nets were refused, worse at each release of held neighbours (24, then 53 markers; r9: 28, 68, 153, 172) | r12, 7352c32; r9, cfd9182 |
+| B step (metal-only) | both steppings signed off | patches, specification, testbench (16 of 16) and configuration; on r12's final database (no router marker in the A step) the edit used spare cells only and added, moved or resized none, but the route attempts of the touched nets were refused, worse at each release of held neighbours (24, 53, 104 and 127 markers; r9: 28, 68, 153, 172) | r12, 7352c32; r9, cfd9182 |
 
 ## Tools
 
