@@ -97,3 +97,5 @@ The B step (``make b-step``, 8 threads) read r12's final database (50 antenna ne
      - (none; the step stopped)
 
 The step took 3,526 s and left no B database. The script then listed b-checks and the B sign-off as open under ``b_step``: sign-off of ``dlp_top_b`` found no B database, GDS or netlist and failed every check that needs them (5 passed), and the record has no B row.
+
+The second invocation of ``make signoff`` (from the antenna stage on) ended after ``real 159m44s`` with ``signoff: 12 passed, 4 open, 1 failed``. The failed step is the full sign-off, whose verdict failed on the record alone (r9's ``runs/signoff.csv`` at that commit). The open steps are the hub report, the B step, its checks and its sign-off, each listed in ``signoff/pending``. The base-layer comparison's bad input (a B GDS with one cell moved) failed as it should (171 s).
