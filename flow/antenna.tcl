@@ -36,14 +36,23 @@ set rounds 2
 if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} {
     set rounds $::env(ANTENNA_ROUNDS)
 }
+# After those rounds come ANTENNA_TARGETED targeted rounds (2 by default; 0 leaves
+# them out), each buffering the SRAM inputs that diodes can't cure and the nets over
+# the slew or capacitance limit along their routed wires (flow/targeted_repair.tcl),
+# and one more round of diodes for what their routes leave.
+set targeted 2
+if {[info exists ::env(ANTENNA_TARGETED)] && $::env(ANTENNA_TARGETED) ne ""} {
+    set targeted $::env(ANTENNA_TARGETED)
+}
+set total [expr {$targeted ? $rounds + $targeted + 1 : $rounds}]
 set stage_start [clock seconds]
 set input 5_3_eco
-for {set round 1} {$round <= $rounds + 1} {incr round} {
+for {set round 1} {$round <= $total + 1} {incr round} {
     # A session of its own reads the round's starting database and repairs it
     # (flow/antenna_round.tcl); the session after the last round only counts
     set log $flow_dir/logs/antenna_repair_$round.log
     exec env FLOW_DIR=$flow_dir ANTENNA_INPUT=$input ANTENNA_ROUND=$round \
-        ANTENNA_REPAIR=[expr {$round <= $rounds}] openroad -no_init -exit -threads 1 \
+        ANTENNA_REPAIR=[expr {$round <= $total}] ANTENNA_TARGETED_ROUND=[expr {$round > $rounds && $round <= $rounds + $targeted}] openroad -no_init -exit -threads 1 \
         flow/antenna_round.tcl |& tee $log >@ stdout
     set channel [open $reports/antenna_count.txt]
     set antennas [string trim [read $channel]]
@@ -51,8 +60,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     set channel [open $reports/antenna_changed.txt]
     set changed [string trim [read $channel]]
     close $channel
-    if {!$changed || $round > $rounds} {
+    if {$round > $total || (!$changed && $round == $total)} {
         break
+    }
+    if {!$changed} {
+        continue
     }
 
     # Route the round, removing the wires of each net whose pin the router can't

@@ -31,6 +31,7 @@ set reports $flow_dir/reports
 set round $::env(ANTENNA_ROUND)
 set repair $::env(ANTENNA_REPAIR)
 set slew_repair [expr {[info exists ::env(ANTENNA_SLEW_REPAIR)] && $::env(ANTENNA_SLEW_REPAIR) eq "1"}]
+set targeted [expr {[info exists ::env(ANTENNA_TARGETED_ROUND)] && $::env(ANTENNA_TARGETED_ROUND) eq "1"}]
 
 load_corners
 read_stage $::env(ANTENNA_INPUT)
@@ -62,7 +63,7 @@ set changed_cells 0
 set touched_nets 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-if {$antennas && $repair} {
+if {$antennas && $repair && !$targeted} {
     set cells [llength [$block getInsts]]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     check_placement -verbose
@@ -71,10 +72,13 @@ if {$antennas && $repair} {
     incr changed_cells $diodes
 }
 
-if {$repair && $slew_repair} {
+if {$repair && ($slew_repair || $targeted)} {
     estimate_parasitics -placement
     extract_routed 5_4_antenna_$round
     set before [report_routed "round $round, before the slew repair"]
+}
+if {$repair && $targeted} {
+    source flow/targeted_repair.tcl
 }
 if {$repair && $slew_repair && ([dict get $before slew] || [dict get $before capacitance])} {
     # Record every cell and the pins of every signal net

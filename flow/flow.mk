@@ -173,10 +173,13 @@ $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,eco)
 
 # Antenna rounds on the ECO's route, each a repair of antennas, slew and capacitance
-# and a route of the repaired nets
-knobs_antenna = ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_SLEW_REPAIR=$(ANTENNA_SLEW_REPAIR)
+# and a route of the repaired nets: diode rounds, then targeted rounds that buffer
+# along the routed wires, then one more diode round
+knobs_antenna = ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_SLEW_REPAIR=$(ANTENNA_SLEW_REPAIR) \
+  ANTENNA_TARGETED=$(ANTENNA_TARGETED) ANTENNA_TARGETED_SPACING=$(ANTENNA_TARGETED_SPACING) \
+  ANTENNA_TARGETED_ITERATIONS=$(ANTENNA_TARGETED_ITERATIONS)
 $(STAMPS)/antenna: $(FLOW_DIR)/5_3_eco.odb flow/antenna.tcl flow/antenna_round.tcl flow/extract.tcl \
-  flow/corners.tcl $(SESSION)
+  flow/targeted_repair.tcl flow/route_buffers.py flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna
 	$(call stage,antenna)
 

@@ -55,6 +55,7 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make antenna`, `make final`, `make gds` | Flow stages, each writing its database to `build/flow/` (another folder with `FLOW_DIR=build/NAME`). A stage runs again when the content of one of its inputs changes |
 | `make reroute REROUTE_NETS="NET ..."` | Route the named nets of the ECO's database again, into `5_4_reroute.odb` (run m4r: an open trunk net that the ECO's route left) |
 | `ANTENNA_ROUNDS=N`, `ANTENNA_SLEW_REPAIR=1` | Rounds after the ECO's route (default 2), each a repair on the routed database and a route of the repaired nets: diodes on the nets over the antenna ratio (probe x2), and with `ANTENNA_SLEW_REPAIR=1` slew, capacitance and hold on the round's own extraction as well (off: probe x3 lost 2.4 ns of setup with it) |
+| `ANTENNA_TARGETED=N`, `ANTENNA_TARGETED_SPACING=UM` | Targeted rounds after the diode rounds (default 2; 0 leaves them and the diode round after them out): a buffer beside each SRAM input that diodes can't bring under the antenna ratio, and buffers every 700 um along the routed wire of each net over the slew or capacitance limit at ss, the split nets guided along their old route (probe x6, `flow/targeted_repair.tcl`, `flow/route_buffers.py`); one diode round follows |
 | `GROUTE_REPAIR=1` | Repair slew and hold at global route as well (off by default: 100 minutes and GRT-0232 on m2); antennas are repaired there by default |
 | `make groute-probe` | A global route of the tree stage's database with capacity held back and no overflow limit, to compare placements |
 | `make hub-report` | The stall hub to every stall endpoint, against the B step's budget |
