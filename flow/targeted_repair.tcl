@@ -10,24 +10,14 @@
 #   11,600 that the rule allows with any diode area.
 # - each net over the slew or capacitance limit at ss gets buffers along its routed
 #   wire, one wherever the wire reaches ANTENNA_TARGETED_SPACING um (700 by
-#   default) beyond its driver or the last buffer, or one at a weak driver's pin
-#   where the wire is shorter (flow/route_buffers.py), so that the route, not the
-#   placement's estimate, sets their places. The route laid r12's worst nets up to
-#   2.4 times longer than the estimate (rast_rsp_data[10]: 3,753 um routed, 1,570
-#   um between driver and pin). Clock nets are left alone.
-# - each net that the repair splits is guided by the guides of the net it came
-#   from, which lie along its old route, with a patch at each new buffer.
-# Probe x6 ran it on r12's final routed database (761 slew pins at ss on 148 nets,
-# setup +0.113 ns, hold +0.033 ns at ff, 50 antenna nets): repair_design on the
-# estimate, every other net held and wires limited to 600 um, put one buffer on
-# each of 145 nets and left 432 pins after the route; buffers along the routed
-# wires, guided by the incremental global route, left 157, but the route laid new
-# segments round the crowded band above the SRAM row (rast_rsp_data[16]'s driver to
-# a buffer 573 um east: 4,415 um, by the die's south edge) and hold fell to 0.017
-# ns; with the old guides no net grew more than 28 um and 182 pins were left on 32
-# nets, setup +0.113 ns and hold +0.031 ns at ff, no router marker. The SRAM inputs
-# then passed, and the diodes of the next round took the 56 nets that the new
-# wires left.
+#   default) beyond its driver or the last buffer (flow/route_buffers.py), so that
+#   the route, not the placement's estimate, sets their places. The route laid
+#   r12's worst nets up to 2.4 times longer than the estimate (rast_rsp_data[10]:
+#   3,753 um routed, 1,570 um between driver and pin). Probe x6 first repaired
+#   them with repair_design on the estimate, every other net held and a limit of
+#   600 um on wire length: it put one buffer on each of 145 nets, and after the
+#   route 432 pins were still over the limit, some worse than before, since the
+#   new segments were laid round the same detours. Clock nets are left alone.
 # Only the new cells are legalized, and only the nets whose pins changed or whose
 # cells moved are laid again, from an incremental global route.
 #
@@ -169,8 +159,11 @@ foreach {pin net_name} $macro_pins {
         }
     }
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-    set name "antenna_buffer_$buffered"
+    set name "antenna_buffer_${round}_$buffered"
     set buffer [odb::dbInst_create $block $master $name]
+    if {$buffer eq "NULL"} {
+        error "targeted: $name can't be created"
+    }
     $buffer setLocation {*}$best
     $buffer setPlacementStatus PLACED
     dict set families [$net getName] [list $net]
@@ -258,10 +251,15 @@ while {[gets $channel line] >= 0} {
         dict set saved $name [saved_guides $net]
     }
     set source [expr {$owner < 0 ? $net : [dict get $new_nets $name/$owner]}]
-    set buffer [odb::dbInst_create $block $buffer_master "route_buffer_$count"]
+    # Names carry the round, since a later round adds buffers of its own; an
+    # instance that can't be created (a name in use) stops the round
+    set buffer [odb::dbInst_create $block $buffer_master "route_buffer_${round}_$count"]
+    if {$buffer eq "NULL"} {
+        error "targeted: route_buffer_${round}_$count can't be created"
+    }
     $buffer setLocation [expr {$x - $half_width}] $y
     $buffer setPlacementStatus PLACED
-    set driven [odb::dbNet_create $block "route_buffer_${count}_net"]
+    set driven [odb::dbNet_create $block "route_buffer_${round}_${count}_net"]
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $driven
     dict set new_nets $name/$number $driven
