@@ -230,6 +230,7 @@ set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set half_width [expr {[$buffer_master getWidth] / 2}]
 set new_nets [dict create]
 set placed_buffers {}
+set port_moves {}
 set count 0
 set channel [open $plan_file]
 while {[gets $channel line] >= 0} {
@@ -270,6 +271,7 @@ while {[gets $channel line] >= 0} {
         if {$bterm ne "NULL"} {
             $bterm disconnect
             $bterm connect $driven
+            lappend port_moves $net $driven $pin
             continue
         }
         set slash [string last / $pin]
@@ -280,8 +282,22 @@ while {[gets $channel line] >= 0} {
     incr count
 }
 close $channel
+
+# A port's net keeps the port's name. The netlist names a port's wire by the port,
+# so a net of the port's name on the driver's side joins the buffer's input to its
+# output there: probe x6's first netlist had 37 such loops on its outputs
+# (rast_rsp_data, m_axi_araddr), and sign-off's structure, rtl and gate-level
+# checks failed on them while the layout passed DRC and LVS.
+set renamed 0
+foreach {source driven port} $port_moves {
+    if {[$source getName] eq $port} {
+        $source rename "route_source_${round}_$renamed"
+        $driven rename $port
+        incr renamed
+    }
+}
 global_connect
-puts "targeted: $count buffers along the routed wires of $planned nets"
+puts "targeted: $count buffers along the routed wires of $planned nets, $renamed port nets renamed"
 estimate_parasitics -placement
 report_routed "round $round, after the targeted repair, changed nets estimated"
 
