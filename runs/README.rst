@@ -826,6 +826,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers; 50 antenna nets to 47
      - 
      - ``r12-signoff.rst``
+   * - x6
+     - 2cb181e to d09e395 on r12's antenna database
+     - targeted rounds (8 threads; tries 1 to 4 of round 1, then the committed rounds 1 to 4), final stage, GDS and sign-off (4 jobs)
+     - +0.103 (sign-off)
+     - 
+     - 0.030
+     - 0
+     - 0 router markers; 4 antenna nets of 50; 6 slew pins at ss of 761 (clock trunk only); sign-off 26 passed, record failed on one figure
+     - 
+     - ``x6-targeted-rounds.rst``
    * - f4
      - 24500e7
      - testbench, coverage and mutants on the 4-lane RTL, and the 8-lane testbench run
@@ -1031,3 +1041,5 @@ c23 ran ``.ci/run`` the same way with ``JOBS=4`` on 50b156e, whose ECO stage rep
 c24 ran ``.ci/run`` the same way with ``JOBS=4`` on ce14ae0, whose antenna stage runs two rounds and holds the round's slew repair as an option (off), while run r12's antenna stage used 8 threads. Its eleven steps passed in ``real 13m15s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.
 
 c25 ran ``.ci/run`` the same way with ``JOBS=4`` on 4c4fabc, whose ECO stage has the ``ECO_MAX_WIRE_LENGTH`` knob (off), while run r12's views and B step used 4 and 8 threads. Its eleven steps passed in ``real 14m20s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.
+
+c26 ran ``.ci/run`` the same way with ``JOBS=4`` on 4399e7c, whose antenna stage runs two targeted rounds and one diode round after its two diode rounds, while run r13's ECO stage (8 threads) and probe x6's final stage and sign-off (4) ran beside it. Its eleven steps passed in ``real 12m46s``. The commits after it change records, the README, ``signoff/pending`` and ``runs/signoff.csv``.

@@ -10,9 +10,11 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest database through sign-off from a clean checkout is run r12 (`runs/r12-signoff.rst`): `make signoff` in a fresh clone of commit e567146 with an empty build folder, stopped once its ECO stage had ended, and continued in the same clone at commit 7352c32, which changes only the antenna stage. Its ECO gives each early port register a clock delay buffer and routes the whole edited design from one global route, as in r9 (`runs/r9-signoff.rst`), and two antenna rounds follow on the routed database. Setup and hold are met at every corner in both modes (+0.105 ns at ss, 0.033 ns of hold at ff). The core clock's insertion delay meets 3.5 ns (3.310 ns at ss), and the port-register skew is 0.405 ns. Sign-off found no router marker and no short, and DRC and LVS are clean. Function, equivalence, the bench, coverage, mutants, crossings, placement, the grid, IR drop (1.04%), power, gate-level simulation, corners and the constraint checks pass. Open: 50 antenna nets, 761 slew pins at ss (none over capacitance), the release-stall budgets (hub report), the placed size and the B step.
 
-The slew pins are left by the ECO's route of the whole design, which lays some nets about twice as long as the repair before it saw: the worst, the output `rast_rsp_data[10]` (3.432 ns), is driven by a buf_16 1,570 um from its pin over a 3,728 um wire. Three repairs were tried and are not in the flow. A repair on the ECO's own global route (e8, 703 to 195 pins) stopped r10's ECO in the global router (GRT-0183). A repair in each antenna round on the round's own extraction (probe x3, `runs/x3-antenna-round-slew-repair.rst`; `ANTENNA_SLEW_REPAIR=1`) took 2,267 pins to 799, but its incremental global route detoured the changed nets, and setup fell to -2.273 ns. A wire-length limit in the ECO's repair (probe x4, `runs/x4-eco-wire-length.rst`; `ECO_MAX_WIRE_LENGTH`) cured the outputs, but left 619 pins and broke setup (-0.255 ns) and hold.
+Probe x6 (`runs/x6-targeted-rounds.rst`) ran the antenna stage's new targeted rounds (d09e395's scripts; one port-naming fault of 2cb181e mended on its database by a one-off script, as that commit now does in the round) on r12's routed database, then the final stage and sign-off: 26 checks passed, setup +0.103 ns and hold 0.030 ns, and only 4 antenna nets and 6 slew pins at ss (all on the clock trunk `clock_register_0_net`) are left open; the record check failed on one figure recorded from r12 (excepted endpoints 4,828 against 4,808). The rounds buffer the SRAM inputs that no diode area can cure and every net over the slew limit along its routed wire, each split net guided along its old route. Run r13, `make signoff` from a clean clone at 2cb181e, fast-forwarded to d09e395 and restarted at its antenna stage (the stages before it kept by their stamps), was still in its antenna stage when these records were written; its figures are not in this README.
 
-`runs/signoff.csv` holds r12's figures, recorded by a second sign-off run on its final database (`--record`, 4 jobs): its verdict was `SIGNOFF OPEN`, every failure on the pending list (antennas and slew). CI (`make ci`) passed from a clean clone at commit 4c4fabc in 14 min (run c25).
+The paragraph below describes r12, before the targeted rounds. The slew pins are left by the ECO's route of the whole design, which lays some nets about twice as long as the repair before it saw: the worst, the output `rast_rsp_data[10]` (3.432 ns), is driven by a buf_16 1,570 um from its pin over a 3,728 um wire. Three repairs were tried and are not in the flow. A repair on the ECO's own global route (e8, 703 to 195 pins) stopped r10's ECO in the global router (GRT-0183). A repair in each antenna round on the round's own extraction (probe x3, `runs/x3-antenna-round-slew-repair.rst`; `ANTENNA_SLEW_REPAIR=1`) took 2,267 pins to 799, but its incremental global route detoured the changed nets, and setup fell to -2.273 ns. A wire-length limit in the ECO's repair (probe x4, `runs/x4-eco-wire-length.rst`; `ECO_MAX_WIRE_LENGTH`) cured the outputs, but left 619 pins and broke setup (-0.255 ns) and hold.
+
+`runs/signoff.csv` holds r12's figures, recorded by a second sign-off run on its final database (`--record`, 4 jobs): its verdict was `SIGNOFF OPEN`, every failure on the pending list (antennas and slew). CI (`make ci`) passed from a clean clone at commit 4399e7c in 13 min (run c26); d09e395 changes only the targeted rounds, which CI does not run.
 
 RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -26,9 +28,9 @@ RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells aft
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
 | Routing layers | met1 to met5, no marker | no global-route overflow, 30 markers after the detailed route, 0 after the ECO's route of the whole design and after each antenna round, no rule marker or short in sign-off | r12, 7352c32 |
-| Antennas | none | 50 nets in sign-off after two antenna rounds (535 after the ECO, 80 after the first round); r9 without the stage: 535 | r12, 7352c32; r9, cfd9182 |
+| Antennas | none | x6: 4 nets in sign-off after the targeted rounds (x6, d09e395's rounds on r12's database); r12: 50 nets in sign-off after two antenna rounds (535 after the ECO, 80 after the first round); r9 without the stage: 535 | r12, 7352c32; r9, cfd9182 |
 | DRC and LVS | clean | DRC clean, LVS clean | r12, 7352c32 |
-| Slew and capacitance | within the library's and the specification's limits | 761, 187 and 45 slew pins over at ss, tt and ff (worst 3.432 ns at the output rast_rsp_data[10]), no capacitance pin; r11 with one antenna round: 615 at ss; probes e8, x3 and x4 repaired more but are not in the flow (Status) | r12, 7352c32; r11; e8, x3, x4 |
+| Slew and capacitance | within the library's and the specification's limits | x6: 6 pins at ss on the clock trunk (clock_register_1/A 1.122 ns), none at tt and ff; r12: 761, 187 and 45 slew pins over at ss, tt and ff (worst 3.432 ns at the output rast_rsp_data[10]), no capacitance pin; r11 with one antenna round: 615 at ss; probes e8, x3 and x4 repaired more but are not in the flow (Status) | r12, 7352c32; r11; e8, x3, x4 |
 | Static IR drop | <= 3% per rail | 1.04% (18.8 mV) on each rail in sign-off | r12, 7352c32 |
 | Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,688 um2 (2.86% of the final cell area), every cell within 149 um, groups 21.0 um from the hub and 8.6 um from the spare register (floorplan check on the final database) | r12, 7352c32 |
 | Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.282 ns to 84 enables and 5.018 ns to 1,029 other endpoints, 86 over, routed and extracted | r12, 7352c32 |
