@@ -10,7 +10,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest database through sign-off from a clean checkout is run r12 (`runs/r12-signoff.rst`): `make signoff` in a fresh clone of commit e567146 with an empty build folder, stopped once its ECO stage had ended, and continued in the same clone at commit 7352c32, which changes only the antenna stage. Its ECO gives each early port register a clock delay buffer and routes the whole edited design from one global route, as in r9 (`runs/r9-signoff.rst`), and two antenna rounds follow on the routed database. Setup and hold are met at every corner in both modes (+0.105 ns at ss, 0.033 ns of hold at ff). The core clock's insertion delay meets 3.5 ns (3.310 ns at ss), and the port-register skew is 0.405 ns. Sign-off found no router marker and no short, and DRC and LVS are clean. Function, equivalence, the bench, coverage, mutants, crossings, placement, the grid, IR drop (1.04%), power, gate-level simulation, corners and the constraint checks pass. Open: 50 antenna nets, 761 slew pins at ss (none over capacitance), the release-stall budgets (hub report), the placed size and the B step.
 
-Probe x6 (`runs/x6-targeted-rounds.rst`) ran the antenna stage's new targeted rounds (d09e395's scripts; one port-naming fault of 2cb181e mended on its database by a one-off script, as that commit now does in the round) on r12's routed database, then the final stage and sign-off: 26 checks passed, setup +0.103 ns and hold 0.030 ns, and only 4 antenna nets and 6 slew pins at ss (all on the clock trunk `clock_register_0_net`) are left open; the record check failed on one figure recorded from r12 (excepted endpoints 4,828 against 4,808). The rounds buffer the SRAM inputs that no diode area can cure and every net over the slew limit along its routed wire, each split net guided along its old route. Run r13, `make signoff` from a clean clone at 2cb181e, fast-forwarded to d09e395 and restarted at its antenna stage (the stages before it kept by their stamps), was still in its antenna stage when these records were written; its figures are not in this README.
+Probe x6 (`runs/x6-targeted-rounds.rst`) ran the antenna stage's new targeted rounds (d09e395's scripts; one port-naming fault of 2cb181e mended on its database by a one-off script, as that commit now does in the round) on r12's routed database, then the final stage and sign-off: 26 checks passed, setup +0.103 ns and hold 0.030 ns, and only 4 antenna nets and 6 slew pins at ss (all on the clock trunk `clock_register_0_net`) are left open; the record check failed on one figure recorded from r12 (excepted endpoints 4,828 against 4,808). The rounds buffer the SRAM inputs that no diode area can cure and every net over the slew limit along its routed wire, each split net guided along its old route. Run r13, `make signoff` from a clean clone at 2cb181e, fast-forwarded to d09e395 and restarted at its antenna stage (the stages before it kept by their stamps), then finished: its antenna stage matched x6 round for round, and its sign-off gave the same figures (27 passed; setup +0.103 ns, hold 0.030 ns; open: 4 antenna nets and 6 slew pins at ss on the clock trunk; failed: record only, on r12's recorded figures), the project's scripts passed, the hub report and the B step stayed open as listed (its attempts refused again), so r13 is the clean-checkout run of d09e395's A step, restarted once at its antenna stage.
 
 The paragraph below describes r12, before the targeted rounds. The slew pins are left by the ECO's route of the whole design, which lays some nets about twice as long as the repair before it saw: the worst, the output `rast_rsp_data[10]` (3.432 ns), is driven by a buf_16 1,570 um from its pin over a 3,728 um wire. Three repairs were tried and are not in the flow. A repair on the ECO's own global route (e8, 703 to 195 pins) stopped r10's ECO in the global router (GRT-0183). A repair in each antenna round on the round's own extraction (probe x3, `runs/x3-antenna-round-slew-repair.rst`; `ANTENNA_SLEW_REPAIR=1`) took 2,267 pins to 799, but its incremental global route detoured the changed nets, and setup fell to -2.273 ns. A wire-length limit in the ECO's repair (probe x4, `runs/x4-eco-wire-length.rst`; `ECO_MAX_WIRE_LENGTH`) cured the outputs, but left 619 pins and broke setup (-0.255 ns) and hold.
 
