@@ -36,7 +36,6 @@ module dlp_stall_hub
   // Fetch and exhaustion see the bank flags only
   logic append_waiting;
   logic full_now;
-  logic full_seen;
   logic restart;
 
   assign append_waiting = stall_banks & (win_waiting | lanes_busy);
@@ -45,17 +44,16 @@ module dlp_stall_hub
 
   // Let the fetch run on while the stall is up and no append waits, so that an
   // END not yet fetched can still close the frame. Restart resets high because
-  // nothing waits in reset. Pulse LISTS_FULL once when an append waits and no
-  // slot can free a chunk.
+  // nothing waits in reset. Report LISTS_FULL in every cycle in which an append
+  // waits and no slot can free a chunk, so that a clear of FAULT while the
+  // append still waits latches it again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart    <= 1'b1;
-      full_seen  <= 1'b0;
       lists_full <= 1'b0;
     end else begin
       restart    <= ~append_waiting;
-      full_seen  <= full_now;
-      lists_full <= full_now & ~full_seen;
+      lists_full <= full_now;
     end
   end
 

@@ -174,6 +174,12 @@ module dlp_top
     .busy          (fetch_busy)
   );
 
+  // The decode stops in the cycle in which a fault event enters FAULT, so that
+  // it takes no word on the edge at which FAULT shows the fault.
+  logic        fault_stop;
+
+  assign fault_stop = faulted | (|fault_event);
+
   logic        cmd_valid;
   logic        cmd_ready;
   logic [1:0]  cmd_kind;
@@ -185,7 +191,7 @@ module dlp_top
     .clk         (core_clk),
     .rst_n       (rst_n),
     .start       (start),
-    .faulted     (faulted),
+    .faulted     (fault_stop),
     .word_valid  (word_valid),
     .word_data   (word_data),
     .word_pc     (word_pc),
@@ -501,8 +507,9 @@ module dlp_top
     .read_data  (ptr_read_data)
   );
 
-  // A fault ends the list once fetch and decode are quiet, although an append
-  // that waits on LISTS_FULL stays in the pipeline
-  assign busy = fetch_busy | decode_busy | (~faulted & (setup_busy | traverse_busy | lanes_busy));
+  // After a fault only the bursts in flight hold STATUS.BUSY. Work decoded
+  // before the fault stays in the pipeline and holds it again once FAULT is
+  // cleared.
+  assign busy = fetch_busy | (~faulted & (decode_busy | setup_busy | traverse_busy | lanes_busy));
 
 endmodule
