@@ -144,7 +144,7 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain, so the block acts on its first clock edge two cycles after a pin rises. Each pin is bounded to 10 ns of wire to its synchronizer and has no timing relation to either clock outside the block.
 
-You can assert and release the two resets in either order, and reset one domain alone. The interface specification, section Resets, gives what the other domain sees in each case. In short, while ``core_rst_n`` is low no port accepts a transfer and ``reg_ack`` raises no new acknowledge, and the core takes no register request until 15 cycles after its reset ends. A register access made meanwhile waits and then completes. With ``scan_mode`` high the synchronizers are bypassed and the pins act directly.
+You can assert and release the two resets in either order, and reset one domain alone. ``core_rst_n`` is also the reset (ARESETn) of the AXI4 link, so the memory fabric's port must be reset with it. The interface specification, section Resets, gives what the other domain sees in each case. In short, while ``core_rst_n`` is low no port accepts a transfer and ``reg_ack`` raises no new acknowledge, and the core takes no register request until 15 cycles after its reset ends. A register access made meanwhile waits and then completes. With ``scan_mode`` high the synchronizers are bypassed and the pins act directly.
 
 Test modes and scan chains
 --------------------------

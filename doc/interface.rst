@@ -163,7 +163,7 @@ A display list is a sequence of 64-bit command words in memory. It starts at the
      - 1
      - Closes the frame and stops the fetch
 
-Any other opcode (0 and 8 to 15) latches the fault ``OPCODE``. Fields that the table doesn't name are ignored. Only the first word of a TRIANGLE or RECT carries an opcode. The return stack holds 8 addresses. A ninth CALL latches ``OVERFLOW``, and a RETURN with an empty stack latches ``UNDERFLOW``. START empties the stack and sets the scissor to the whole panel (0, 0, 1279, 479). A STATE command applies to every primitive after it.
+Any other opcode (0 and 8 to 15) latches the fault ``OPCODE``. Fields that the table doesn't name are ignored. Only the first word of a TRIANGLE or RECT carries an opcode. The return stack holds 8 addresses. A ninth CALL latches ``OVERFLOW``, and a RETURN with an empty stack latches ``UNDERFLOW``. START sets the scissor to the whole panel (0, 0, 1279, 479). Only START and a core reset empty the stack, so the depth in ``STATUS`` stays after END and after a fault. A STATE command applies to every primitive after it.
 
 Coordinates are 12.4 fixed point in two's complement, so x and y run from -2048 to 2047.9375 pixels. The panel is 1280 x 480 pixels, divided into 20 columns and 8 rows of tiles. Tile t = 20 r + c covers pixels 64 c to 64 c + 63 in x and 64 r to 64 r + 63 in y. The last row is 32 pixels tall.
 
@@ -184,7 +184,7 @@ Every TRIANGLE and RECT, covered or not, counts in ``PRIMS``.
 List order
 ~~~~~~~~~~
 
-A primitive's entry is the byte address of its first command word. Each tile's list holds the entries of the primitives that cover it, in display-list order, each once. The rasterizer receives them in that order, with bits [2:0] zero.
+A primitive's entry is the byte address of its first command word. Each tile's list holds the entries of the primitives that cover it, in display-list order, each once. A primitive that the list executes more than once, as in a subroutine called twice, is appended each time. The rasterizer receives them in that order, with bits [2:0] zero.
 
 Binning
 ~~~~~~~
@@ -198,7 +198,7 @@ The entries of one primitive reach its tiles window by window in this order. The
 Frames
 ------
 
-A frame is everything between START and END. At END the block closes the frame into one of two frame slots, which take frames in turn (frame n goes to slot n mod 2). When that slot still holds an unreleased frame, END waits until the rasterizer releases it. Closing takes 160 cycles or a few more, after which ``FRAMES`` counts the frame, ``STATUS.BUSY`` falls, and the frame can be read. A frame can be read while the next one is binned.
+A frame is everything between START and END. At END the block closes the frame into one of two frame slots, which take frames in turn (frame n goes to slot n mod 2). Here n counts the frames closed since the core reset, and writing ``FRAMES`` does not change it. When that slot still holds an unreleased frame, END waits until the rasterizer releases it. Closing takes 160 cycles or a few more, after which ``FRAMES`` counts the frame and the frame can be read. ``STATUS.BUSY`` falls once the frame is closed and the bursts in flight have returned. A frame can be read while the next one is binned.
 
 START is taken only when ``STATUS.BUSY`` is 0 and ``FAULT`` is zero. A START at any other time is ignored. Tiles that a faulted frame had already binned keep their entries, and a later START adds to the same frame.
 
@@ -207,16 +207,16 @@ Rasterizer port
 
 ``rast_slot_valid`` is high while a closed frame waits to be read and no drain is running. The oldest such frame is the one that requests read. ``rast_req_ready`` is high when ``rast_slot_valid`` is high and no tile is being sent. It rises at the earliest in the cycle after a tile's last response.
 
-A request is taken at a clock edge where ``rast_req_valid`` and ``rast_req_ready`` are both high. The block then sends the tile's entries, one per response handshake, and marks the last with ``rast_rsp_last``. A tile with no entries gets one response with ``rast_rsp_empty`` and ``rast_rsp_last`` high and ``rast_rsp_data`` zero. When the reader is idle and ``rast_rsp_ready`` is high, the first response handshake comes at most 5 cycles after the request handshake, and later entries follow one a cycle while ``rast_rsp_ready`` stays high. ``rast_rsp_valid``, ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` hold while ``rast_rsp_ready`` is low. ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` are zero while the core is in reset, and stay zero until the first response after it. A tile number above 159 gets an empty response.
+A request is taken at a clock edge where ``rast_req_valid`` and ``rast_req_ready`` are both high. The block then sends the tile's entries, one per response handshake, and marks the last with ``rast_rsp_last``. A tile with no entries gets one response with ``rast_rsp_empty`` and ``rast_rsp_last`` high and ``rast_rsp_data`` zero. When the reader is idle and ``rast_rsp_ready`` is high, the first response handshake comes at most 5 cycles after the request handshake, and later entries follow one a cycle while ``rast_rsp_ready`` stays high. Entries also follow one a cycle from the first cycle in which ``rast_rsp_ready`` is high again. ``rast_rsp_valid``, ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` hold while ``rast_rsp_ready`` is low. ``rast_rsp_data``, ``rast_rsp_last`` and ``rast_rsp_empty`` are zero while the core is in reset, and stay zero until the first response after it. A tile number above 159 gets an empty response.
 
 The block frees a tile's list memory while it sends the tile. A tile requested a second time in the same frame therefore gets an empty response. Tiles can be requested in any order, and need not all be requested.
 
-``rast_release`` ends the frame being read. ``rast_req_ready`` is low from the cycle after the strobe until the block has freed the lists of every tile that was not requested (the drain). A request taken on the same edge as the strobe belongs to the released frame and is answered in full. A strobe during a tile's response stream lets the stream finish first. A strobe while ``rast_slot_valid`` is low is ignored.
+``rast_release`` ends the frame being read. ``rast_req_ready`` is low from the cycle after the strobe until the block has freed the lists of every tile that was not requested (the drain). A request taken on the same edge as the strobe belongs to the released frame and is answered in full. A strobe during a tile's response stream lets the stream finish first. A strobe while ``rast_slot_valid`` is low is ignored. After a taken strobe, ``rast_slot_valid`` stays low until the drain has ended, also while a stream finishes.
 
 Register port
 -------------
 
-A register access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` set, and hold them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. You then lower ``reg_req``, and the block lowers ``reg_ack``. Raise the next request only after ``reg_ack`` has fallen. An access takes a few cycles of each clock, because the request and acknowledge cross between the clocks through two-flop synchronizers. Bits [1:0] of ``reg_addr`` are ignored. An address that the map doesn't list reads zero, ignores writes and is acknowledged.
+A register access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` set, and hold them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. You then lower ``reg_req``, and the block lowers ``reg_ack``. Raise the next request only after ``reg_ack`` has fallen. An access takes a few cycles of each clock, because the request and acknowledge cross between the clocks through two-flop synchronizers. Bits [1:0] of ``reg_addr`` are ignored. Bits that the map does not name read 0 and ignore writes. An address that the map doesn't list has no named bits and is still acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ A register access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`
      - 0
      - [7:0] spare control. In the B step [0] is RELEASE_STALL and [7] is STACK_FULL, which is W1C (see Steppings)
 
-Slot states are 0 free, 1 closing, 2 ready, 3 reading and 4 draining. STATUS.BUSY is 1 from a taken START until the frame's END has been closed, or until a fault stops the list. The counters wrap.
+Slot states are 0 free, 1 closing, 2 ready, 3 reading and 4 draining. A slot is ready (2) from its close until the first request of its frame is taken, then reading (3) until the release. ``STATUS.BUSY`` is 1 from a taken START until END has closed the frame or a fault has stopped the list, and the bursts in flight have returned. The counters wrap.
 
 List memory and the throttle
 ----------------------------
@@ -301,14 +301,14 @@ When an append waits on the stall and no frame is closing, waiting to be read, b
 Faults
 ------
 
-A fault sets its bit in ``FAULT`` and stops the list: the block fetches no more bursts and decodes no more commands, and ``STATUS.BUSY`` falls once bursts in flight have returned. Appends already under way finish. The AXI fault is taken when decode reaches a word whose beat had SLVERR or DECERR, so an error on a word that is prefetched but never decoded (after a JUMP, CALL, RETURN or END) is ignored. ``FAULT_PC`` loads the address of the faulting command word when ``FAULT`` changes from zero to not zero through a decode fault. Writing 1 to a ``FAULT`` bit clears it. After ``FAULT`` is cleared, a START begins a new list.
+A fault sets its bit in ``FAULT`` and stops the list: the block fetches no more bursts and decodes no more commands. Commands decoded before a fault, END included, are still carried out in order. After ``LISTS_FULL`` they wait behind the held append until a lower ``THRESHOLD`` lets it in or a core reset clears them. The AXI fault is taken when decode reaches a word whose beat had SLVERR or DECERR, so an error on a word that is prefetched but never decoded (after a JUMP, CALL, RETURN or END) is ignored. A TRIANGLE or RECT with an error on any of its words is neither counted in ``PRIMS`` nor binned. ``FAULT_PC`` loads the address of the faulting command word when ``FAULT`` changes from zero to not zero through a decode fault. Writing 1 to a ``FAULT`` bit clears it. After ``FAULT`` is cleared, a START begins a new list.
 
 AXI4 read manager
 -----------------
 
 After START, JUMP, CALL or RETURN the first burst reads from the target word to the end of its 64-byte block, and every later burst reads a whole aligned block of 8 beats. So no burst crosses a 4 KB boundary. At most three bursts are outstanding, and a burst is requested only when the prefetch buffer has room for all its beats. ``m_axi_rready`` is high whenever the core is out of reset. Beats of bursts that were requested before a JUMP, CALL, RETURN, END or fault are taken and discarded, responses included. ``m_axi_araddr`` and ``m_axi_arlen`` hold while ``m_axi_arvalid`` waits for ``m_axi_arready``.
 
-At one beat a cycle the block keeps up one TRIANGLE every four cycles for read latencies up to 12 cycles, counted from the address handshake to the first beat at the pins. Longer latencies lower the rate but change nothing else.
+At one beat a cycle the block keeps up one TRIANGLE every four cycles for read latencies up to 12 cycles, counted from the address handshake to the first beat at the pins. Longer latencies lower the rate and delay the fall of ``STATUS.BUSY`` after END, but change nothing else.
 
 Binning rate
 ------------
@@ -359,7 +359,7 @@ Collisions and ordering
 Resets
 ------
 
-``core_rst_n`` resets the whole core: the fetch, the tile lists (every chunk free, both slots free), the registers, and the core side of the register port. ``reg_rst_n`` resets only the register-port front end. Each reset is released through a two-flop synchronizer in its own domain, so the block acts on its first clock edge two cycles after the reset pin rises.
+``core_rst_n`` resets the whole core: the fetch, the tile lists (every chunk free, both slots free), the registers, and the core side of the register port. ``core_rst_n`` is also the reset (ARESETn) of the AXI4 link, so the memory fabric's port must be reset with it. ``reg_rst_n`` resets only the register-port front end. Each reset is released through a two-flop synchronizer in its own domain, so the block acts on its first clock edge two cycles after the reset pin rises.
 
 While the core is in reset, ``m_axi_arvalid``, ``m_axi_rready``, ``rast_req_ready``, ``rast_rsp_valid`` and ``rast_slot_valid`` are low, and the register port raises no new acknowledge, so no port accepts a transfer. While the register-port domain is in reset, ``reg_ack`` is low.
 
