@@ -497,6 +497,7 @@ package dlp_model_pkg;
     box_t scissor;
     int frames_closed;
     bit busy;
+    bit waiting;
 
     // Registers
     bit [31:0] list_base;
@@ -520,6 +521,7 @@ package dlp_model_pkg;
       twin.scissor = scissor;
       twin.frames_closed = frames_closed;
       twin.busy = busy;
+      twin.waiting = waiting;
       twin.list_base = list_base;
       twin.threshold = threshold;
       twin.prims = prims;
@@ -538,6 +540,7 @@ package dlp_model_pkg;
       scissor = WHOLE_PANEL;
       frames_closed = 0;
       busy = 0;
+      waiting = 0;
       list_base = 0;
       threshold = 7'd8;
       prims = 0;
@@ -572,7 +575,11 @@ package dlp_model_pkg;
         REG_CONTROL:
           if (data[0] && !busy && fault == 0)
             result = start(held, frames_held, closed);
-        REG_FAULT:     fault = fault & ~data[4:0];
+        REG_FAULT: begin
+          fault = fault & ~data[4:0];
+          if (waiting && lists_full_now(held, frames_held))
+            fault[FAULT_LISTS_FULL] = 1;
+        end
         REG_LIST_BASE: list_base = {data[31:3], 3'b000};
         REG_THRESHOLD: threshold = data[6:0];
         REG_PRIMS:     prims = data;
@@ -589,6 +596,17 @@ package dlp_model_pkg;
         if (CHUNKS - used[b] <= int'(threshold))
           return 1;
       return 0;
+    endfunction
+
+    // The append left waiting at LISTS_FULL latches it again while no frame can free a chunk
+    function bit lists_full_now(int held[BANKS], bit frames_held);
+      int used[BANKS];
+      if (frames_held)
+        return 0;
+      foreach (used[b])
+        used[b] = held[b];
+      open.add_usage(used);
+      return stalled_now(used);
     endfunction
 
     // Append one primitive a window at a time, false when the lists are full. Windows of LANES columns
@@ -644,6 +662,7 @@ package dlp_model_pkg;
       closed = null;
       result.taken = 1;
       busy = 1;
+      waiting = 0;
       stack.delete();
       scissor = WHOLE_PANEL;
       for (int b = 0; b < BANKS; b++)
@@ -684,6 +703,7 @@ package dlp_model_pkg;
             cover_triangle(x, y, scissor, hit, range);
             if (!bin(pc, hit, range, used, frames_held, result)) begin
               result.lists_full = 1;
+              waiting = 1;
               fault[FAULT_LISTS_FULL] = 1;
               result.faults[FAULT_LISTS_FULL] = 1;
               break;
@@ -701,6 +721,7 @@ package dlp_model_pkg;
             cover_rect(coord_x(word), coord_y(word), coord_x(corner), coord_y(corner), scissor, hit, range);
             if (!bin(pc, hit, range, used, frames_held, result)) begin
               result.lists_full = 1;
+              waiting = 1;
               fault[FAULT_LISTS_FULL] = 1;
               result.faults[FAULT_LISTS_FULL] = 1;
               break;
@@ -740,6 +761,10 @@ package dlp_model_pkg;
           end
         endcase
       end
+
+      // Drop BUSY at a fault, since only bursts in flight hold it up
+      if (!result.ended)
+        busy = 0;
       result.depth = stack.size();
       return result;
     endfunction

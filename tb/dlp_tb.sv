@@ -245,6 +245,10 @@ module dlp_tb;
   int tickets = 0;
   int served = 0;
 
+  // Mirror writes as if every held frame were already freed, for a list that runs on once the test
+  // releases those frames unread
+  bit held_released = 0;
+
   task automatic do_read(bit [15:0] address, output bit [31:0] value);
     bit done;
     u_host.access(1'b0, address, 32'h0, value, done);
@@ -259,6 +263,11 @@ module dlp_tb;
     Frame closed;
     outcome_t result;
     held_usage(held, frames_held);
+    if (held_released) begin
+      foreach (held[b])
+        held[b] = 0;
+      frames_held = 0;
+    end
     result = block.write(address, data, held, frames_held, closed);
     if (closed != null)
       u_raster.frames.push_back(closed);

@@ -587,6 +587,8 @@
     ListWriter list;
     bit [31:0] base;
     bit [31:0] at;
+    int outcome;
+    int outcomes[3] = '{0, 0, 0};
 
     memory_timing(12, 0, 0);
     raster_timing(100, 100);
@@ -680,6 +682,92 @@
     wait_drained("error beats discarded");
 
     check_free("faults end");
+
+    step("LISTS_FULL with an unknown opcode 0 to 15 RECTs behind the waiting append, read latency 2");
+    for (int gap = 0; gap < 16; gap++) begin
+      decode_at_lists_full(2, gap, outcome);
+      outcomes[outcome]++;
+    end
+    step("the same with 4 to 8 RECTs at read latencies 1 and 3");
+    for (int gap = 4; gap < 9; gap++) begin
+      decode_at_lists_full(1, gap, outcome);
+      outcomes[outcome]++;
+      decode_at_lists_full(3, gap, outcome);
+      outcomes[outcome]++;
+    end
+    step($sformatf("%0d lists ended at LISTS_FULL alone, %0d with OPCODE and FAULT_PC at the opcode, %0d with neither",
+                   outcomes[0], outcomes[1], outcomes[2]));
+    memory_timing(12, 0, 0);
+    check_registers("faults end, after LISTS_FULL");
+    check_free("faults end, after LISTS_FULL");
+  endtask
+
+  // FAULT_PC holds X from an earlier OPCODE fault. A list of one RECT more than a tile's bank takes at
+  // THRESHOLD 40, then gap RECTs in tiles of other banks and an unknown opcode at Y, ends at LISTS_FULL.
+  // The decode must take no command after the edge that latches LISTS_FULL, so OPCODE is either absent,
+  // with FAULT_PC still X, or latched no later than LISTS_FULL, with FAULT_PC at Y.
+  task automatic decode_at_lists_full(int latency, int gap, output int outcome);
+    ListWriter list;
+    bit [31:0] base;
+    bit [31:0] earlier;
+    bit [31:0] opcode_at;
+    bit [31:0] appends_before;
+    bit [31:0] fault;
+    bit [31:0] fault_pc;
+    int entries;
+    int tile;
+    string what;
+
+    core_reset(6);
+    memory_timing(latency, 0, 0);
+    tile = tile_of(random.range(0, ROWS - 1), random.range(0, COLUMNS - 1));
+    what = $sformatf("tile %0d, %0d RECTs to the opcode, read latency %0d", tile, gap, latency);
+
+    // Load FAULT_PC from an unknown opcode, then clear FAULT
+    list = writer(4);
+    earlier = list.opcode(4'(random.range(8, 15)));
+    start_list(earlier);
+    wait_idle({what, ", earlier OPCODE fault"}, 50);
+    clear_faults();
+
+    write_register(REG_THRESHOLD, 32'd40);
+    entries = entries_to_threshold(0, 40);
+    list = writer(4);
+    base = list.address;
+    repeat (entries + 1)
+      void'(rect_in_tile(list, tile));
+    for (int k = 0; k < gap; k++) begin
+      int other;
+      other = random.range(0, COLUMNS - 1);
+      if (other % BANKS == bank_of(tile))
+        other = (other + 1) % COLUMNS;
+      void'(rect_in_tile(list, tile_of(random.range(0, ROWS - 1), other)));
+    end
+    opcode_at = list.opcode(4'(random.range(8, 15)));
+    void'(list.finish());
+    appends_before = block.appends;
+
+    start_list(base);
+    if (!last.lists_full || last.appends != entries)
+      fail($sformatf("%s: the model does not expect LISTS_FULL after %0d appends", what, entries));
+    wait_idle(what, 50);
+    read_register(REG_FAULT, fault);
+    read_register(REG_FAULT_PC, fault_pc);
+    outcome = 2;
+    if (fault == 32'(1 << FAULT_LISTS_FULL) && fault_pc == earlier) begin
+      step($sformatf("%s: LISTS_FULL alone, FAULT_PC %h from the earlier fault", what, fault_pc));
+      outcome = 0;
+    end else if (fault == 32'((1 << FAULT_LISTS_FULL) | (1 << FAULT_OPCODE)) && fault_pc == opcode_at) begin
+      step($sformatf("%s: LISTS_FULL and OPCODE, FAULT_PC %h at the opcode", what, fault_pc));
+      outcome = 1;
+    end else
+      fail($sformatf("%s: FAULT %h with FAULT_PC %h, expected 10 with %h or 11 with %h", what, fault, fault_pc,
+                     earlier, opcode_at));
+    block.fault = fault[4:0];
+    block.fault_pc = fault_pc;
+    expect_register(REG_APPENDS, appends_before + 32'(entries), {what, ", appends at LISTS_FULL"});
+    check_list(what, 1'b0, 10);
+    core_reset(6);
   endtask
 
   // Fill levels, thresholds and the stall
@@ -949,6 +1037,8 @@
     bit [31:0] base;
     bit [31:0] held;
     bit [31:0] value;
+    int latencies[12] = '{1, 2, 3, 5, 8, 12, 16, 20, 30, 40, 50, 60};
+    int busy_kept = 0;
 
     memory_timing(12, 0, 0);
     raster_timing(100, 100);
@@ -1102,6 +1192,168 @@
     wait_drained("frame after the held tile 0");
     write_register(REG_THRESHOLD, 32'd8);
     check_free("exhaustion end");
+
+    step("LISTS_FULL cleared while the append that raised it still waits, no frame held");
+    full_again_after_clear(40, 0, 0);
+    full_again_after_clear(33, 3, 13);
+
+    step("LISTS_FULL after the drain of a frame released unread, with commands queued behind the waiting append");
+    for (int k = 0; k < 12; k++) begin
+      bit kept;
+      busy_after_lists_full(latencies[k], tile_of(k % ROWS, k % BANKS), tile_of((k + 3) % ROWS, k % BANKS + 8), kept);
+      busy_kept += kept;
+    end
+    step($sformatf("STATUS.BUSY stayed high after LISTS_FULL in %0d of 12 pairs of lists", busy_kept));
+    memory_timing(12, 0, 0);
+    check_registers("exhaustion end, after LISTS_FULL");
+    check_free("exhaustion end, after LISTS_FULL");
+  endtask
+
+  // RECT with both corners inside one tile
+  function automatic bit [31:0] rect_in_tile(ListWriter list, int tile);
+    int x;
+    int y;
+    x = (tile % COLUMNS) * TILE_PIXELS * SUBPIXELS;
+    y = (tile / COLUMNS) * TILE_PIXELS * SUBPIXELS;
+    return list.rect(x + random.range(0, 1023), y + random.range(0, 511), x + random.range(0, 1023),
+                     y + random.range(0, 511));
+  endfunction
+
+  // Entries of one tile that take its bank to threshold free chunks, with held chunks of the bank taken
+  function automatic int entries_to_threshold(int held, int threshold);
+    int entries = 0;
+    while (CHUNKS - held - chunks_for(entries) > threshold)
+      entries++;
+    return entries;
+  endfunction
+
+  // A list in one tile ends at LISTS_FULL with nothing held. Clearing the bit leaves the append waiting with
+  // no chunk to be freed, so LISTS_FULL must be latched again at once and BUSY stay low. A START after
+  // each clear is then ignored.
+  task automatic full_again_after_clear(int threshold, int row, int column);
+    ListWriter list;
+    bit [31:0] base;
+    bit [31:0] ending;
+    bit [31:0] clears[2] = '{32'(1 << FAULT_LISTS_FULL), 32'h1F};
+    bit [31:0] frames;
+    int entries;
+    int tile;
+    string what;
+
+    tile = tile_of(row, column);
+    entries = entries_to_threshold(0, threshold);
+    what = $sformatf("tile %0d at THRESHOLD %0d", tile, threshold);
+    step($sformatf("%s: %0d RECTs, LISTS_FULL expected after %0d appends", what, entries + 9, entries));
+    if (u_raster.frames.size() + u_raster.draining.size() > 0)
+      fail({what, ": a frame is still held"});
+    write_register(REG_THRESHOLD, 32'(threshold));
+    list = writer(4);
+    base = list.address;
+    repeat (entries + 9)
+      void'(rect_in_tile(list, tile));
+    void'(list.finish());
+    list = writer(4);
+    ending = list.address;
+    void'(list.finish());
+
+    run_list(base, what, 1'b0, 200);
+    if (!last.lists_full || last.appends != entries)
+      fail($sformatf("%s: the model does not expect LISTS_FULL after %0d appends", what, entries));
+    expect_register(REG_STATUS, 32'h6, {what, ", STATUS at LISTS_FULL"});
+    check_free(what);
+    frames = block.frames;
+
+    // Clear LISTS_FULL alone, then every bit, each followed by a START of a list that holds one END
+    foreach (clears[i]) begin
+      step($sformatf("%s: write of %h to FAULT while the append waits, then a START", what, clears[i]));
+      write_register(REG_FAULT, clears[i]);
+      expect_register(REG_FAULT, 32'(1 << FAULT_LISTS_FULL), {what, ", FAULT after the clear"});
+      write_register(REG_LIST_BASE, ending);
+      write_register(REG_CONTROL, 32'h1);
+      if (last.taken)
+        fail({what, ": the model took a START with LISTS_FULL latched again"});
+      core_cycles(400);
+      expect_register(REG_STATUS, 32'h6, {what, ", STATUS after the clear and the START"});
+      expect_register(REG_FRAMES, frames, {what, ", FRAMES after the ignored START"});
+      check_registers({what, ", after the clear"});
+    end
+    check_free({what, ", after the clears"});
+    core_reset(6);
+  endtask
+
+  // Frame A holds 10 chunks of a bank unread and list B waits on that bank at THRESHOLD 40. A is released
+  // unread, its drain lets B fill the bank to the threshold, and LISTS_FULL follows with B's later commands
+  // still queued behind the waiting append. STATUS.BUSY must fall once the bursts in flight have returned.
+  task automatic busy_after_lists_full(int latency, int tile_a, int tile_b, output bit kept);
+    ListWriter list;
+    bit [31:0] held;
+    bit [31:0] base;
+    bit [31:0] appends_before;
+    bit [31:0] value;
+    int waiting;
+    int full;
+    int polls;
+    string what;
+
+    what = $sformatf("frame A in tile %0d, list B in tile %0d, read latency %0d", tile_a, tile_b, latency);
+    step(what);
+    memory_timing(latency, 0, 0);
+    write_register(REG_THRESHOLD, 32'd40);
+    list = writer(4);
+    held = list.address;
+    repeat (71)
+      void'(rect_in_tile(list, tile_a));
+    void'(list.finish());
+    run_list(held, {what, ", frame A"});
+
+    // Shift B's RECTs within their bursts by up to seven STATE words
+    list = writer(8);
+    base = list.address;
+    repeat (random.range(0, 7))
+      void'(list.state(0, 0, PANEL_WIDTH - 1, PANEL_HEIGHT - 1));
+    repeat (208)
+      void'(rect_in_tile(list, tile_b));
+    void'(list.finish());
+    waiting = entries_to_threshold(chunks_for(71), 40);
+    full = entries_to_threshold(0, 40);
+    appends_before = block.appends;
+
+    held_released = 1;
+    start_list(base);
+    held_released = 0;
+    if (!last.lists_full || last.appends != full)
+      fail($sformatf("%s: the model does not expect LISTS_FULL after %0d appends", what, full));
+
+    // Wait for B to stop on frame A's chunks
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, value);
+      polls++;
+    end while (!value[STATUS_STALL] && polls < 150);
+    core_cycles(200);
+    expect_stall({what, ", B waiting on frame A"});
+    expect_register(REG_FAULT, 32'h0, {what, ", FAULT while B waits on frame A"});
+    expect_register(REG_APPENDS, appends_before + 32'(waiting), {what, ", appends while B waits on frame A"});
+
+    // Release A unread, so that its drain frees the chunks and B runs on to LISTS_FULL
+    release_frame({what, ", frame A released unread"});
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, value);
+      polls++;
+    end while (value[STATUS_BUSY] && polls < 60);
+    kept = value[STATUS_BUSY];
+    if (kept) begin
+      fail($sformatf("%s: STATUS reads %h after %0d polls, BUSY still high after LISTS_FULL", what, value, polls));
+      core_reset(6);
+      return;
+    end
+    expect_register(REG_APPENDS, block.appends, {what, ", appends at LISTS_FULL"});
+    wait_drained(what);
+    check_list({what, ", after LISTS_FULL"}, 1'b0, 10);
+    expect_register(REG_STATUS, 32'h6, {what, ", STATUS after LISTS_FULL"});
+    check_free({what, ", after LISTS_FULL"});
+    core_reset(6);
   endtask
 
   // Two frames in flight, releases and unusual requests

@@ -11,7 +11,7 @@
    // Opcodes
    localparam bit [3:0] OP_STATE    = 4'd1;
    localparam bit [3:0] OP_TRIANGLE = 4'd2;
-@@ -578,7 +582,11 @@
+@@ -585,7 +589,11 @@
          REG_PRIMS:     prims = data;
          REG_APPENDS:   appends = data;
          REG_FRAMES:    frames = data;
@@ -24,7 +24,7 @@
          default: ;
        endcase
        return result;
-@@ -715,6 +723,8 @@
+@@ -736,6 +744,8 @@
                break;
              end
              stack.push_back(pc + 8);

@@ -28,7 +28,7 @@
  
    sky130_fd_sc_hd__or2_4 u_stall_or (
      .A (stall_banks),
-@@ -68,4 +68,11 @@
+@@ -66,4 +66,11 @@
      end
    end
  
@@ -42,7 +42,7 @@
  endmodule
 --- a/rtl/dlp_top.sv
 +++ b/rtl/dlp_top.sv
-@@ -389,18 +389,19 @@
+@@ -395,18 +395,19 @@
    logic slots_busy;
  
    dlp_stall_hub u_stall_hub (

@@ -1,6 +1,6 @@
 --- a/tb/dlp_tb_tests.svh
 +++ b/tb/dlp_tb_tests.svh
-@@ -2237,6 +2237,8 @@
+@@ -2489,6 +2489,8 @@
      check_registers("lanes end");
    endtask
  
@@ -9,7 +9,7 @@
    // Run selection and verdict
    initial begin
      int watchdog_us = 3000;
-@@ -2280,6 +2282,7 @@
+@@ -2532,6 +2534,7 @@
        "resets":     test_resets();
        "registers":  test_registers();
        "lanes":      test_lanes();
