@@ -199,7 +199,7 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	echo "== flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.log; \
 	exit $$status
 
-.PHONY: stitch cts groute groute-probe route eco antenna final gds clock-report clock-report-bad scan-shift scan-shift-bad
+.PHONY: stitch cts groute groute-probe route eco antenna final gds clock-report clock-report-bad scan-shift scan-shift-bad sram-paths
 stitch: $(FLOW_DIR)/3_3_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
@@ -222,6 +222,17 @@ clock-report:
 	    CLOCK_CORNER=$$corner FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads $(THREADS) \
 	    scripts/clock_report.tcl 2>&1 | grep '^clock_report' | tee $(FLOW_DIR)/reports/clock_$$corner.txt; \
 	    grep -q "clock_report: PASS" $(FLOW_DIR)/reports/clock_$$corner.txt || status=1; done; exit $$status
+
+# Worst setup and hold paths at ss and ff on sign-off's parasitics, each through an
+# SRAM or not, and at each interface's ports
+PATHS_SIGNOFF ?= build/signoff/dlp_top
+sram-paths:
+	@status=0; for corner in ss:ss_100C_1v60 ff:ff_n40C_1v95; do \
+	    PATHS_CORNER=$${corner%%:*} PATHS_SPEF=$(abspath $(PATHS_SIGNOFF))/parasitics/$${corner#*:}.spef \
+	    FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads $(THREADS) scripts/sram_paths.tcl 2>&1 \
+	    | grep '^sram_paths' | tee $(FLOW_DIR)/reports/sram_paths_$${corner%%:*}.txt; \
+	    grep -q "sram_paths: FAIL" $(FLOW_DIR)/reports/sram_paths_$${corner%%:*}.txt && status=1; \
+	    grep -q "all paths" $(FLOW_DIR)/reports/sram_paths_$${corner%%:*}.txt || status=1; done; exit $$status
 
 # The same report must refuse a design without a clock tree
 clock-report-bad:
