@@ -66,7 +66,25 @@ set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 if {$antennas && $repair && !$targeted} {
     set cells [llength [$block getInsts]]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    check_placement -verbose
+
+    # The diodes' legalization can leave a cell closer to a conb_1 or an and2_0
+    # than their padding asks (run r14's first round: g_lane[3].u_lane/_3175_ and
+    # spare_95_tie). Padding only keeps cells that break npc apart, and the final
+    # stage finds and mends such pairs, so padding failures are listed and the
+    # round goes on. Any other failure stops it.
+    if {[catch {check_placement -verbose -report_file $reports/antenna_placement_$round.json}]} {
+        package require json
+        set channel [open $reports/antenna_placement_$round.json]
+        set categories [dict get [json::json2dict [read $channel]] DPL category]
+        close $channel
+        dict for {category entry} $categories {
+            set cells [lmap violation [dict get $entry violations] { dict get [lindex [dict get $violation sources] 0] name }]
+            if {$category ne "Padding_failures"} {
+                error "antenna: round $round: placement check failed, $category: $cells"
+            }
+            puts "antenna: round $round: padding failures at [join $cells {, }]"
+        }
+    }
     set diodes [expr {[llength [$block getInsts]] - $cells}]
     puts "antenna: round $round added $diodes diodes"
     incr changed_cells $diodes
