@@ -212,7 +212,7 @@ def read_markers(path, rename=lambda name: name):
 # read. A run that reuses another run's route links that database, and the report
 # then stays in the other run's folder.
 routed_database = os.path.realpath(os.path.join(flow_dir, os.environ["B_ROUTED"] + ".odb"))
-report_names = {"5_4_antenna.odb": "antenna_drc.rpt", "5_3_eco.odb": "eco_drc.rpt", "5_2_route.odb": "route_drc.rpt"}
+report_names = {"5_5_timing.odb": "timing_drc.rpt", "5_4_antenna.odb": "antenna_drc.rpt", "5_3_eco.odb": "eco_drc.rpt", "5_2_route.odb": "route_drc.rpt"}
 if os.path.basename(routed_database) not in report_names:
     raise SystemExit(f"b_route: no router report is known for {routed_database}")
 a_report = os.path.join(os.path.dirname(routed_database), "reports", report_names[os.path.basename(routed_database)])

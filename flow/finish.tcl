@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/load.tcl
-read_stage 5_4_antenna
+read_stage 5_5_timing
 
 set block [ord::get_db_block]
 set db [ord::get_db]

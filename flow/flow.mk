@@ -183,7 +183,13 @@ $(STAMPS)/antenna: $(FLOW_DIR)/5_3_eco.odb flow/antenna.tcl flow/antenna_round.t
 $(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna
 	$(call stage,antenna)
 
-$(STAMPS)/finish: $(FLOW_DIR)/5_4_antenna.odb flow/finish.tcl flow/npc_abutments.tcl $(SESSION)
+# Timing ECO on the antenna stage's route: setup and hold on its own extraction, and
+# a route of the nets that the repair changed
+$(STAMPS)/timing: $(FLOW_DIR)/5_4_antenna.odb flow/timing.tcl flow/extract.tcl flow/corners.tcl $(SESSION)
+$(FLOW_DIR)/5_5_timing.odb: $(STAMPS)/timing
+	$(call stage,timing)
+
+$(STAMPS)/finish: $(FLOW_DIR)/5_5_timing.odb flow/finish.tcl flow/npc_abutments.tcl $(SESSION)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call stage,finish)
 
@@ -199,18 +205,19 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	echo "== flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.log; \
 	exit $$status
 
-.PHONY: stitch cts groute groute-probe route eco antenna final gds clock-report clock-report-bad scan-shift scan-shift-bad sram-paths
+.PHONY: stitch cts groute groute-probe route eco antenna timing final gds clock-report clock-report-bad scan-shift scan-shift-bad sram-paths
 stitch: $(FLOW_DIR)/3_3_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 antenna: $(FLOW_DIR)/5_4_antenna.odb
+timing: $(FLOW_DIR)/5_5_timing.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # Route the nets in REROUTE_NETS again, from the ECO's database into 5_4_reroute.odb,
-# which the final stage reads once it takes the place of 5_4_antenna.odb
+# which the final stage reads once it takes the place of 5_5_timing.odb
 .PHONY: reroute
 reroute: $(FLOW_DIR)/5_3_eco.odb
 	@test -n "$(REROUTE_NETS)" || { echo "reroute: name the nets in REROUTE_NETS"; exit 1; }

@@ -1,0 +1,218 @@
+# Timing ECO on the antenna stage's routed database
+#
+# The ECO stage repairs setup and hold on the extraction of the detailed route that
+# it replaces, and then lays every wire again, so its last few paths are judged
+# only after its route. Run r14's ECO read -0.481 ns at ss after that route, on two
+# endpoints of u_setup/prim_edge whose path ends in a chain of four wire buffers.
+# This stage repairs setup and hold on the routed database's own extraction,
+# legalizes only the new and resized cells, and lays again only the nets whose pins
+# changed or whose cells moved or were resized. A database that needs no repair is
+# passed on as it is.
+
+source flow/load.tcl
+source flow/corners.tcl
+source flow/extract.tcl
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Margins, as in the ECO stage's repair: setup to 50 ps at ss, hold to 50 ps at both
+# corners, where sign-off read 30 ps at ff at worst on r13
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Route session: lay the touched nets among the wires that stand
+if {[info exists ::env(TIMING_ROUTE_SESSION)]} {
+    read_stage 5_5_timing_placed
+    set start [clock seconds]
+    detailed_route -output_drc $reports/timing_drc.rpt -verbose 1 -droute_end_iter 24
+    puts "timing: detailed route at [ord::thread_count] threads took [expr {[clock seconds] - $start}] s,\
+        [count_violations $reports/timing_drc.rpt] router markers"
+    write_db $flow_dir/5_5_timing.odb
+    exit
+}
+
+# Guide session: the global router takes the routed design as it stands, and then
+# guides the touched nets alone once their wires are removed. Repair can't run with
+# the router's view loaded, since it then estimates a routed net from a route that
+# reaches one pin (RSZ-0074 on a copy of r14's ECO database).
+if {[info exists ::env(TIMING_GUIDE_SESSION)]} {
+    read_stage 5_5_timing_edited
+    set block [ord::get_db_block]
+    set_routing_layers -signal met1-met5 -clock met3-met5
+    foreach layer {met1 met2 met3 met4 met5} adjustment {0.0 0.0 0.0 0.0 0.1} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set channel [open $reports/timing_touched.txt]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "timing: no net $name"
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_iterations 0 -allow_congestion
+    puts "timing: wires of [llength $names] nets removed and guided again"
+    write_db $flow_dir/5_5_timing_placed.odb
+    exit
+}
+
+# Check session: the routed result on its own extraction
+if {[info exists ::env(TIMING_CHECK_SESSION)]} {
+    load_corners
+    read_stage 5_5_timing
+    fast_rc
+    define_process_corner -ext_model_index 0 routed
+    set ::clock_tree_built 1
+    extract_routed 5_5_timing_check
+    report_routed "after the timing ECO's route"
+    puts "timing: [check_antennas -report_file $reports/timing_antenna.rpt] nets over the antenna ratio"
+    file delete {*}[glob -nocomplain $flow_dir/5_5_timing_check_*.spef]
+    exit
+}
+
+# Repair session
+if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
+    set stage_start [clock seconds]
+    exec env TIMING_REPAIR_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
+        flow/timing.tcl |& tee $flow_dir/logs/timing_repair.log >@ stdout
+    set channel [open $reports/timing_changed.txt]
+    set changed [string trim [read $channel]]
+    close $channel
+    if {$changed} {
+        exec env TIMING_GUIDE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
+            flow/timing.tcl |& tee $flow_dir/logs/timing_guide.log >@ stdout
+        exec env TIMING_ROUTE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit \
+            -threads [ord::thread_count] flow/timing.tcl |& tee $flow_dir/logs/timing_route.log >@ stdout
+        file delete $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing_placed.odb
+    } else {
+        file rename -force $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing.odb
+        file copy -force $reports/antenna_drc.rpt $reports/timing_drc.rpt
+    }
+    exec env TIMING_CHECK_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
+        flow/timing.tcl |& tee $flow_dir/logs/timing_check.log >@ stdout
+    puts "timing: stage took [expr {[clock seconds] - $stage_start}] s"
+    exit
+}
+
+load_corners
+read_stage 5_4_antenna
+fast_rc
+define_process_corner -ext_model_index 0 routed
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+puts "timing: [rename_nets_apart] nets renamed apart from instances"
+
+estimate_parasitics -placement
+extract_routed 5_5_timing
+set before [report_routed "before the timing ECO"]
+
+proc signal_nets {} {
+    lmap net [$::block getNets] { expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net} }
+}
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+
+set changed_cells 0
+set touched_nets 0
+if {[dict get $before setup] < $setup_margin || [dict get $before hold_ss] < $hold_margin \
+        || [dict get $before hold_ff] < $hold_margin} {
+    # Record every cell and the pins of every signal net
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set connections [dict create]
+    foreach net [signal_nets] {
+        dict set connections [$net getName] [net_pins $net]
+    }
+
+    # The resizer's database callbacks reach the global router, which must be set
+    # up first (a crash in its callback on a copy of r14's ECO database). With the
+    # router's view loaded, repair estimates a new net from a route that reaches one
+    # pin (RSZ-0074), so the nets are estimated from the placement again and the
+    # extraction annotated once more, and repair only sizes cells and swaps pins.
+    set_routing_layers -signal met1-met5 -clock met3-met5
+    global_route -start_incremental
+    estimate_parasitics -placement
+    foreach scene {ss ff} {
+        read_spef -corner $scene $flow_dir/5_5_timing_$scene.spef
+    }
+
+    # Repair setup, then hold at both corners
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+    set start [clock seconds]
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
+    repair_timing -hold -hold_margin $hold_margin
+    puts "timing: repair took [expr {[clock seconds] - $start}] s"
+    report_routed "after the timing repair, changed nets estimated"
+
+    # Legalize the new and resized cells alone, every other placed cell locked
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $name
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set changed_cells [llength $changed]
+    puts "timing: [llength $changed] cells new or resized, [expr {[llength [$block getInsts]] - [dict size $placed]}] added:\
+        [lrange $changed 0 19]"
+
+    # Remove the wires of each net whose pins changed or whose cells moved or were
+    # resized, and guide it again
+    set touched [dict create]
+    foreach net [signal_nets] {
+        set name [$net getName]
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [dict get $placed $name] eq \
+                [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set touched_nets [dict size $touched]
+    set channel [open $reports/timing_touched.txt w]
+    puts $channel [join [dict keys $touched] \n]
+    close $channel
+    puts "timing: $touched_nets nets to lay again"
+}
+file delete {*}[glob -nocomplain $flow_dir/5_5_timing_ss.spef $flow_dir/5_5_timing_ff.spef]
+set channel [open $reports/timing_changed.txt w]
+puts $channel [expr {$changed_cells + $touched_nets}]
+close $channel
+write_db $flow_dir/5_5_timing_edited.odb
