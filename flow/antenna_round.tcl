@@ -78,11 +78,11 @@ if {$antennas && $repair && !$targeted} {
         set categories [dict get [json::json2dict [read $channel]] DPL category]
         close $channel
         dict for {category entry} $categories {
-            set cells [lmap violation [dict get $entry violations] { dict get [lindex [dict get $violation sources] 0] name }]
+            set failing [lmap violation [dict get $entry violations] { dict get [lindex [dict get $violation sources] 0] name }]
             if {$category ne "Padding_failures"} {
-                error "antenna: round $round: placement check failed, $category: $cells"
+                error "antenna: round $round: placement check failed, $category: $failing"
             }
-            puts "antenna: round $round: padding failures at [join $cells {, }]"
+            puts "antenna: round $round: padding failures at [join $failing {, }]"
         }
     }
     set diodes [expr {[llength [$block getInsts]] - $cells}]
