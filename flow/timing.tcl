@@ -15,9 +15,10 @@ source flow/extract.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
-# Margins, as in the ECO stage's repair: setup to 50 ps at ss, hold to 50 ps at both
-# corners, where sign-off read 30 ps at ff at worst on r13
-set setup_margin 0.05
+# Margins: setup to 200 ps at ss, since on a copy of r14's ECO database the route of
+# the changed nets lost 168 ps against the repair's estimate (+0.059 ns to -0.109
+# ns), and hold to 50 ps at both corners, where sign-off read 30 ps at ff on r13
+set setup_margin 0.2
 set hold_margin 0.05
 
 # Route session: lay the touched nets among the wires that stand
@@ -72,38 +73,56 @@ if {[info exists ::env(TIMING_CHECK_SESSION)]} {
     define_process_corner -ext_model_index 0 routed
     set ::clock_tree_built 1
     extract_routed 5_5_timing_check
-    report_routed "after the timing ECO's route"
+    set after [report_routed "after the timing ECO's route"]
+    set channel [open $reports/timing_setup.txt w]
+    puts $channel [dict get $after setup]
+    close $channel
     puts "timing: [check_antennas -report_file $reports/timing_antenna.rpt] nets over the antenna ratio"
     file delete {*}[glob -nocomplain $flow_dir/5_5_timing_check_*.spef]
     exit
 }
 
-# Repair session
+# Rounds of a repair session, a guide session and a route session, each judged by a
+# check session, until setup is met on the routed extraction or two rounds have run
 if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
     set stage_start [clock seconds]
-    exec env TIMING_REPAIR_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
-        flow/timing.tcl |& tee $flow_dir/logs/timing_repair.log >@ stdout
-    set channel [open $reports/timing_changed.txt]
-    set changed [string trim [read $channel]]
-    close $channel
-    if {$changed} {
-        exec env TIMING_GUIDE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
-            flow/timing.tcl |& tee $flow_dir/logs/timing_guide.log >@ stdout
-        exec env TIMING_ROUTE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit \
-            -threads [ord::thread_count] flow/timing.tcl |& tee $flow_dir/logs/timing_route.log >@ stdout
-        file delete $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing_placed.odb
-    } else {
-        file rename -force $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing.odb
-        file copy -force $reports/antenna_drc.rpt $reports/timing_drc.rpt
+    set input 5_4_antenna
+    for {set round 1} {$round <= 2} {incr round} {
+        exec env TIMING_REPAIR_SESSION=1 TIMING_INPUT=$input FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
+            flow/timing.tcl |& tee $flow_dir/logs/timing_repair_$round.log >@ stdout
+        set channel [open $reports/timing_changed.txt]
+        set changed [string trim [read $channel]]
+        close $channel
+        if {$changed} {
+            exec env TIMING_GUIDE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
+                flow/timing.tcl |& tee $flow_dir/logs/timing_guide_$round.log >@ stdout
+            exec env TIMING_ROUTE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit \
+                -threads [ord::thread_count] flow/timing.tcl |& tee $flow_dir/logs/timing_route_$round.log >@ stdout
+            file delete $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing_placed.odb
+        } else {
+            file rename -force $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing.odb
+            if {$round == 1} {
+                file copy -force $reports/antenna_drc.rpt $reports/timing_drc.rpt
+            }
+        }
+        exec env TIMING_CHECK_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
+            flow/timing.tcl |& tee $flow_dir/logs/timing_check_$round.log >@ stdout
+        set channel [open $reports/timing_setup.txt]
+        set setup [string trim [read $channel]]
+        close $channel
+        if {!$changed || $setup >= 0 || $round == 2} {
+            break
+        }
+        file rename -force $flow_dir/5_5_timing.odb $flow_dir/5_5_timing_round.odb
+        set input 5_5_timing_round
     }
-    exec env TIMING_CHECK_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
-        flow/timing.tcl |& tee $flow_dir/logs/timing_check.log >@ stdout
-    puts "timing: stage took [expr {[clock seconds] - $stage_start}] s"
+    file delete $flow_dir/5_5_timing_round.odb
+    puts "timing: stage took [expr {[clock seconds] - $stage_start}] s, $round rounds"
     exit
 }
 
 load_corners
-read_stage 5_4_antenna
+read_stage $::env(TIMING_INPUT)
 fast_rc
 define_process_corner -ext_model_index 0 routed
 set ::clock_tree_built 1
