@@ -29,6 +29,10 @@ read_sdc constraints/func.sdc
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
+
+# Read the constraints again, since the port budgets count from the register whose
+# clock arrives nearest the mean, which the SDC picks from the parasitics it finds
+read_sdc constraints/func.sdc
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
