@@ -176,19 +176,226 @@ dict for {kind insts} $spares {
     puts "b_edit: [llength $insts] free spare ${kind}s"
 }
 
-# Take the free spare of a kind nearest a point, for a change
-set used [dict create]
-proc take_spare {change kind point} {
-    set best ""
-    foreach inst [dict get $::spares $kind] {
-        set gap [distance [centre $inst] $point]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $inst
-            set best_gap $gap
+# Find the held met1 and met2 shapes over each free spare cell's signal pins. The
+# A step routed other nets across the spare cells, whose outputs were open, and the
+# B step's router must reach each pin through a via inside its li1 without moving
+# any of those wires. The tie nets are left out, since the route takes their
+# metal away beside every pin that changes nets.
+set tech [$db getTech]
+set access_layers {met1 met2}
+set spacing [expr {[[$tech findLayer met1] getSpacing] - 1}]
+set pitch 5000
+set spare_pins {}
+set pin_bins [dict create]
+dict for {kind insts} $spares {
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+                continue
+            }
+            set rects {}
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                if {[$layer getName] eq "li1"} {
+                    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+            set index [llength $spare_pins]
+            set reach [list [tcl::mathfunc::min {*}[lmap r $rects { lindex $r 0 }]] \
+                [tcl::mathfunc::min {*}[lmap r $rects { lindex $r 1 }]] \
+                [tcl::mathfunc::max {*}[lmap r $rects { lindex $r 2 }]] \
+                [tcl::mathfunc::max {*}[lmap r $rects { lindex $r 3 }]]]
+            set reach [lmap value $reach sign {-1 -1 1 1} { expr {$value + $sign * 500} }]
+            lappend spare_pins [list [$inst getName] [[$iterm getMTerm] getName] $rects $reach]
+            for {set x [expr {[lindex $reach 0] / $pitch}]} {$x <= [lindex $reach 2] / $pitch} {incr x} {
+                for {set y [expr {[lindex $reach 1] / $pitch}]} {$y <= [lindex $reach 3] / $pitch} {incr y} {
+                    dict lappend pin_bins $x,$y $index
+                }
+            }
         }
     }
-    if {$best eq ""} {
+}
+set blockers [dict create]
+proc note_blocker {layer box} {
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {$x0 / $::pitch}]} {$x <= $x1 / $::pitch} {incr x} {
+        for {set y [expr {$y0 / $::pitch}]} {$y <= $y1 / $::pitch} {incr y} {
+            if {![dict exists $::pin_bins $x,$y]} {
+                continue
+            }
+            foreach index [dict get $::pin_bins $x,$y] {
+                lassign [lindex $::spare_pins $index 3] rx0 ry0 rx1 ry1
+                if {$x0 < $rx1 && $rx0 < $x1 && $y0 < $ry1 && $ry0 < $y1} {
+                    dict lappend ::blockers $index [list $layer {*}$box]
+                }
+            }
+        }
+    }
+}
+proc note_via {via x y} {
+    foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in $::access_layers} {
+            note_blocker $layer [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+    }
+}
+set scan_start [clock milliseconds]
+set scanned 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                note_via $via {*}[$box getViaXY]
+            } elseif {[[$box getTechLayer] getName] in $access_layers} {
+                note_blocker [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr scanned
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set item [$shape cget -shape]
+            if {[$item isVia]} {
+                set via [$item getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$item getVia]
+                }
+                note_via $via {*}[$item getViaXY]
+            } elseif {[[$item getTechLayer] getName] in $access_layers} {
+                note_blocker [[$item getTechLayer] getName] [list [$item xMin] [$item yMin] [$item xMax] [$item yMax]]
+            }
+        }
+    }
+}
+puts "b_edit: held met1 and met2 over [llength $spare_pins] spare pins read from the wires of $scanned nets in [expr {([clock milliseconds] - $scan_start) / 1000}] s"
+
+# Score each free spare cell by how much of its pins' access the held wires take:
+# per pin, the share of via sites inside its li1 where an li1 via's met1 is not
+# clear, and half the share where a met1 via on top is not clear. The sites lie on
+# the tracks and at both ends and the middle of the li1, since the router took a
+# via at the end of a small pin whose track site was clear (spare_98_nand_0/A on
+# r14's ECO database).
+proc clear_of {index layer box} {
+    if {![dict exists $::blockers $index]} {
+        return 1
+    }
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $::spacing}]
+    set y0 [expr {$y0 - $::spacing}]
+    set x1 [expr {$x1 + $::spacing}]
+    set y1 [expr {$y1 + $::spacing}]
+    foreach blocker [dict get $::blockers $index] {
+        lassign $blocker other bx0 by0 bx1 by1
+        if {$other eq $layer && $bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} {
+            return 0
+        }
+    }
+    return 1
+}
+proc pad {x y half_x half_y} {
+    list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]
+}
+proc track_points {low high offset step} {
+    if {$low > $high} {
+        return {}
+    }
+    set points [list $low [expr {($low + $high) / 2}] $high]
+    for {set value [expr {$offset + (($low - $offset + $step - 1) / $step) * $step}]} {$value <= $high} {incr value $step} {
+        lappend points $value
+    }
+    return $points
+}
+proc pin_score {index} {
+    set sites 0
+    set contacts 0
+    set vias 0
+    foreach rect [lindex $::spare_pins $index 2] {
+        lassign $rect x0 y0 x1 y1
+        set xs [lsort -integer -unique [concat [track_points [expr {$x0 + 85}] [expr {$x1 - 85}] 170 340] \
+            [track_points [expr {$x0 + 85}] [expr {$x1 - 85}] 230 460]]]
+        set ys [lsort -integer -unique [track_points [expr {$y0 + 85}] [expr {$y1 - 85}] 170 340]]
+        foreach x $xs {
+            foreach y $ys {
+                incr sites
+                if {![clear_of $index met1 [pad $x $y 145 115]] && ![clear_of $index met1 [pad $x $y 115 145]]} {
+                    incr contacts
+                }
+                if {!([clear_of $index met1 [pad $x $y 160 130]] && [clear_of $index met2 [pad $x $y 130 160]]) \
+                    && !([clear_of $index met1 [pad $x $y 130 160]] && [clear_of $index met2 [pad $x $y 160 130]])} {
+                    incr vias
+                }
+            }
+        }
+    }
+    if {!$sites} {
+        return 1.0
+    }
+    expr {($contacts + 0.5 * $vias) / double($sites)}
+}
+set scores [dict create]
+set blocked_pins [dict create]
+for {set index 0} {$index < [llength $spare_pins]} {incr index} {
+    lassign [lindex $spare_pins $index] name pin
+    if {[dict exists $blockers $index]} {
+        dict set blockers $index [lsort -unique [dict get $blockers $index]]
+    }
+    set score [pin_score $index]
+    if {![dict exists $scores $name]} {
+        dict set scores $name 0.0
+    }
+    dict set scores $name [expr {[dict get $scores $name] + $score}]
+    if {$score > 0} {
+        dict lappend blocked_pins $name [format %s:%.2f $pin $score]
+    }
+}
+set clear [llength [lmap {name score} $scores { expr {$score == 0 ? $name : [continue]} }]]
+puts "b_edit: $clear of [dict size $scores] free spare cells have every pin clear of held met1 and met2"
+proc access_score {inst} {
+    dict get $::scores [$inst getName]
+}
+
+# Take a free spare of a kind near a point for a change. Each pin's score counts as
+# 100 um more wire, among the spares within 100 um or else the eight nearest.
+set used [dict create]
+proc take_spare {change kind point} {
+    set ranked [lsort -integer -index 1 [lmap inst [dict get $::spares $kind] {
+        list $inst [distance [centre $inst] $point]
+    }]]
+    if {![llength $ranked]} {
         error "b_edit: no free spare $kind left"
+    }
+    set near [lmap entry $ranked { expr {[lindex $entry 1] <= 100 * $::dbu ? $entry : [continue]} }]
+    if {[llength $near] < 8} {
+        set near [lrange $ranked 0 7]
+    }
+    set near [lsort -real -index 2 [lmap entry $near {
+        linsert $entry end [expr {[lindex $entry 1] + 100 * $::dbu * [access_score [lindex $entry 0]]}]
+    }]]
+    lassign [lindex $near 0] best gap
+    set nearest [lindex $ranked 0 0]
+    if {$best ne $nearest} {
+        puts [format "b_edit: %s: %s taken, %s um away and scored %.2f, for %s, scored %.2f" $change [$best getName] \
+            [um $gap] [access_score $best] [$nearest getName] [access_score $nearest]]
+    }
+    if {[dict exists $::blocked_pins [$best getName]]} {
+        puts "b_edit: $change: [$best getName] has pins under held wires: [dict get $::blocked_pins [$best getName]]"
     }
     dict set ::spares $kind [lsearch -all -inline -exact -not [dict get $::spares $kind] $best]
     dict lappend ::used $change $best
@@ -239,14 +446,18 @@ proc relay {change net from to name} {
     if {[distance $from $to] <= $hop} {
         return $net
     }
+
+    # Search nodes by inverter count parity, so that the chain keeps the polarity.
+    # Each inverter costs its access score as in take_spare.
     set nodes [list $from]
+    set penalties [list 0]
     foreach inst [dict get $::spares inv] {
         lappend nodes [centre $inst]
+        lappend penalties [expr {100 * $::dbu * [access_score $inst]}]
     }
     lappend nodes $to
+    lappend penalties 0
     set target [expr {[llength $nodes] - 1}]
-
-    # Search nodes by inverter count parity, so that the chain keeps the polarity
     set cost [dict create [list 0 0] 0]
     set previous [dict create]
     set open [list [list 0 0 0]]
@@ -273,7 +484,7 @@ proc relay {change net from to name} {
             }
             set next_parity [expr {$next == $target ? $parity : 1 - $parity}]
             set key [list $next $next_parity]
-            set next_length [expr {$length + $gap}]
+            set next_length [expr {$length + $gap + [lindex $penalties $next]}]
             if {![dict exists $cost $key] || $next_length < [dict get $cost $key]} {
                 dict set cost $key $next_length
                 dict set previous $key [list $node $parity]

@@ -160,7 +160,7 @@ def contains(a, b):
     return a[0] <= b[0] and a[1] <= b[1] and b[2] <= a[2] and b[3] <= a[3]
 
 
-def keep_vias(names):
+def keep_vias(names, skip=()):
     kept = []
     for name in sorted(names):
         net = start.findNet(name)
@@ -178,7 +178,8 @@ def keep_vias(names):
                     continue
                 if not any(contains(rect, via_li1) for rect in rects):
                     owner = edit.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()).getNet()
-                    kept.append((owner.getName(), shape.getTechVia().getName(), x, y, pin_name(iterm)))
+                    if (owner.getName(), shape.getTechVia().getName(), x, y) not in skip:
+                        kept.append((owner.getName(), shape.getTechVia().getName(), x, y, pin_name(iterm)))
                 break
     for owner, via_name, x, y, pin in kept:
         swire = odb.dbSWire_create(scratch.findNet(owner), "ROUTED")
@@ -297,6 +298,277 @@ def tech_layer(layer):
     return scratch.getTech().findLayer(layer.getName())
 
 
+def net_pins(block, name):
+    net = block.findNet(name)
+    return sorted([pin_name(iterm) for iterm in net.getITerms()] + [bterm.getName() for bterm in net.getBTerms()])
+
+
+# Each touched net that the A step routed keeps its A-step wire, less the pieces
+# on li1 and met1 within 0.4 um of a pin that changed nets (and, from the second
+# attempt, within B_RELEASE_HALO of the last attempt's markers) and the pieces
+# left hanging from them. Routed again in full, such a net took other access
+# points at its old pins than the A step had, beside held wires laid for the old
+# ones (on r14's detailed route: spare_55_low and spare_56_low at tied spare
+# inputs, clock_leaf_339_net at copy_pointer[10]/CLK). A net whose pins all stay
+# joined is held as the others are. Otherwise its joined pins leave the net in the
+# copy, and the router joins the pins left loose and block pins laid on the kept
+# parts, which the copy alone has.
+def wire_pieces(wire):
+    pieces = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        point = (path.point.getX(), path.point.getY())
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            end = (shape.point.getX(), shape.point.getY())
+            if item.getType() == odb.dbShape.TECH_VIA:
+                x, y = item.getViaXY()
+                pieces.append(("via", item.getTechVia().getName(), (x, y), via_boxes(item.getTechVia(), x, y)))
+            elif item.getType() == odb.dbShape.VIA:
+                x, y = item.getViaXY()
+                pieces.append(("block via", item.getVia().getName(), (x, y), via_boxes(item.getVia(), x, y)))
+            else:
+                layer = item.getTechLayer().getName()
+                box = (item.xMin(), item.yMin(), item.xMax(), item.yMax())
+                pieces.append(("segment", layer, (point, end), [(layer, box)]))
+            point = end
+    for layer, box in wire_patches(wire):
+        pieces.append(("patch", layer.getName(), box, [(layer.getName(), box)]))
+    return pieces
+
+
+def pin_boxes(iterm):
+    return [(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+            for layer, rect in iterm.getGeometries() if layer.getType() == "ROUTING"]
+
+
+def touching(first, second):
+    return any(layer == other_layer and box[0] <= other[2] and other[0] <= box[2]
+               and box[1] <= other[3] and other[1] <= box[3]
+               for layer, box in first for other_layer, other in second)
+
+
+def trim(name, keep_out):
+    net = start.findNet(name)
+    names = [pin for pin in net_pins(edit, name) if pin in set(net_pins(start, name))]
+    pins = [pin_boxes(iterm) for iterm in net.getITerms() if pin_name(iterm) in names]
+    names = [pin_name(iterm) for iterm in net.getITerms() if pin_name(iterm) in names]
+    pieces = wire_pieces(net.getWire())
+    count = len(pins)
+    items = pins + [piece[3] for piece in pieces]
+    neighbours = [set() for item in items]
+    for first in range(len(items)):
+        for second in range(max(first + 1, count), len(items)):
+            if touching(items[first], items[second]):
+                neighbours[first].add(second)
+                neighbours[second].add(first)
+
+    # Take away the pieces in the given boxes, and the pieces left hanging from
+    # them back to the first fork
+    alive = set(range(len(items)))
+
+    def remove(index):
+        alive.discard(index)
+        for other in neighbours[index]:
+            neighbours[other].discard(index)
+        return [other for other in neighbours[index] if other >= count]
+
+    pending = []
+    for index in range(count, len(items)):
+        if touching(items[index], keep_out):
+            pending += remove(index)
+    while pending:
+        index = pending.pop()
+        if index in alive and len(neighbours[index]) <= 1:
+            pending += remove(index)
+
+    # Keep every part that still joins a pin, the one that joins the most first
+    parts = []
+    seen = set()
+    driver = net.getFirstOutput()
+    for root in range(count):
+        if root in seen:
+            continue
+        reached = {root}
+        pending = [root]
+        while pending:
+            for other in neighbours[pending.pop()]:
+                if other not in reached:
+                    reached.add(other)
+                    pending.append(other)
+        seen |= reached
+        joined = [names[index] for index in sorted(reached) if index < count]
+        kept = [pieces[index - count] for index in sorted(reached) if index >= count]
+        if kept:
+            leads = driver is not None and pin_name(driver) in joined
+            parts.append((len(joined), leads, kept, joined))
+    if not parts:
+        return None
+    parts.sort(key=lambda part: part[:2], reverse=True)
+    return [(kept, joined) for size, leads, kept, joined in parts]
+
+
+def find_via(block, kind, name):
+    return block.getTech().findVia(name) if kind == "via" else block.findVia(name)
+
+
+# Write pieces as a net's wire, one path each, as the router writes its own
+def encode_pieces(block, net, pieces):
+    tech = block.getTech()
+    encoder = odb.dbWireEncoder()
+    if net.getWire() is None:
+        encoder.begin(odb.dbWire_create(net))
+    else:
+        encoder.append(net.getWire())
+    for kind, name, where, boxes in pieces:
+        if kind in ("via", "block via"):
+            via = find_via(block, kind, name)
+            encoder.newPath(tech.findLayer(via.getBottomLayer().getName()), "ROUTED")
+            encoder.addPoint(*where)
+            if kind == "via":
+                encoder.addTechVia(via)
+            else:
+                encoder.addVia(via)
+            continue
+        layer = tech.findLayer(name)
+        encoder.newPath(layer, "ROUTED")
+        if kind == "patch" or where[0] == where[1]:
+            box = where if kind == "patch" else boxes[0][1]
+            x, y = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2) if kind == "patch" else where[0]
+            encoder.addPoint(x, y)
+            encoder.addRect(box[0] - x, box[1] - y, box[2] - x, box[3] - y)
+            continue
+        (x0, y0), (x1, y1) = where
+        box = boxes[0][1]
+        for x, y in where:
+            if y0 == y1:
+                extension = x - box[0] if x == min(x0, x1) else box[2] - x
+            else:
+                extension = y - box[1] if y == min(y0, y1) else box[3] - y
+            if extension == layer.getWidth() // 2:
+                encoder.addPoint(x, y)
+            else:
+                encoder.addPoint(x, y, extension)
+    encoder.end()
+
+
+def hold_pieces(net, pieces):
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for kind, piece_name, where, boxes in pieces:
+        if kind in ("via", "block via"):
+            odb.dbSBox_create(swire, find_via(scratch, kind, piece_name), *where, "NONE")
+        else:
+            odb.dbSBox_create(swire, scratch.getTech().findLayer(piece_name), *boxes[0][1], "NONE")
+
+
+def box_gap(first, second):
+    return min(max(a[0] - b[2], b[0] - a[2], 0) + max(a[1] - b[3], b[1] - a[3], 0)
+               for layer, a in first for other, b in second)
+
+
+# Find a block pin's box on the kept pieces, nearest the given pins. One on met1
+# counts as 50 um farther off, since the router met held met1 beside two of them
+# (host_wdata[7] and spare[0] on r14's detailed route).
+def anchor_box(pieces, pins):
+    xs = [(box[0] + box[2]) // 2 for pin in pins for layer, box in pin]
+    ys = [(box[1] + box[3]) // 2 for pin in pins for layer, box in pin]
+    grid = scratch.getTech().getManufacturingGrid()
+    x, y = sum(xs) // len(xs) // grid * grid, sum(ys) // len(ys) // grid * grid
+    best = None
+    for kind, layer, where, boxes in pieces:
+        if kind != "segment" or layer == "li1":
+            continue
+        box = boxes[0][1]
+        near = (min(max(x, box[0]), box[2]), min(max(y, box[1]), box[3]))
+        gap = abs(near[0] - x) + abs(near[1] - y)
+        cost = gap + (50 * dbu if layer == "met1" else 0)
+        if best is None or cost < best[3]:
+            reach = 500
+            clipped = (max(box[0], near[0] - reach), max(box[1], near[1] - reach),
+                       min(box[2], near[0] + reach), min(box[3], near[1] + reach))
+            best = (gap, layer, clipped, cost)
+    return best[:3] if best else None
+
+
+# Pins that changed nets, with the room that a via and its spacing take beside them
+keep_out = []
+for name in sorted(touched):
+    old = set(net_pins(start, name)) if start.findNet(name) is not None else set()
+    for iterm in edit.findNet(name).getITerms():
+        if pin_name(iterm) not in old:
+            keep_out += [(layer, (box[0] - 400, box[1] - 400, box[2] + 400, box[3] + 400))
+                         for layer, box in pin_boxes(iterm) if layer == "li1"]
+keep_out += [("met1", box) for layer, box in keep_out]
+
+# Take the wires away as well within B_RELEASE_HALO of the markers that the
+# attempts before left (B_PREVIOUS_MARKERS names their reports), the released
+# nets' and the touched nets' alike, so that the router lays them again there alone
+halo = int(float(os.environ.get("B_RELEASE_HALO", "1.5")) * dbu)
+for path in os.environ.get("B_PREVIOUS_MARKERS", "").split():
+    for kind, layer, box, sources in read_markers(path):
+        keep_out += [(metal, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+                     for metal in ("met1", "met2", "met3", "met4", "met5")]
+
+trimmed = {}
+extended = {}
+for name in sorted(touched):
+    net = start.findNet(name)
+    if net is None or net.getWire() is None or edit.findNet(name) is None:
+        continue
+    old = set(net_pins(start, name))
+    now = set(net_pins(edit, name))
+    if len(now) < 2 or any(bterm.getName() in old | now for bterm in net.getBTerms()):
+        continue
+    parts = trim(name, keep_out)
+    if parts is None:
+        say(f"net {name} can't be trimmed, and is routed again")
+        continue
+    pieces = [piece for kept, joined in parts for piece in kept]
+    joined = [pin for kept, pins in parts for pin in pins]
+    copy = scratch.findNet(name)
+    loose = sorted(now - set(joined))
+    if len(parts) == 1 and not loose:
+        trimmed[name] = pieces
+        hold_pieces(copy, pieces)
+        copy.setSpecial()
+        continue
+
+    # Lay a block pin on each part where it comes closest to the first part, and on
+    # the first part there, and one where the pins left loose are
+    anchors = []
+    root = parts[0][0]
+    for kept, pins in parts[1:]:
+        gap, near, far = min((box_gap(first[3], second[3]), first, second) for first in kept for second in root)
+        anchors += [anchor_box(kept, [far[3]]), anchor_box(root, [near[3]])]
+    if loose:
+        anchors.append(anchor_box(pieces, [pin_boxes(iterm) for iterm in edit.findNet(name).getITerms()
+                                           if pin_name(iterm) in loose]))
+    if None in anchors:
+        say(f"net {name} has no wire to route its new pins to, and is routed again")
+        continue
+    anchors = list({(layer, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2): (gap, layer, box)
+                    for gap, layer, box in anchors}.values())
+    for iterm in list(copy.getITerms()):
+        if pin_name(iterm) in joined:
+            iterm.disconnect()
+    bterms = []
+    for gap, layer, box in anchors:
+        bterm = odb.dbBTerm_create(copy, f"b_anchor_{len(extended)}_{len(bterms)}")
+        bterm.setIoType("INOUT")
+        bpin = odb.dbBPin_create(bterm)
+        odb.dbBox_create(bpin, scratch.getTech().findLayer(layer), *box)
+        bpin.setPlacementStatus("PLACED")
+        bterms.append(bterm)
+    extended[name] = (pieces, bterms, joined)
+    say(f"net {name} keeps {len(pieces)} pieces of its wire in {len(parts)} parts, and {len(loose)} pins "
+        f"and {len(anchors)} block pins on it are routed")
+touched -= set(trimmed)
+say(f"{len(trimmed)} nets trimmed and held: {' '.join(sorted(trimmed))}")
+say(f"{len(extended)} nets keep part of their wire and are routed from it: {' '.join(sorted(extended))}")
+
 # Route the touched nets globally, hop long wires up a layer where a gate would
 # collect too much charge, and route them in detail. The jumpers follow the global
 # route's estimate of each gate's charge, which can fall short of the detailed
@@ -318,11 +590,6 @@ say(f"global route of {len(routed)} nets with {guides} guides, {jumped} after ju
 # guides. Guided afresh around the held wires, such a net took other corridors and
 # met held wires there (run h_b4: 71 markers after a release, 31 of them on one
 # released net up to 850 um from the change).
-def net_pins(block, name):
-    net = block.findNet(name)
-    return sorted([pin_name(iterm) for iterm in net.getITerms()] + [bterm.getName() for bterm in net.getBTerms()])
-
-
 released = [name for name in sorted(routed)
             if start.findNet(name) is not None and net_pins(start, name) == net_pins(edit, name)]
 copied = 0
@@ -339,7 +606,12 @@ for name in released:
         copy.setIsJumper(guide.isJumper())
         copied += 1
 say(f"{len(released)} released nets keep the A step's {copied} guides")
-kept_vias = keep_vias(touched)
+held_vias = {(name, piece[1], *piece[2]) for name, pieces in trimmed.items() for piece in pieces if piece[0] == "via"}
+held_vias |= {(name, piece[1], *piece[2]) for name, (pieces, bterms, pins) in extended.items()
+              for piece in pieces if piece[0] == "via"}
+kept_vias = keep_vias(touched | set(trimmed), skip=held_vias)
+for name, (pieces, bterms, old_pins) in sorted(extended.items()):
+    hold_pieces(scratch.findNet(name), pieces)
 started = time.time()
 design.evalTclString(f"detailed_route -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 "
                      f"-output_drc {reports}/b_drc.rpt -verbose 1 -droute_end_iter {iterations}")
@@ -359,7 +631,6 @@ for kind, layer, box, sources in after_routed:
 # nets, for the next attempt to route as well. The nets that a marker names are
 # seldom enough, because the router, once freed of them, runs into the held wire
 # on the next track.
-halo = int(float(os.environ.get("B_RELEASE_HALO", "1.5")) * dbu)
 windows = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for kind, layer, box, sources in after_routed]
 neighbours = set()
 if len(after_routed) > len(before_routed):
@@ -399,6 +670,20 @@ for name in {owner for owner, *rest in kept_vias}:
             encoder.addPoint(x, y)
             encoder.addTechVia(via)
     encoder.end()
+
+# Join each extended net's new wires to its A-step wire, and give it back its old
+# pins, so that the antenna check and the copy see the whole net
+for name, (pieces, bterms, old_pins) in sorted(extended.items()):
+    net = scratch.findNet(name)
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    for bterm in bterms:
+        odb.dbBTerm_destroy(bterm)
+    for pin in old_pins:
+        instance, terminal = pin.rsplit("/", 1)
+        scratch.findInst(instance).findITerm(terminal).connect(net)
+    encode_pieces(scratch, net, pieces)
 
 # Check the antennas of the routed nets, since a repair would add diodes
 antennas = []
@@ -499,6 +784,14 @@ for name in sorted(routed):
         differ.append(name)
 say(f"wires of {len(routed)} routed nets copied into the edited database in {time.time() - started:.0f} s, "
     f"{len(differ)} differ from the route: {' '.join(differ)}")
+
+# Write the trimmed nets' wires, and check each shape against the A step's
+for name, pieces in sorted(trimmed.items()):
+    net = edit.findNet(name)
+    encode_pieces(edit, net, pieces)
+    if sorted(piece[3] for piece in wire_pieces(net.getWire())) != sorted(piece[3] for piece in pieces):
+        differ.append(name)
+say(f"wires of {len(trimmed)} trimmed nets written, {len(differ)} nets differ in all")
 say(f"the edited database has {len(edit.getModInsts())} module instances, the A step's "
     f"{len(start.getModInsts())} and the copy {len(scratch.getModInsts())}")
 
@@ -510,7 +803,7 @@ say(f"{len(unrouted)} routed nets left without a wire: {' '.join(unrouted)}")
 
 # Find the routed nets whose wires leave a pin apart
 opens = {}
-for name in sorted(routed):
+for name in sorted(routed | set(trimmed)):
     pins = open_pins(edit.findNet(name))
     if pins:
         opens[name] = pins

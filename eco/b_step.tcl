@@ -130,13 +130,16 @@ set ::env(B_STAGE_START) $stage_start
 # Route in a new session until the touched nets are clean. Every pin is accessed by
 # a via inside its li1, so that li1 stays as the A step left it. Should the router
 # name a pin of a net that the change left alone (DRT-1231), or leave markers on
-# the touched nets, the wires of that net, or of every held net that passes close
-# to a marker, are removed and the next attempt routes them with the touched nets.
+# the touched nets, that net, or every held net that passes close to a marker, is
+# routed in the next attempt with the touched nets. The route session keeps such a
+# net's wires away from the markers, and lays them again there alone.
 set attempts 4
 if {[info exists ::env(B_ROUTE_ATTEMPTS)]} {
     set attempts $::env(B_ROUTE_ATTEMPTS)
 }
 set routed 0
+set markers_before {}
+set ::env(B_PREVIOUS_MARKERS) ""
 
 # Start the jumpers at a margin of 50%. At 20% the first attempt on m3n (run h_b4)
 # left new antenna violations on release_d1, spare[0] and stack_fill_relay_2.
@@ -161,6 +164,8 @@ for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
         set routed 1
         break
     }
+    lappend markers_before $reports/b_drc_$attempt.rpt
+    set ::env(B_PREVIOUS_MARKERS) [join $markers_before]
 
     # Find the pins without an access point, or the held nets beside markers, or
     # else the reason the session gave
