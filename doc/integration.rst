@@ -123,21 +123,21 @@ Each input goes to a port register, or for the tile request to the pointer SRAM'
    * - AXI4 read manager
      - 6.3 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +2.703 ns in, +3.491 ns out after placement (p8); routed to be measured
+     - +2.642 ns in, +2.621 ns out at ss, routed (x7)
    * - Rasterizer
      - 4.6 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 10 fF
-     - +0.556 ns in, +3.361 ns out after placement (p8); routed to be measured
+     - +0.274 ns in, +1.887 ns out at ss, routed (x7)
    * - Register port
      - 20 ns on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +15.914 ns after placement (p8); routed to be measured
+     - +12.391 ns out at ss, routed (x7); the inputs' worst path is the reset's bound, +6.633 ns
    * - Scan chains
      - 5.0 ns, chain 7 on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
      - to be measured
 
-The worst output of the routed block at ss had 1.889 ns of slack (``rast_req_ready``, r9, sign-off), and the ``core_clk`` port registers lie within 0.405 ns of the mean arrival at ss (r12). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
+These are ``make sram-paths`` figures on the sign-off parasitics of probe x7, the mended RTL's layout before its antenna stage (``runs/r14-x7-lists-full-rtl.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/bank_q`` (+0.274 ns), and the worst output ``rast_req_ready`` (+1.887 ns). The ``core_clk`` port registers lie within 0.405 ns of the mean arrival at ss (r12). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
 
 Resets
 ------
@@ -221,11 +221,11 @@ These stand in the project's list of open sign-off items with their figures, and
      - Figure (run)
      - What it means for the chip
    * - Antennas
-     - 50 nets over the ratio after two antenna rounds on the routed database (r12; 535 after the ECO's route)
+     - 571 nets over the ratio on the mended RTL's layout before its antenna stage (x7); 4 after the antenna stage on c54dcb0's layout (r13)
      - The GDS must not be used for tape-out until none is left
    * - Slew
-     - 761, 187 and 45 pins over the limit at ss, tt and ff, worst 3.432 ns at the output ``rast_rsp_data[10]`` (r12)
-     - Slews at the rasterizer outputs are not final; setup (+0.105 ns at ss) and hold (0.033 ns at ff) are met in r12 with them
+     - 1,145, 247 and 65 pins over the limit at ss, tt and ff, worst 3.147 ns at the output ``rast_rsp_data[27]``, and 1 pin over capacitance (x7, before the antenna stage); 6 pins at ss on the clock trunk after it on c54dcb0's layout (r13)
+     - Slews at the rasterizer outputs are not final; setup (+0.055 ns at ss) and hold (0.049 ns at ff) are met in x7 with them, on paths that touch no SRAM
    * - B-step clock gates and stall paths
      - enables reached in up to 3.282 ns against 3.0 ns, other endpoints up to 5.018 ns against 4.6 ns (r12, extracted)
      - The B step may need more than metal

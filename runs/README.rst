@@ -986,6 +986,26 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - below
+   * - r14
+     - 8e73f4f from a clean clone through the ECO, then 13a8358 in the same clone
+     - ``make signoff`` through the ECO; the antenna stage stopped on a padding check, restarted, and stopped during its first route as the session ended
+     - -0.481 (ECO's extraction)
+     - -1.0
+     - -0.029 at ff on that extraction
+     - 0
+     - 6 markers after the detailed route, 0 and 570 antenna nets after the ECO's route
+     - 
+     - ``r14-x7-lists-full-rtl.rst``
+   * - x7
+     - 13a8358's timing stage on r14's ECO database (8e73f4f)
+     - timing stage (3 threads), final stage, GDS and sign-off; no antenna stage
+     - +0.055 (sign-off)
+     - 0.0
+     - 0.049 at ff
+     - 0
+     - 0 router markers; DRC and LVS clean; 571 antenna nets; 1,145 slew pins at ss
+     - 772,780
+     - ``r14-x7-lists-full-rtl.rst``
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
@@ -1043,3 +1063,9 @@ c24 ran ``.ci/run`` the same way with ``JOBS=4`` on ce14ae0, whose antenna stage
 c25 ran ``.ci/run`` the same way with ``JOBS=4`` on 4c4fabc, whose ECO stage has the ``ECO_MAX_WIRE_LENGTH`` knob (off), while run r12's views and B step used 4 and 8 threads. Its eleven steps passed in ``real 14m20s``. The commits after it change records, the README, the integration notes, ``signoff/pending`` and ``runs/signoff.csv``.
 
 c26 ran ``.ci/run`` the same way with ``JOBS=4`` on 4399e7c, whose antenna stage runs two targeted rounds and one diode round after its two diode rounds, while run r13's ECO stage (8 threads) and probe x6's final stage and sign-off (4) ran beside it. Its eleven steps passed in ``real 12m46s``. The commits after it change records, the README, ``signoff/pending`` and ``runs/signoff.csv``.
+
+c27 ran ``.ci/run`` the same way with ``JOBS=4`` on 4ea16c6, the RTL of 8e73f4f with the LISTS_FULL tests in the bench, while run r14's detailed route used 8 threads and the mutant runs of the new tests 6. Its eleven steps passed in ``real 15m42s``; the function step (bench, coverage and mutants) took 370 s. The commits after it add the ``sram-paths`` report, the timing ECO stage and the antenna stage's handling of padding failures, none of which CI runs, and records.
+
+f5 ran signoff's function checks (``--only lock,design,bench,coverage,mutants``, 6 jobs) on the RTL of 8e73f4f with the LISTS_FULL tests of 4ea16c6, at 4 lanes from the project folder and at 8 lanes from a copy with a design file of ``DLP_LANES=8`` and every bench run, outside the tree. At 4 lanes: 15 of 15 bench runs, 99.79% of lines (972 of 974), 99.78% of branches, 30 of 30 mutants caught (20 of 20 on control), in 4 min 53 s. At 8 lanes: 15 of 15, 100% of lines (976 of 976), 99.78% of branches (``rtl/dlp_lane.sv`` line 209 not taken), 30 of 30, in 3 min 38 s. The same bench on the RTL before the mend failed the exhaustion and faults runs on all three new tests.
+
+c28 ran ``.ci/run`` the same way with ``JOBS=4`` on 27e2cd8, with the keyed pending rows, the narrowed B-step exception, the timing stage and the B step's new spare choice, while probe x7's sign-off used 6 jobs. Its eleven steps passed in ``real 16m8s``. The commits after it change the README, the integration notes and records.

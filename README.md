@@ -2,36 +2,36 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top routed, run r12 (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
+![dlp_top routed, run r12 on c54dcb0's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers in both steppings (`doc/interface.rst`), the notes for chip integration (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1), and the RTL is frozen again at commit c54dcb0. The latest database through sign-off from a clean checkout is run r12 (`runs/r12-signoff.rst`): `make signoff` in a fresh clone of commit e567146 with an empty build folder, stopped once its ECO stage had ended, and continued in the same clone at commit 7352c32, which changes only the antenna stage. Its ECO gives each early port register a clock delay buffer and routes the whole edited design from one global route, as in r9 (`runs/r9-signoff.rst`), and two antenna rounds follow on the routed database. Setup and hold are met at every corner in both modes (+0.105 ns at ss, 0.033 ns of hold at ff). The core clock's insertion delay meets 3.5 ns (3.310 ns at ss), and the port-register skew is 0.405 ns. Sign-off found no router marker and no short, and DRC and LVS are clean. Function, equivalence, the bench, coverage, mutants, crossings, placement, the grid, IR drop (1.04%), power, gate-level simulation, corners and the constraint checks pass. Open: 50 antenna nets, 761 slew pins at ss (none over capacitance), the release-stall budgets (hub report), the placed size and the B step.
+The design is not signed off. The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
 
-Probe x6 (`runs/x6-targeted-rounds.rst`) ran the antenna stage's new targeted rounds (d09e395's scripts; one port-naming fault of 2cb181e mended on its database by a one-off script, as that commit now does in the round) on r12's routed database, then the final stage and sign-off: 26 checks passed, setup +0.103 ns and hold 0.030 ns, and only 4 antenna nets and 6 slew pins at ss (all on the clock trunk `clock_register_0_net`) are left open; the record check failed on one figure recorded from r12 (excepted endpoints 4,828 against 4,808). The rounds buffer the SRAM inputs that no diode area can cure and every net over the slew limit along its routed wire, each split net guided along its old route. Run r13, `make signoff` from a clean clone at 2cb181e, fast-forwarded to d09e395 and restarted at its antenna stage (the stages before it kept by their stamps), then finished: its antenna stage matched x6 round for round, and its sign-off gave the same figures (27 passed; setup +0.103 ns, hold 0.030 ns; open: 4 antenna nets and 6 slew pins at ss on the clock trunk; failed: record only, on r12's recorded figures), the project's scripts passed, the hub report and the B step stayed open as listed (its attempts refused again), so r13 is the clean-checkout run of d09e395's A step, restarted once at its antenna stage.
+The mended RTL was laid out in run r14 (`runs/r14-x7-lists-full-rtl.rst`): `make signoff` (`JOBS=8`) in a fresh clone of 8e73f4f with an empty build folder. Its antenna stage stopped in its first round on a placement check (padding beside a tie cell after the diodes' legalization). The clone was then pulled to commit 13a8358, which lets the diode rounds go on past padding failures and adds the timing ECO stage after the antenna stage, and `make signoff` was started again; the stages through the ECO were kept by their stamps. It could not reach sign-off in the session: its first antenna round was still routing after 57 minutes on a shared machine, and it was stopped there, so no antenna database of the mended RTL exists. Probe x7 took r14's ECO database through the new timing stage, the final stage, GDS and a full sign-off run (`runs/r14-x7-lists-full-rtl.rst`). Every check passed but antenna, electrical and record: setup +0.055 ns at ss and hold 0.049 ns at ff, DRC clean, LVS clean, no router marker, equivalence, the bench with the LISTS_FULL tests, coverage, mutants, gate-level simulation, crossings, IR drop and power. Open: 571 antenna nets and 1,145 slew pins at ss (1 over capacitance), which the antenna stage's rounds did not get to repair on this layout; on c54dcb0's layout they left 4 nets and 6 slew pins (r13). The record check failed, since `runs/signoff.csv` holds c54dcb0's figures. Also open: the release-stall budgets (hub report), the placed size and the B step.
 
-The paragraph below describes r12, before the targeted rounds. The slew pins are left by the ECO's route of the whole design, which lays some nets about twice as long as the repair before it saw: the worst, the output `rast_rsp_data[10]` (3.432 ns), is driven by a buf_16 1,570 um from its pin over a 3,728 um wire. Three repairs were tried and are not in the flow. A repair on the ECO's own global route (e8, 703 to 195 pins) stopped r10's ECO in the global router (GRT-0183). A repair in each antenna round on the round's own extraction (probe x3, `runs/x3-antenna-round-slew-repair.rst`; `ANTENNA_SLEW_REPAIR=1`) took 2,267 pins to 799, but its incremental global route detoured the changed nets, and setup fell to -2.273 ns. A wire-length limit in the ECO's repair (probe x4, `runs/x4-eco-wire-length.rst`; `ECO_MAX_WIRE_LENGTH`) cured the outputs, but left 619 pins and broke setup (-0.255 ns) and hold.
+Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
-`runs/signoff.csv` holds r12's figures, recorded by a second sign-off run on its final database (`--record`, 4 jobs): its verdict was `SIGNOFF OPEN`, every failure on the pending list (antennas and slew). CI (`make ci`) passed from a clean clone at commit 4399e7c in 13 min (run c26); d09e395 changes only the targeted rounds, which CI does not run.
+`runs/signoff.csv` still holds the figures of r12, on c54dcb0's layout, since no clean-checkout run of the mended RTL has reached sign-off. Rows of the table below that name r12, r13 or earlier runs describe c54dcb0's layout. CI (`make ci`) passed from a clean clone at commit 27e2cd8 in 16 min (run c28).
 
-RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells after scan replacement (run s1), 60,431 cells as placed. At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells after synthesis and scan replacement (r14; s1 at c54dcb0, before the LISTS_FULL mend, read 52,342 cells and 556,746 um2). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.105 ns at ss in sign-off (+2.932 ns at tt, +3.711 ns at ff; shift mode +2.113 ns at ss); r9: +0.186 ns | r12, 7352c32; r9, cfd9182 |
-| Hold at ss, tt and ff | >= 0 | met at every corner in both modes (0.033 ns at ff at worst, 0.095 ns at tt), recovery met | r12, 7352c32 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.055 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[36], which touches no SRAM; the worst path into an SRAM has +1.690 ns and from an SRAM +2.246 ns, both estimates (typical-only SRAM view); +3.392 ns at tt, +4.076 ns at ff (no SRAM; into an SRAM +4.077 ns, an estimate); shift mode +2.697 ns at ss | x7, 13a8358 on 8e73f4f's ECO |
+| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.049 ns at ff (m_axi_rdata[13] to u_fetch/beat_data[13], no SRAM), 0.130 ns at tt, 0.379 ns at ss (no SRAM); the worst hold into an SRAM is 0.242 ns at ff, an estimate (typical-only SRAM view); recovery met | x7, 13a8358 on 8e73f4f's ECO |
 | Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.310 ns max, 2.899 ns mean, 2.233 ns min, routed and extracted (clock report, PASS at every corner) | r12, 7352c32 |
 | Clock-pin slew | <= 150 ps | 149.1 ps at ss after the clock tree | m2, f7fe21a |
 | Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.405 ns at ss, none of 226 over, after the ECO's clock delay buffers (n8 without them: 0.514 ns); the port paths are timed in sign-off's slack check | r12, 7352c32 |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
-| Routing layers | met1 to met5, no marker | no global-route overflow, 30 markers after the detailed route, 0 after the ECO's route of the whole design and after each antenna round, no rule marker or short in sign-off | r12, 7352c32 |
-| Antennas | none | x6: 4 nets in sign-off after the targeted rounds (x6, d09e395's rounds on r12's database); r12: 50 nets in sign-off after two antenna rounds (535 after the ECO, 80 after the first round); r9 without the stage: 535 | r12, 7352c32; r9, cfd9182 |
-| DRC and LVS | clean | DRC clean, LVS clean | r12, 7352c32 |
-| Slew and capacitance | within the library's and the specification's limits | x6: 6 pins at ss on the clock trunk (clock_register_1/A 1.122 ns), none at tt and ff; r12: 761, 187 and 45 slew pins over at ss, tt and ff (worst 3.432 ns at the output rast_rsp_data[10]), no capacitance pin; r11 with one antenna round: 615 at ss; probes e8, x3 and x4 repaired more but are not in the flow (Status) | r12, 7352c32; r11; e8, x3, x4 |
-| Static IR drop | <= 3% per rail | 1.04% (18.8 mV) on each rail in sign-off | r12, 7352c32 |
+| Routing layers | met1 to met5, no marker | no global-route overflow, 6 markers after the detailed route, 0 after the ECO's route and after the timing stage's route, no rule marker or short in sign-off | r14 and x7, 8e73f4f |
+| Antennas | none | x7: 571 nets in sign-off, the antenna stage not run on this layout; r13 on c54dcb0's layout: 4 nets after the antenna stage | x7, 8e73f4f; r13, d09e395 |
+| DRC and LVS | clean | DRC clean, LVS clean | x7, 8e73f4f |
+| Slew and capacitance | within the library's and the specification's limits | x7: 1,145, 247 and 65 slew pins over at ss, tt and ff (worst 3.147 ns at the output rast_rsp_data[27]) and 1 capacitance pin at ss (u_reader/addr_q[68]/Q 391.8 fF), the antenna stage's targeted rounds not run on this layout; r13 on c54dcb0's layout: 6 pins at ss on the clock trunk after them | x7, 8e73f4f; r13, d09e395 |
+| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | x7, 8e73f4f |
 | Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,688 um2 (2.86% of the final cell area), every cell within 149 um, groups 21.0 um from the hub and 8.6 um from the spare register (floorplan check on the final database) | r12, 7352c32 |
 | Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.282 ns to 84 enables and 5.018 ns to 1,029 other endpoints, 86 over, routed and extracted | r12, 7352c32 |
 | Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.568 to 1.033 ns after the clock tree | m2, f7fe21a |
@@ -39,9 +39,9 @@ RTL freeze: commit c54dcb0 at 4 lanes, 52,342 cells and 556,746 um2 of cells aft
 | Triangle rate | <= 4.0 cycles a triangle | 4.000 | f4, 24500e7 |
 | Append rate | >= 4.0 a cycle | 4.000 at 4 lanes (8.000 at 8 lanes) | f4, 24500e7 |
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
-| Coverage and mutants | 90% of lines and of branches | 99.8% and 99.8%, 30 of 30 mutants caught | f4, 24500e7 |
+| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in x7's sign-off, with the LISTS_FULL tests, and its mutants check passed; 100% and 99.8%, 30 of 30 mutants caught at 8 lanes | x7, 13a8358; f5, 4ea16c6 |
 | Size as placed | about 37,000 cells | 60,684 cells, 691,240 um2 | m2, f7fe21a |
-| B step (metal-only) | both steppings signed off | patches, specification, testbench (16 of 16) and configuration; on r12's final database (no router marker in the A step) the edit used spare cells only and added, moved or resized none, but the route attempts of the touched nets were refused, worse at each release of held neighbours (24, 53, 104 and 127 markers; r9: 28, 68, 153, 172) | r12, 7352c32; r9, cfd9182 |
+| B step (metal-only) | both steppings signed off | patches, specification, testbench (16 of 16) and configuration; the edit now picks spares by free pin access and keeps the touched nets' A-step wires: on r14's ECO database as a stand-in the route was accepted in its first attempt (0 markers, no new antenna net, no cell added, moved or resized, scan shift passes), on r14's detailed route as a stand-in it was refused (6, 1, 4 and 1 markers); not run on a final database, so no B database, B sign-off or base-layer comparison | eb49b9d on r14's stand-ins |
 
 ## Tools
 
