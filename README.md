@@ -62,6 +62,7 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `GROUTE_REPAIR=1` | Repair slew and hold at global route as well (off by default: 100 minutes and GRT-0232 on m2); antennas are repaired there by default |
 | `make groute-probe` | A global route of the tree stage's database with capacity held back and no overflow limit, to compare placements |
 | `make hub-report` | The stall hub to every stall endpoint, against the B step's budget |
+| `make sram-paths` | The worst setup and hold paths at ss and ff on sign-off's parasitics (`PATHS_SIGNOFF`, default `build/signoff/dlp_top`): all paths, those into and from an SRAM, and each interface's ports, each marked by whether it touches an SRAM |
 | `make clock-report`, `make final-picture` | Insertion delay and skew of each clock at each corner, and a picture of the final database by unit |
 | `make views`, `make views-bad` | Hand-off views from the final database and their check |
 | `make b-sources`, `make b-bench` | The B step's sources (a copy of the RTL, model and testbench with the patches of `eco/` applied, in `build/b/src`) and its testbench |
