@@ -45,9 +45,26 @@ if {[info exists ::env(ANTENNA_TARGETED)] && $::env(ANTENNA_TARGETED) ne ""} {
     set targeted $::env(ANTENNA_TARGETED)
 }
 set total [expr {$targeted ? $rounds + $targeted + 1 : $rounds}]
+# ANTENNA_RESUME=N starts a stopped stage again at round N from the routed database
+# of the round before it (5_4_antenna_round.odb), which a stage that stops in a
+# repair session leaves. It is for a stage whose earlier rounds would run as they
+# did, since nothing that they read has changed, and it is no stamp knob: run r15
+# resumed r14's stage at round 3, after round 3's placement check had stopped it.
 set stage_start [clock seconds]
 set input 5_3_eco
-for {set round 1} {$round <= $total + 1} {incr round} {
+set first 1
+if {[info exists ::env(ANTENNA_RESUME)] && $::env(ANTENNA_RESUME) ne ""} {
+    set first $::env(ANTENNA_RESUME)
+    if {$first > 1} {
+        if {![file exists $flow_dir/5_4_antenna_round.odb]} {
+            error "antenna: ANTENNA_RESUME=$first needs the routed database of round [expr {$first - 1}],\
+                5_4_antenna_round.odb, which is not in $flow_dir"
+        }
+        set input 5_4_antenna_round
+        puts "antenna: resumed at round $first from 5_4_antenna_round.odb"
+    }
+}
+for {set round $first} {$round <= $total + 1} {incr round} {
     # A session of its own reads the round's starting database and repairs it
     # (flow/antenna_round.tcl); the session after the last round only counts
     set log $flow_dir/logs/antenna_repair_$round.log

@@ -27,6 +27,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/extract.tcl
+source flow/legal_check.tcl
 set reports $flow_dir/reports
 set round $::env(ANTENNA_ROUND)
 set repair $::env(ANTENNA_REPAIR)
@@ -67,24 +68,8 @@ if {$antennas && $repair && !$targeted} {
     set cells [llength [$block getInsts]]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
 
-    # The diodes' legalization can leave a cell closer to a conb_1 or an and2_0
-    # than their padding asks (run r14's first round: g_lane[3].u_lane/_3175_ and
-    # spare_95_tie). Padding only keeps cells that break npc apart, and the final
-    # stage finds and mends such pairs, so padding failures are listed and the
-    # round goes on. Any other failure stops it.
-    if {[catch {check_placement -verbose -report_file $reports/antenna_placement_$round.json}]} {
-        package require json
-        set channel [open $reports/antenna_placement_$round.json]
-        set categories [dict get [json::json2dict [read $channel]] DPL category]
-        close $channel
-        dict for {category entry} $categories {
-            set failing [lmap violation [dict get $entry violations] { dict get [lindex [dict get $violation sources] 0] name }]
-            if {$category ne "Padding_failures"} {
-                error "antenna: round $round: placement check failed, $category: $failing"
-            }
-            puts "antenna: round $round: padding failures at [join $failing {, }]"
-        }
-    }
+    # Padding failures of the diodes' legalization are listed (flow/legal_check.tcl)
+    check_legal "antenna: round $round" $reports/antenna_placement_$round.json
     set diodes [expr {[llength [$block getInsts]] - $cells}]
     puts "antenna: round $round added $diodes diodes"
     incr changed_cells $diodes
@@ -154,7 +139,7 @@ if {$repair && $slew_repair && ([dict get $before slew] || [dict get $before cap
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    check_placement -verbose
+    check_legal "antenna: round $round, slew repair" $reports/antenna_placement_${round}_slew.json
     incr changed_cells [llength $changed]
     puts "antenna: round $round, slew repair: [llength $changed] cells new or resized,\
         [expr {[llength [$block getInsts]] - [dict size $placed]}] added"

@@ -178,14 +178,14 @@ $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 knobs_antenna = ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_SLEW_REPAIR=$(ANTENNA_SLEW_REPAIR) \
   ANTENNA_TARGETED=$(ANTENNA_TARGETED) ANTENNA_TARGETED_SPACING=$(ANTENNA_TARGETED_SPACING) \
   ANTENNA_TARGETED_ITERATIONS=$(ANTENNA_TARGETED_ITERATIONS)
-$(STAMPS)/antenna: $(FLOW_DIR)/5_3_eco.odb flow/antenna.tcl flow/antenna_round.tcl flow/extract.tcl \
+$(STAMPS)/antenna: $(FLOW_DIR)/5_3_eco.odb flow/antenna.tcl flow/antenna_round.tcl flow/extract.tcl flow/legal_check.tcl \
   flow/targeted_repair.tcl flow/route_buffers.py flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna
 	$(call stage,antenna)
 
 # Timing ECO on the antenna stage's route: setup and hold on its own extraction, and
 # a route of the nets that the repair changed
-$(STAMPS)/timing: $(FLOW_DIR)/5_4_antenna.odb flow/timing.tcl flow/extract.tcl flow/corners.tcl $(SESSION)
+$(STAMPS)/timing: $(FLOW_DIR)/5_4_antenna.odb flow/timing.tcl flow/extract.tcl flow/legal_check.tcl flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_5_timing.odb: $(STAMPS)/timing
 	$(call stage,timing)
 

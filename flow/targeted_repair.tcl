@@ -320,7 +320,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+check_legal "targeted: round $round" $reports/antenna_placement_$round.json
 incr changed_cells [llength $changed]
 puts "targeted: round $round: [llength $changed] cells new or resized,\
     [expr {[llength [$block getInsts]] - [dict size $placed]}] added"

@@ -12,6 +12,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/extract.tcl
+source flow/legal_check.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
@@ -197,7 +198,7 @@ if {[dict get $before setup] < $setup_margin || [dict get $before hold_ss] < $ho
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    check_placement -verbose
+    check_legal "timing: repair of $::env(TIMING_INPUT)" $reports/timing_placement.json
     set changed_cells [llength $changed]
     puts "timing: [llength $changed] cells new or resized, [expr {[llength [$block getInsts]] - [dict size $placed]}] added:\
         [lrange $changed 0 19]"
