@@ -205,7 +205,7 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	echo "== flow: gds took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.log; \
 	exit $$status
 
-.PHONY: stitch cts groute groute-probe route eco antenna timing final gds clock-report clock-report-bad scan-shift scan-shift-bad sram-paths
+.PHONY: stitch cts groute groute-probe route eco antenna timing final gds clock-report clock-report-bad scan-shift scan-shift-bad legal-check-bad sram-paths
 stitch: $(FLOW_DIR)/3_3_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
@@ -254,6 +254,14 @@ scan-shift:
 	scripts/scan_shift $(FLOW_DIR)/3_3_stitch.odb --out $(FLOW_DIR)/scan_shift
 
 # The same check must fail with one chain broken
+# The placement check of the antenna and timing stages' legalizations
+# (flow/legal_check.tcl) fails on the ECO's database with one cell moved onto another
+legal-check-bad:
+	@mkdir -p $(FLOW_DIR)/tests
+	@FLOW_DIR=$(FLOW_ABS) openroad -no_init -exit -threads 1 tests/cases/legal_check_bad.tcl \
+	    > $(FLOW_DIR)/tests/legal_check_bad.log 2>&1; status=$$?; \
+	    grep "^legal-check-bad" $(FLOW_DIR)/tests/legal_check_bad.log; exit $$status
+
 scan-shift-bad:
 	@mkdir -p $(FLOW_DIR)/scan_shift_bad
 	@scripts/scan_shift $(FLOW_DIR)/3_3_stitch.odb --break-chain 3 --out $(FLOW_DIR)/scan_shift_bad \

@@ -81,6 +81,7 @@ step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad
 step floorplan final_check
 step floorplan-bad-input make FLOW_DIR="$flow" check-floorplan-bad
+step legal-check-bad-input make FLOW_DIR="$flow" legal-check-bad
 listed_step hub-report hub_to_endpoints final_hub
 step views make FLOW_DIR="$flow" THREADS=4 views
 step views-bad-input make FLOW_DIR="$flow" views-bad
