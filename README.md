@@ -58,6 +58,7 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make reroute REROUTE_NETS="NET ..."` | Route the named nets of the ECO's database again, into `5_4_reroute.odb` (run m4r: an open trunk net that the ECO's route left) |
 | `ANTENNA_ROUNDS=N`, `ANTENNA_SLEW_REPAIR=1` | Rounds after the ECO's route (default 2), each a repair on the routed database and a route of the repaired nets: diodes on the nets over the antenna ratio (probe x2), and with `ANTENNA_SLEW_REPAIR=1` slew, capacitance and hold on the round's own extraction as well (off: probe x3 lost 2.4 ns of setup with it) |
 | `ANTENNA_TARGETED=N`, `ANTENNA_TARGETED_SPACING=UM` | Targeted rounds after the diode rounds (default 2; 0 leaves them and the diode round after them out): a buffer beside each SRAM input that diodes can't bring under the antenna ratio, and buffers every 700 um along the routed wire of each net over the slew or capacitance limit at ss, the split nets guided along their old route (probe x6, `flow/targeted_repair.tcl`, `flow/route_buffers.py`); one diode round follows |
+| `ANTENNA_RESUME=N` | Start a stopped antenna stage again at round N from the routed database of round N-1 (`5_4_antenna_round.odb`), where nothing that the earlier rounds read has changed; no stamp knob. Then `make -t build/flow/5_4_antenna.odb` takes the stage as built (run r15) |
 | `make timing` | The timing ECO after the antenna stage: setup and hold repaired on the routed database's own extraction by sizing, pin swaps and hold buffers, only the new and resized cells legalized, and only the nets that changed laid again (`flow/timing.tcl`) |
 | `make legal-check-bad` | The placement check that follows each legalization of new cells in the antenna and timing stages (`flow/legal_check.tcl`, which lists padding failures and stops on any other), on the ECO's database with one cell moved onto another |
 | `GROUTE_REPAIR=1` | Repair slew and hold at global route as well (off by default: 100 minutes and GRT-0232 on m2); antennas are repaired there by default |
