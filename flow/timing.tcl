@@ -88,8 +88,10 @@ if {[info exists ::env(TIMING_CHECK_SESSION)]} {
 if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
     set stage_start [clock seconds]
     set input 5_4_antenna
+    set markers $reports/antenna_drc.rpt
     for {set round 1} {$round <= 2} {incr round} {
-        exec env TIMING_REPAIR_SESSION=1 TIMING_INPUT=$input FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
+        exec env TIMING_REPAIR_SESSION=1 TIMING_INPUT=$input TIMING_MARKERS=$markers FLOW_DIR=$flow_dir \
+            openroad -no_init -exit -threads 1 \
             flow/timing.tcl |& tee $flow_dir/logs/timing_repair_$round.log >@ stdout
         set channel [open $reports/timing_changed.txt]
         set changed [string trim [read $channel]]
@@ -111,13 +113,16 @@ if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
         set channel [open $reports/timing_setup.txt]
         set setup [string trim [read $channel]]
         close $channel
-        if {!$changed || $setup >= 0 || $round == 2} {
+        set left [count_violations $reports/timing_drc.rpt]
+        if {!$changed || ($setup >= 0 && !$left) || $round == 2} {
             break
         }
         file rename -force $flow_dir/5_5_timing.odb $flow_dir/5_5_timing_round.odb
+        file copy -force $reports/timing_drc.rpt $reports/timing_drc_$round.rpt
         set input 5_5_timing_round
+        set markers $reports/timing_drc_$round.rpt
     }
-    file delete $flow_dir/5_5_timing_round.odb
+    file delete $flow_dir/5_5_timing_round.odb {*}[glob -nocomplain $reports/timing_drc_*.rpt]
     puts "timing: stage took [expr {[clock seconds] - $stage_start}] s, $round rounds"
     exit
 }
@@ -141,6 +146,46 @@ proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
     return [lsort $pins]
+}
+
+# For each marker of a router report, the net that it names with the fewest pins
+# (the last named of equals), each net once. Probe x9 laid net4638 (9 pins) again
+# alone on r15's routed database after its fourth antenna round, and the route
+# ended with no marker; probe x8b laid both nets of the short again, with the four
+# nets of its repair, and stood at 8 markers after 5 iterations when it was stopped.
+# Probe x10 ran this stage on a copy of r15's antenna database: its first round laid
+# net4638 again with the 126 nets of the repair and kept the short, and a second
+# round follows.
+proc marked_nets {path} {
+    set nets [dict create]
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {![string match "srcs:*" $line]} {
+            continue
+        }
+        set pick NULL
+        foreach source [lrange [split $line] 1 end] {
+            if {![string match "net:*" $source]} {
+                continue
+            }
+            set name [string range $source 4 end]
+            set net [$::block findNet $name]
+            if {$net eq "NULL"} {
+                error "timing: the router report $path names net $name, which is not in the database"
+            }
+            set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+            if {$pick eq "NULL" || $pins <= $fewest} {
+                set pick $net
+                set fewest $pins
+            }
+        }
+        if {$pick ne "NULL"} {
+            dict set nets [$pick getName] $pick
+        }
+    }
+    close $channel
+    return [dict values $nets]
 }
 
 set changed_cells 0
@@ -225,6 +270,25 @@ if {[dict get $before setup] < $setup_margin || [dict get $before hold_ss] < $ho
             }
         }
     }
+}
+
+# One net of each router marker on the input is laid again as well, from a new
+# guide: r15's antenna rounds kept one short between net4242 and net4638 on met2
+# at the lower right corner of g_bank[2] from the first round on, each of their
+# route sessions and the timing stage's then ran all 24 of their iterations on it,
+# and the final database kept it. A second round follows while markers remain.
+set marked [marked_nets $::env(TIMING_MARKERS)]
+if {[llength $marked]} {
+    if {![info exists touched]} {
+        set touched [dict create]
+    }
+    foreach net $marked {
+        dict set touched [$net getName] $net
+    }
+    puts "timing: [llength $marked] nets of the input's router markers to lay again:\
+        [lmap net $marked { $net getName }]"
+}
+if {[info exists touched] && [dict size $touched]} {
     set touched_nets [dict size $touched]
     set channel [open $reports/timing_touched.txt w]
     puts $channel [join [dict keys $touched] \n]
