@@ -123,21 +123,21 @@ Each input goes to a port register, or for the tile request to the pointer SRAM'
    * - AXI4 read manager
      - 6.3 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +2.642 ns in, +2.621 ns out at ss, routed (x7)
+     - +1.974 ns in, +3.159 ns out at ss, routed (r15)
    * - Rasterizer
      - 4.6 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 10 fF
-     - +0.274 ns in, +1.887 ns out at ss, routed (x7)
+     - +0.175 ns in, +1.626 ns out at ss, routed (r15)
    * - Register port
      - 20 ns on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +12.391 ns out at ss, routed (x7); the inputs' worst path is the reset's bound, +6.633 ns
+     - +12.114 ns out at ss, routed (r15); the inputs' worst path is the reset's bound, +6.805 ns
    * - Scan chains
      - 5.0 ns, chain 7 on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
      - to be measured
 
-These are ``make sram-paths`` figures on the sign-off parasitics of probe x7, the mended RTL's layout before its antenna stage (``runs/r14-x7-lists-full-rtl.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/bank_q`` (+0.274 ns), and the worst output ``rast_req_ready`` (+1.887 ns). The ``core_clk`` port registers lie within 0.405 ns of the mean arrival at ss (r12). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
+These are ``make sram-paths`` figures on the sign-off parasitics of run r15, the mended RTL's layout (``runs/r15-signoff.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/bank_q`` (+0.175 ns), and the worst output ``rast_req_ready`` (+1.626 ns). The ``core_clk`` port registers lie within 0.405 ns of the mean arrival at ss (r12). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
 
 Resets
 ------
@@ -221,17 +221,23 @@ These stand in the project's list of open sign-off items with their figures, and
      - Figure (run)
      - What it means for the chip
    * - Antennas
-     - 571 nets over the ratio on the mended RTL's layout before its antenna stage (x7); 4 after the antenna stage on c54dcb0's layout (r13)
+     - 3 nets over the ratio after the antenna and timing stages (r15)
      - The GDS must not be used for tape-out until none is left
    * - Slew
-     - 1,145, 247 and 65 pins over the limit at ss, tt and ff, worst 3.147 ns at the output ``rast_rsp_data[27]``, and 1 pin over capacitance (x7, before the antenna stage); 6 pins at ss on the clock trunk after it on c54dcb0's layout (r13)
-     - Slews at the rasterizer outputs are not final; setup (+0.055 ns at ss) and hold (0.049 ns at ff) are met in x7 with them, on paths that touch no SRAM
+     - 70, 9 and 9 pins over the limit at ss, tt and ff, the worst (2.055 ns at ss) on the clock trunk net ``clock_register_0_net``, which carries 8 diodes; no capacitance pin over (r15)
+     - The clock trunk's slew is not final; setup (+0.132 ns at ss) and hold (0.051 ns at ff) are met in r15 with it, on paths that touch no SRAM
+   * - Clock insertion delay
+     - 3.544 ns at ss against 3.5 ns (r15)
+     - The chip's clock plan must allow for 3.544 ns at ss until a layout meets 3.5 ns
+   * - Routing short
+     - one met2 short of ``net4242`` and ``net4638`` at the lower right corner of ``g_bank[2]``, which fails routing and LVS (r15)
+     - The GDS must not be used for tape-out until it is gone
    * - B-step clock gates and stall paths
-     - enables reached in up to 3.282 ns against 3.0 ns, other endpoints up to 5.018 ns against 4.6 ns (r12, extracted)
+     - enables reached in up to 3.551 ns against 3.0 ns, other endpoints up to 4.888 ns against 4.6 ns (r15, extracted); on the B database 3.720 ns and 4.890 ns, worst slack -2.130 ns
      - The B step may need more than metal
    * - IR share
-     - 1.04% measured inside the block (r12)
+     - 1.04% measured inside the block (r15)
      - The chip and the block must agree on how the supply budget is split
    * - B step
-     - its best route of the touched and released nets on m3n left no marker but a new antenna net and was refused (h_b4)
-     - Its GDS, sign-off and base-layer comparison are still to come
+     - on r15's final database its database, GDS and netlist exist, with no difference through li1; its sign-off reads 12 met1 shorts on the touched nets and misses the release path's timing (-2.130 ns)
+     - Its route and its sign-off are still to come

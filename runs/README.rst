@@ -1006,6 +1006,26 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers; DRC and LVS clean; 571 antenna nets; 1,145 slew pins at ss
      - 772,780
      - ``r14-x7-lists-full-rtl.rst``
+   * - r15
+     - r14's clean clone of 8e73f4f through the ECO; antenna stage of ceba0c0, resumed at round 3 with 39517f4; timing stage onward at 39517f4
+     - ``make signoff`` through sign-off, the project's checks, views and the B step
+     - +0.132 (sign-off)
+     - 0.0
+     - 0.051 at ff
+     - 0
+     - one met2 short (routing and LVS fail), DRC clean; 3 antenna nets; 70 slew pins at ss
+     - 790,640
+     - ``r15-signoff.rst``
+   * - x8, x8b, x9, x10
+     - r15's databases with 39517f4's timing stage (x8), with a timing stage that lays the marked nets again (x8b, x10) or with net4638 laid again alone (x9)
+     - timing stage or one route, on copies
+     - x8: +0.083 (extraction)
+     - 
+     - x8: 0.052 at ff
+     - 0
+     - x8: the short kept; x8b: 8 markers after 5 iterations, stopped; x9: no marker after 12 iterations; x10: the short kept after its first round
+     - 
+     - ``r15-signoff.rst``
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
@@ -1069,3 +1089,5 @@ c27 ran ``.ci/run`` the same way with ``JOBS=4`` on 4ea16c6, the RTL of 8e73f4f 
 f5 ran signoff's function checks (``--only lock,design,bench,coverage,mutants``, 6 jobs) on the RTL of 8e73f4f with the LISTS_FULL tests of 4ea16c6, at 4 lanes from the project folder and at 8 lanes from a copy with a design file of ``DLP_LANES=8`` and every bench run, outside the tree. At 4 lanes: 15 of 15 bench runs, 99.79% of lines (972 of 974), 99.78% of branches, 30 of 30 mutants caught (20 of 20 on control), in 4 min 53 s. At 8 lanes: 15 of 15, 100% of lines (976 of 976), 99.78% of branches (``rtl/dlp_lane.sv`` line 209 not taken), 30 of 30, in 3 min 38 s. The same bench on the RTL before the mend failed the exhaustion and faults runs on all three new tests.
 
 c28 ran ``.ci/run`` the same way with ``JOBS=4`` on 27e2cd8, with the keyed pending rows, the narrowed B-step exception, the timing stage and the B step's new spare choice, while probe x7's sign-off used 6 jobs. Its eleven steps passed in ``real 16m8s``. The commits after it change the README, the integration notes and records.
+
+c29 ran ``.ci/run`` the same way with ``JOBS=4`` on a75b167, with the stages' shared placement check, ``ANTENNA_RESUME`` and ``make legal-check-bad``, while run r15's antenna stage used 8 threads. Its eleven steps passed in ``real 18m54s``. The commits after it change the timing stage, which CI does not run, ``signoff/pending``, the B step's frozen exception, the README, the integration notes and records.

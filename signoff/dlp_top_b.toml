@@ -24,8 +24,8 @@ gds = "$flow_b/6_final.gds"
 start = "$flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["li1"]
-except = ["spare_97_flop_1"]
-reason = "release_d2 is the placed spare scan flop spare_97_flop_1, which the edit picked beside release_d1 for its free pin access on run r14's ECO database, whose clock pin, tied low in the A step, joins an ungated core_clk leaf net, which gains it as a sink while no clock cell changes; the stack flag stays on the spare register's own bit-7 flop"
+except = ["spare_80_flop_1"]
+reason = "release_d2 is the placed spare scan flop spare_80_flop_1, which the edit picked for its free pin access (88.8 um from release_d1, scored 1.78 against 2.94 for the nearest, spare_97_flop_0) on run r15's final database, whose clock pin, tied low in the A step, joins the ungated core_clk leaf net clock_leaf_339_net, which gains it as a sink while no clock cell changes; the stack flag stays on the spare register's own bit-7 flop"
 
 # No placed cell is added, removed, moved or resized
 [[goal]]

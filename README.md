@@ -2,7 +2,7 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top routed, run r12 on c54dcb0's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
+![dlp_top routed, run r15 on 8e73f4f's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers in both steppings (`doc/interface.rst`), the notes for chip integration (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
@@ -10,38 +10,43 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 The design is not signed off. The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
 
-The mended RTL was laid out in run r14 (`runs/r14-x7-lists-full-rtl.rst`): `make signoff` (`JOBS=8`) in a fresh clone of 8e73f4f with an empty build folder. Its antenna stage stopped in its first round on a placement check (padding beside a tie cell after the diodes' legalization). The clone was then pulled to commit 13a8358, which lets the diode rounds go on past padding failures and adds the timing ECO stage after the antenna stage, and `make signoff` was started again; the stages through the ECO were kept by their stamps. It could not reach sign-off in the session: its first antenna round was still routing after 57 minutes on a shared machine, and it was stopped there, so no antenna database of the mended RTL exists. Probe x7 took r14's ECO database through the new timing stage, the final stage, GDS and a full sign-off run (`runs/r14-x7-lists-full-rtl.rst`). Every check passed but antenna, electrical and record: setup +0.055 ns at ss and hold 0.049 ns at ff, DRC clean, LVS clean, no router marker, equivalence, the bench with the LISTS_FULL tests, coverage, mutants, gate-level simulation, crossings, IR drop and power. Open: 571 antenna nets and 1,145 slew pins at ss (1 over capacitance), which the antenna stage's rounds did not get to repair on this layout; on c54dcb0's layout they left 4 nets and 6 slew pins (r13). The record check failed, since `runs/signoff.csv` holds c54dcb0's figures. Also open: the release-stall budgets (hub report), the placed size and the B step.
+The mended RTL's layout is run r15 (`runs/r15-signoff.rst`). Synthesis through the ECO are run r14's, from a fresh clone of 8e73f4f with an empty build folder (`runs/r14-x7-lists-full-rtl.rst`). In the same clone, the antenna stage ran from the ECO's database until its first targeted round stopped on a placement check. Commit 39517f4 mends that check, and the stage was resumed at that round (`ANTENNA_RESUME=3`). The timing stage, the final stage, GDS, sign-off and the project's checks then ran at 39517f4 (`make signoff`, `JOBS=8`). Sign-off: `SIGNOFF FAIL`, 25 checks passed. These passed: setup +0.132 ns at ss and hold 0.051 ns at ff, DRC clean, equivalence, the bench with the LISTS_FULL tests, coverage, mutants, gate-level simulation, crossings, IR drop and power. These failed:
+- routing and LVS, on one met2 short between `net4242` and `net4638` at the lower right corner of `g_bank[2]`, which the first antenna round's route made and every later route kept;
+- electrical, on 70 slew pins at ss (9 at tt and ff), the worst on the clock trunk net `clock_register_0_net`, which carries 8 of the diode rounds' diodes;
+- record, which compared with r12's figures, so `runs/signoff.csv` was recorded again from r15.
+
+Antenna is open with 3 nets. The clock report fails at ss (insertion delay 3.544 ns against 3.5 ns), and the hub budgets are missed. The timing stage now lays again one net of each router marker on its input, with a second round while markers remain (commit 357d30d). Probe x9 cleared the short by laying one of its nets alone. Probe x10's first round, which laid it with the repair's 126 nets, kept the short. No clean run has used the stage yet. The B step ran on r15's final database, and its database, GDS and netlist exist, with the B bench and scan shift passing. Its own route check read no marker, but its sign-off reads 12 met1 shorts among the touched nets and the spare cells' tie nets, with 17 DRC markers and 3 more LVS shorts there. It also fails `frozen` on 24 new li1 contacts (the base-layer comparison reads no li1 difference), and its release path misses its budgets (-2.130 ns).
 
 Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
-`runs/signoff.csv` still holds the figures of r12, on c54dcb0's layout, since no clean-checkout run of the mended RTL has reached sign-off. Rows of the table below that name r12, r13 or earlier runs describe c54dcb0's layout. CI (`make ci`) passed from a clean clone at commit 27e2cd8 in 16 min (run c28).
+CI (`make ci`) passed from a clean clone at commit a75b167 in 19 min (run c29).
 
 RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells after synthesis and scan replacement (r14; s1 at c54dcb0, before the LISTS_FULL mend, read 52,342 cells and 556,746 um2). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.055 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[36], which touches no SRAM; the worst path into an SRAM has +1.690 ns and from an SRAM +2.246 ns, both estimates (typical-only SRAM view); +3.392 ns at tt, +4.076 ns at ff (no SRAM; into an SRAM +4.077 ns, an estimate); shift mode +2.697 ns at ss | x7, 13a8358 on 8e73f4f's ECO |
-| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.049 ns at ff (m_axi_rdata[13] to u_fetch/beat_data[13], no SRAM), 0.130 ns at tt, 0.379 ns at ss (no SRAM); the worst hold into an SRAM is 0.242 ns at ff, an estimate (typical-only SRAM view); recovery met | x7, 13a8358 on 8e73f4f's ECO |
-| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.310 ns max, 2.899 ns mean, 2.233 ns min, routed and extracted (clock report, PASS at every corner) | r12, 7352c32 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.132 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[36], which touches no SRAM; the worst path into an SRAM has +1.607 ns and from an SRAM +2.167 ns, both estimates (typical-only SRAM view); +3.335 ns at tt, +4.019 ns at ff (no SRAM; into an SRAM +4.022 ns, an estimate); shift mode +1.484 ns at ss | r15, 39517f4 on 8e73f4f |
+| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.051 ns at ff (g_lane[1].u_lane/window_edge[21] to window_edge[20], no SRAM), 0.128 ns at tt, 0.299 ns at ss (no SRAM); the worst hold into an SRAM is 0.237 ns at ff, an estimate (typical-only SRAM view); recovery met | r15, 39517f4 on 8e73f4f |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.544 ns max, 3.033 ns mean, 2.213 ns min at ss, routed and extracted (clock report FAIL at ss, PASS at tt and ff); r12 on c54dcb0's layout: 3.310 ns | r15, 39517f4 |
 | Clock-pin slew | <= 150 ps | 149.1 ps at ss after the clock tree | m2, f7fe21a |
 | Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.405 ns at ss, none of 226 over, after the ECO's clock delay buffers (n8 without them: 0.514 ns); the port paths are timed in sign-off's slack check | r12, 7352c32 |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
-| Routing layers | met1 to met5, no marker | no global-route overflow, 6 markers after the detailed route, 0 after the ECO's route and after the timing stage's route, no rule marker or short in sign-off | r14 and x7, 8e73f4f |
-| Antennas | none | x7: 571 nets in sign-off, the antenna stage not run on this layout; r13 on c54dcb0's layout: 4 nets after the antenna stage | x7, 8e73f4f; r13, d09e395 |
-| DRC and LVS | clean | DRC clean, LVS clean | x7, 8e73f4f |
-| Slew and capacitance | within the library's and the specification's limits | x7: 1,145, 247 and 65 slew pins over at ss, tt and ff (worst 3.147 ns at the output rast_rsp_data[27]) and 1 capacitance pin at ss (u_reader/addr_q[68]/Q 391.8 fF), the antenna stage's targeted rounds not run on this layout; r13 on c54dcb0's layout: 6 pins at ss on the clock trunk after them | x7, 8e73f4f; r13, d09e395 |
-| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | x7, 8e73f4f |
-| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,688 um2 (2.86% of the final cell area), every cell within 149 um, groups 21.0 um from the hub and 8.6 um from the spare register (floorplan check on the final database) | r12, 7352c32 |
-| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.282 ns to 84 enables and 5.018 ns to 1,029 other endpoints, 86 over, routed and extracted | r12, 7352c32 |
+| Routing layers | met1 to met5, no marker | no global-route overflow; 1 marker from the first antenna round on: a met2 short of net4242 and net4638 at the lower right corner of g_bank[2], which sign-off's routing check reports | r15, 39517f4 on 8e73f4f |
+| Antennas | none | 3 nets in sign-off (m_axi_rdata[57] and net7209 on met2 and met3 at up to 492.5 against 400; net4155 on met4 at g_bank[7]'s din0[13]) | r15, 39517f4 on 8e73f4f |
+| DRC and LVS | clean | DRC clean; LVS fails on the one met2 short | r15, 39517f4 on 8e73f4f |
+| Slew and capacitance | within the library's and the specification's limits | 70, 9 and 9 slew pins over at ss, tt and ff, the worst (2.055 ns at ss) on the clock trunk net clock_register_0_net with 8 diodes; no capacitance pin over | r15, 39517f4 on 8e73f4f |
+| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | r15, 39517f4 on 8e73f4f |
+| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,486 um2 (2.79% of the final cell area), every cell within 132 um (floorplan check on the final database) | r15, 39517f4 |
+| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.551 ns to 83 enables and 4.888 ns to 1,029 other endpoints, 86 over, routed and extracted | r15, 39517f4 |
 | Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.568 to 1.033 ns after the clock tree | m2, f7fe21a |
-| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | r12, 7352c32 |
+| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | r15, 39517f4 |
 | Triangle rate | <= 4.0 cycles a triangle | 4.000 | f4, 24500e7 |
 | Append rate | >= 4.0 a cycle | 4.000 at 4 lanes (8.000 at 8 lanes) | f4, 24500e7 |
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
-| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in x7's sign-off, with the LISTS_FULL tests, and its mutants check passed; 100% and 99.8%, 30 of 30 mutants caught at 8 lanes | x7, 13a8358; f5, 4ea16c6 |
+| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r15's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r15, 39517f4; f5, 4ea16c6 |
 | Size as placed | about 37,000 cells | 60,684 cells, 691,240 um2 | m2, f7fe21a |
-| B step (metal-only) | both steppings signed off | patches, specification, testbench (16 of 16) and configuration; the edit now picks spares by free pin access and keeps the touched nets' A-step wires: on r14's ECO database as a stand-in the route was accepted in its first attempt (0 markers, no new antenna net, no cell added, moved or resized, scan shift passes), on r14's detailed route as a stand-in it was refused (6, 1, 4 and 1 markers); not run on a final database, so no B database, B sign-off or base-layer comparison | eb49b9d on r14's stand-ins |
+| B step (metal-only) | both steppings signed off | on r15's final database the edit used spare cells only (34 nets touched, no cell added, moved or resized); B database, GDS and netlist made, B bench and scan shift pass, base layers through li1 unchanged (0 differences); B sign-off fails routing (12 met1 shorts among touched and tie nets, which the B route's own check did not see), DRC (17 markers at the touched nets), LVS, frozen (24 new li1 contacts), slack (-2.130 ns from rast_release), clocks (port skew 0.536 ns), antenna and electrical | r15, 39517f4 |
 
 ## Tools
 
