@@ -1091,3 +1091,5 @@ f5 ran signoff's function checks (``--only lock,design,bench,coverage,mutants``,
 c28 ran ``.ci/run`` the same way with ``JOBS=4`` on 27e2cd8, with the keyed pending rows, the narrowed B-step exception, the timing stage and the B step's new spare choice, while probe x7's sign-off used 6 jobs. Its eleven steps passed in ``real 16m8s``. The commits after it change the README, the integration notes and records.
 
 c29 ran ``.ci/run`` the same way with ``JOBS=4`` on a75b167, with the stages' shared placement check, ``ANTENNA_RESUME`` and ``make legal-check-bad``, while run r15's antenna stage used 8 threads. Its eleven steps passed in ``real 18m54s``. The commits after it change the timing stage, which CI does not run, ``signoff/pending``, the B step's frozen exception, the README, the integration notes and records.
+
+c30 ran ``.ci/run`` the same way with ``JOBS=4`` on ea150b5, with r15's pending rows, record and B-step exception, while probe x10 routed at 3 threads. Its eleven steps passed in ``real 11m37s``. The commits after it change only the README and records.

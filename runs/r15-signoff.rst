@@ -100,6 +100,8 @@ The worst slew pins lie on ``clock_register_0_net``, the trunk from the clock ro
 
 The project's checks after sign-off (``make signoff`` at 39517f4): the clock report failed at ss, as above. Scan shift passed through every chain of the final netlist, and the four-state check and the floorplan check passed, each with its bad input failing as it should. The hub report read 83 enables in up to 3.551 ns against 3.0 ns and 1,029 other endpoints in up to 4.888 ns against 4.6 ns, 86 over.
 
+The second invocation of ``make signoff`` ended after 102 minutes with ``signoff: 12 passed, 3 open, 2 failed``. The failed steps are the full sign-off and the clock report. The open steps are the hub report, the B step's checks and the B sign-off, each under a row of ``signoff/pending`` as it stood at 39517f4. The insertion delay got its row after the run. The bad inputs of the base-layer comparison and of the views failed as they should.
+
 ``make sram-paths`` on sign-off's parasitics:
 
 .. list-table::
