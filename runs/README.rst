@@ -1023,7 +1023,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - x8: 0.052 at ff
      - 0
-     - x8: the short kept; x8b: 8 markers after 5 iterations, stopped; x9: no marker after 12 iterations; x10: the short kept after its first round
+     - x8: the short kept; x8b: 8 markers after 5 iterations, stopped; x9: no marker after 12 iterations; x10: the short kept after its first round, no marker after its second (setup +0.140 ns at ss on its extraction)
      - 
      - ``r15-signoff.rst``
 

@@ -137,7 +137,7 @@ Probes on the short
 - Probe x8b ran a timing stage that laid again both nets of each marker, on x8's result. With the 4 nets of its repair, 6 nets were laid again. The route stood at 114 markers after its first iteration and at 8 when its sixth began, and it was stopped there.
 - Probe x9 laid ``net4638`` alone again on a copy of round 4's routed database (new guide from an incremental global route, 3 threads). The route reached no marker at its 12th iteration, in 2,415 s.
 
-The timing stage now lays again, from a new guide, the net with the fewest pins of each marker on its input (``flow/timing.tcl``), and a second round follows while markers remain. Probe x10 ran that stage (357d30d) on a copy of r15's antenna database at 3 threads. Its first round laid ``net4638`` again with the repair's 126 nets, and the route kept the short after 24 iterations. Its second round, with 8 nets, was still routing when this record was written. No clean run has used the stage yet.
+The timing stage now lays again, from a new guide, the net with the fewest pins of each marker on its input (``flow/timing.tcl``), and a second round follows while markers remain. Probe x10 ran that stage (357d30d) on a copy of r15's antenna database at 3 threads. Its first round laid ``net4638`` again with the repair's 126 nets, and the route kept the short after 24 iterations. Its second round laid ``net4638`` again with 7 nets of a one-cell repair, and its route reached no marker at its 11th iteration (1,545 s at 3 threads). On its extraction after that: setup +0.140 ns at ss, hold 0.051 ns at ff, 70 slew pins at ss and 3 antenna nets. The stage took 5,005 s in two rounds. No final stage, GDS or sign-off followed on x10's database, and no clean run has used the stage yet.
 
 B step
 ------

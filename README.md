@@ -15,7 +15,7 @@ The mended RTL's layout is run r15 (`runs/r15-signoff.rst`). Synthesis through t
 - electrical, on 70 slew pins at ss (9 at tt and ff), the worst on the clock trunk net `clock_register_0_net`, which carries 8 of the diode rounds' diodes;
 - record, which compared with r12's figures, so `runs/signoff.csv` was recorded again from r15.
 
-Antenna is open with 3 nets. The clock report fails at ss (insertion delay 3.544 ns against 3.5 ns), and the hub budgets are missed. The timing stage now lays again one net of each router marker on its input, with a second round while markers remain (commit 357d30d). Probe x9 cleared the short by laying one of its nets alone. Probe x10's first round, which laid it with the repair's 126 nets, kept the short. No clean run has used the stage yet. The B step ran on r15's final database, and its database, GDS and netlist exist, with the B bench and scan shift passing. Its own route check read no marker, but its sign-off reads 12 met1 shorts among the touched nets and the spare cells' tie nets, with 17 DRC markers and 3 more LVS shorts there. It also fails `frozen` on 24 new li1 contacts (the base-layer comparison reads no li1 difference), and its release path misses its budgets (-2.130 ns).
+Antenna is open with 3 nets. The clock report fails at ss (insertion delay 3.544 ns against 3.5 ns), and the hub budgets are missed. The timing stage now lays again one net of each router marker on its input, with a second round while markers remain (commit 357d30d). Probe x9 cleared the short by laying one of its nets alone. On a copy of r15's antenna database (probe x10), the stage's first round laid that net with the repair's 126 nets and kept the short. Its second round laid it with 7 nets and reached no marker, at +0.140 ns of setup at ss on its extraction. No clean run has used the stage yet. The B step ran on r15's final database, and its database, GDS and netlist exist, with the B bench and scan shift passing. Its own route check read no marker, but its sign-off reads 12 met1 shorts among the touched nets and the spare cells' tie nets, with 17 DRC markers and 3 more LVS shorts there. It also fails `frozen` on 24 new li1 contacts (the base-layer comparison reads no li1 difference), and its release path misses its budgets (-2.130 ns).
 
 Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
