@@ -179,7 +179,7 @@ All arithmetic below is exact, on integers in units of 1/16 pixel. ``floor`` rou
 5. Edges of a TRIANGLE. For edge k from vertex k to vertex k+1 (mod 3): A_k = y_k - y_k+1, B_k = x_k+1 - x_k, C_k = x_k y_k+1 - x_k+1 y_k. D = C_0 + C_1 + C_2 is twice the signed area. If D = 0, the triangle covers no tile. If D < 0, A, B and C of all three edges are negated.
 6. Edge test. A tile (c, r) in the range is covered when, for each edge, E_k = A_k x + B_k y + C_k >= 0 at the tile corner x = 1024 (c + [A_k > 0]), y = 1024 (r + [B_k > 0]). The corner is the one nearest the inside of the edge ([P] is 1 when P holds, else 0). The test is conservative, so a tile that a triangle only nearly touches can receive its entry.
 
-Every TRIANGLE and RECT, covered or not, counts in ``PRIMS``.
+Every TRIANGLE and RECT decoded without an AXI error, covered or not, counts in ``PRIMS``.
 
 List order
 ~~~~~~~~~~
@@ -287,7 +287,7 @@ A register access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`
      - 0
      - [7:0] spare control. In the B step [0] is RELEASE_STALL and [7] is STACK_FULL, which is W1C (see Steppings)
 
-Slot states are 0 free, 1 closing, 2 ready, 3 reading and 4 draining. A slot is ready (2) from its close until the first request of its frame is taken, then reading (3) until the release. ``STATUS.BUSY`` is 1 from a taken START until END has closed the frame or a fault has stopped the list, and the bursts in flight have returned. The counters wrap.
+Slot states are 0 free, 1 closing, 2 ready, 3 reading and 4 draining. A slot is ready (2) from its close until the first request of its frame is taken, then reading (3) until the release. ``STATUS.BUSY`` is 1 from a taken START until END has closed the frame or a fault has stopped the list, and the bursts in flight have returned. When ``FAULT`` is cleared while commands decoded before the fault are still being carried out, ``STATUS.BUSY`` is 1 again until they end. The counters wrap.
 
 List memory and the throttle
 ----------------------------
@@ -301,7 +301,7 @@ When an append waits on the stall and no frame is closing, waiting to be read, b
 Faults
 ------
 
-A fault sets its bit in ``FAULT`` and stops the list: the block fetches no more bursts and decodes no more commands. Commands decoded before a fault, END included, are still carried out in order. After ``LISTS_FULL`` they wait behind the held append until a lower ``THRESHOLD`` lets it in or a core reset clears them. The AXI fault is taken when decode reaches a word whose beat had SLVERR or DECERR, so an error on a word that is prefetched but never decoded (after a JUMP, CALL, RETURN or END) is ignored. A TRIANGLE or RECT with an error on any of its words is neither counted in ``PRIMS`` nor binned. ``FAULT_PC`` loads the address of the faulting command word when ``FAULT`` changes from zero to not zero through a decode fault. Writing 1 to a ``FAULT`` bit clears it. After ``FAULT`` is cleared, a START begins a new list.
+A fault sets its bit in ``FAULT`` and stops the list: the block fetches no more bursts and decodes no more commands. Commands decoded before a fault, END included, are still carried out in order. After ``LISTS_FULL`` they wait behind the held append until a lower ``THRESHOLD`` lets it in or a core reset clears them. The AXI fault is taken when decode reaches a word whose beat had SLVERR or DECERR, so an error on a word that is prefetched but never decoded (after a JUMP, CALL, RETURN or END) is ignored. A TRIANGLE or RECT with an error on any of its words is not binned. ``FAULT_PC`` loads the address of the faulting command word when ``FAULT`` changes from zero to not zero through a decode fault. Writing 1 to a ``FAULT`` bit clears it. After ``FAULT`` is cleared, a START begins a new list.
 
 AXI4 read manager
 -----------------
