@@ -13,6 +13,7 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/extract.tcl
 source flow/legal_check.tcl
+source flow/wire_repair.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
@@ -75,22 +76,27 @@ if {[info exists ::env(TIMING_CHECK_SESSION)]} {
     set ::clock_tree_built 1
     extract_routed 5_5_timing_check
     set after [report_routed "after the timing ECO's route"]
-    set channel [open $reports/timing_setup.txt w]
-    puts $channel [dict get $after setup]
+    set antennas [check_antennas -report_file $reports/timing_antenna.rpt]
+    puts "timing: $antennas nets over the antenna ratio"
+    set channel [open $reports/timing_left.txt w]
+    puts $channel [list setup [dict get $after setup] slew [dict get $after slew] \
+        capacitance [dict get $after capacitance] antennas $antennas]
     close $channel
-    puts "timing: [check_antennas -report_file $reports/timing_antenna.rpt] nets over the antenna ratio"
     file delete {*}[glob -nocomplain $flow_dir/5_5_timing_check_*.spef]
     exit
 }
 
 # Rounds of a repair session, a guide session and a route session, each judged by a
-# check session, until setup is met on the routed extraction or two rounds have run
+# check session, until the routed extraction meets setup with no router marker,
+# slew or capacitance violation and antenna net left, or three rounds have run
 if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
     set stage_start [clock seconds]
     set input 5_4_antenna
     set markers $reports/antenna_drc.rpt
-    for {set round 1} {$round <= 2} {incr round} {
-        exec env TIMING_REPAIR_SESSION=1 TIMING_INPUT=$input TIMING_MARKERS=$markers FLOW_DIR=$flow_dir \
+    set rounds 3
+    for {set round 1} {$round <= $rounds} {incr round} {
+        exec env TIMING_REPAIR_SESSION=1 TIMING_INPUT=$input TIMING_MARKERS=$markers TIMING_ROUND=$round \
+            FLOW_DIR=$flow_dir \
             openroad -no_init -exit -threads 1 \
             flow/timing.tcl |& tee $flow_dir/logs/timing_repair_$round.log >@ stdout
         set channel [open $reports/timing_changed.txt]
@@ -110,11 +116,13 @@ if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
         }
         exec env TIMING_CHECK_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
             flow/timing.tcl |& tee $flow_dir/logs/timing_check_$round.log >@ stdout
-        set channel [open $reports/timing_setup.txt]
-        set setup [string trim [read $channel]]
+        set channel [open $reports/timing_left.txt]
+        set left [string trim [read $channel]]
         close $channel
-        set left [count_violations $reports/timing_drc.rpt]
-        if {!$changed || ($setup >= 0 && !$left) || $round == 2} {
+        set markers_left [count_violations $reports/timing_drc.rpt]
+        puts "timing: round $round leaves $left, $markers_left router markers"
+        if {!$changed || $round == $rounds || ([dict get $left setup] >= 0 && !$markers_left \
+                && ![dict get $left slew] && ![dict get $left capacitance] && ![dict get $left antennas])} {
             break
         }
         file rename -force $flow_dir/5_5_timing.odb $flow_dir/5_5_timing_round.odb
@@ -188,10 +196,15 @@ proc marked_nets {path} {
     return [dict values $nets]
 }
 
+set round $::env(TIMING_ROUND)
 set changed_cells 0
 set touched_nets 0
-if {[dict get $before setup] < $setup_margin || [dict get $before hold_ss] < $hold_margin \
-        || [dict get $before hold_ff] < $hold_margin} {
+set antennas [check_antennas -report_file $reports/timing_antenna_in_$round.rpt]
+set violators [slew_violators]
+puts "timing: round $round starts with $antennas nets over the antenna ratio and [dict size $violators]\
+    nets over the slew or capacitance limit at ss"
+if {$antennas || [dict size $violators] || [dict get $before setup] < $setup_margin \
+        || [dict get $before hold_ss] < $hold_margin || [dict get $before hold_ff] < $hold_margin} {
     # Record every cell and the pins of every signal net
     set placed [dict create]
     foreach inst [$block getInsts] {
@@ -200,6 +213,21 @@ if {[dict get $before setup] < $setup_margin || [dict get $before hold_ss] < $ho
     set connections [dict create]
     foreach net [signal_nets] {
         dict set connections [$net getName] [net_pins $net]
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+
+    # Nets over the antenna ratio get diodes beside their gates, as in the antenna
+    # stage's diode rounds, and SRAM inputs among them a buffer (flow/wire_repair.tcl).
+    # Run r15's timing stage left 3 such nets from its own route: m_axi_rdata[57]
+    # and net7209, short nets laid again with the repair, and net4155 at an SRAM
+    # input, from the antenna stage's last diode round.
+    if {$antennas} {
+        set cells [llength [$block getInsts]]
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        check_legal "timing: round $round, diodes" $reports/timing_placement_${round}_diodes.json
+        puts "timing: round $round added [expr {[llength [$block getInsts]] - $cells}] diodes"
+        buffer_macro_antennas $reports/timing_antenna_in_$round.rpt t$round
     }
 
     # The resizer's database callbacks reach the global router, which must be set
@@ -214,10 +242,16 @@ if {[dict get $before setup] < $setup_margin || [dict get $before hold_ss] < $ho
         read_spef -corner $scene $flow_dir/5_5_timing_$scene.spef
     }
 
+    # Buffers along the routed wires of the nets over the slew or capacitance limit,
+    # clock nets included (flow/wire_repair.tcl), ahead of the timing repair, which
+    # then sees the clock latencies that they give
+    if {[dict size $violators]} {
+        buffer_slew_violators $violators $flow_dir/$::env(TIMING_INPUT).odb t$round $reports
+        report_routed "after the buffers along routed wires, changed nets estimated"
+    }
+
     # Repair setup, then hold at both corners
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
     set start [clock seconds]
     repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
     repair_timing -hold -hold_margin $hold_margin
