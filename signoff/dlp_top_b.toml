@@ -44,10 +44,6 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-[[goal]]
-figure = "nets_rerouted"
-value = "nets_rerouted"
-
 # Release stall of the B-step testbench run: three cycles with SPARE bit 0 set, none with it clear
 [[goal]]
 figure = "bench_release_stall_cycles"
