@@ -2,12 +2,16 @@
 #
 # Slew and capacitance: each net over the slew or capacitance limit at ss on the
 # routed database's own extraction gets buffers along its routed wire, one wherever
-# the wire reaches TIMING_BUFFER_SPACING um (700 by default) beyond its driver or
-# the last buffer (flow/route_buffers.py plans the places). Clock nets, as the timer
-# traces them from the clocks' sources, are included: they get clkbuf_16, which
-# keeps their polarity, and data nets buf_8. A data net whose wire nowhere reaches
-# the spacing gets one buffer at its driver, where the driver has 0.3 ns of setup
-# slack; a clock net gets none there, since its driver is a clock buffer already.
+# the wire reaches a spacing beyond its driver or the last buffer
+# (flow/route_buffers.py plans the places). Clock nets, as the timer traces them from
+# the clocks' sources, are included: they get clkbuf_16, which keeps their polarity,
+# every TIMING_CLOCK_BUFFER_SPACING um (1,400 by default), and data nets buf_8 every
+# TIMING_BUFFER_SPACING um (700). The antenna stage's 700 um would put four buffers
+# on r15's reg_clk trunk net and on clock_express_24_repeated_net, which the route
+# laid about 2.8 mm long for spans of 2.2 and 1.4 mm, and each adds its delay to the
+# clock's insertion delay. A data net whose wire nowhere reaches the spacing gets one
+# buffer at its driver, where the driver has 0.3 ns of setup slack; a clock net gets
+# none there, since its driver is a clock buffer already.
 #
 # Run r15's sign-off read 70 pins over the slew limit at ss. The worst, 2.055 ns
 # against 0.75 ns, were on the reg_clk trunk net clock_register_0_net, which runs
@@ -89,23 +93,45 @@ proc slew_driver_slack {net} {
 # the database that the session read, unchanged. Names carry tag. Returns the number
 # of buffers.
 proc buffer_slew_violators {violators database tag reports} {
-    set spacing 700
-    if {[info exists ::env(TIMING_BUFFER_SPACING)] && $::env(TIMING_BUFFER_SPACING) ne ""} {
-        set spacing $::env(TIMING_BUFFER_SPACING)
-    }
-    set listing $reports/slew_nets_$tag.txt
-    set plan_file $reports/slew_plan_$tag.tsv
-    set channel [open $listing w]
-    puts $channel [join [dict keys $violators] \n]
-    close $channel
-    exec env TARGET_DATABASE=$database TARGET_NETS=$listing TARGET_PLAN=$plan_file \
-        TARGET_SPACING=$spacing openroad -no_init -exit -python flow/route_buffers.py >@ stdout 2>@ stderr
-
-    # Clock nets as the timer traces them from the clocks' sources: the reg_clk
-    # trunk's nets were made as signal nets
+    # Clock nets as the timer traces them from the clocks' sources. The reg_clk
+    # trunk's nets were made as signal nets, which the router may lay on met1 and
+    # met2: they become clock nets, laid on met3 to met5.
     set clock_nets [dict create]
     foreach net [sta::find_all_clk_nets] {
         dict set clock_nets [[sta::sta_to_db_net $net] getName] 1
+    }
+    set spacings [dict create SIGNAL 700 CLOCK 1400]
+    foreach {type knob} {SIGNAL TIMING_BUFFER_SPACING CLOCK TIMING_CLOCK_BUFFER_SPACING} {
+        if {[info exists ::env($knob)] && $::env($knob) ne ""} {
+            dict set spacings $type $::env($knob)
+        }
+    }
+    set plan_file $reports/slew_plan_$tag.tsv
+    file delete $plan_file
+    foreach type {SIGNAL CLOCK} {
+        set names [lmap name [dict keys $violators] {
+            expr {[dict exists $clock_nets $name] == ($type eq "CLOCK") ? $name : [continue]}
+        }]
+        if {![llength $names]} {
+            continue
+        }
+        set listing $reports/slew_nets_${tag}_$type.txt
+        set channel [open $listing w]
+        puts $channel [join $names \n]
+        close $channel
+        exec env TARGET_DATABASE=$database TARGET_NETS=$listing TARGET_PLAN=$plan_file.$type \
+            TARGET_SPACING=[dict get $spacings $type] openroad -no_init -exit -python flow/route_buffers.py \
+            >@ stdout 2>@ stderr
+        exec cat $plan_file.$type >> $plan_file
+        file delete $plan_file.$type
+        if {$type eq "CLOCK"} {
+            foreach name $names {
+                [$::block findNet $name] setSigType CLOCK
+            }
+        }
+    }
+    if {![file exists $plan_file]} {
+        error "wire_repair: no buffer plan written for [dict size $violators] nets"
     }
 
     set db [ord::get_db]
