@@ -98,7 +98,7 @@ proc buffer_slew_violators {violators database tag reports} {
     # met2: they become clock nets, laid on met3 to met5.
     set clock_nets [dict create]
     foreach net [sta::find_all_clk_nets] {
-        dict set clock_nets [[sta::sta_to_db_net $net] getName] 1
+        dict set clock_nets [$net getName] 1
     }
     set spacings [dict create SIGNAL 700 CLOCK 1400]
     foreach {type knob} {SIGNAL TIMING_BUFFER_SPACING CLOCK TIMING_CLOCK_BUFFER_SPACING} {
