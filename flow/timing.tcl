@@ -217,19 +217,6 @@ if {$antennas || [dict size $violators] || [dict get $before setup] < $setup_mar
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
-    # Nets over the antenna ratio get diodes beside their gates, as in the antenna
-    # stage's diode rounds, and SRAM inputs among them a buffer (flow/wire_repair.tcl).
-    # Run r15's timing stage left 3 such nets from its own route: m_axi_rdata[57]
-    # and net7209, short nets laid again with the repair, and net4155 at an SRAM
-    # input, from the antenna stage's last diode round.
-    if {$antennas} {
-        set cells [llength [$block getInsts]]
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-        check_legal "timing: round $round, diodes" $reports/timing_placement_${round}_diodes.json
-        puts "timing: round $round added [expr {[llength [$block getInsts]] - $cells}] diodes"
-        buffer_macro_antennas $reports/timing_antenna_in_$round.rpt t$round
-    }
-
     # The resizer's database callbacks reach the global router, which must be set
     # up first (a crash in its callback on a copy of r14's ECO database). With the
     # router's view loaded, repair estimates a new net from a route that reaches one
@@ -242,14 +229,6 @@ if {$antennas || [dict size $violators] || [dict get $before setup] < $setup_mar
         read_spef -corner $scene $flow_dir/5_5_timing_$scene.spef
     }
 
-    # Buffers along the routed wires of the nets over the slew or capacitance limit,
-    # clock nets included (flow/wire_repair.tcl), ahead of the timing repair, which
-    # then sees the clock latencies that they give
-    if {[dict size $violators]} {
-        buffer_slew_violators $violators $flow_dir/$::env(TIMING_INPUT).odb t$round $reports
-        report_routed "after the buffers along routed wires, changed nets estimated"
-    }
-
     # Repair setup, then hold at both corners
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
     set start [clock seconds]
@@ -257,6 +236,30 @@ if {$antennas || [dict size $violators] || [dict get $before setup] < $setup_mar
     repair_timing -hold -hold_margin $hold_margin
     puts "timing: repair took [expr {[clock seconds] - $start}] s"
     report_routed "after the timing repair, changed nets estimated"
+
+    # Then the repairs of long wires, which the next round's repair judges on its own
+    # extraction. The timer can't time the nets that they split on the extraction
+    # read above: the first try buffered ahead of the repair, read setup -8.852 ns
+    # on its estimate, and the repair stopped with EST-0104 (inconsistent parasitics).
+    #
+    # Nets over the antenna ratio get diodes beside their gates, as in the antenna
+    # stage's diode rounds, and SRAM inputs among them a buffer. Run r15's timing
+    # stage left 3 such nets from its own route: m_axi_rdata[57] and net7209, short
+    # nets laid again with the repair, and net4155 at an SRAM input, from the
+    # antenna stage's last diode round.
+    if {$antennas} {
+        set cells [llength [$block getInsts]]
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        check_legal "timing: round $round, diodes" $reports/timing_placement_${round}_diodes.json
+        puts "timing: round $round added [expr {[llength [$block getInsts]] - $cells}] diodes"
+        buffer_macro_antennas $reports/timing_antenna_in_$round.rpt t$round
+    }
+
+    # Buffers along the routed wires of the nets over the slew or capacitance limit
+    # at ss, clock nets included
+    if {[dict size $violators]} {
+        buffer_slew_violators $violators $flow_dir/$::env(TIMING_INPUT).odb t$round $reports
+    }
 
     # Legalize the new and resized cells alone, every other placed cell locked
     set changed {}
