@@ -464,35 +464,6 @@ def hold_pieces(net, pieces):
             odb.dbSBox_create(swire, scratch.getTech().findLayer(piece_name), *boxes[0][1], "NONE")
 
 
-def box_gap(first, second):
-    return min(max(a[0] - b[2], b[0] - a[2], 0) + max(a[1] - b[3], b[1] - a[3], 0)
-               for layer, a in first for other, b in second)
-
-
-# Find a block pin's box on the kept pieces, nearest the given pins. One on met1
-# counts as 50 um farther off, since the router met held met1 beside two of them
-# (host_wdata[7] and spare[0] on r14's detailed route).
-def anchor_box(pieces, pins):
-    xs = [(box[0] + box[2]) // 2 for pin in pins for layer, box in pin]
-    ys = [(box[1] + box[3]) // 2 for pin in pins for layer, box in pin]
-    grid = scratch.getTech().getManufacturingGrid()
-    x, y = sum(xs) // len(xs) // grid * grid, sum(ys) // len(ys) // grid * grid
-    best = None
-    for kind, layer, where, boxes in pieces:
-        if kind != "segment" or layer == "li1":
-            continue
-        box = boxes[0][1]
-        near = (min(max(x, box[0]), box[2]), min(max(y, box[1]), box[3]))
-        gap = abs(near[0] - x) + abs(near[1] - y)
-        cost = gap + (50 * dbu if layer == "met1" else 0)
-        if best is None or cost < best[3]:
-            reach = 500
-            clipped = (max(box[0], near[0] - reach), max(box[1], near[1] - reach),
-                       min(box[2], near[0] + reach), min(box[3], near[1] + reach))
-            best = (gap, layer, clipped, cost)
-    return best[:3] if best else None
-
-
 # Pins that changed nets, with the room that a via and its spacing take beside them
 keep_out = []
 for name in sorted(touched):
@@ -536,35 +507,34 @@ for name in sorted(touched):
         copy.setSpecial()
         continue
 
-    # Lay a block pin on each part where it comes closest to the first part, and on
-    # the first part there, and one where the pins left loose are
-    anchors = []
-    root = parts[0][0]
-    for kept, pins in parts[1:]:
-        gap, near, far = min((box_gap(first[3], second[3]), first, second) for first in kept for second in root)
-        anchors += [anchor_box(kept, [far[3]]), anchor_box(root, [near[3]])]
-    if loose:
-        anchors.append(anchor_box(pieces, [pin_boxes(iterm) for iterm in edit.findNet(name).getITerms()
-                                           if pin_name(iterm) in loose]))
-    if None in anchors:
-        say(f"net {name} has no wire to route its new pins to, and is routed again")
-        continue
-    anchors = list({(layer, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2): (gap, layer, box)
-                    for gap, layer, box in anchors}.values())
+    # Each kept part becomes a block pin of the net, with a box for each of its
+    # pieces on a routing layer, so that the router joins the parts and the pins
+    # left loose anywhere on them, and keeps every other net off them. Held as
+    # special wiring of a net that the router lays, the kept pieces were no
+    # obstacle to the router: run r15's B route read no marker, and sign-off found
+    # 12 met1 shorts of routed nets with them (release_d2 laid over spare_95_low's
+    # strap at spare_95_flop_0's SCD and D). Block pins of a few small boxes near
+    # the loose pins gave the router no way round the held wires beside them.
     for iterm in list(copy.getITerms()):
         if pin_name(iterm) in joined:
             iterm.disconnect()
     bterms = []
-    for gap, layer, box in anchors:
+    boxes = 0
+    for kept, pins in parts:
         bterm = odb.dbBTerm_create(copy, f"b_anchor_{len(extended)}_{len(bterms)}")
         bterm.setIoType("INOUT")
+        # One pin with many boxes: the router refuses a block terminal with more than
+        # one pin (DRT-0302)
         bpin = odb.dbBPin_create(bterm)
-        odb.dbBox_create(bpin, scratch.getTech().findLayer(layer), *box)
+        for kind, piece_name, where, piece_boxes in kept:
+            for layer, box in piece_boxes:
+                odb.dbBox_create(bpin, scratch.getTech().findLayer(layer), *box)
+                boxes += 1
         bpin.setPlacementStatus("PLACED")
         bterms.append(bterm)
     extended[name] = (pieces, bterms, joined)
-    say(f"net {name} keeps {len(pieces)} pieces of its wire in {len(parts)} parts, and {len(loose)} pins "
-        f"and {len(anchors)} block pins on it are routed")
+    say(f"net {name} keeps {len(pieces)} pieces of its wire in {len(parts)} parts, laid as block pins "
+        f"of {boxes} boxes, and {len(loose)} pins left loose are routed to them")
 touched -= set(trimmed)
 say(f"{len(trimmed)} nets trimmed and held: {' '.join(sorted(trimmed))}")
 say(f"{len(extended)} nets keep part of their wire and are routed from it: {' '.join(sorted(extended))}")
@@ -610,8 +580,6 @@ held_vias = {(name, piece[1], *piece[2]) for name, pieces in trimmed.items() for
 held_vias |= {(name, piece[1], *piece[2]) for name, (pieces, bterms, pins) in extended.items()
               for piece in pieces if piece[0] == "via"}
 kept_vias = keep_vias(touched | set(trimmed), skip=held_vias)
-for name, (pieces, bterms, old_pins) in sorted(extended.items()):
-    hold_pieces(scratch.findNet(name), pieces)
 started = time.time()
 design.evalTclString(f"detailed_route -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 "
                      f"-output_drc {reports}/b_drc.rpt -verbose 1 -droute_end_iter {iterations}")

@@ -243,14 +243,16 @@ if {$antennas || [dict size $violators] || [dict get $before setup] < $setup_mar
     # on its estimate, and the repair stopped with EST-0104 (inconsistent parasitics).
     #
     # Nets over the antenna ratio get diodes beside their gates, as in the antenna
-    # stage's diode rounds, and SRAM inputs among them a buffer. Run r15's timing
+    # stage's diode rounds, and SRAM inputs among them a buffer; the legalization
+    # below, of every new and resized cell, checks them with the repair's cells
+    # (checked on their own, the cells that the repair had resized and not yet
+    # legalized stopped the stage). Run r15's timing
     # stage left 3 such nets from its own route: m_axi_rdata[57] and net7209, short
     # nets laid again with the repair, and net4155 at an SRAM input, from the
     # antenna stage's last diode round.
     if {$antennas} {
         set cells [llength [$block getInsts]]
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-        check_legal "timing: round $round, diodes" $reports/timing_placement_${round}_diodes.json
         puts "timing: round $round added [expr {[llength [$block getInsts]] - $cells}] diodes"
         buffer_macro_antennas $reports/timing_antenna_in_$round.rpt t$round
     }
