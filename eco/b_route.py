@@ -160,6 +160,9 @@ def contains(a, b):
     return a[0] <= b[0] and a[1] <= b[1] and b[2] <= a[2] and b[3] <= a[3]
 
 
+via_pins = []
+
+
 def keep_vias(names, skip=()):
     kept = []
     for name in sorted(names):
@@ -181,9 +184,56 @@ def keep_vias(names, skip=()):
                     if (owner.getName(), shape.getTechVia().getName(), x, y) not in skip:
                         kept.append((owner.getName(), shape.getTechVia().getName(), x, y, pin_name(iterm)))
                 break
+
+    # Two kept vias of different nets whose met1 lie closer than its spacing were
+    # one strap of a tie net in the A step, such as spare_80_flop_1's SCD and D on
+    # spare_80_low; both are left to the router. Kept on r15's final database, the
+    # two joined copy_pointer[60] and release_d1 on met1.
+    def met1_box(via_name, x, y):
+        via = scratch.getTech().findVia(via_name)
+        return [(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                for box in via.getBoxes() if box.getTechLayer().getName() == "met1"][0]
+    spacing = scratch.getTech().findLayer("met1").getSpacing()
+    clashing = set()
+    for first in range(len(kept)):
+        for second in range(first + 1, len(kept)):
+            if kept[first][0] == kept[second][0]:
+                continue
+            a = met1_box(*kept[first][1:4])
+            b = met1_box(*kept[second][1:4])
+            if max(a[0] - b[2], b[0] - a[2], a[1] - b[3], b[1] - a[3]) < spacing:
+                clashing |= {first, second}
+    for index in sorted(clashing):
+        owner, via_name, x, y, pin = kept[index]
+        say(f"leaves the A step's {via_name} at {pin} to the router, since its met1 meets another net's kept via")
+    kept = [entry for index, entry in enumerate(kept) if index not in clashing]
+
+    # A held net keeps the via as special wiring. On a net that the router lays,
+    # the via stands for its pin as a block pin of the via's met1 box, and
+    # the pin leaves the net until the route is done: the router keeps other nets
+    # off special wiring of a net that it lays no more than off its kept wire (on
+    # r15's final database it laid release_d1's met1 over the via kept at
+    # spare_80_flop_1/SCD for copy_pointer[60]), and it laid a second via beside it.
     for owner, via_name, x, y, pin in kept:
-        swire = odb.dbSWire_create(scratch.findNet(owner), "ROUTED")
-        odb.dbSBox_create(swire, scratch.getTech().findVia(via_name), x, y, "NONE")
+        net = scratch.findNet(owner)
+        via = scratch.getTech().findVia(via_name)
+        if net.isSpecial():
+            swire = odb.dbSWire_create(net, "ROUTED")
+            odb.dbSBox_create(swire, via, x, y, "NONE")
+        else:
+            bterm = odb.dbBTerm_create(net, f"b_via_{len(via_pins)}")
+            bterm.setIoType("INOUT")
+            bpin = odb.dbBPin_create(bterm)
+            # The met1 box alone: given the li1 box as well, the router laid a via of
+            # its own onto it, whose cut overlapped the kept one (Cut_Short on mcon
+            # at spare_80_flop_1/D for release_d1)
+            for layer, box in via_boxes(via, x, y):
+                if layer != "li1":
+                    odb.dbBox_create(bpin, scratch.getTech().findLayer(layer), *box)
+            bpin.setPlacementStatus("PLACED")
+            instance, terminal = pin.rsplit("/", 1)
+            scratch.findInst(instance).findITerm(terminal).disconnect()
+            via_pins.append((owner, bterm, pin))
         say(f"keeps the A step's {via_name} at {pin}, now on {owner}")
     return kept
 
@@ -483,9 +533,17 @@ for path in os.environ.get("B_PREVIOUS_MARKERS", "").split():
         keep_out += [(metal, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
                      for metal in ("met1", "met2", "met3", "met4", "met5")]
 
+# Nets that the last attempt left over the antenna ratio are routed in full, so
+# that the global route and its jumpers see the whole net: on r15's final
+# database, with its kept wire laid as block pins, spare[0] took a met3 route to
+# spare_63_inv_0/A that broke the ratio (422 against 400) in every attempt.
+full = set(os.environ.get("B_FULL_NETS", "").split())
 trimmed = {}
 extended = {}
 for name in sorted(touched):
+    if name in full:
+        say(f"net {name} is routed in full, since the last attempt left it over the antenna ratio")
+        continue
     net = start.findNet(name)
     if net is None or net.getWire() is None or edit.findNet(name) is None:
         continue
@@ -620,7 +678,11 @@ if len(after_routed) > len(before_routed):
 with open(os.path.join(reports, "b_release_nets.txt"), "w") as listing:
     listing.write("".join(f"{name}\n" for name in sorted(neighbours)))
 
-# Add the kept vias to their nets' wires
+# Give the kept vias' pins back to their nets, and add the vias to the nets' wires
+for owner, bterm, pin in via_pins:
+    odb.dbBTerm_destroy(bterm)
+    instance, terminal = pin.rsplit("/", 1)
+    scratch.findInst(instance).findITerm(terminal).connect(scratch.findNet(owner))
 for name in {owner for owner, *rest in kept_vias}:
     net = scratch.findNet(name)
     for swire in list(net.getSWires()):
@@ -793,6 +855,8 @@ if new_antennas:
     faults.append(f"antenna violations on {len(new_antennas)} routed nets: {' '.join(new_antennas)}")
 routed_name = os.environ["B_ROUTED"]
 if faults:
+    with open(os.path.join(reports, "b_antenna_nets.txt"), "w") as listing:
+        listing.write("".join(f"{name}\n" for name in new_antennas))
     odb.write_db(edit.getDb(), os.path.join(b_dir, "5_2_b_refused.odb"))
     raise SystemExit(f"b_route: {'; '.join(faults)}; the route is in 5_2_b_refused.odb")
 

@@ -140,6 +140,7 @@ if {[info exists ::env(B_ROUTE_ATTEMPTS)]} {
 set routed 0
 set markers_before {}
 set ::env(B_PREVIOUS_MARKERS) ""
+set ::env(B_FULL_NETS) ""
 
 # Start the jumpers at a margin of 50%. At 20% the first attempt on m3n (run h_b4)
 # left new antenna violations on release_d1, spare[0] and stack_fill_relay_2.
@@ -187,10 +188,16 @@ for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
         error "b_step: the route session failed: $reason (see $log)"
     }
 
-    # Widen the margin of the jumpers where a touched net kept an antenna violation
+    # Widen the margin of the jumpers where a touched net kept an antenna violation,
+    # and route such a net in full from the next attempt (eco/b_route.py)
     if {$antennas} {
         incr ::env(B_JUMPER_MARGIN) 30
-        puts "b_step: jumpers at a margin of $::env(B_JUMPER_MARGIN)% from the next attempt"
+        set channel [open $reports/b_antenna_nets.txt]
+        # Names stay text, one a line, since a list would take the backslashes of
+        # names such as spare\[0\] as escapes
+        set ::env(B_FULL_NETS) [string trim "$::env(B_FULL_NETS)\n[string trim [read $channel]]"]
+        close $channel
+        puts "b_step: jumpers at a margin of $::env(B_JUMPER_MARGIN)% from the next attempt, nets routed in full: $::env(B_FULL_NETS)"
     }
     if {![llength $pins]} {
         puts "b_step: $reason"
