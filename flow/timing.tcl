@@ -59,9 +59,28 @@ if {[info exists ::env(TIMING_GUIDE_SESSION)]} {
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+        } elseif {[llength [$net getITerms]]} {
+            # A net that the repair session made has no wire to remove, and the
+            # incremental route takes only the nets that change in this session: a
+            # pin taken off and put back on marks it. Unmarked, the new nets of the
+            # buffers along routed wires got no guide and no wire, and the first r16
+            # timing stage passed them on open (18 nets in sign-off's routing check).
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
         }
     }
     global_route -end_incremental -congestion_iterations 0 -allow_congestion
+    set unguided {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            lappend unguided $name
+        }
+    }
+    if {[llength $unguided]} {
+        error "timing: [llength $unguided] nets to lay again have no guide: [lrange $unguided 0 9]"
+    }
     puts "timing: wires of [llength $names] nets removed and guided again"
     write_db $flow_dir/5_5_timing_placed.odb
     exit
@@ -71,6 +90,20 @@ if {[info exists ::env(TIMING_GUIDE_SESSION)]} {
 if {[info exists ::env(TIMING_CHECK_SESSION)]} {
     load_corners
     read_stage 5_5_timing
+    set block [ord::get_db_block]
+
+    # Every signal net of two pins or more has a wire: the router leaves a net that
+    # has no guide alone, with no marker
+    set wireless {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend wireless [$net getName]
+        }
+    }
+    if {[llength $wireless]} {
+        error "timing: [llength $wireless] nets of two pins or more have no wire after the route: [lrange $wireless 0 9]"
+    }
     fast_rc
     define_process_corner -ext_model_index 0 routed
     set ::clock_tree_built 1
@@ -78,6 +111,7 @@ if {[info exists ::env(TIMING_CHECK_SESSION)]} {
     set after [report_routed "after the timing ECO's route"]
     set antennas [check_antennas -report_file $reports/timing_antenna.rpt]
     puts "timing: $antennas nets over the antenna ratio"
+
     set channel [open $reports/timing_left.txt w]
     puts $channel [list setup [dict get $after setup] slew [dict get $after slew] \
         capacitance [dict get $after capacitance] antennas $antennas]
