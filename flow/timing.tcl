@@ -59,15 +59,6 @@ if {[info exists ::env(TIMING_GUIDE_SESSION)]} {
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-        } elseif {[llength [$net getITerms]]} {
-            # A net that the repair session made has no wire to remove, and the
-            # incremental route takes only the nets that change in this session: a
-            # pin taken off and put back on marks it. Unmarked, the new nets of the
-            # buffers along routed wires got no guide and no wire, and the first r16
-            # timing stage passed them on open (18 nets in sign-off's routing check).
-            set iterm [lindex [$net getITerms] 0]
-            $iterm disconnect
-            $iterm connect $net
         }
     }
     global_route -end_incremental -congestion_iterations 0 -allow_congestion
@@ -78,6 +69,11 @@ if {[info exists ::env(TIMING_GUIDE_SESSION)]} {
             lappend unguided $name
         }
     }
+    # The nets that the repair session made have no wire to remove here, and this
+    # session's incremental route takes only the nets whose wires it removes; the
+    # repair session guides them (below). Left unguided, the router leaves such a
+    # net without wire or marker: the first r16 timing stage passed the 18 new nets
+    # of its buffers on open, and sign-off's routing check found them.
     if {[llength $unguided]} {
         error "timing: [llength $unguided] nets to lay again have no guide: [lrange $unguided 0 9]"
     }
@@ -367,6 +363,12 @@ if {[info exists touched] && [dict size $touched]} {
     puts $channel [join [dict keys $touched] \n]
     close $channel
     puts "timing: $touched_nets nets to lay again"
+}
+# Guide the nets that this session changed or made, from the incremental route
+# that it started before the repair: the guide session then lays again those that
+# have wires, and the new nets keep these guides
+if {[info exists placed]} {
+    global_route -end_incremental -congestion_iterations 0 -allow_congestion
 }
 file delete {*}[glob -nocomplain $flow_dir/5_5_timing_ss.spef $flow_dir/5_5_timing_ff.spef]
 set channel [open $reports/timing_changed.txt w]
