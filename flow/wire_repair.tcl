@@ -5,11 +5,11 @@
 # the wire reaches a spacing beyond its driver or the last buffer
 # (flow/route_buffers.py plans the places). Clock nets, as the timer traces them from
 # the clocks' sources, are included: they get clkbuf_16, which keeps their polarity,
-# every TIMING_CLOCK_BUFFER_SPACING um (1,400 by default) and one a net at most (see
-# buffer_slew_violators), and data nets buf_8 every TIMING_BUFFER_SPACING um (700).
-# The antenna stage's 700 um would put four buffers on r15's reg_clk trunk net and
-# on clock_express_24_repeated_net, which the route laid about 2.8 mm long for spans
-# of 2.2 and 1.4 mm, and each adds its delay to the clock's insertion delay. A data net whose wire nowhere reaches the spacing gets one
+# every TIMING_CLOCK_BUFFER_SPACING um (1,400 by default), and data nets buf_8 every
+# TIMING_BUFFER_SPACING um (700). The antenna stage's 700 um would put four buffers
+# on r15's reg_clk trunk net and on clock_express_24_repeated_net, which the route
+# laid about 2.8 mm long for spans of 2.2 and 1.4 mm, and each adds its delay to the
+# clock's insertion delay. A data net whose wire nowhere reaches the spacing gets one
 # buffer at its driver, where the driver has 0.3 ns of setup slack; a clock net gets
 # none there, since its driver is a clock buffer already.
 #
@@ -89,27 +89,6 @@ proc slew_driver_slack {net} {
     return -1e9
 }
 
-# Plan buffers along the routed wires of the named nets of database at a spacing in
-# um, and return each net's plan lines (flow/route_buffers.py); prefix names the
-# files
-proc plan_buffers {database names spacing prefix} {
-    set channel [open $prefix.txt w]
-    puts $channel [join $names \n]
-    close $channel
-    exec env TARGET_DATABASE=$database TARGET_NETS=$prefix.txt TARGET_PLAN=$prefix.tsv \
-        TARGET_SPACING=$spacing openroad -no_init -exit -python flow/route_buffers.py >@ stdout 2>@ stderr
-    set plan [dict create]
-    foreach name $names {
-        dict set plan $name {}
-    }
-    set channel [open $prefix.tsv]
-    while {[gets $channel line] >= 0} {
-        dict lappend plan [lindex [split $line \t] 0] $line
-    }
-    close $channel
-    return $plan
-}
-
 # Buffer the nets of violators along their routed wires in database, which must be
 # the database that the session read, unchanged. Names carry tag. Returns the number
 # of buffers.
@@ -128,7 +107,7 @@ proc buffer_slew_violators {violators database tag reports} {
         }
     }
     set plan_file $reports/slew_plan_$tag.tsv
-    set lines {}
+    file delete $plan_file
     foreach type {SIGNAL CLOCK} {
         set names [lmap name [dict keys $violators] {
             expr {[dict exists $clock_nets $name] == ($type eq "CLOCK") ? $name : [continue]}
@@ -136,52 +115,24 @@ proc buffer_slew_violators {violators database tag reports} {
         if {![llength $names]} {
             continue
         }
-        set spacing [dict get $spacings $type]
-        set plan [plan_buffers $database $names $spacing $reports/slew_nets_${tag}_$type]
+        set listing $reports/slew_nets_${tag}_$type.txt
+        set channel [open $listing w]
+        puts $channel [join $names \n]
+        close $channel
+        exec env TARGET_DATABASE=$database TARGET_NETS=$listing TARGET_PLAN=$plan_file.$type \
+            TARGET_SPACING=[dict get $spacings $type] openroad -no_init -exit -python flow/route_buffers.py \
+            >@ stdout 2>@ stderr
+        exec cat $plan_file.$type >> $plan_file
+        file delete $plan_file.$type
         if {$type eq "CLOCK"} {
-            # A clock net keeps one buffer: where the plan puts more, the net is
-            # planned again at half as much spacing more, until one buffer is left,
-            # or none would be (the last plan with one or more buffers then stands).
-            # Every buffer adds its delay to the clock's insertion delay: in run r16
-            # the second of two clkbuf_16 on clock_express_24_repeated_net drove the
-            # last 0.068 pF of the wire, added 0.457 ns to its registers' latency,
-            # and the insertion delay rose to 4.008 ns at ss. The round's checks
-            # judge the slew that one buffer leaves, and the next round mends it.
-            for {set try 1} {$try <= 4} {incr try} {
-                set crowded [lmap name $names { expr {[llength [dict get $plan $name]] > 1 ? $name : [continue]} }]
-                if {![llength $crowded]} {
-                    break
-                }
-                set spacing [expr {round($spacing * 1.5)}]
-                set again [plan_buffers $database $crowded $spacing $reports/slew_nets_${tag}_${type}_$try]
-                foreach name $crowded {
-                    set kept [lmap line [dict get $again $name] { expr {[lindex [split $line \t] 5] eq "route" ? $line : [continue]} }]
-                    if {[llength $kept]} {
-                        dict set plan $name $kept
-                    } else {
-                        lappend names_done $name
-                    }
-                }
-                puts "wire_repair: [llength $crowded] clock nets planned again at $spacing um"
-                if {[info exists names_done]} {
-                    set names [lmap name $names { expr {$name in $names_done ? [continue] : $name} }]
-                    unset names_done
-                }
-            }
-            foreach name [dict keys $plan] {
+            foreach name $names {
                 [$::block findNet $name] setSigType CLOCK
             }
         }
-        dict for {name net_lines} $plan {
-            lappend lines {*}$net_lines
-        }
     }
-    if {![llength $lines]} {
-        error "wire_repair: no buffer planned for [dict size $violators] nets"
+    if {![file exists $plan_file]} {
+        error "wire_repair: no buffer plan written for [dict size $violators] nets"
     }
-    set channel [open $plan_file w]
-    puts -nonewline $channel [join $lines \n]\n
-    close $channel
 
     set db [ord::get_db]
     set masters [dict create \
