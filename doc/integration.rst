@@ -93,20 +93,20 @@ The rasterizer and the memory fabric are balanced to the block's insertion delay
 .. list-table::
    :header-rows: 1
 
-   * - Mean clock arrival at the registers
+   * - Mean clock arrival at the registers (r16, sign-off)
      - ss
      - tt
      - ff
    * - ``core_clk``
-     - 2.899 ns
-     - 1.656 ns
-     - 1.106 ns
+     - 3.042 ns
+     - 1.745 ns
+     - 1.165 ns
    * - ``reg_clk``
-     - 2.341 ns
-     - 1.321 ns
-     - 0.849 ns
+     - 2.965 ns
+     - 1.693 ns
+     - 1.099 ns
 
-These are the clock report's figures on the final database of the clean-checkout run r12 (commit 7352c32), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 3.310 ns at ss, within the limit, and the registers spread over 1.077 ns (2.233 ns earliest); at tt the range is 1.278 to 1.940 ns, at ff 0.867 to 1.294 ns. The SRAM clock pins are reached at 2.177 to 3.113 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,703 clock nets without parasitics, and it says so.
+These are the clock report's figures on the final database of run r16 (``runs/r16-signoff.rst``), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 4.008 ns at ss, over the 3.5 ns limit, and the registers spread over 1.794 ns (2.214 ns earliest, 3.042 ns mean); at tt the range is 1.287 to 2.291 ns, at ff 0.864 to 1.536 ns. The latest registers sit behind ``clock_express_24_repeated_net``, which the timing stage repeated with two buffers to mend its slew; on r12's layout the latest was 3.310 ns at ss. The SRAM clock pins are reached at 2.297 to 3.182 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,681 nets without parasitics, and it says so.
 
 Port budgets
 ------------
@@ -123,21 +123,21 @@ Each input goes to a port register, or for the tile request to the pointer SRAM'
    * - AXI4 read manager
      - 6.3 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +1.974 ns in, +3.159 ns out at ss, routed (r15)
+     - +1.989 ns in, +3.170 ns out at ss, routed (r16)
    * - Rasterizer
      - 4.6 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 10 fF
-     - +0.175 ns in, +1.626 ns out at ss, routed (r15)
+     - +0.212 ns in, +1.634 ns out at ss, routed (r16)
    * - Register port
      - 20 ns on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +12.114 ns out at ss, routed (r15); the inputs' worst path is the reset's bound, +6.805 ns
+     - +12.113 ns out at ss, routed (r16); the inputs' worst path is the reset's bound, +6.809 ns
    * - Scan chains
      - 5.0 ns, chain 7 on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
      - to be measured
 
-These are ``make sram-paths`` figures on the sign-off parasitics of run r15, the mended RTL's layout (``runs/r15-signoff.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/bank_q`` (+0.175 ns), and the worst output ``rast_req_ready`` (+1.626 ns). The ``core_clk`` port registers lie within 0.405 ns of the mean arrival at ss (r12). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
+These are ``make sram-paths`` figures on the sign-off parasitics of run r16, the mended RTL's layout (``runs/r16-signoff.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/seen_q`` (+0.212 ns), and the worst output ``rast_req_ready`` (+1.634 ns). The ``core_clk`` port registers lie within 0.371 ns of the mean arrival at ss (r16). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
 
 Resets
 ------
@@ -220,23 +220,14 @@ These stand in the project's list of open sign-off items with their figures, and
    * - Item
      - Figure (run)
      - What it means for the chip
-   * - Antennas
-     - 3 nets over the ratio after the antenna and timing stages (r15)
-     - The GDS must not be used for tape-out until none is left
-   * - Slew
-     - 70, 9 and 9 pins over the limit at ss, tt and ff, the worst (2.055 ns at ss) on the clock trunk net ``clock_register_0_net``, which carries 8 diodes; no capacitance pin over (r15)
-     - The clock trunk's slew is not final; setup (+0.132 ns at ss) and hold (0.051 ns at ff) are met in r15 with it, on paths that touch no SRAM
    * - Clock insertion delay
-     - 3.544 ns at ss against 3.5 ns (r15)
-     - The chip's clock plan must allow for 3.544 ns at ss until a layout meets 3.5 ns
-   * - Routing short
-     - one met2 short of ``net4242`` and ``net4638`` at the lower right corner of ``g_bank[2]``, which fails routing and LVS (r15)
-     - The GDS must not be used for tape-out until it is gone
+     - 4.008 ns at ss against 3.5 ns (r16; r15 3.544 ns), on the registers behind ``clock_express_24_repeated_net``, which carries two buffers that mend its slew
+     - The chip's clock plan must allow for 4.008 ns at ss until a layout meets 3.5 ns
    * - B-step clock gates and stall paths
      - enables reached in up to 3.551 ns against 3.0 ns, other endpoints up to 4.888 ns against 4.6 ns (r15, extracted); on the B database 3.720 ns and 4.890 ns, worst slack -2.130 ns
      - The B step may need more than metal
    * - IR share
-     - 1.04% measured inside the block (r15)
+     - 1.04% measured inside the block (r16)
      - The chip and the block must agree on how the supply budget is split
    * - B step
      - on r15's final database its database, GDS and netlist exist, with no difference through li1; its sign-off reads 12 met1 shorts on the touched nets and misses the release path's timing (-2.130 ns)

@@ -1026,6 +1026,36 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - x8: the short kept; x8b: 8 markers after 5 iterations, stopped; x9: no marker after 12 iterations; x10: the short kept after its first round, no marker after its second (setup +0.140 ns at ss on its extraction)
      - 
      - ``r15-signoff.rst``
+   * - r16
+     - r15's clone through the antenna stage; timing stage onward at 97c839f (the sixth start of the stage); sign-off again at ae71fe7 with ``--record``
+     - ``make signoff`` through sign-off, the project's checks, views and the B step
+     - +0.165 (sign-off)
+     - 0.0
+     - 0.050 at ff
+     - 0
+     - 0 router markers, shorts or opens; DRC and LVS clean; 0 antenna nets; 0 slew pins; clock report FAIL at ss (insertion delay 4.008 ns)
+     - 791,285
+     - ``r16-signoff.rst``
+   * - bx2
+     - 62e9c31's B route on r15's final database, outside the tree
+     - B step, final stage, GDS; sign-off's frozen, routing and LVS checks
+     - 
+     - 
+     - 
+     - 
+     - route accepted at attempt 2, no overlap of a routed net with another net; routing and LVS read only the A step's short
+     - 
+     - ``r16-signoff.rst``
+   * - x11
+     - d5d00d1's timing stage (one buffer a clock net) on r15's antenna database, in a clone of r16's folder
+     - timing stage, final stage, GDS, clock report at ss; no sign-off
+     - +0.151 (extraction)
+     - 
+     - 0.050 at ff
+     - 0
+     - 0 router markers; 1 antenna net left after three rounds; insertion delay 3.811 ns at ss; reverted by 5451016
+     - 
+     - ``r16-signoff.rst``
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 

@@ -4,16 +4,16 @@ dlp_top,bench_cycles,15770
 dlp_top,bench_triangle_cycles,4
 dlp_top,bench_triangle_cycles_latency16,4.344
 dlp_top,bench_triangle_cycles_latency2,4
-dlp_top,cell_area_um2,790642
+dlp_top,cell_area_um2,791285
 dlp_top,core_area_um2,6.93437e+06
 dlp_top,die_area_um2,7.04763e+06
 dlp_top,excepted_endpoints,4932
 dlp_top,exceptions,10
-dlp_top,hold_slack_ns,0.051135
+dlp_top,hold_slack_ns,0.050456
 dlp_top,max_delays_ns,21.574
 dlp_top,period_ns,11.574
-dlp_top,power_mw,197.174
-dlp_top,setup_slack_ns,0.132161
+dlp_top,power_mw,197.268
+dlp_top,setup_slack_ns,0.164843
 dlp_top,synth_cells,52542
 dlp_top,timed_endpoints,62151
-dlp_top,wire_length_um,4.87336e+06
+dlp_top,wire_length_um,4.87361e+06

@@ -2,20 +2,22 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top routed, run r15 on 8e73f4f's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
+![dlp_top routed, run r16 on 8e73f4f's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers in both steppings (`doc/interface.rst`), the notes for chip integration (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
+The A step of `dlp_top` signs off (`SIGNOFF PASS`, run r16); the design as a whole does not, since the B step's sign-off fails and the project's own checks miss three targets (below). The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
 
-The mended RTL's layout is run r15 (`runs/r15-signoff.rst`). Synthesis through the ECO are run r14's, from a fresh clone of 8e73f4f with an empty build folder (`runs/r14-x7-lists-full-rtl.rst`). In the same clone, the antenna stage ran from the ECO's database until its first targeted round stopped on a placement check. Commit 39517f4 mends that check, and the stage was resumed at that round (`ANTENNA_RESUME=3`). The timing stage, the final stage, GDS, sign-off and the project's checks then ran at 39517f4 (`make signoff`, `JOBS=8`). Sign-off: `SIGNOFF FAIL`, 25 checks passed. These passed: setup +0.132 ns at ss and hold 0.051 ns at ff, DRC clean, equivalence, the bench with the LISTS_FULL tests, coverage, mutants, gate-level simulation, crossings, IR drop and power. These failed:
-- routing and LVS, on one met2 short between `net4242` and `net4638` at the lower right corner of `g_bank[2]`, which the first antenna round's route made and every later route kept;
-- electrical, on 70 slew pins at ss (9 at tt and ff), the worst on the clock trunk net `clock_register_0_net`, which carries 8 of the diode rounds' diodes;
-- record, which compared with r12's figures, so `runs/signoff.csv` was recorded again from r15.
+The mended RTL's layout is run r16 (`runs/r16-signoff.rst`). Synthesis through the ECO are run r14's, from a fresh clone of 8e73f4f with an empty build folder (`runs/r14-x7-lists-full-rtl.rst`), and the antenna stage is run r15's in the same clone (`runs/r15-signoff.rst`). The timing stage, final stage, GDS, sign-off, the project's checks, the views and the B step then ran at 97c839f (`make signoff`, `JOBS=8`). The timing stage now also repairs what the routed database's own checks find: diodes on nets over the antenna ratio and a buffer beside each SRAM input among them, and buffers along the routed wire of each net over the slew or capacitance limit, clock nets included; it runs up to three rounds, until its checks find nothing (two rounds in r16). Sign-off of r16's A step, run again with `--record` at ae71fe7, whose pending list no longer has rows for the items that now pass: `SIGNOFF PASS dlp_top`, 29 checks passed (frozen, rebuilt, levels and faults not applicable; record written, not compared). Setup +0.165 ns at ss, hold 0.050 ns at ff, no router marker, short or open, DRC and LVS clean, no antenna net and no slew pin at any corner, IR drop 1.04%, 197.3 mW.
 
-Antenna is open with 3 nets. The clock report fails at ss (insertion delay 3.544 ns against 3.5 ns), and the hub budgets are missed. The timing stage now lays again one net of each router marker on its input, with a second round while markers remain (commit 357d30d). Probe x9 cleared the short by laying one of its nets alone. On a copy of r15's antenna database (probe x10), the stage's first round laid that net with the repair's 126 nets and kept the short. Its second round laid it with 7 nets and reached no marker, at +0.140 ns of setup at ss on its extraction. No clean run has used the stage yet. The B step ran on r15's final database, and its database, GDS and netlist exist, with the B bench and scan shift passing. Its own route check read no marker, but its sign-off reads 12 met1 shorts among the touched nets and the spare cells' tie nets, with 17 DRC markers and 3 more LVS shorts there. It also fails `frozen` on 24 new li1 contacts (the base-layer comparison reads no li1 difference), and its release path misses its budgets (-2.130 ns).
+The A step misses three of the specification's targets, measured by the project's own scripts and listed in `signoff/pending`:
+- the clock report fails at ss: `core_clk` insertion delay 4.008 ns against 3.5 ns (r15 3.544 ns). The latest registers hang on `clock_express_24_repeated_net`, on which the timing stage put two clkbuf_16 to mend its slew, the second of them near the wire's end. Probe x11 allowed one buffer a clock net and read 3.811 ns, but left an antenna net, so it was reverted;
+- the hub budgets of the B step: 3.551 ns to 83 clock-gate enables against 3.0 ns and 4.888 ns to 1,029 other endpoints against 4.6 ns;
+- the size as placed: 60,684 cells against about 37,000 (run m2; the plan's size is corrected to the measured figure).
+
+The B step ran on r16's final database. Its route now keeps every wire that it must not cross in the router's view (commit 62e9c31), and its database, GDS and netlist exist. B sign-off: routing, LVS, DRC, antenna, equivalence, gate-level simulation and the B bench pass, and scan shift on the B database passes. It fails slack (-2.225 ns at ss from `rast_release`, 566 endpoints), clocks (port-register skew 0.545 ns), electrical (10 slew pins at ss on the spare gates' new routes) and frozen on li1, which counts 23 new li1-to-met1 contacts; the GDS comparison through li1 reads no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` misses its budgets (655 endpoints). So the B stepping does not sign off, and the A step's sign-off pass stands beside the three misses above.
 
 Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
@@ -25,28 +27,28 @@ RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells aft
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.132 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[36], which touches no SRAM; the worst path into an SRAM has +1.607 ns and from an SRAM +2.167 ns, both estimates (typical-only SRAM view); +3.335 ns at tt, +4.019 ns at ff (no SRAM; into an SRAM +4.022 ns, an estimate); shift mode +1.484 ns at ss | r15, 39517f4 on 8e73f4f |
-| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.051 ns at ff (g_lane[1].u_lane/window_edge[21] to window_edge[20], no SRAM), 0.128 ns at tt, 0.299 ns at ss (no SRAM); the worst hold into an SRAM is 0.237 ns at ff, an estimate (typical-only SRAM view); recovery met | r15, 39517f4 on 8e73f4f |
-| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.544 ns max, 3.033 ns mean, 2.213 ns min at ss, routed and extracted (clock report FAIL at ss, PASS at tt and ff); r12 on c54dcb0's layout: 3.310 ns | r15, 39517f4 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.165 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[36], which touches no SRAM; the worst path into an SRAM has +1.608 ns and from an SRAM +2.169 ns, both estimates (typical-only SRAM view); +3.362 ns at tt, +4.022 ns at ff (no SRAM; into an SRAM +4.023 ns, an estimate); shift mode +1.501 ns at ss | r16, 97c839f on 8e73f4f |
+| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.050 ns at ff (u_traverse/queue[172] to queue[169]'s scan input, no SRAM), 0.138 ns at tt, 0.375 ns at ss (no SRAM); the worst hold into an SRAM is 0.236 ns at ff, an estimate (typical-only SRAM view); recovery met | r16, 97c839f on 8e73f4f |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 4.008 ns max, 3.042 ns mean, 2.214 ns min at ss, routed and extracted (clock report FAIL at ss, PASS at tt and ff): the latest registers hang on clock_express_24_repeated_net, which the timing stage repeated with two clkbuf_16 to mend its slew; r15: 3.544 ns, r12: 3.310 ns | r16, 97c839f |
 | Clock-pin slew | <= 150 ps | 149.1 ps at ss after the clock tree | m2, f7fe21a |
-| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.405 ns at ss, none of 226 over, after the ECO's clock delay buffers (n8 without them: 0.514 ns); the port paths are timed in sign-off's slack check | r12, 7352c32 |
+| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.371 ns at ss in sign-off, none of 228 over; the port paths are timed in sign-off's slack check | r16, 97c839f on 8e73f4f |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
-| Routing layers | met1 to met5, no marker | no global-route overflow; 1 marker from the first antenna round on: a met2 short of net4242 and net4638 at the lower right corner of g_bank[2], which sign-off's routing check reports | r15, 39517f4 on 8e73f4f |
-| Antennas | none | 3 nets in sign-off (m_axi_rdata[57] and net7209 on met2 and met3 at up to 492.5 against 400; net4155 on met4 at g_bank[7]'s din0[13]) | r15, 39517f4 on 8e73f4f |
-| DRC and LVS | clean | DRC clean; LVS fails on the one met2 short | r15, 39517f4 on 8e73f4f |
-| Slew and capacitance | within the library's and the specification's limits | 70, 9 and 9 slew pins over at ss, tt and ff, the worst (2.055 ns at ss) on the clock trunk net clock_register_0_net with 8 diodes; no capacitance pin over | r15, 39517f4 on 8e73f4f |
-| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | r15, 39517f4 on 8e73f4f |
-| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,486 um2 (2.79% of the final cell area), every cell within 132 um (floorplan check on the final database) | r15, 39517f4 |
-| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.551 ns to 83 enables and 4.888 ns to 1,029 other endpoints, 86 over, routed and extracted | r15, 39517f4 |
+| Routing layers | met1 to met5, no marker | no global-route overflow; no router marker, rule violation, short or open in sign-off's routing check | r16, 97c839f on 8e73f4f |
+| Antennas | none | none in sign-off | r16, 97c839f on 8e73f4f |
+| DRC and LVS | clean | DRC clean (236 KLayout rules); LVS clean | r16, 97c839f on 8e73f4f |
+| Slew and capacitance | within the library's and the specification's limits | no pin over at any corner (worst 0.748 ns at ss against 0.75 ns, an SRAM address pin against the SDC's limit); no capacitance pin over | r16, 97c839f on 8e73f4f |
+| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | r16, 97c839f on 8e73f4f |
+| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,486 um2 (2.79% of the final cell area), every cell within 132 um (floorplan check on the final database) | r16, 97c839f |
+| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.551 ns to 83 enables and 4.888 ns to 1,029 other endpoints, 86 over, routed and extracted | r16, 97c839f |
 | Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.568 to 1.033 ns after the clock tree | m2, f7fe21a |
-| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | r15, 39517f4 |
+| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | r16, 97c839f |
 | Triangle rate | <= 4.0 cycles a triangle | 4.000 | f4, 24500e7 |
 | Append rate | >= 4.0 a cycle | 4.000 at 4 lanes (8.000 at 8 lanes) | f4, 24500e7 |
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
-| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r15's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r15, 39517f4; f5, 4ea16c6 |
+| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r16's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r16, 97c839f on 8e73f4f; f5, 4ea16c6 |
 | Size as placed | about 37,000 cells | 60,684 cells, 691,240 um2 | m2, f7fe21a |
-| B step (metal-only) | both steppings signed off | on r15's final database the edit used spare cells only (34 nets touched, no cell added, moved or resized); B database, GDS and netlist made, B bench and scan shift pass, base layers through li1 unchanged (0 differences); B sign-off fails routing (12 met1 shorts among touched and tie nets, which the B route's own check did not see), DRC (17 markers at the touched nets), LVS, frozen (24 new li1 contacts), slack (-2.130 ns from rast_release), clocks (port skew 0.536 ns), antenna and electrical | r15, 39517f4 |
+| B step (metal-only) | both steppings signed off | on r16's final database the edit used spare cells only (34 nets touched, no cell added, moved, resized or removed); B database, GDS and netlist made; B sign-off passes routing, LVS, DRC, antenna, equivalence and the B bench, and scan shift passes; base layers through li1 unchanged (0 differences); B sign-off fails slack (-2.225 ns at ss from rast_release), clocks (port-register skew 0.545 ns), electrical (10 slew pins at ss) and frozen on li1 (23 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) | r16, 97c839f |
 
 ## Tools
 
@@ -64,7 +66,8 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `ANTENNA_ROUNDS=N`, `ANTENNA_SLEW_REPAIR=1` | Rounds after the ECO's route (default 2), each a repair on the routed database and a route of the repaired nets: diodes on the nets over the antenna ratio (probe x2), and with `ANTENNA_SLEW_REPAIR=1` slew, capacitance and hold on the round's own extraction as well (off: probe x3 lost 2.4 ns of setup with it) |
 | `ANTENNA_TARGETED=N`, `ANTENNA_TARGETED_SPACING=UM` | Targeted rounds after the diode rounds (default 2; 0 leaves them and the diode round after them out): a buffer beside each SRAM input that diodes can't bring under the antenna ratio, and buffers every 700 um along the routed wire of each net over the slew or capacitance limit at ss, the split nets guided along their old route (probe x6, `flow/targeted_repair.tcl`, `flow/route_buffers.py`); one diode round follows |
 | `ANTENNA_RESUME=N` | Start a stopped antenna stage again at round N from the routed database of round N-1 (`5_4_antenna_round.odb`), where nothing that the earlier rounds read has changed; no stamp knob. Then `make -t build/flow/5_4_antenna.odb` takes the stage as built (run r15) |
-| `make timing` | The timing ECO after the antenna stage: setup and hold repaired on the routed database's own extraction by sizing, pin swaps and hold buffers, only the new and resized cells legalized, and only the nets that changed laid again (`flow/timing.tcl`) |
+| `make timing` | The timing ECO after the antenna stage, in up to three rounds until its own checks read no miss: setup and hold repaired on the routed database's own extraction by sizing, pin swaps and hold buffers; diodes on nets over the antenna ratio and a buffer beside each SRAM input among them; buffers along the routed wire of each net over the slew or capacitance limit at ss, clock nets included (`flow/wire_repair.tcl`); one net of each router marker laid again; only the new and resized cells legalized, and only the nets that changed laid again (`flow/timing.tcl`). Its check session stops on any signal net without a wire |
+| `TIMING_BUFFER_SPACING=UM`, `TIMING_CLOCK_BUFFER_SPACING=UM` | The timing stage's buffers along routed wires: buf_8 every 700 um on data nets, clkbuf_16 every 1,400 um on clock nets (defaults) |
 | `make legal-check-bad` | The placement check that follows each legalization of new cells in the antenna and timing stages (`flow/legal_check.tcl`, which lists padding failures and stops on any other), on the ECO's database with one cell moved onto another |
 | `GROUTE_REPAIR=1` | Repair slew and hold at global route as well (off by default: 100 minutes and GRT-0232 on m2); antennas are repaired there by default |
 | `make groute-probe` | A global route of the tree stage's database with capacity held back and no overflow limit, to compare placements |
