@@ -154,6 +154,8 @@ B step on r16
 
 - ``b-scan-shift`` and ``b-compare-base``, run after ``make signoff`` on their own: scan shift passes through every chain of the B database, and the comparison reads 0 differences on the 33 layers through li1, li1 among them.
 
+``signoff run signoff/dlp_top_b.toml -j 6 --record`` at 8115c37, whose pending list has a row for each of those misses, from a clone of its own with ``-D flow`` and ``-D flow_b`` naming r16's folders, beside the A step's record run: ``SIGNOFF OPEN dlp_top_b``, 26 passed; open frozen, slack, clocks and electrical; record: 20 figures written to ``signoff.csv``, not compared.
+
 The frozen check counts a contact as a change of li1 because the contact's li1 enclosure is an li1 shape of the database. The specification asks that every layer through li1 match the A-step GDS, and the GDS comparison reads no difference there, so each new contact lies inside li1 that the A step drew. ``signoff/pending`` lists the item with a reason that starts with ``tool:``, and ``make b-compare-base`` stands in for it. The B sign-off's other misses get rows of their own (8115c37).
 
 Probe x11: one buffer on a clock net

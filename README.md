@@ -17,7 +17,7 @@ The A step misses three of the specification's targets, measured by the project'
 - the hub budgets of the B step: 3.551 ns to 83 clock-gate enables against 3.0 ns and 4.888 ns to 1,029 other endpoints against 4.6 ns;
 - the size as placed: 60,684 cells against about 37,000 (run m2; the plan's size is corrected to the measured figure).
 
-The B step ran on r16's final database. Its route now keeps every wire that it must not cross in the router's view (commit 62e9c31), and its database, GDS and netlist exist. B sign-off: routing, LVS, DRC, antenna, equivalence, gate-level simulation and the B bench pass, and scan shift on the B database passes. It fails slack (-2.225 ns at ss from `rast_release`, 566 endpoints), clocks (port-register skew 0.545 ns), electrical (10 slew pins at ss on the spare gates' new routes) and frozen on li1, which counts 23 new li1-to-met1 contacts; the GDS comparison through li1 reads no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` misses its budgets (655 endpoints). So the B stepping does not sign off, and the A step's sign-off pass stands beside the three misses above.
+The B step ran on r16's final database. Its route now keeps every wire that it must not cross in the router's view (commit 62e9c31), and its database, GDS and netlist exist. B sign-off, run again with `--record` at 8115c37, whose pending list names its misses: `SIGNOFF OPEN dlp_top_b`, 26 checks passed, among them routing, LVS, DRC, antenna, equivalence, gate-level simulation and the B bench, and scan shift on the B database passes. Open, each under its row: slack (-2.225 ns at ss from `rast_release`, 566 endpoints), clocks (port-register skew 0.545 ns), electrical (10 slew pins at ss on the spare gates' new routes) and frozen on li1, which counts 23 new li1-to-met1 contacts; the GDS comparison through li1 reads no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` misses its budgets (655 endpoints). So the B stepping does not sign off, and the A step's sign-off pass stands beside the three misses above.
 
 Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
@@ -48,7 +48,7 @@ RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells aft
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
 | Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r16's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r16, 97c839f on 8e73f4f; f5, 4ea16c6 |
 | Size as placed | about 37,000 cells | 60,684 cells, 691,240 um2 | m2, f7fe21a |
-| B step (metal-only) | both steppings signed off | on r16's final database the edit used spare cells only (34 nets touched, no cell added, moved, resized or removed); B database, GDS and netlist made; B sign-off passes routing, LVS, DRC, antenna, equivalence and the B bench, and scan shift passes; base layers through li1 unchanged (0 differences); B sign-off fails slack (-2.225 ns at ss from rast_release), clocks (port-register skew 0.545 ns), electrical (10 slew pins at ss) and frozen on li1 (23 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) | r16, 97c839f |
+| B step (metal-only) | both steppings signed off | on r16's final database the edit used spare cells only (34 nets touched, no cell added, moved, resized or removed); B database, GDS and netlist made; B sign-off passes routing, LVS, DRC, antenna, equivalence and the B bench, and scan shift passes; base layers through li1 unchanged (0 differences); B sign-off SIGNOFF OPEN (26 passed) with slack (-2.225 ns at ss from rast_release), clocks (port-register skew 0.545 ns), electrical (10 slew pins at ss) and frozen on li1 (23 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) open under their rows | r16, 97c839f; B record run at 8115c37 |
 
 ## Tools
 
