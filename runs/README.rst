@@ -1027,7 +1027,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - ``r15-signoff.rst``
    * - r16
-     - r15's clone through the antenna stage; timing stage onward at 97c839f (the sixth start of the stage); sign-off again at ae71fe7 with ``--record``
+     - r15's clone through the antenna stage; timing stage onward at 97c839f (the seventh start of the stage); sign-off again at ae71fe7 with ``--record``
      - ``make signoff`` through sign-off, the project's checks, views and the B step
      - +0.165 (sign-off)
      - 0.0

@@ -1,7 +1,7 @@
 Run r16: the timing stage that repairs antennas and slew, and the A step's sign-off
 ===================================================================================
 
-Run r16 continues run r15's clean clone (``r15-signoff.rst``). Synthesis through the ECO are run r14's, from the committed files of 8e73f4f with an empty build folder; the antenna stage is r15's (rounds 1 and 2 at ceba0c0, rounds 3 to 5 at 39517f4). No commit since has changed an input of those stages, so their stamps kept them. The clone was pulled to each commit below, and ``make FLOW_DIR=build/flow THREADS=8 gds`` ran the timing stage from r15's antenna database, then the final stage and GDS. The sixth start ran through: the timing stage, final stage and GDS of 97c839f. ``make signoff`` (``JOBS=8``) then ran sign-off, the project's checks, the views and the B step at 97c839f. Sign-off ran again at ae71fe7, whose pending list drops the rows under which nothing failed, with ``--record``.
+Run r16 continues run r15's clean clone (``r15-signoff.rst``). Synthesis through the ECO are run r14's, from the committed files of 8e73f4f with an empty build folder; the antenna stage is r15's (rounds 1 and 2 at ceba0c0, rounds 3 to 5 at 39517f4). No commit since has changed an input of those stages, so their stamps kept them. The clone was pulled to each commit below, and ``make FLOW_DIR=build/flow THREADS=8 gds`` ran the timing stage from r15's antenna database, then the final stage and GDS. The seventh start ran through: the timing stage, final stage and GDS of 97c839f. ``make signoff`` (``JOBS=8``) then ran sign-off, the project's checks, the views and the B step at 97c839f. Sign-off ran again at ae71fe7, whose pending list drops the rows under which nothing failed, with ``--record``.
 
 What r15 left
 -------------
@@ -17,7 +17,7 @@ Timing stage
 
 The stage (``flow/timing.tcl``) now runs up to three rounds. Each repairs setup and hold on the routed database's own extraction, then adds diodes to the nets over the antenna ratio and a buffer beside each SRAM input among them, and buffers along the routed wire of each net over the slew or capacitance limit at ss (``flow/wire_repair.tcl``): buf_8 every 700 um on data nets, clkbuf_16 every 1,400 um on clock nets as the timer traces them. Rounds go on while setup, a router marker, slew, capacitance or an antenna net remain.
 
-Five starts stopped before the stage ran through, and each gave a fix:
+Six starts came before it, and each gave a fix:
 
 .. list-table::
    :header-rows: 1
