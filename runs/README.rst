@@ -1124,6 +1124,6 @@ c29 ran ``.ci/run`` the same way with ``JOBS=4`` on a75b167, with the stages' sh
 
 c30 ran ``.ci/run`` the same way with ``JOBS=4`` on ea150b5, with r15's pending rows, record and B-step exception, while probe x10 routed at 3 threads. Its eleven steps passed in ``real 11m37s``. The commits after it change only the README and records.
 
-c31 ran ``.ci/run`` the same way with ``JOBS=4`` on 62e9c31, with the timing stage's wire repairs and the B route that keeps its wires in the router's view, while run r16's first sign-off (8 jobs) and probe bx2's B sign-off (2 jobs) ran beside it. Its eleven steps passed in ``real 15m22s``.
+c31 ran ``.ci/run`` the same way with ``JOBS=4`` on 62e9c31, with the timing stage's wire repairs and the B route that keeps its wires in the router's view, while the sign-off of r16's fifth start (8 jobs, stopped during its run) and probe bx2's B sign-off (2 jobs) ran beside it. Its eleven steps passed in ``real 15m22s``.
 
 c32 ran ``.ci/run`` the same way with ``JOBS=4`` on bd43a4a, with the timing stage of run r16, the pending list and records of r16, and the interface specification's BUSY and PRIMS sentences, while run r16's B record run (6 jobs) ran beside it. Its eleven steps passed in ``real 17m17s``. The commits after it change ``runs/signoff.csv``, the README and records.
