@@ -12,7 +12,7 @@ The A step of `dlp_top` signs off (`SIGNOFF PASS`, run r16); the design as a who
 
 The mended RTL's layout is run r16 (`runs/r16-signoff.rst`). Synthesis through the ECO are run r14's, from a fresh clone of 8e73f4f with an empty build folder (`runs/r14-x7-lists-full-rtl.rst`), and the antenna stage is run r15's in the same clone (`runs/r15-signoff.rst`). The timing stage, final stage, GDS, sign-off, the project's checks, the views and the B step then ran at 97c839f (`make signoff`, `JOBS=8`). The timing stage now also repairs what the routed database's own checks find: diodes on nets over the antenna ratio and a buffer beside each SRAM input among them, and buffers along the routed wire of each net over the slew or capacitance limit, clock nets included; it runs up to three rounds, until its checks find nothing (two rounds in r16). Sign-off of r16's A step, run again with `--record` at ae71fe7, whose pending list no longer has rows for the items that now pass: `SIGNOFF PASS dlp_top`, 29 checks passed (frozen, rebuilt, levels and faults not applicable; record written, not compared). Setup +0.165 ns at ss, hold 0.050 ns at ff, no router marker, short or open, DRC and LVS clean, no antenna net and no slew pin at any corner, IR drop 1.04%, 197.3 mW.
 
-The A step misses three of the specification's targets, measured by the project's own scripts and listed in `signoff/pending`:
+The A step misses three targets of the specification and the plan, measured by the project's own scripts and listed in `signoff/pending`:
 - the clock report fails at ss: `core_clk` insertion delay 4.008 ns against 3.5 ns (r15 3.544 ns). The latest registers hang on `clock_express_24_repeated_net`, on which the timing stage put two clkbuf_16 to mend its slew, the second of them near the wire's end. Probe x11 allowed one buffer a clock net and read 3.811 ns, but left an antenna net, so it was reverted;
 - the hub budgets of the B step: 3.551 ns to 83 clock-gate enables against 3.0 ns and 4.888 ns to 1,029 other endpoints against 4.6 ns;
 - the size as placed: 60,684 cells against about 37,000 (run m2; the plan's size is corrected to the measured figure).
