@@ -135,6 +135,11 @@ if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
         if {$changed} {
             exec env TIMING_GUIDE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
                 flow/timing.tcl |& tee $flow_dir/logs/timing_guide_$round.log >@ stdout
+            if {[file size $reports/timing_straight.txt]} {
+                exec env STRAIGHT_DATABASE=$flow_dir/5_5_timing_placed.odb STRAIGHT_NETS=$reports/timing_straight.txt \
+                    openroad -no_init -exit -python flow/straight_guides.py \
+                    |& tee $flow_dir/logs/timing_straight_$round.log >@ stdout
+            }
             exec env TIMING_ROUTE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit \
                 -threads [ord::thread_count] flow/timing.tcl |& tee $flow_dir/logs/timing_route_$round.log >@ stdout
             file delete $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing_placed.odb
@@ -233,7 +238,43 @@ set antennas [check_antennas -report_file $reports/timing_antenna_in_$round.rpt]
 set violators [slew_violators]
 puts "timing: round $round starts with $antennas nets over the antenna ratio and [dict size $violators]\
     nets over the slew or capacitance limit at ss"
-if {$antennas || [dict size $violators] || [dict get $before setup] < $setup_margin \
+
+# Clock nets whose route is over half as long again as their span and at least 500
+# um longer are laid again along straight corridors (flow/straight_guides.py), and
+# take no slew buffer in this round. r16's timing stage buffered the detoured wire
+# of clock_express_24_repeated_net (3,060 um for a span of 1,425 um) with two
+# clkbuf_16, and the registers behind it set the insertion delay at 4.008 ns.
+set detours [dict create]
+foreach net [sta::find_all_clk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set length [expr {double([$wire getLength]) / $dbu}]
+    if {$length > 1.5 * $span && $length - $span > 500} {
+        dict set detours [$net getName] $net
+        dict unset violators [$net getName]
+        puts [format "timing: %s routed %.0f um for a span of %.0f um" [$net getName] $length $span]
+    }
+}
+set channel [open $reports/timing_straight.txt w]
+puts -nonewline $channel [join [dict keys $detours] \n]
+close $channel
+
+if {[dict size $detours] || $antennas || [dict size $violators] || [dict get $before setup] < $setup_margin \
         || [dict get $before hold_ss] < $hold_margin || [dict get $before hold_ff] < $hold_margin} {
     # Record every cell and the pins of every signal net
     set placed [dict create]
@@ -346,6 +387,9 @@ if {$antennas || [dict size $violators] || [dict get $before setup] < $setup_mar
 # at the lower right corner of g_bank[2] from the first round on, each of their
 # route sessions and the timing stage's then ran all 24 of their iterations on it,
 # and the final database kept it. A second round follows while markers remain.
+foreach {name net} $detours {
+    dict set touched $name $net
+}
 set marked [marked_nets $::env(TIMING_MARKERS)]
 if {[llength $marked]} {
     if {![info exists touched]} {
