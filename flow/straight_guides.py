@@ -30,6 +30,31 @@ def say(text):
     print(f"straight_guides: {text}", flush=True)
 
 
+# Find mode: of the clock nets named in STRAIGHT_FIND, list in STRAIGHT_NETS those
+# routed over half as long again as their span and at least 500 um longer
+if "STRAIGHT_FIND" in os.environ:
+    with open(os.environ["STRAIGHT_FIND"]) as listing:
+        candidates = listing.read().split()
+    detours = []
+    for name in candidates:
+        net = block.findNet(name)
+        if net is None:
+            raise SystemExit(f"straight_guides: no net {name}")
+        wire = net.getWire()
+        boxes = [iterm.getBBox() for iterm in net.getITerms()]
+        if wire is None or len(boxes) < 2:
+            continue
+        xs = [(box.xMin() + box.xMax()) / 2 for box in boxes]
+        ys = [(box.yMin() + box.yMax()) / 2 for box in boxes]
+        span = (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
+        length = wire.getLength() / dbu
+        if length > 1.5 * span and length - span > 500:
+            detours.append(name)
+            say(f"{name} routed {length:.0f} um for a span of {span:.0f} um")
+    with open(os.environ["STRAIGHT_NETS"], "w") as listing:
+        listing.write("".join(f"{name}\n" for name in detours))
+    raise SystemExit(0)
+
 with open(os.environ["STRAIGHT_NETS"]) as listing:
     names = listing.read().split()
 

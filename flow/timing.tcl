@@ -244,34 +244,20 @@ puts "timing: round $round starts with $antennas nets over the antenna ratio and
 # take no slew buffer in this round. r16's timing stage buffered the detoured wire
 # of clock_express_24_repeated_net (3,060 um for a span of 1,425 um) with two
 # clkbuf_16, and the registers behind it set the insertion delay at 4.008 ns.
+set channel [open $reports/timing_clock_nets.txt w]
+puts $channel [join [lmap net [sta::find_all_clk_nets] { $net getName }] \n]
+close $channel
+exec env STRAIGHT_DATABASE=$flow_dir/$::env(TIMING_INPUT).odb STRAIGHT_FIND=$reports/timing_clock_nets.txt \
+    STRAIGHT_NETS=$reports/timing_straight.txt openroad -no_init -exit -python flow/straight_guides.py \
+    >@ stdout 2>@ stderr
 set detours [dict create]
-foreach net [sta::find_all_clk_nets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {[llength $xs] < 2} {
-        continue
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    set length [expr {double([$wire getLength]) / $dbu}]
-    if {$length > 1.5 * $span && $length - $span > 500} {
-        dict set detours [$net getName] $net
-        dict unset violators [$net getName]
-        puts [format "timing: %s routed %.0f um for a span of %.0f um" [$net getName] $length $span]
+set channel [open $reports/timing_straight.txt]
+foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne ""} {
+        dict set detours $name [$block findNet $name]
+        dict unset violators $name
     }
 }
-set channel [open $reports/timing_straight.txt w]
-puts -nonewline $channel [join [dict keys $detours] \n]
 close $channel
 
 if {[dict size $detours] || $antennas || [dict size $violators] || [dict get $before setup] < $setup_margin \
