@@ -438,15 +438,10 @@ proc spare_gate {change kind point inputs name} {
     wire_spare $change [take_spare $change $kind $point] $inputs $name
 }
 
-# Carry a net over a long way through an even number of spare inverters, each
-# hop at most 300 um, since a spare cell of size 1 drives little more within the
-# 0.75 ns slew limit. The chain is the shortest in wire over the free inverters.
-proc relay {change net from to name} {
-    set hop [expr {300 * $::dbu}]
-    if {[distance $from $to] <= $hop} {
-        return $net
-    }
-
+# Shortest chain of an even number of free spare inverters from one point to
+# another in hops of at most hop, as the inverters' places in order, or an empty
+# list
+proc relay_search {from to hop} {
     # Search nodes by inverter count parity, so that the chain keeps the polarity.
     # Each inverter costs its access score as in take_spare.
     set nodes [list $from]
@@ -493,10 +488,11 @@ proc relay {change net from to name} {
         }
     }
     if {![dict exists $done [list $target 0]]} {
-        error "b_edit: no chain of spare inverters for $name"
+        return {}
     }
 
-    # Wire the chain from the source
+    # The chain from the source. One that passes an inverter twice, to mend its
+    # parity, is refused.
     set chain {}
     set key [dict get $previous [list $target 0]]
     while {[lindex $key 0] != 0} {
@@ -504,8 +500,31 @@ proc relay {change net from to name} {
         set key [dict get $previous $key]
     }
     if {[llength [lsort -unique $chain]] != [llength $chain]} {
-        error "b_edit: the chain of spare inverters for $name uses an inverter twice"
+        return {}
     }
+    return $chain
+}
+
+# Carry a net over a long way through an even number of spare inverters, each
+# hop at most 200 um where the spares allow it, else 250 or 300 um. A spare cell of
+# size 1 drives little more within the 0.75 ns slew limit: with 300 um hops, run
+# r16's B sign-off read up to 0.944 ns at ss on the routed hops. The chain is the
+# shortest in wire over the free inverters.
+proc relay {change net from to name} {
+    foreach hop_um {200 250 300} {
+        set hop [expr {$hop_um * $::dbu}]
+        if {[distance $from $to] <= $hop} {
+            return $net
+        }
+        set chain [relay_search $from $to $hop]
+        if {[llength $chain]} {
+            break
+        }
+    }
+    if {![llength $chain]} {
+        error "b_edit: no chain of spare inverters for $name, each used once"
+    }
+    puts "b_edit: $change: $name relayed in hops of at most $hop_um um"
     set index 0
     foreach point $chain {
         set net [spare_gate $change inv $point [list A $net] ${name}_relay_[incr index]]
