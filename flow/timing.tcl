@@ -118,12 +118,14 @@ if {[info exists ::env(TIMING_CHECK_SESSION)]} {
 
 # Rounds of a repair session, a guide session and a route session, each judged by a
 # check session, until the routed extraction meets setup with no router marker,
-# slew or capacitance violation and antenna net left, or three rounds have run
+# slew or capacitance violation, antenna net or broken wire left, or four rounds
+# have run
 if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
     set stage_start [clock seconds]
     set input 5_4_antenna
     set markers $reports/antenna_drc.rpt
-    set rounds 3
+    set rounds 4
+    file delete $reports/timing_broken.txt
     for {set round 1} {$round <= $rounds} {incr round} {
         exec env TIMING_REPAIR_SESSION=1 TIMING_INPUT=$input TIMING_MARKERS=$markers TIMING_ROUND=$round \
             FLOW_DIR=$flow_dir \
@@ -155,9 +157,30 @@ if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
         set left [string trim [read $channel]]
         close $channel
         set markers_left [count_violations $reports/timing_drc.rpt]
-        puts "timing: round $round leaves $left, $markers_left router markers"
+
+        # Nets whose wire the extraction finds starting from no pin (RCX-0114). The
+        # router lays again the wires of nets that it was not asked to lay: round 2 of
+        # run r17's first timing stage broke m_axi_rdata[13] at its port, with no
+        # marker, and sign-off found the net open.
+        set broken [dict create]
+        set channel [open $flow_dir/logs/timing_check_$round.log]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {RCX-0114\] Net \d+ (\S+) does not start} $line -> name]} {
+                dict set broken $name 1
+            }
+        }
+        close $channel
+        set channel [open $reports/timing_broken.txt w]
+        puts -nonewline $channel [join [dict keys $broken] \n]
+        close $channel
+        puts "timing: round $round leaves $left, $markers_left router markers, [dict size $broken] broken nets\
+            [dict keys $broken]"
+        if {[dict size $broken] && ($round == $rounds || !$changed)} {
+            error "timing: [dict size $broken] nets left with broken wires: [dict keys $broken]"
+        }
         if {!$changed || $round == $rounds || ([dict get $left setup] >= 0 && !$markers_left \
-                && ![dict get $left slew] && ![dict get $left capacitance] && ![dict get $left antennas])} {
+                && ![dict get $left slew] && ![dict get $left capacitance] && ![dict get $left antennas] \
+                && ![dict size $broken])} {
             break
         }
         file rename -force $flow_dir/5_5_timing.odb $flow_dir/5_5_timing_round.odb
@@ -376,7 +399,26 @@ if {[dict size $detours] || $antennas || [dict size $violators] || [dict get $be
 foreach {name net} $detours {
     dict set touched $name $net
 }
+# So are the nets whose wires the last round's extraction found broken
+# (flow/timing.tcl's driver reads them from the check session's log)
+if {[file exists $reports/timing_broken.txt]} {
+    set channel [open $reports/timing_broken.txt]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "timing: no net $name, which the last check found broken"
+        }
+        lappend marked_broken $net
+    }
+    close $channel
+}
 set marked [marked_nets $::env(TIMING_MARKERS)]
+if {[info exists marked_broken]} {
+    lappend marked {*}$marked_broken
+}
 if {[llength $marked]} {
     if {![info exists touched]} {
         set touched [dict create]
