@@ -6,6 +6,12 @@ cd "$(dirname "$0")/.."
 config=signoff/dlp_top.toml
 jobs=${JOBS:-8}
 flow=${FLOW_DIR:-build/flow}
+
+# SIGNOFF_RECORD=1 has both sign-off runs write their figures to runs/signoff.csv
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 passed=0
 open=0
 failed=0
@@ -55,7 +61,7 @@ verdict() {
 }
 
 full_signoff() {
-  signoff run "$config" -D flow="$flow" -j "$jobs" --out build/signoff/dlp_top 2>&1 | tee "$flow/logs/signoff.log"
+  signoff run "$config" -D flow="$flow" -j "$jobs" "${record[@]}" --out build/signoff/dlp_top 2>&1 | tee "$flow/logs/signoff.log"
   verdict "$flow/logs/signoff.log"
 }
 
@@ -88,7 +94,7 @@ step views-bad-input make FLOW_DIR="$flow" views-bad
 
 # The B step from the A step's final database, and its sign-off
 b_signoff() {
-  signoff run signoff/dlp_top_b.toml -D flow="$flow" -D flow_b="$flow_b" -j "$jobs" --out build/signoff/dlp_top_b 2>&1 \
+  signoff run signoff/dlp_top_b.toml -D flow="$flow" -D flow_b="$flow_b" -j "$jobs" "${record[@]}" --out build/signoff/dlp_top_b 2>&1 \
     | tee "$flow_b/logs/signoff.log"
   verdict "$flow_b/logs/signoff.log"
 }
