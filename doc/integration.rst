@@ -93,20 +93,20 @@ The rasterizer and the memory fabric are balanced to the block's insertion delay
 .. list-table::
    :header-rows: 1
 
-   * - Mean clock arrival at the registers (r16, sign-off)
+   * - Mean clock arrival at the registers (r17, sign-off)
      - ss
      - tt
      - ff
    * - ``core_clk``
-     - 3.042 ns
-     - 1.745 ns
-     - 1.165 ns
+     - 3.014 ns
+     - 1.729 ns
+     - 1.154 ns
    * - ``reg_clk``
-     - 2.965 ns
-     - 1.693 ns
-     - 1.099 ns
+     - 3.009 ns
+     - 1.709 ns
+     - 1.110 ns
 
-These are the clock report's figures on the final database of run r16 (``runs/r16-signoff.rst``), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 4.008 ns at ss, over the 3.5 ns limit, and the registers spread over 1.794 ns (2.214 ns earliest, 3.042 ns mean); at tt the range is 1.287 to 2.291 ns, at ff 0.864 to 1.536 ns. The latest registers sit behind ``clock_express_24_repeated_net``, which the timing stage repeated with two buffers to mend its slew; on r12's layout the latest was 3.310 ns at ss. The SRAM clock pins are reached at 2.297 to 3.182 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,681 nets without parasitics, and it says so.
+These are the clock report's figures on the final database of run r17 (``runs/r17-signoff.rst``), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 3.415 ns at ss, within the 3.5 ns limit, and the registers spread over 1.202 ns (2.213 ns earliest, 3.014 ns mean); at tt the range is 1.286 to 2.000 ns, at ff 0.864 to 1.341 ns. The SRAM clock pins are reached at 2.297 to 3.005 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,681 nets without parasitics, and it says so.
 
 Port budgets
 ------------
@@ -123,21 +123,21 @@ Each input goes to a port register, or for the tile request to the pointer SRAM'
    * - AXI4 read manager
      - 6.3 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +1.989 ns in, +3.170 ns out at ss, routed (r16)
+     - +2.018 ns in, +3.137 ns out at ss, routed (r17)
    * - Rasterizer
      - 4.6 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 10 fF
-     - +0.212 ns in, +1.634 ns out at ss, routed (r16)
+     - +0.240 ns in, +1.602 ns out at ss, routed (r17)
    * - Register port
      - 20 ns on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +12.113 ns out at ss, routed (r16); the inputs' worst path is the reset's bound, +6.809 ns
+     - +12.113 ns out at ss, routed (r17); the inputs' worst path is the reset's bound, +6.809 ns
    * - Scan chains
      - 5.0 ns, chain 7 on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
      - to be measured
 
-These are ``make sram-paths`` figures on the sign-off parasitics of run r16, the mended RTL's layout (``runs/r16-signoff.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/seen_q`` (+0.212 ns), and the worst output ``rast_req_ready`` (+1.634 ns). The ``core_clk`` port registers lie within 0.371 ns of the mean arrival at ss (r16). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
+These are ``make sram-paths`` figures on the sign-off parasitics of run r17, the mended RTL's layout (``runs/r17-signoff.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/seen_q`` (+0.240 ns), and the worst output ``rast_req_ready`` (+1.602 ns). The ``core_clk`` port registers lie within 0.399 ns of the mean arrival at ss (r17). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
 
 Resets
 ------
@@ -220,15 +220,12 @@ These stand in the project's list of open sign-off items with their figures, and
    * - Item
      - Figure (run)
      - What it means for the chip
-   * - Clock insertion delay
-     - 4.008 ns at ss against 3.5 ns (r16; r15 3.544 ns), on the registers behind ``clock_express_24_repeated_net``, which carries two buffers that mend its slew
-     - The chip's clock plan must allow for 4.008 ns at ss until a layout meets 3.5 ns
    * - B-step clock gates and stall paths
-     - enables reached in up to 3.551 ns against 3.0 ns, other endpoints up to 4.888 ns against 4.6 ns (r15, extracted); on the B database 3.720 ns and 4.890 ns, worst slack -2.130 ns
-     - The B step may need more than metal
+     - enables reached in up to 3.551 ns against 3.0 ns, other endpoints up to 4.887 ns against 4.6 ns (r17, extracted); on the B database 3.710 ns and 4.890 ns, worst slack -2.166 ns at ss from ``rast_release``
+     - The B stepping's release stall (change 1) misses setup at ss, and no metal-only change of this A step can meet it
    * - IR share
-     - 1.04% measured inside the block (r16)
+     - 1.04% measured inside the block (r17)
      - The chip and the block must agree on how the supply budget is split
    * - B step
-     - on r15's final database its database, GDS and netlist exist, with no difference through li1; its sign-off reads 12 met1 shorts on the touched nets and misses the release path's timing (-2.130 ns)
-     - Its route and its sign-off are still to come
+     - on r17's final database its database, GDS and netlist exist, with no difference on the 33 layers through li1; its sign-off is open on the release path's setup, the port-register skew (0.517 ns against 0.5 ns, with the free maps as port registers) and 2 slew pins on a spare relay
+     - The B stepping is not signed off

@@ -248,7 +248,7 @@ B step
 
 The B step is a metal-only change of the routed A-step database, for the next rasterizer revision. Both steppings are delivered.
 
-1. With SPARE bit 0 set, binning also stalls during the release strobe and for two cycles after it: ``stall |= spare[0] & (rast_release | release_d1 | release_d2)``. The A step's own ``rast_release`` port register is release_d1, and a spare flop gives release_d2. The path starts at the pin with 4.6 ns gone, and a metal-only change can't add or resize cells, so the A step prepares it. The release port register sits beside the stall hub, so that the A-step flow buffers the wire from the pin to the hub, the hub's final OR has a spare input tied low, and a spare group sits beside it. The spare input reaches the lanes, the banks, the allocation and the traverse step, but not the fetch or LISTS_FULL, which use the banks' flags alone. At the slow corner the budget is 3.0 ns of mean clock arrival plus 4.6 ns, then 1.05 x (0.8 ns of wire to the hub, 0.6 ns of spare gates and 3.0 ns from hub to enable), which is 12.2 ns against 12.7 ns required at a clock gate whose clock arrives 1.0 ns early, after 0.42 ns of setup.
+1. With SPARE bit 0 set, binning also stalls during the release strobe and for two cycles after it: ``stall |= spare[0] & (rast_release | release_d1 | release_d2)``. The A step's own ``rast_release`` port register is release_d1, and a spare flop gives release_d2. The path starts at the pin with 4.6 ns gone, and a metal-only change can't add or resize cells, so the A step prepares it. The release port register sits beside the stall hub, so that the A-step flow buffers the wire from the pin to the hub, the hub's final OR has a spare input tied low, and a spare group sits beside it. The spare input reaches the lanes, the banks, the allocation and the traverse step, but not the fetch or LISTS_FULL, which use the banks' flags alone. At the slow corner the budget is 3.0 ns of mean clock arrival plus 4.6 ns, then 1.05 x (0.8 ns of wire to the hub, 0.6 ns of spare gates and 3.0 ns from hub to enable), which is 12.2 ns against 12.7 ns required at a clock gate whose clock arrives 1.0 ns early, after 0.42 ns of setup. That budget covers the clock gates alone. The free-map registers take the stall as the select of their next state, behind the allocation's gate and a buffer tree across the field, and their scan flops need 0.64 ns of setup at ss. Even at 4.6 ns from the hub to them, the release stall would reach them about 1.3 ns late at ss, so change 1 can't meet setup there as a metal-only change of this A step. Meeting it needs the stall to enter the free maps later in their logic, which is a change of the RTL.
 2. SPARE bit 7 becomes a sticky flag, set in the first cycle in which the return stack holds 8 addresses and cleared by writing one: ``bit7 <= stack_fill | (bit7 & ~(write_spare & wdata[7]))``, so a set and a clear in the same cycle leave it set. The stack depth is a register, so the change needs only a spare flop and a few gates.
 
 Each change uses fewer than 30 spare gates. New flops join only ``core_clk`` leaves that no clock gate controls, and the spare register sits on such a leaf with a hold mux on each bit. The ECO script reconnects spares on the routed A-step database, joins their clock pins to existing ungated leaf nets, stitches the new flops into the core chain of their region and reroutes only the nets it touched. The B-step RTL is a patch in ``eco/``, and a comparison of every layer through li1 of the two GDS files is part of the hand-off.

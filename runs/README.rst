@@ -1056,6 +1056,36 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 0 router markers; 1 antenna net left after three rounds; insertion delay 3.811 ns at ss; reverted by 5451016
      - 
      - ``r16-signoff.rst``
+   * - x12
+     - the six detoured express nets of r15's antenna database laid again along 0b4a2de's straight corridors, on a copy
+     - one detailed route (8 threads), clock report at ss; no sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers; the six nets 1,153 to 1,670 um (before 2,162 to 3,060 um); insertion delay 3.414 ns at ss (3.544 ns before)
+     - 
+     - ``r17-signoff.rst``
+   * - r17
+     - r16's flow folder through the antenna stage, in a fresh clone; timing stage onward at 037730e (the third start), with the B relays of ffc0293
+     - ``make signoff`` with ``SIGNOFF_RECORD=1`` through sign-off, the project's checks, views and the B step
+     - +0.085 (sign-off)
+     - 0.0
+     - 0.049 at ff
+     - 0
+     - 0 router markers, shorts or opens; DRC and LVS clean; 0 antenna nets; 0 slew pins; clock report PASS (insertion delay 3.415 ns at ss)
+     - 791,032
+     - ``r17-signoff.rst``
+   * - b2, b3
+     - ffc0293's B step (b2), and a form whose ``stack_fill`` relay may invert (b3), on r16's final database, outside the tree
+     - B step; b2 also an extraction with the kit's maximum rules
+     - 
+     - 
+     - 
+     - 
+     - b2: route accepted at attempt 1, 2 slew pins at ss (10 in r16's B sign-off); b3: all four route attempts refused on an antenna net
+     - 
+     - ``r17-signoff.rst``
 
 c1 ran ``.ci/run`` in a fresh clone with ``CI=true`` and an empty ``HOME``. Its five steps passed in 860 s: function checks 260 s (bench, coverage and mutants at 8 cores, survivors 13, 24 and 90), synthesis through detailed placement 416 s, the early sign-off run 136 s, and the floorplan check and its broken-floorplan case 44 s. Survivor 24, a stuck bit in lane 5's wrapped edge step, is new with the lane's window register and has no test yet.
 
@@ -1127,3 +1157,5 @@ c30 ran ``.ci/run`` the same way with ``JOBS=4`` on ea150b5, with r15's pending 
 c31 ran ``.ci/run`` the same way with ``JOBS=4`` on 62e9c31, with the timing stage's wire repairs and the B route that keeps its wires in the router's view, while the sign-off of r16's fifth start (8 jobs, stopped during its run) and probe bx2's B sign-off (2 jobs) ran beside it. Its eleven steps passed in ``real 15m22s``.
 
 c32 ran ``.ci/run`` the same way with ``JOBS=4`` on bd43a4a, with the timing stage of run r16, the pending list and records of r16, and the interface specification's BUSY and PRIMS sentences, while run r16's B record run (6 jobs) ran beside it. Its eleven steps passed in ``real 17m17s``. The commits after it change ``runs/signoff.csv``, the README and records.
+
+c33 ran ``.ci/run`` the same way with ``JOBS=4`` on 0b4a2de, with the timing stage's straight corridors for detoured clock nets, while run r17's first start used 8 threads. Its eleven steps passed in ``real 13m5s``. The commits after it change the timing stage, the B step's relays and ``make signoff``, which CI does not run, ``signoff/pending``, the README, the integration notes, the plan and records.
