@@ -505,8 +505,79 @@ proc relay_search {from to hop} {
     return $chain
 }
 
+# Shortest chain of spare groups from one point to another in hops of at most
+# hop, each group passed through both of its free inverters, as the inverters'
+# places in order, or an empty list. A pair keeps the polarity at every group, so
+# the chain needs no parity search.
+proc relay_pair_search {from to hop} {
+    set groups [dict create]
+    foreach inst [dict get $::spares inv] {
+        if {[regexp {^(spare_\d+)_inv_\d+$} [$inst getName] -> group]} {
+            dict lappend groups $group $inst
+        }
+    }
+    set nodes [list $from]
+    set pairs [list {}]
+    set penalties [list 0]
+    foreach group [lsort [dict keys $groups]] {
+        set insts [dict get $groups $group]
+        if {[llength $insts] < 2} {
+            continue
+        }
+        set pair [lrange [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] 0 1]
+        lappend nodes [centre [lindex $pair 0]]
+        lappend pairs [lmap inst $pair { centre $inst }]
+        lappend penalties [expr {100 * $::dbu * ([access_score [lindex $pair 0]] + [access_score [lindex $pair 1]])}]
+    }
+    lappend nodes $to
+    lappend pairs {}
+    lappend penalties 0
+    set target [expr {[llength $nodes] - 1}]
+    set cost [dict create 0 0]
+    set previous [dict create]
+    set open [list [list 0 0]]
+    set done [dict create]
+    while {[llength $open]} {
+        set open [lsort -real -index 0 $open]
+        lassign [lindex $open 0] length node
+        set open [lrange $open 1 end]
+        if {[dict exists $done $node]} {
+            continue
+        }
+        dict set done $node 1
+        if {$node == $target} {
+            break
+        }
+        set point [lindex $nodes $node]
+        for {set next 1} {$next <= $target} {incr next} {
+            set gap [distance $point [lindex $nodes $next]]
+            if {$gap > $hop} {
+                continue
+            }
+            set next_length [expr {$length + $gap + [lindex $penalties $next]}]
+            if {![dict exists $cost $next] || $next_length < [dict get $cost $next]} {
+                dict set cost $next $next_length
+                dict set previous $next $node
+                lappend open [list $next_length $next]
+            }
+        }
+    }
+    if {![dict exists $done $target]} {
+        return {}
+    }
+    set chain {}
+    set node [dict get $previous $target]
+    while {$node != 0} {
+        set chain [concat [lindex $pairs $node] $chain]
+        set node [dict get $previous $node]
+    }
+    return $chain
+}
+
 # Carry a net over a long way through an even number of spare inverters, each
-# hop at most 200 um where the spares allow it, else 250 or 300 um. A spare cell of
+# hop at most 200 um where the spares allow it, else 250 or 300 um. Where no
+# chain of single inverters keeps the polarity, each group on the way is passed
+# through both of its inverters. A spare cell of
 # size 1 drives little more within the 0.75 ns slew limit: with 300 um hops, run
 # r16's B sign-off read up to 0.944 ns at ss on the routed hops. The chain is the
 # shortest in wire over the free inverters.
@@ -518,6 +589,11 @@ proc relay {change net from to name} {
         }
         set chain [relay_search $from $to $hop]
         if {[llength $chain]} {
+            break
+        }
+        set chain [relay_pair_search $from $to $hop]
+        if {[llength $chain]} {
+            puts "b_edit: $change: $name relayed through pairs of inverters"
             break
         }
     }
