@@ -227,5 +227,5 @@ These stand in the project's list of open sign-off items with their figures, and
      - 1.04% measured inside the block (r17)
      - The chip and the block must agree on how the supply budget is split
    * - B step
-     - on r17's final database its database, GDS and netlist exist, with no difference on the 33 layers through li1; its sign-off is open on the release path's setup, the port-register skew (0.517 ns against 0.5 ns, with the free maps as port registers) and 2 slew pins on a spare relay
+     - on r17's final database its database, GDS and netlist exist, with no difference on the 33 layers through li1; its sign-off is open on the release path's setup and the port-register skew (0.517 ns against 0.5 ns, with the free maps as port registers)
      - The B stepping is not signed off

@@ -1067,7 +1067,7 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - ``r17-signoff.rst``
    * - r17
-     - r16's flow folder through the antenna stage, in a fresh clone; timing stage onward at 037730e (the third start), with the B relays of ffc0293
+     - r16's flow folder through the antenna stage, in a fresh clone; timing stage onward at 037730e (the third start), with the B relays of ffc0293; B step again at 7c7ac08
      - ``make signoff`` with ``SIGNOFF_RECORD=1`` through sign-off, the project's checks, views and the B step
      - +0.085 (sign-off)
      - 0.0
@@ -1084,6 +1084,16 @@ Each row is one run of the flow or of the checks that decided something. Timing 
      - 
      - 
      - b2: route accepted at attempt 1, 2 slew pins at ss (10 in r16's B sign-off); b3: all four route attempts refused on an antenna net
+     - 
+     - ``r17-signoff.rst``
+   * - b4
+     - 7c7ac08's B step (pairs of inverters where single ones can't keep the polarity) on r17's final database, outside the tree
+     - B step, an extraction with the kit's maximum rules
+     - 
+     - 
+     - 
+     - 
+     - route accepted at attempt 1; no slew pin at ss
      - 
      - ``r17-signoff.rst``
 
@@ -1159,3 +1169,5 @@ c31 ran ``.ci/run`` the same way with ``JOBS=4`` on 62e9c31, with the timing sta
 c32 ran ``.ci/run`` the same way with ``JOBS=4`` on bd43a4a, with the timing stage of run r16, the pending list and records of r16, and the interface specification's BUSY and PRIMS sentences, while run r16's B record run (6 jobs) ran beside it. Its eleven steps passed in ``real 17m17s``. The commits after it change ``runs/signoff.csv``, the README and records.
 
 c33 ran ``.ci/run`` the same way with ``JOBS=4`` on 0b4a2de, with the timing stage's straight corridors for detoured clock nets, while run r17's first start used 8 threads. Its eleven steps passed in ``real 13m5s``. The commits after it change the timing stage, the B step's relays and ``make signoff``, which CI does not run, ``signoff/pending``, the README, the integration notes, the plan and records.
+
+c34 ran ``.ci/run`` the same way with ``JOBS=4`` on cd5ea8d, with run r17's timing stage, its pending list and records, while probe b4's B step used 4 threads. Its eleven steps passed in ``real 10m48s``. The commits after it change the B step's relays, which CI does not run, ``signoff/pending`` and records.

@@ -131,7 +131,19 @@ Commit ffc0293 relays the B step's long nets through spare inverters in hops of 
 - ``make b-scan-shift b-compare-base``, run after ``make signoff`` on their own: scan shift passes through every chain of the B database, and the comparison reads 0 differences on the 33 layers through li1.
 - ``make signoff`` as a whole: 16 passed, 2 open (the hub report and ``b-checks``, each under its row), 0 failed, in 104 minutes.
 
-The frozen check's li1 item stays under its ``tool:`` row: it counted 29 new li1-to-met1 contacts, each inside a pin's li1. Run again this session with signoff 1.6d on r16's B database (``--only lock,design,frozen``), it counted the same 23 contacts as before.
+B step again at 7c7ac08
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For ``stack_fill``, r17's spares give no chain of an even number of single inverters, each used once, in hops of 200 or 250 um. Commit 7c7ac08 then passes each spare group on the way through both of its inverters, which keeps the polarity at every group. Probe b4 ran it on r17's final database: ``stack_fill`` took three pairs in 200 um hops, the route was accepted at its first attempt, and an extraction with the kit's maximum rules read no slew pin over the limit at ss.
+
+In r17's folder after ``make signoff``, ``make b-sources b-step b-checks`` (4 threads), B sign-off with ``--record`` (8 jobs), then ``make b-scan-shift b-compare-base``, at 7c7ac08:
+
+- The edit used 21 spare cells (11 for change 1, 10 for change 2), touched 45 nets and removed the wires of 24; no cell was added, moved, resized or removed. The route's first attempt was accepted with no marker; the step took 166 s.
+- ``b-timing`` failed as before: worst slack -2.166 ns from ``rast_release``, 564 endpoints over their budget or below zero slack.
+- B sign-off: ``SIGNOFF OPEN dlp_top_b``, 27 passed, electrical among them (no slew pin at any corner); record: 20 figures written to ``signoff.csv``, not compared. Open under their rows: frozen on li1 (36 new contacts), slack (-2.166 ns at ss, 475 endpoints, as before) and clocks (port-register skew 0.517 ns, 5 of 1,249 port registers over). LVS and DRC clean. It took about 27 minutes.
+- Scan shift passes through every chain of the B database, and the comparison reads 0 differences on the 33 layers through li1.
+
+The frozen check's li1 item stays under its ``tool:`` row: it counted 29 new li1-to-met1 contacts at ffc0293 and 36 at 7c7ac08, each inside a pin's li1. Run again this session with signoff 1.6d on r16's B database (``--only lock,design,frozen``), it counted the same 23 contacts as before.
 
 Why the release path can't meet setup
 -------------------------------------
@@ -141,7 +153,8 @@ The plan's budget for change 1 covers the lane clock gates: 12.2 ns against 12.7
 Open, and what was noticed
 --------------------------
 
-- The B stepping does not sign off: slack, port skew, 2 slew pins and the frozen tool row stay open, and the release path needs a change of the RTL to meet setup.
+- The B stepping does not sign off: slack, port skew and the frozen tool row stay open, and the release path needs a change of the RTL to meet setup.
 - The timing stage's message for a broken net calls it a net "of the input's router markers".
 - The relays that mend slew add delay on ``spare[0]``'s path, which now has no setup slack left at ss.
 - The detour search looks at clock nets only. Data nets with detours are left to the slew repair.
+- ``relay_pair_search`` in ``eco/b_edit.tcl`` repeats the shape of ``relay_search``'s shortest-path loop (``duplicates`` reports the pair as boilerplate).

@@ -29,11 +29,11 @@ dlp_top_b,core_area_um2,6.93437e+06
 dlp_top_b,die_area_um2,7.04763e+06
 dlp_top_b,excepted_endpoints,4932
 dlp_top_b,exceptions,10
-dlp_top_b,hold_slack_ns,0.049201
+dlp_top_b,hold_slack_ns,0.049181
 dlp_top_b,max_delays_ns,21.574
 dlp_top_b,period_ns,11.574
 dlp_top_b,power_mw,196.927
 dlp_top_b,setup_slack_ns,-2.16588
 dlp_top_b,synth_cells,52579
 dlp_top_b,timed_endpoints,62155
-dlp_top_b,wire_length_um,4.86847e+06
+dlp_top_b,wire_length_um,4.8685e+06

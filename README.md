@@ -16,11 +16,11 @@ The A step misses two targets of the plan, measured by the project's own scripts
 - the hub budgets of the B step: 3.551 ns to 83 clock-gate enables against 3.0 ns and 4.887 ns to 1,029 other endpoints against 4.6 ns;
 - the size as placed: 60,684 cells against about 37,000 (run m2; the plan's size is corrected to the measured figure).
 
-The B step ran on r17's final database. Its edit uses 17 spare cells, and its route was accepted at the first attempt with no marker. B sign-off: `SIGNOFF OPEN dlp_top_b`, 26 checks passed, among them routing, LVS, DRC, antenna, equivalence, gate-level simulation and the B bench, and scan shift on the B database passes. Open, each under its row: slack (-2.166 ns at ss from `rast_release`, 475 endpoints), clocks (port-register skew 0.517 ns), electrical (2 slew pins at ss on the spare relay of `stack_fill`) and frozen on li1, which counts 29 new li1-to-met1 contacts; the GDS comparison through li1 reads no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` misses its budgets. The release path's slack can't be met by a metal-only change of this A step: the plan's budget covers the lane clock gates only, and the free-map registers, which take the stall as the select of their next state, would see it about 1.3 ns late at ss even at the hub's 4.6 ns budget (`doc/plan.rst`, B step). So the B stepping does not sign off.
+The B step ran on r17's final database, again at 7c7ac08, whose relays pass pairs of spare inverters where single ones can't keep the polarity. Its edit uses 21 spare cells, and its route was accepted at the first attempt with no marker. B sign-off: `SIGNOFF OPEN dlp_top_b`, 27 checks passed, among them routing, LVS, DRC, antenna, electrical, equivalence, gate-level simulation and the B bench, and scan shift on the B database passes. Open, each under its row: slack (-2.166 ns at ss from `rast_release`, 475 endpoints), clocks (port-register skew 0.517 ns) and frozen on li1, which counts 36 new li1-to-met1 contacts; the GDS comparison through li1 reads no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` misses its budgets. The release path's slack can't be met by a metal-only change of this A step: the plan's budget covers the lane clock gates only, and the free-map registers, which take the stall as the select of their next state, would see it about 1.3 ns late at ss even at the hub's 4.6 ns budget (`doc/plan.rst`, B step). So the B stepping does not sign off.
 
 Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
-CI (`make ci`) passed from a clean clone at commit bd43a4a in 17 min (run c32).
+CI (`make ci`) passed from a clean clone at commit cd5ea8d in 11 min (run c34); the commits after it change the B step's relays, which CI does not run, `signoff/pending` and records.
 
 RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells after synthesis and scan replacement (r14; s1 at c54dcb0, before the LISTS_FULL mend, read 52,342 cells and 556,746 um2). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area.
 
@@ -47,7 +47,7 @@ RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells aft
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
 | Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r17's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r17, 037730e on 8e73f4f; f5, 4ea16c6 |
 | Size as placed | about 37,000 cells | 60,684 cells, 691,240 um2 | m2, f7fe21a |
-| B step (metal-only) | both steppings signed off | on r17's final database the edit used 17 spare cells only (40 nets touched, no cell added, moved, resized or removed), and the route's first attempt was accepted; B sign-off passes routing, LVS, DRC, antenna, equivalence and the B bench, and scan shift passes; base layers through li1 unchanged (0 differences on 33 layers); B sign-off SIGNOFF OPEN (26 passed) with slack (-2.166 ns at ss from rast_release, which this A step can't meet by metal alone), clocks (port-register skew 0.517 ns), electrical (2 slew pins at ss) and frozen on li1 (29 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) open under their rows | r17, 037730e (B edit of ffc0293) |
+| B step (metal-only) | both steppings signed off | on r17's final database the edit used 21 spare cells only (45 nets touched, no cell added, moved, resized or removed), and the route's first attempt was accepted; B sign-off passes routing, LVS, DRC, antenna, electrical, equivalence and the B bench, and scan shift passes; base layers through li1 unchanged (0 differences on 33 layers); B sign-off SIGNOFF OPEN (27 passed) with slack (-2.166 ns at ss from rast_release, which this A step can't meet by metal alone), clocks (port-register skew 0.517 ns) and frozen on li1 (36 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) open under their rows | r17, 037730e; B step again at 7c7ac08 |
 
 ## Tools
 
