@@ -1171,3 +1171,5 @@ c32 ran ``.ci/run`` the same way with ``JOBS=4`` on bd43a4a, with the timing sta
 c33 ran ``.ci/run`` the same way with ``JOBS=4`` on 0b4a2de, with the timing stage's straight corridors for detoured clock nets, while run r17's first start used 8 threads. Its eleven steps passed in ``real 13m5s``. The commits after it change the timing stage, the B step's relays and ``make signoff``, which CI does not run, ``signoff/pending``, the README, the integration notes, the plan and records.
 
 c34 ran ``.ci/run`` the same way with ``JOBS=4`` on cd5ea8d, with run r17's timing stage, its pending list and records, while probe b4's B step used 4 threads. Its eleven steps passed in ``real 10m48s``. The commits after it change the B step's relays, which CI does not run, ``signoff/pending`` and records.
+
+c35 ran ``.ci/run`` the same way with ``JOBS=4`` on 4e4aa6d, with the B step's pair relays and r17's B records, on an otherwise idle machine. Its eleven steps passed in ``real 10m53s``. The commit after it changes only the README and records.
