@@ -14,6 +14,7 @@ source flow/corners.tcl
 source flow/extract.tcl
 source flow/legal_check.tcl
 source flow/wire_repair.tcl
+source flow/hub_enables.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
@@ -283,7 +284,15 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-if {[dict size $detours] || $antennas || [dict size $violators] || [dict get $before setup] < $setup_margin \
+# The stall's path to the lane clock-gate enables (flow/hub_enables.tcl): each enable
+# gate beside the stall's driver, with one buffer to its enable buffers. The slew
+# repair leaves the nets of a plan to it.
+set enable_plans [enable_plans]
+foreach name [enable_plan_nets $enable_plans] {
+    dict unset violators $name
+}
+
+if {[llength $enable_plans] || [dict size $detours] || $antennas || [dict size $violators] || [dict get $before setup] < $setup_margin \
         || [dict get $before hold_ss] < $hold_margin || [dict get $before hold_ff] < $hold_margin} {
     # Record every cell and the pins of every signal net
     set placed [dict create]
@@ -343,11 +352,14 @@ if {[dict size $detours] || $antennas || [dict size $violators] || [dict get $be
         buffer_slew_violators $violators $flow_dir/$::env(TIMING_INPUT).odb t$round $reports
     }
 
-    # Legalize the new and resized cells alone, every other placed cell locked
-    set changed {}
+    # The lane clock-gate enables
+    set enable_cells [apply_enable_plans $enable_plans]
+
+    # Legalize the new, resized and moved cells alone, every other placed cell locked
+    set changed $enable_cells
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+        if {$name ni $changed && (![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName])} {
             lappend changed $name
         }
     }
