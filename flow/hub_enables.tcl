@@ -20,6 +20,11 @@
 # buffer. An input of the gate whose driver then lies over 100 um away takes a
 # buf_4 beside that driver. The next check session judges the routed result.
 
+# Database units a micron
+proc enable_dbu {} {
+    [ord::get_db_block] getDbUnitsPerMicron
+}
+
 # A buffer that keeps its input's polarity
 proc enable_is_buffer {inst} {
     regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]
@@ -50,7 +55,7 @@ proc enable_centre {inst} {
 
 # The nets that carry the hub's stall through buffers alone
 proc stall_nets {} {
-    set hub [$::block findInst u_stall_hub/u_stall_or]
+    set hub [[ord::get_db_block] findInst u_stall_hub/u_stall_or]
     if {$hub eq "NULL"} {
         error "hub_enables: no u_stall_hub/u_stall_or"
     }
@@ -83,7 +88,7 @@ proc stall_nets {} {
 proc enable_plans {} {
     set stall [stall_nets]
     set lanes [dict create]
-    foreach inst [$::block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || ![string match */u_clock_gate/* [$inst getName]]} {
             continue
         }
@@ -114,7 +119,7 @@ proc enable_plans {} {
         error "hub_enables: no lane clock gate"
     }
     set plans {}
-    set limit [expr {50 * $::dbu}]
+    set limit [expr {50 * [enable_dbu]}]
     dict for {name lane} $lanes {
         set driver [dict get $lane driver]
         set source ""
@@ -146,16 +151,16 @@ proc enable_plans {} {
             }
         }
         # In place: beside the stall's driver, driving the root alone
-        set root [$::block findInst [dict get $lane prefix]_root]
+        set root [[ord::get_db_block] findInst [dict get $lane prefix]_root]
         set loads [lmap iterm [[[enable_output $driver] getNet] getITerms] {
             expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2" ? [$iterm getInst] : [continue]}
         }]
         set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
         set done [expr {$distance <= $limit && $root ne "NULL" && $loads eq [list $root]}]
         puts [format "hub_enables: %s (%s) at %.0f %.0f um, %.0f um from the stall's driver %s, %d enable buffers up to %.0f um\
-            from that driver, %d buffers between%s" $name [[$driver getMaster] getName] [expr {$dx / double($::dbu)}] \
-            [expr {$dy / double($::dbu)}] [expr {$distance / double($::dbu)}] [$source getName] [llength $buffers] \
-            [expr {$far / double($::dbu)}] [llength $removable] [expr {$done ? ", in place" : ""}]]
+            from that driver, %d buffers between%s" $name [[$driver getMaster] getName] [expr {$dx / double([enable_dbu])}] \
+            [expr {$dy / double([enable_dbu])}] [expr {$distance / double([enable_dbu])}] [$source getName] [llength $buffers] \
+            [expr {$far / double([enable_dbu])}] [llength $removable] [expr {$done ? ", in place" : ""}]]
         if {!$done} {
             lappend plans [list $driver $sx $sy $removable $buffers [dict get $lane prefix]_root]
         }
@@ -225,10 +230,10 @@ proc apply_enable_plans {plans} {
         }
 
         # The root, beside the gate
-        set root [$::block findInst $root_name]
+        set root [[ord::get_db_block] findInst $root_name]
         if {$root eq "NULL"} {
-            set root [odb::dbInst_create $::block $root_master $root_name]
-            set root_net [odb::dbNet_create $::block ${root_name}_net]
+            set root [odb::dbInst_create [ord::get_db_block] $root_master $root_name]
+            set root_net [odb::dbNet_create [ord::get_db_block] ${root_name}_net]
             [$root findITerm X] connect $root_net
             [$root findITerm A] connect $net
         } else {
@@ -262,12 +267,12 @@ proc apply_enable_plans {plans} {
                 continue
             }
             lassign [enable_centre $source] sx sy
-            if {abs($sx - $x) + abs($sy - $y) <= 100 * $::dbu} {
+            if {abs($sx - $x) + abs($sy - $y) <= 100 * [enable_dbu]} {
                 continue
             }
             set name "[$driver getName]_[[$iterm getMTerm] getName]_buffer"
-            set inst [odb::dbInst_create $::block $input_master $name]
-            set output [odb::dbNet_create $::block ${name}_net]
+            set inst [odb::dbInst_create [ord::get_db_block] $input_master $name]
+            set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
             [$inst findITerm A] connect $input
             [$inst findITerm X] connect $output
             $iterm disconnect
@@ -278,7 +283,7 @@ proc apply_enable_plans {plans} {
         }
         puts [format "hub_enables: %s as %s moved to %.0f %.0f um with %s beside it, which drives %d enable buffers;\
             %d buffers and %d diodes removed, %d inputs buffered at their drivers" [$driver getName] \
-            [[$driver getMaster] getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $root_name \
+            [[$driver getMaster] getName] [expr {$x / double([enable_dbu])}] [expr {$y / double([enable_dbu])}] $root_name \
             [llength $buffers] [llength $removable] $diodes $buffered]
     }
     return $placed

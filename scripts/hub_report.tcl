@@ -1,4 +1,4 @@
-# Stall hub to every stall endpoint
+# Stall hub to every stall endpoint, and the lane clock gates' clock
 
 # The B step adds a release stall at the hub's spare input, which arrives with
 # 4.6 ns of the rasterizer's budget gone. Each endpoint must therefore be reached
@@ -86,7 +86,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[dict get $counts gate] != $gates} {
     error "hub_report: [dict get $counts gate] clock-gate enables behind the hub, but the design has $gates lane clock gates"
 }
-if {$failed} {
-    error "hub_report: $failed endpoints over their limit"
+
+# The budget takes each clock gate's clock as at most 1.0 ns ahead of the mean
+# register arrival at ss. Measured as sign-off measures the registers' arrival:
+# each register's active edge, midway between early and late, with the clock
+# propagated.
+set ahead_limit 1.0
+set early 0
+set_propagated_clock [all_clocks]
+set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+if {![dict exists $registers core_clk]} {
+    error "hub_report: core_clk reaches no register"
+}
+set latencies [lmap {pin corners} [dict get $registers core_clk] { lindex $corners 1 }]
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] * 1e9}]
+set aheads {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || ![string match */u_clock_gate/* [$inst getName]]} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk]} {
+        error "hub_report: no core_clk arrival at [$inst getName]/CLK"
+    }
+    set ahead [expr {$mean - [lindex [dict get $times core_clk] 1] * 1e9}]
+    lappend aheads $ahead
+    if {$ahead > $ahead_limit} {
+        incr early
+        puts [format "hub_report: FAIL %s/CLK %.3f ns ahead of the mean register arrival, over %.1f ns" [$inst getName] $ahead $ahead_limit]
+    }
+}
+set aheads [lsort -real $aheads]
+puts [format "hub_report: %d lane clock-gate clock pins %.3f to %.3f ns ahead of the mean register arrival %.3f ns (limit %.1f)" \
+    [llength $aheads] [lindex $aheads 0] [lindex $aheads end] $mean $ahead_limit]
+if {$failed || $early} {
+    error "hub_report: $failed endpoints over their limit, $early clock-gate clock pins over $ahead_limit ns ahead"
 }
 puts "hub_report: pass"
