@@ -15,10 +15,15 @@
 # Here each enable gate moves beside the stall's driver of it, the one place that
 # gives the shortest worst wire from that driver through the gate to every enable
 # buffer (no path can be shorter than the straight one), at the size 4 of its
-# function. The buffers between the gate and the enable buffers, and the diodes on
-# their nets, are removed, and one buf_16 beside the gate drives every enable
-# buffer. An input of the gate whose driver then lies over 100 um away takes a
-# buf_4 beside that driver. The next check session judges the routed result.
+# function. The buffers between the gate and the enable buffers become buf_16
+# roots beside the gate, each driving the enable buffers of its share of the lane
+# from west to east (one new root where there were none), and the diodes on their
+# nets move beside their drivers. An input of the gate whose driver then lies over
+# 100 um away takes a buf_4 beside that driver. No cell is removed: the router's
+# antenna repair crashed on the next round's database after the buffers and diodes
+# had been removed (a segmentation fault in its diode placement, which that
+# database's nine gaps in the cell numbering alone set apart from the earlier
+# ones). The next check session judges the routed result.
 
 # Database units a micron
 proc enable_dbu {} {
@@ -81,10 +86,11 @@ proc stall_nets {} {
     return $nets
 }
 
-# Plan for every lane clock gate's enable: {gate spot_x spot_y removable
-# enable_buffers root}. A gate within 50 um of the stall's driver that drives a
-# single buf_16 root, which drives the enable buffers, is left as it is: a slew
-# buffer that a later round puts behind the root stays.
+# Plan for every lane clock gate's enable: {gate spot_x spot_y between
+# enable_buffers}, where between lists the buffers between the gate and the enable
+# buffers. A gate within 50 um of the stall's driver whose loads are buf_16 roots
+# within 50 um of it is left as it is: a slew buffer that a later round puts behind
+# a root stays.
 proc enable_plans {} {
     set stall [stall_nets]
     set lanes [dict create]
@@ -110,9 +116,9 @@ proc enable_plans {} {
         set name [$driver getName]
         dict set lanes $name driver $driver
         dict set lanes $name buffers [$buffer getName] $buffer
-        dict set lanes $name prefix [regsub {_buffer_[0-9]+$} [$buffer getName] {}]
-        foreach removable $chain {
-            dict set lanes $name removable [$removable getName] $removable
+        dict set lanes $name between {}
+        foreach inst $chain {
+            dict set lanes $name chain [$inst getName] $inst
         }
     }
     if {![dict size $lanes]} {
@@ -134,35 +140,46 @@ proc enable_plans {} {
         lassign [enable_centre $source] sx sy
         lassign [enable_centre $driver] dx dy
         set buffers [dict values [dict get $lane buffers]]
-        set removable [expr {[dict exists $lane removable] ? [dict values [dict get $lane removable]] : {}}]
+        set between [expr {[dict exists $lane chain] ? [dict values [dict get $lane chain]] : {}}]
         set far 0
         foreach buffer $buffers {
             lassign [enable_centre $buffer] bx by
             set far [expr {max($far, abs($bx - $sx) + abs($by - $sy))}]
         }
         # Every buffer between feeds this enable alone
-        foreach inst $removable {
+        foreach inst $between {
             foreach iterm [[[enable_output $inst] getNet] getITerms] {
                 set load [$iterm getInst]
                 if {[$iterm isInputSignal] && [[$load getMaster] getName] ne "sky130_fd_sc_hd__diode_2"
-                        && ![dict exists $lane buffers [$load getName]] && ![dict exists $lane removable [$load getName]]} {
+                        && ![dict exists $lane buffers [$load getName]] && ![dict exists $lane chain [$load getName]]} {
                     error "hub_enables: [$inst getName] between $name and its enable buffers also drives [$load getName]"
                 }
             }
         }
-        # In place: beside the stall's driver, driving the root alone
-        set root [[ord::get_db_block] findInst [dict get $lane prefix]_root]
-        set loads [lmap iterm [[[enable_output $driver] getNet] getITerms] {
-            expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2" ? [$iterm getInst] : [continue]}
-        }]
+        # In place: beside the stall's driver, driving buf_16 roots beside it alone
         set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
-        set done [expr {$distance <= $limit && $root ne "NULL" && $loads eq [list $root]}]
+        set done [expr {$distance <= $limit}]
+        set roots 0
+        foreach iterm [[[enable_output $driver] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$load getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                continue
+            }
+            lassign [enable_centre $load] lx ly
+            if {[[$load getMaster] getName] ne "sky130_fd_sc_hd__buf_16" || abs($lx - $dx) + abs($ly - $dy) > $limit} {
+                set done 0
+            }
+            incr roots
+        }
+        if {!$roots} {
+            set done 0
+        }
         puts [format "hub_enables: %s (%s) at %.0f %.0f um, %.0f um from the stall's driver %s, %d enable buffers up to %.0f um\
             from that driver, %d buffers between%s" $name [[$driver getMaster] getName] [expr {$dx / double([enable_dbu])}] \
             [expr {$dy / double([enable_dbu])}] [expr {$distance / double([enable_dbu])}] [$source getName] [llength $buffers] \
-            [expr {$far / double([enable_dbu])}] [llength $removable] [expr {$done ? ", in place" : ""}]]
+            [expr {$far / double([enable_dbu])}] [llength $between] [expr {$done ? ", in place" : ""}]]
         if {!$done} {
-            lappend plans [list $driver $sx $sy $removable $buffers [dict get $lane prefix]_root]
+            lappend plans [list $driver $sx $sy $between $buffers]
         }
     }
     return $plans
@@ -172,31 +189,33 @@ proc enable_plans {} {
 proc enable_plan_nets {plans} {
     set nets {}
     foreach plan $plans {
-        lassign $plan driver x y removable buffers root
+        lassign $plan driver x y between buffers
         lappend nets [[[enable_output $driver] getNet] getName]
-        foreach inst $removable {
+        foreach inst $between {
             lappend nets [[[enable_output $inst] getNet] getName]
         }
     }
     return $nets
 }
 
-proc enable_destroy_diodes {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$load getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-            odb::dbInst_destroy $load
-            incr count
-        }
-    }
-    return $count
-}
-
 proc enable_place {inst x y} {
     set master [$inst getMaster]
     $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
     $inst setPlacementStatus PLACED
+}
+
+# Move the diodes of a net beside a cell
+proc enable_move_diodes {net inst} {
+    lassign [enable_centre $inst] x y
+    set moved {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$load getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            enable_place $load $x [expr {$y - [[$inst getMaster] getHeight]}]
+            lappend moved [$load getName]
+        }
+    }
+    return $moved
 }
 
 # Carry out the plans; returns the names of the cells placed, moved or resized
@@ -206,46 +225,44 @@ proc apply_enable_plans {plans} {
     set input_master [$db findMaster sky130_fd_sc_hd__buf_4]
     set placed {}
     foreach plan $plans {
-        lassign $plan driver x y removable buffers root_name
+        lassign $plan driver x y between buffers
         set net [[enable_output $driver] getNet]
-        set diodes [enable_destroy_diodes $net]
-        set old_nets {}
-        foreach inst $removable {
-            set output [[enable_output $inst] getNet]
-            incr diodes [enable_destroy_diodes $output]
-            lappend old_nets $output
-            odb::dbInst_destroy $inst
+
+        # The roots: the buffers between, or one new buf_16, each driving a share
+        # of the enable buffers from west to east
+        set roots $between
+        if {![llength $roots]} {
+            set name "[regsub {_buffer_[0-9]+$} [[lindex $buffers 0] getName] {}]_root"
+            set root [odb::dbInst_create [ord::get_db_block] $root_master $name]
+            [$root findITerm X] connect [odb::dbNet_create [ord::get_db_block] ${name}_net]
+            lappend roots $root
         }
         foreach buffer $buffers {
-            set iterm [$buffer findITerm A]
-            if {[$iterm getNet] ne $net && [lsearch -exact $old_nets [$iterm getNet]] < 0} {
-                lappend old_nets [$iterm getNet]
-            }
-            $iterm disconnect
+            [$buffer findITerm A] disconnect
         }
-        foreach old $old_nets {
-            if {$old ne $net && [llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
-                odb::dbNet_destroy $old
+        foreach root $roots {
+            set iterm [$root findITerm A]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
             }
+            $iterm connect $net
+            if {[$root getMaster] ne $root_master} {
+                $root swapMaster $root_master
+            }
+        }
+        set sorted [lsort -integer -index 1 [lmap buffer $buffers { list $buffer {*}[enable_centre $buffer] }]]
+        set count [llength $sorted]
+        set index 0
+        foreach root $roots {
+            set share [expr {($count * ($index + 1)) / [llength $roots] - ($count * $index) / [llength $roots]}]
+            set first [expr {($count * $index) / [llength $roots]}]
+            foreach member [lrange $sorted $first [expr {$first + $share - 1}]] {
+                [[lindex $member 0] findITerm A] connect [[enable_output $root] getNet]
+            }
+            incr index
         }
 
-        # The root, beside the gate
-        set root [[ord::get_db_block] findInst $root_name]
-        if {$root eq "NULL"} {
-            set root [odb::dbInst_create [ord::get_db_block] $root_master $root_name]
-            set root_net [odb::dbNet_create [ord::get_db_block] ${root_name}_net]
-            [$root findITerm X] connect $root_net
-            [$root findITerm A] connect $net
-        } else {
-            set root_net [[$root findITerm X] getNet]
-        }
-        foreach buffer $buffers {
-            [$buffer findITerm A] connect $root_net
-        }
-        enable_place $root $x [expr {$y + [[$driver getMaster] getHeight]}]
-        lappend placed [$root getName]
-
-        # The gate at size 4, beside the stall's driver
+        # The gate at size 4, beside the stall's driver, and the roots beside it
         set master [$driver getMaster]
         regsub {_[0-9]+$} [$master getName] {} function
         set sized [$db findMaster ${function}_4]
@@ -254,6 +271,18 @@ proc apply_enable_plans {plans} {
         }
         enable_place $driver $x $y
         lappend placed [$driver getName]
+        set row [[$driver getMaster] getHeight]
+        set index 0
+        foreach root $roots {
+            incr index
+            enable_place $root $x [expr {$y + $index * $row}]
+            lappend placed [$root getName]
+        }
+        set diodes [enable_move_diodes $net $driver]
+        foreach root $roots {
+            lappend diodes {*}[enable_move_diodes [[enable_output $root] getNet] $root]
+        }
+        lappend placed {*}$diodes
 
         # Its other inputs, from drivers now far away
         set buffered 0
@@ -281,10 +310,10 @@ proc apply_enable_plans {plans} {
             lappend placed $name
             incr buffered
         }
-        puts [format "hub_enables: %s as %s moved to %.0f %.0f um with %s beside it, which drives %d enable buffers;\
-            %d buffers and %d diodes removed, %d inputs buffered at their drivers" [$driver getName] \
-            [[$driver getMaster] getName] [expr {$x / double([enable_dbu])}] [expr {$y / double([enable_dbu])}] $root_name \
-            [llength $buffers] [llength $removable] $diodes $buffered]
+        puts [format "hub_enables: %s as %s moved to %.0f %.0f um with %d buf_16 roots beside it (%s), which drive %d enable\
+            buffers; %d diodes moved beside their drivers, %d inputs buffered at their drivers" [$driver getName] \
+            [[$driver getMaster] getName] [expr {$x / double([enable_dbu])}] [expr {$y / double([enable_dbu])}] \
+            [llength $roots] [join [lmap root $roots { $root getName }] {, }] [llength $buffers] [llength $diodes] $buffered]
     }
     return $placed
 }
