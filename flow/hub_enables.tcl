@@ -12,18 +12,28 @@
 # reached those copies 3.551 ns after the hub's OR against 3.0 ns (the plan's B
 # step), the latest of all 83 enables.
 #
-# Here each enable gate moves beside the stall's driver of it, the one place that
-# gives the shortest worst wire from that driver through the gate to every enable
-# buffer (no path can be shorter than the straight one), at the size 4 of its
-# function. The buffers between the gate and the enable buffers become buf_16
-# roots beside the gate, each driving the enable buffers of its share of the lane
-# from west to east (one new root where there were none), and the diodes on their
-# nets move beside their drivers. An input of the gate whose driver then lies over
-# 100 um away takes a buf_4 beside that driver. No cell is removed: the router's
-# antenna repair crashed on the next round's database after the buffers and diodes
-# had been removed (a segmentation fault in its diode placement, which that
-# database's nine gaps in the cell numbering alone set apart from the earlier
-# ones). The next check session judges the routed result.
+# Here each enable gate that lies over 100 um from the stall's driver of it moves
+# beside that driver, the one place that gives the shortest worst wire from the
+# driver through the gate to every enable buffer (no path can be shorter than the
+# straight one), at the size 4 of its function. The buffers between the gate and
+# the enable buffers become buf_16 roots beside the gate, each driving the enable
+# buffers of its share of the lane from west to east (one new root where there
+# were none), and the diodes on their nets move beside their drivers. An input of
+# the gate whose driver then lies over 100 um away takes a buf_4 beside that
+# driver. The next check session judges the routed result.
+#
+# A gate within 100 um of the stall's driver takes no detour and is left as it is.
+# Lanes 2 and 3, whose gates lay 88 and 71 um from theirs beside the hub, were
+# moved as well in run r18's third start: the stall's first nets beside the hub
+# then carried 10 fF more, and the other stall endpoints were reached 13 ps later
+# (4.900 against 4.887 ns).
+#
+# No cell is removed: the router's antenna repair crashed (a segmentation fault in
+# its diode placement) on the database of a round that had removed the buffers and
+# diodes, whose cell numbering then had nine gaps.
+
+# Size of each enable gate
+set enable_gate_size 4
 
 # Database units a micron
 proc enable_dbu {} {
@@ -86,11 +96,9 @@ proc stall_nets {} {
     return $nets
 }
 
-# Plan for every lane clock gate's enable: {gate spot_x spot_y between
-# enable_buffers}, where between lists the buffers between the gate and the enable
-# buffers. A gate within 50 um of the stall's driver whose loads are buf_16 roots
-# within 50 um of it is left as it is: a slew buffer that a later round puts behind
-# a root stays.
+# Plan for every lane clock gate's enable whose gate lies over 100 um from the
+# stall's driver of it: {gate spot_x spot_y between enable_buffers}, where between
+# lists the buffers between the gate and the enable buffers
 proc enable_plans {} {
     set stall [stall_nets]
     set lanes [dict create]
@@ -116,7 +124,6 @@ proc enable_plans {} {
         set name [$driver getName]
         dict set lanes $name driver $driver
         dict set lanes $name buffers [$buffer getName] $buffer
-        dict set lanes $name between {}
         foreach inst $chain {
             dict set lanes $name chain [$inst getName] $inst
         }
@@ -125,7 +132,6 @@ proc enable_plans {} {
         error "hub_enables: no lane clock gate"
     }
     set plans {}
-    set limit [expr {50 * [enable_dbu]}]
     dict for {name lane} $lanes {
         set driver [dict get $lane driver]
         set source ""
@@ -156,28 +162,12 @@ proc enable_plans {} {
                 }
             }
         }
-        # In place: beside the stall's driver, driving buf_16 roots beside it alone
         set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
-        set done [expr {$distance <= $limit}]
-        set roots 0
-        foreach iterm [[[enable_output $driver] getNet] getITerms] {
-            set load [$iterm getInst]
-            if {![$iterm isInputSignal] || [[$load getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-                continue
-            }
-            lassign [enable_centre $load] lx ly
-            if {[[$load getMaster] getName] ne "sky130_fd_sc_hd__buf_16" || abs($lx - $dx) + abs($ly - $dy) > $limit} {
-                set done 0
-            }
-            incr roots
-        }
-        if {!$roots} {
-            set done 0
-        }
+        set done [expr {$distance <= 100 * [enable_dbu]}]
         puts [format "hub_enables: %s (%s) at %.0f %.0f um, %.0f um from the stall's driver %s, %d enable buffers up to %.0f um\
             from that driver, %d buffers between%s" $name [[$driver getMaster] getName] [expr {$dx / double([enable_dbu])}] \
             [expr {$dy / double([enable_dbu])}] [expr {$distance / double([enable_dbu])}] [$source getName] [llength $buffers] \
-            [expr {$far / double([enable_dbu])}] [llength $between] [expr {$done ? ", in place" : ""}]]
+            [expr {$far / double([enable_dbu])}] [llength $between] [expr {$done ? ", left as it is" : ""}]]
         if {!$done} {
             lappend plans [list $driver $sx $sy $between $buffers]
         }
@@ -265,7 +255,7 @@ proc apply_enable_plans {plans} {
         # The gate at size 4, beside the stall's driver, and the roots beside it
         set master [$driver getMaster]
         regsub {_[0-9]+$} [$master getName] {} function
-        set sized [$db findMaster ${function}_4]
+        set sized [$db findMaster ${function}_$::enable_gate_size]
         if {$sized ne "NULL" && $sized ne $master} {
             $driver swapMaster $sized
         }
