@@ -13,14 +13,20 @@
 # step), the latest of all 83 enables.
 #
 # Here each enable gate that lies over 100 um from the stall's driver of it moves
-# beside that driver, the one place that gives the shortest worst wire from the
-# driver through the gate to every enable buffer (no path can be shorter than the
-# straight one), at the size 4 of its function. The buffers between the gate and
-# the enable buffers become buf_16 roots beside the gate, each driving the enable
-# buffers of its share of the lane from west to east (one new root where there
-# were none), and the diodes on their nets move beside their drivers. An input of
-# the gate whose driver then lies over 100 um away takes a buf_4 beside that
-# driver. The next check session judges the routed result.
+# beside that driver, the place that gives the shortest worst wire from the driver
+# through the gate to every enable buffer (no path can be shorter than the straight
+# one), at the size 4 of its function. The buffers between the gate and the enable
+# buffers become buf_16 roots beside the gate, each driving the enable buffers of
+# its share of the lane from west to east (one new root where there were none),
+# and the diodes on their nets move beside their drivers. An input of the gate
+# whose driver then lies over 100 um away takes a buf_4 beside that driver. The
+# gate sits two rows from the driver on the side of its enable buffers and the
+# roots in the rows beyond, so that their wires leave the driver's own rows to the
+# stall's other nets: with the gates placed on the driver's spot in run r18, lane
+# 1's gate was legalized beside the free map's allocation gate, which the stall
+# reaches from the same net, and after the stage's first round the other stall
+# endpoints read 4 ps later than in r17 (4.891 against 4.887 ns) with every wire
+# of that path as long as before. The next check session judges the routed result.
 #
 # A gate within 100 um of the stall's driver takes no detour and is left as it is.
 # Lanes 2 and 3, whose gates lay 88 and 71 um from theirs beside the hub, were
@@ -252,20 +258,23 @@ proc apply_enable_plans {plans} {
             incr index
         }
 
-        # The gate at size 4, beside the stall's driver, and the roots beside it
+        # The gate at size 4, two rows from the stall's driver on the side of its
+        # enable buffers, and the roots in the rows beyond it
         set master [$driver getMaster]
         regsub {_[0-9]+$} [$master getName] {} function
         set sized [$db findMaster ${function}_$::enable_gate_size]
         if {$sized ne "NULL" && $sized ne $master} {
             $driver swapMaster $sized
         }
-        enable_place $driver $x $y
-        lappend placed [$driver getName]
         set row [[$driver getMaster] getHeight]
-        set index 0
+        set ys [lmap buffer $buffers { lindex [enable_centre $buffer] 1 }]
+        set side [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) >= $y ? 1 : -1}]
+        enable_place $driver $x [expr {$y + $side * 2 * $row}]
+        lappend placed [$driver getName]
+        set index 2
         foreach root $roots {
             incr index
-            enable_place $root $x [expr {$y + $index * $row}]
+            enable_place $root $x [expr {$y + $side * $index * $row}]
             lappend placed [$root getName]
         }
         set diodes [enable_move_diodes $net $driver]
