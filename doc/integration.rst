@@ -93,20 +93,20 @@ The rasterizer and the memory fabric are balanced to the block's insertion delay
 .. list-table::
    :header-rows: 1
 
-   * - Mean clock arrival at the registers (r17, sign-off)
+   * - Mean clock arrival at the registers (r19, sign-off)
      - ss
      - tt
      - ff
    * - ``core_clk``
      - 3.014 ns
-     - 1.729 ns
+     - 1.728 ns
      - 1.154 ns
    * - ``reg_clk``
      - 3.009 ns
      - 1.709 ns
      - 1.110 ns
 
-These are the clock report's figures on the final database of run r17 (``runs/r17-signoff.rst``), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 3.415 ns at ss, within the 3.5 ns limit, and the registers spread over 1.202 ns (2.213 ns earliest, 3.014 ns mean); at tt the range is 1.286 to 2.000 ns, at ff 0.864 to 1.341 ns. The SRAM clock pins are reached at 2.297 to 3.005 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,681 nets without parasitics, and it says so.
+These are the clock report's figures on the final database of run r19 (``runs/r19-signoff.rst``), routed and extracted (``make clock-report``). The latest ``core_clk`` register is reached at 3.416 ns at ss, within the 3.5 ns limit, and the registers spread over 1.202 ns (2.213 ns earliest, 3.014 ns mean); at tt the range is 1.286 to 2.000 ns, at ff 0.864 to 1.341 ns. The SRAM clock pins are reached at 2.297 to 3.005 ns at ss. The Liberty models carry the arrival range as minimum and maximum clock-tree paths, so a chip-level tool can balance to them. The report leaves 2,681 nets without parasitics, and it says so.
 
 Port budgets
 ------------
@@ -123,21 +123,21 @@ Each input goes to a port register, or for the tile request to the pointer SRAM'
    * - AXI4 read manager
      - 6.3 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +2.018 ns in, +3.137 ns out at ss, routed (r17)
+     - +1.988 ns in, +3.134 ns out at ss, routed (r19)
    * - Rasterizer
      - 4.6 ns on ``core_clk``
      - sky130_fd_sc_hd__buf_2, 10 fF
-     - +0.240 ns in, +1.602 ns out at ss, routed (r17)
+     - +0.244 ns in, +1.596 ns out at ss, routed (r19)
    * - Register port
      - 20 ns on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
-     - +12.113 ns out at ss, routed (r17); the inputs' worst path is the reset's bound, +6.809 ns
+     - +12.113 ns out at ss, routed (r19); the inputs' worst path is the reset's bound, +6.805 ns
    * - Scan chains
      - 5.0 ns, chain 7 on ``reg_clk``
      - sky130_fd_sc_hd__buf_2, 20 fF
      - to be measured
 
-These are ``make sram-paths`` figures on the sign-off parasitics of run r17, the mended RTL's layout (``runs/r17-signoff.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/seen_q`` (+0.240 ns), and the worst output ``rast_req_ready`` (+1.602 ns). The ``core_clk`` port registers lie within 0.399 ns of the mean arrival at ss (r17). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
+These are ``make sram-paths`` figures on the sign-off parasitics of run r19, the mended RTL's layout (``runs/r19-signoff.rst``). None of these worst port paths starts or ends at an SRAM. A path that does is an estimate at ss and ff, because the SRAM has a typical view only and the cell-delay derate leaves its own setup and hold checks without margin. The worst input of the rasterizer at ss is the tile request to ``u_reader/seen_q`` (+0.244 ns), and the worst output ``rast_req_ready`` (+1.596 ns). The ``core_clk`` port registers lie within 0.399 ns of the mean arrival at ss (r19). The ready inputs ``m_axi_arready`` and ``rast_rsp_ready`` only select the hold of their output registers.
 
 Resets
 ------
@@ -221,11 +221,11 @@ These stand in the project's list of open sign-off items with their figures, and
      - Figure (run)
      - What it means for the chip
    * - B-step clock gates and stall paths
-     - enables reached in up to 3.551 ns against 3.0 ns, other endpoints up to 4.887 ns against 4.6 ns (r17, extracted); on the B database 3.710 ns and 4.890 ns, worst slack -2.166 ns at ss from ``rast_release``
+     - enables reached in up to 2.977 ns against 3.0 ns, other endpoints up to 4.887 ns against 4.6 ns (50 over), and the lane clock gates' clock 0.518 to 1.247 ns ahead of the mean register arrival against 1.0 ns (24 over) (r19, extracted); on the B database 3.050 ns and 4.890 ns, worst slack -2.176 ns at ss from ``rast_release``
      - The B stepping's release stall (change 1) misses setup at ss, and no metal-only change of this A step can meet it
    * - IR share
-     - 1.04% measured inside the block (r17)
+     - 1.04% measured inside the block (r19)
      - The chip and the block must agree on how the supply budget is split
    * - B step
-     - on r17's final database its database, GDS and netlist exist, with no difference on the 33 layers through li1; its sign-off is open on the release path's setup and the port-register skew (0.517 ns against 0.5 ns, with the free maps as port registers)
+     - on r19's final database its database, GDS and netlist exist, with no difference on the 33 layers through li1; its sign-off is open on the release path's setup and the port-register skew (0.516 ns against 0.5 ns, with the free maps as port registers)
      - The B stepping is not signed off

@@ -2,52 +2,53 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top routed, run r17 on 8e73f4f's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
+![dlp_top routed, run r19 on 8e73f4f's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers in both steppings (`doc/interface.rst`), the notes for chip integration (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The A step of `dlp_top` signs off (`SIGNOFF PASS`, run r17) and meets the insertion delay; the design as a whole does not sign off, since the B step's sign-off fails and the project's own checks miss two targets (below). The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
+The A step of `dlp_top` signs off (`SIGNOFF PASS`, run r19) and meets the insertion delay; the design as a whole does not sign off, since the B step's sign-off fails and the project's own checks miss three targets (below). The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
 
-The mended RTL's layout is run r17 (`runs/r17-signoff.rst`). Synthesis through the ECO are run r14's, from a fresh clone of 8e73f4f with an empty build folder (`runs/r14-x7-lists-full-rtl.rst`), and the antenna stage is run r15's in the same clone (`runs/r15-signoff.rst`). The timing stage, final stage, GDS, sign-off, the project's checks, the views and the B step then ran at 037730e (`make signoff`, `JOBS=8`, `SIGNOFF_RECORD=1`). The timing stage repairs what the routed database's own checks find, in up to four rounds until they find nothing (three in r17): setup and hold, diodes on nets over the antenna ratio and a buffer beside each SRAM input among them, buffers along the routed wire of each net over the slew or capacitance limit, a new route along a straight corridor for each clock net that the router laid over half as long again as its span, and a new route for each net whose wire the extraction finds broken. Sign-off of r17's A step: `SIGNOFF PASS dlp_top`, 29 checks passed (frozen, rebuilt, levels and faults not applicable; record written, not compared). Setup +0.085 ns at ss, hold 0.049 ns at ff, no router marker, short or open, DRC and LVS clean, no antenna net and no slew pin at any corner, IR drop 1.04%, 196.9 mW. The clock report passes at every corner: `core_clk` insertion delay 3.415 ns at ss (r16 4.008 ns).
+The mended RTL's layout is run r19 (`runs/r19-signoff.rst`). Synthesis through the ECO are run r14's, from a fresh clone of 8e73f4f with an empty build folder (`runs/r14-x7-lists-full-rtl.rst`), and the antenna stage is run r15's in the same clone (`runs/r15-signoff.rst`). The timing stage, final stage, GDS, sign-off, the project's checks, the views and the B step then ran at decdd27 (`make signoff`, `JOBS=6`, `SIGNOFF_RECORD=1`). The timing stage repairs what the routed database's own checks find, in up to four rounds until they find nothing (three in r19): setup and hold, diodes on nets over the antenna ratio and a buffer beside each SRAM input among them, buffers along the routed wire of each net over the slew or capacitance limit, a new route along a straight corridor for each clock net that the router laid over half as long again as its span, and a new route for each net whose wire the extraction finds broken. Its first round also moves each lane clock-gate enable gate that lies over 100 um from the stall's driver of it beside that driver, with buf_16 roots to its enable buffers (`flow/hub_enables.tcl`; lanes 0 and 1 in r19). Sign-off of r19's A step: `SIGNOFF PASS dlp_top`, 29 checks passed (frozen, rebuilt, levels and faults not applicable; record written, not compared). Setup +0.081 ns at ss, hold 0.051 ns at ff, no router marker, short or open, DRC and LVS clean, no antenna net and no slew pin at any corner, IR drop 1.04%, 196.9 mW. The clock report passes at every corner: `core_clk` insertion delay 3.416 ns at ss.
 
-The A step misses two targets of the plan, measured by the project's own scripts and listed in `signoff/pending`:
-- the hub budgets of the B step: 3.551 ns to 83 clock-gate enables against 3.0 ns and 4.887 ns to 1,029 other endpoints against 4.6 ns;
-- the size as placed: 60,684 cells against about 37,000 (run m2; the plan's size is corrected to the measured figure).
+The A step misses three targets of the plan, measured by the project's own scripts on r19 and listed in `signoff/pending`:
+- the hub budget of the B step to the stall's other endpoints: 4.887 ns against 4.6 ns, 50 of 1,029 over, all in the free maps (the 83 clock-gate enables are reached in up to 2.977 ns, within 3.0 ns);
+- the B step's budget for the lane clock gates' clock: 0.518 to 1.247 ns ahead of the mean register arrival against 1.0 ns, 24 of 83 over;
+- the size as placed: 60,828 cells against about 37,000 (the plan's size is corrected to the measured figure).
 
-The B step ran on r17's final database, again at 7c7ac08, whose relays pass pairs of spare inverters where single ones can't keep the polarity. Its edit uses 21 spare cells, and its route was accepted at the first attempt with no marker. B sign-off: `SIGNOFF OPEN dlp_top_b`, 27 checks passed, among them routing, LVS, DRC, antenna, electrical, equivalence, gate-level simulation and the B bench, and scan shift on the B database passes. Open, each under its row: slack (-2.166 ns at ss from `rast_release`, 475 endpoints), clocks (port-register skew 0.517 ns) and frozen on li1, which counts 36 new li1-to-met1 contacts; the GDS comparison through li1 reads no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` misses its budgets. The release path's slack can't be met by a metal-only change of this A step: the plan's budget covers the lane clock gates only, and the free-map registers, which take the stall as the select of their next state, would see it about 1.3 ns late at ss even at the hub's 4.6 ns budget (`doc/plan.rst`, B step). So the B stepping does not sign off.
+The B step ran on r19's final database, with 7c7ac08's edit, whose relays pass pairs of spare inverters where single ones can't keep the polarity. Its edit uses 21 spare cells, and its route was accepted at the first attempt with no marker. B sign-off: `SIGNOFF OPEN dlp_top_b`, 27 checks passed, among them routing, LVS, DRC, antenna, electrical, equivalence, gate-level simulation and the B bench, and scan shift on the B database passes. Open, each under its row: slack (-2.176 ns at ss from `rast_release`, 477 endpoints), clocks (port-register skew 0.516 ns) and frozen on li1, which counts 36 new li1-to-met1 contacts; the GDS comparison through li1 reads no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` misses its budgets. The release path's slack can't be met by a metal-only change of this A step: the plan's budget covers the lane clock gates only, and the free-map registers, which take the stall as the select of their next state, would see it about 1.3 ns late at ss even at the hub's 4.6 ns budget (`doc/plan.rst`, B step). So the B stepping does not sign off.
 
 Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
-CI (`make ci`) passed from a clean clone at commit 4e4aa6d in 11 min (run c35).
+CI (`make ci`) passed from a clean clone at commit ce72b3c in 11 min (run c36).
 
 RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells after synthesis and scan replacement (r14; s1 at c54dcb0, before the LISTS_FULL mend, read 52,342 cells and 556,746 um2). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.085 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[36], which touches no SRAM; the worst path into an SRAM has +1.611 ns and from an SRAM +2.181 ns, both estimates (typical-only SRAM view); +3.378 ns at tt, +4.026 ns at ff (from an SRAM to an SRAM, an estimate); shift mode +1.500 ns at ss | r17, 037730e on 8e73f4f |
-| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.049 ns at ff (m_axi_rdata[13] to u_fetch/beat_data[13], no SRAM), 0.127 ns at tt, 0.374 ns at ss (no SRAM); the worst hold into an SRAM is 0.179 ns at ff, an estimate (typical-only SRAM view); recovery met | r17, 037730e on 8e73f4f |
-| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.415 ns max, 3.014 ns mean, 2.213 ns min at ss, routed and extracted (clock report PASS at ss, tt and ff); r16: 4.008 ns, with two buffers on the detoured clock_express_24_repeated_net, which r17 lays straight | r17, 037730e |
-| Clock-pin slew | <= 150 ps | 149.1 ps at ss after the clock tree | m2, f7fe21a |
-| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.399 ns at ss in sign-off, none of 228 over; the port paths are timed in sign-off's slack check | r17, 037730e on 8e73f4f |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.081 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[36], which touches no SRAM; the worst path into an SRAM has +1.594 ns and from an SRAM +2.180 ns, both estimates (typical-only SRAM view); +3.380 ns at tt, +4.026 ns at ff (from an SRAM to an SRAM, an estimate); shift mode +1.500 ns at ss | r19, decdd27 on 8e73f4f |
+| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.051 ns at ff (g_lane[1].u_lane/window_edge[21] to window_edge[20], no SRAM), 0.133 ns at tt, 0.374 ns at ss (no SRAM); the worst hold into an SRAM is 0.180 ns at ff, an estimate (typical-only SRAM view); recovery met | r19, decdd27 on 8e73f4f |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.416 ns max, 3.014 ns mean, 2.213 ns min at ss, routed and extracted (clock report PASS at ss, tt and ff) | r19, decdd27 |
+| Clock-pin slew | <= 150 ps at registers' clock pins at tt (sign-off's limit) | 98.1 ps at tt (u_traverse/queue[263]), 0 of 10,499 pins over, in sign-off's clock check | r19, decdd27 on 8e73f4f |
+| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.399 ns at ss in sign-off, none of 228 over; the port paths are timed in sign-off's slack check | r19, decdd27 on 8e73f4f |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
-| Routing layers | met1 to met5, no marker | no global-route overflow; no router marker, rule violation, short or open in sign-off's routing check | r17, 037730e on 8e73f4f |
-| Antennas | none | none in sign-off | r17, 037730e on 8e73f4f |
-| DRC and LVS | clean | DRC clean (236 KLayout rules); LVS clean | r17, 037730e on 8e73f4f |
-| Slew and capacitance | within the library's and the specification's limits | no pin over at any corner (worst 0.748 ns at ss against 0.75 ns, an SRAM address pin against the SDC's limit); no capacitance pin over | r17, 037730e on 8e73f4f |
-| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | r17, 037730e on 8e73f4f |
-| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,486 um2 (2.79% of the final cell area), every cell within 132 um (floorplan check on the final database) | r17, 037730e |
-| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.551 ns to 83 enables and 4.887 ns to 1,029 other endpoints, 86 over, routed and extracted | r17, 037730e |
-| Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.568 to 1.033 ns after the clock tree | m2, f7fe21a |
-| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | r17, 037730e |
+| Routing layers | met1 to met5, no marker | no global-route overflow; no router marker, rule violation, short or open in sign-off's routing check | r19, decdd27 on 8e73f4f |
+| Antennas | none | none in sign-off | r19, decdd27 on 8e73f4f |
+| DRC and LVS | clean | DRC clean (236 KLayout rules); LVS clean | r19, decdd27 on 8e73f4f |
+| Slew and capacitance | within the library's and the specification's limits | no pin over at any corner (worst 0.748 ns at ss against 0.75 ns, an SRAM address pin against the SDC's limit); no capacitance pin over | r19, decdd27 on 8e73f4f |
+| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | r19, decdd27 on 8e73f4f |
+| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,486 um2 (2.79% of the final cell area), every cell within 132 um (floorplan check on the final database) | r19, decdd27 |
+| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.977 ns to 83 enables, none over; 4.887 ns to 1,029 other endpoints, 50 over, all free-map registers; routed and extracted (hub report) | r19, decdd27 |
+| Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.518 to 1.247 ns at ss, 24 of 83 over, routed and extracted (hub report) | r19, decdd27 |
+| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | r19, decdd27 |
 | Triangle rate | <= 4.0 cycles a triangle | 4.000 | f4, 24500e7 |
 | Append rate | >= 4.0 a cycle | 4.000 at 4 lanes (8.000 at 8 lanes) | f4, 24500e7 |
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
-| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r17's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r17, 037730e on 8e73f4f; f5, 4ea16c6 |
-| Size as placed | about 37,000 cells | 60,684 cells, 691,240 um2 | m2, f7fe21a |
-| B step (metal-only) | both steppings signed off | on r17's final database the edit used 21 spare cells only (45 nets touched, no cell added, moved, resized or removed), and the route's first attempt was accepted; B sign-off passes routing, LVS, DRC, antenna, electrical, equivalence and the B bench, and scan shift passes; base layers through li1 unchanged (0 differences on 33 layers); B sign-off SIGNOFF OPEN (27 passed) with slack (-2.166 ns at ss from rast_release, which this A step can't meet by metal alone), clocks (port-register skew 0.517 ns) and frozen on li1 (36 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) open under their rows | r17, 037730e; B step again at 7c7ac08 |
+| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r19's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r19, decdd27 on 8e73f4f; f5, 4ea16c6 |
+| Size as placed | about 37,000 cells | 60,828 cells, 691,957 um2 after detailed placement (`scripts/size_report.tcl` on r14's placement, which r19 keeps); 64,808 in the final database | r14, 8e73f4f |
+| B step (metal-only) | both steppings signed off | on r19's final database the edit used 21 spare cells only (45 nets touched, no cell added, moved, resized or removed), and the route's first attempt was accepted; B sign-off passes routing, LVS, DRC, antenna, electrical, equivalence and the B bench, and scan shift passes; base layers through li1 unchanged (0 differences on 33 layers); B sign-off SIGNOFF OPEN (27 passed) with slack (-2.176 ns at ss from rast_release, which this A step can't meet by metal alone), clocks (port-register skew 0.516 ns) and frozen on li1 (36 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) open under their rows | r19, decdd27 |
 
 ## Tools
 
@@ -65,12 +66,12 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `ANTENNA_ROUNDS=N`, `ANTENNA_SLEW_REPAIR=1` | Rounds after the ECO's route (default 2), each a repair on the routed database and a route of the repaired nets: diodes on the nets over the antenna ratio (probe x2), and with `ANTENNA_SLEW_REPAIR=1` slew, capacitance and hold on the round's own extraction as well (off: probe x3 lost 2.4 ns of setup with it) |
 | `ANTENNA_TARGETED=N`, `ANTENNA_TARGETED_SPACING=UM` | Targeted rounds after the diode rounds (default 2; 0 leaves them and the diode round after them out): a buffer beside each SRAM input that diodes can't bring under the antenna ratio, and buffers every 700 um along the routed wire of each net over the slew or capacitance limit at ss, the split nets guided along their old route (probe x6, `flow/targeted_repair.tcl`, `flow/route_buffers.py`); one diode round follows |
 | `ANTENNA_RESUME=N` | Start a stopped antenna stage again at round N from the routed database of round N-1 (`5_4_antenna_round.odb`), where nothing that the earlier rounds read has changed; no stamp knob. Then `make -t build/flow/5_4_antenna.odb` takes the stage as built (run r15) |
-| `make timing` | The timing ECO after the antenna stage, in up to four rounds until its own checks read no miss: setup and hold repaired on the routed database's own extraction by sizing, pin swaps and hold buffers; diodes on nets over the antenna ratio and a buffer beside each SRAM input among them; buffers along the routed wire of each net over the slew or capacitance limit at ss, clock nets included (`flow/wire_repair.tcl`); each clock net routed over half as long again as its span laid again along a straight corridor (`flow/straight_guides.py`); one net of each router marker, and each net whose wire the extraction finds broken, laid again; only the new and resized cells legalized, and only the nets that changed laid again (`flow/timing.tcl`). Its check session stops on any signal net without a wire, and the stage on a broken wire left after its last round |
+| `make timing` | The timing ECO after the antenna stage, in up to four rounds until its own checks read no miss: setup and hold repaired on the routed database's own extraction by sizing, pin swaps and hold buffers; diodes on nets over the antenna ratio and a buffer beside each SRAM input among them; buffers along the routed wire of each net over the slew or capacitance limit at ss, clock nets included (`flow/wire_repair.tcl`); each clock net routed over half as long again as its span laid again along a straight corridor (`flow/straight_guides.py`); each lane clock-gate enable gate over 100 um from the stall's driver of it moved beside that driver, with buf_16 roots to its enable buffers (`flow/hub_enables.tcl`); one net of each router marker, and each net whose wire the extraction finds broken, laid again; only the new and resized cells legalized, and only the nets that changed laid again (`flow/timing.tcl`). Its check session stops on any signal net without a wire, and the stage on a broken wire left after its last round |
 | `TIMING_BUFFER_SPACING=UM`, `TIMING_CLOCK_BUFFER_SPACING=UM` | The timing stage's buffers along routed wires: buf_8 every 700 um on data nets, clkbuf_16 every 1,400 um on clock nets (defaults) |
 | `make legal-check-bad` | The placement check that follows each legalization of new cells in the antenna and timing stages (`flow/legal_check.tcl`, which lists padding failures and stops on any other), on the ECO's database with one cell moved onto another |
 | `GROUTE_REPAIR=1` | Repair slew and hold at global route as well (off by default: 100 minutes and GRT-0232 on m2); antennas are repaired there by default |
 | `make groute-probe` | A global route of the tree stage's database with capacity held back and no overflow limit, to compare placements |
-| `make hub-report` | The stall hub to every stall endpoint, against the B step's budget |
+| `make hub-report` | The stall hub to every stall endpoint, and the lane clock gates' clock against the mean register arrival, against the B step's budget |
 | `make sram-paths` | The worst setup and hold paths at ss and ff on sign-off's parasitics (`PATHS_SIGNOFF`, default `build/signoff/dlp_top`): all paths, those into and from an SRAM, and each interface's ports, each marked by whether it touches an SRAM |
 | `make clock-report`, `make final-picture` | Insertion delay and skew of each clock at each corner, and a picture of the final database by unit |
 | `make views`, `make views-bad` | Hand-off views from the final database and their check |
