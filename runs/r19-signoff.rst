@@ -18,7 +18,7 @@ No part of this is in the RTL: the mend removed one flop from the hub and put no
 Fix
 ---
 
-The timing stage (``flow/timing.tcl``) now runs the enable plan of ``flow/hub_enables.tcl`` in each round. Each lane enable gate that lies over 100 um from the stall's driver of it moves beside that driver, the place that gives the shortest worst wire from the driver through the gate to every enable buffer, at size 4. The buffers between the gate and its enable buffers become buf_16 roots beside the gate, each driving the enable buffers of its share of the lane from west to east, their diodes move beside their drivers, and an input whose driver is then over 100 um away takes a buf_4 beside that driver. The stage's slew repair leaves the plan's nets to it, and the stage legalizes the moved cells with the new and resized ones and lays their nets again. A gate within 100 um of its driver is left as it is, and a second plan finds every moved gate in place.
+The timing stage (``flow/timing.tcl``) now runs the enable plan of ``flow/hub_enables.tcl`` in each round. Each lane enable gate that lies over 100 um from the stall's driver of it moves beside that driver, the place that gives the shortest worst wire from the driver through the gate to every enable buffer, at size 4: two rows from the driver on the side of its enable buffers, with its roots in the rows beyond. The buffers between the gate and its enable buffers become buf_16 roots beside the gate, each driving the enable buffers of its share of the lane from west to east, their diodes move beside their drivers, and an input whose driver is then over 100 um away takes a buf_4 beside that driver. The stage's slew repair leaves the plan's nets to it, and the stage legalizes the moved cells with the new and resized ones and lays their nets again. A gate within 100 um of its driver is left as it is, and a second plan finds every moved gate in place.
 
 Probe y5 ran the plan on copies of r17's timing database and compared placement estimates of the latest enable after the hub's OR: 3.276 ns before; 2.864 ns with the buffers between removed and one buf_16 in their place; 2.769 ns with the buffers kept as roots. With the plan applied and legalized inside an incremental global route, a second plan found every gate in place.
 
@@ -50,7 +50,7 @@ Starts
 Run r18
 -------
 
-r18 (b19bf0f): timing stage 2,049 s, three rounds (setup +0.113 ns, hold 0.051 ns at ff, no marker, slew pin, antenna net or broken wire); sign-off ``SIGNOFF PASS dlp_top``, 29 passed, setup +0.113 ns at ss, hold 0.051 ns at ff; clock report PASS, 3.416 ns at ss; hub report 2.924 ns to the enables, 4.890 ns to the other endpoints (50 over), the clock-gate clock pins 0.516 to 1.247 ns ahead of the mean. Its B step used the same 21 spare cells, and ``b-timing`` read the path from ``spare[0]`` below zero (-0.007 ns at ss; r17 0.000 ns). Its other endpoints stay 3 ps later than r17, so r19 is delivered.
+r18 (b19bf0f): timing stage 2,049 s, three rounds (setup +0.113 ns, hold 0.051 ns at ff, no marker, slew pin, antenna net or broken wire); sign-off ``SIGNOFF PASS dlp_top``, 29 passed, setup +0.113 ns at ss, hold 0.051 ns at ff; clock report PASS, 3.416 ns at ss; hub report 2.924 ns to the enables, 4.890 ns to the other endpoints (50 over), the clock-gate clock pins 0.516 to 1.247 ns ahead of the mean. Its B step used the same 21 spare cells, its B sign-off read ``SIGNOFF OPEN dlp_top_b`` with 27 passed (slack -2.173 ns, port skew 0.517 ns, frozen on li1 open), and ``b-timing`` read the path from ``spare[0]`` below zero (-0.007 ns at ss; r17 0.000 ns). ``make signoff``: 16 passed, 2 open, 0 failed, in 111 minutes. Its other endpoints stay 3 ps later than r17, so r19 is delivered.
 
 Timing stage of r19 (decdd27, 6 threads)
 ----------------------------------------
