@@ -38,7 +38,7 @@ b-step: $(FLOW_B)/6_final.gds $(FLOW_B)/dlp_top_b.v
 B_ROUTED := $(shell sed -n 's/^read_stage //p' flow/finish.tcl)
 knobs_b_route = B_ROUTE_ITERATIONS=$(B_ROUTE_ITERATIONS) B_ROUTE_ATTEMPTS=$(B_ROUTE_ATTEMPTS) \
   B_JUMPER_MARGIN=$(B_JUMPER_MARGIN) B_RELEASE_HALO=$(B_RELEASE_HALO)
-$(B_STAMPS)/route: $(B_START_ABS) eco/b_step.tcl eco/b_edit.tcl eco/b_route.py $(B_SESSION) $(B_RELEASE_NETS)
+$(B_STAMPS)/route: $(B_START_ABS) eco/b_step.tcl eco/b_edit.tcl flow/router_pins.tcl eco/b_route.py $(B_SESSION) $(B_RELEASE_NETS)
 $(FLOW_B)/$(B_ROUTED).odb: $(B_STAMPS)/route
 	$(call b_run,b_step,FLOW_DIR=$(FLOW_ABS) B_DIR=$(FLOW_B_ABS) B_START=$(B_START_ABS) \
 	    B_ROUTED=$(B_ROUTED) $(B_OPENROAD) eco/b_step.tcl)

@@ -51,6 +51,7 @@ set placed [placement]
 
 # Rewire the spare cells
 source eco/b_edit.tcl
+source flow/router_pins.tcl
 
 # Keep the record of the spare cells of each change
 set channel [open $reports/b_spares.tsv w]
@@ -211,15 +212,7 @@ for {set attempt 1} {$attempt <= $attempts && !$routed} {incr attempt} {
         incr cleared [release_net $net]
     }
     foreach pin $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set term [$block findBTerm $pin]
-        if {$inst ne "NULL"} {
-            set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        }
-        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-            error "b_step: the router named $pin, which is no connected pin of the database"
-        }
+        lassign [router_pin $block $pin b_step] inst term
         set net [$term getNet]
         puts "b_step: DRT-1231 on $pin, net [$net getName]"
         incr cleared [release_net $net]

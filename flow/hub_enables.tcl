@@ -5,12 +5,8 @@
 # puts among its lane's cells, before the clock tree stage clones the lane clock
 # gate beside each group of its flops and gives each group of copies an enable
 # buffer. The stall then runs from the hub to that gate and from it to every enable
-# buffer, wherever the copies lie. On r17's final database lane 0's gate sat at x =
-# 946 um, 267 um west of the stall's last buffer, while three of its copies lay 260
-# to 535 um east of it: the stall ran west past them and back through two buffers
-# that the repair had put beside the gate for the old single clock gate, and
-# reached those copies 3.551 ns after the hub's OR against 3.0 ns (the plan's B
-# step), the latest of all 83 enables.
+# buffer, wherever the copies lie, and a gate left far from the stall's driver
+# makes the stall run past copies and back.
 #
 # Here each enable gate that lies over 100 um from the stall's driver of it moves
 # beside that driver, the place that gives the shortest worst wire from the driver
@@ -22,21 +18,16 @@
 # whose driver then lies over 100 um away takes a buf_4 beside that driver. The
 # gate sits two rows from the driver on the side of its enable buffers and the
 # roots in the rows beyond, so that their wires leave the driver's own rows to the
-# stall's other nets: with the gates placed on the driver's spot in run r18, lane
-# 1's gate was legalized beside the free map's allocation gate, which the stall
-# reaches from the same net, and after the stage's first round the other stall
-# endpoints read 4 ps later than in r17 (4.891 against 4.887 ns) with every wire
-# of that path as long as before. The next check session judges the routed result.
+# stall's other nets: a gate on the driver's own spot is legalized beside the free
+# map's allocation gate, which the stall reaches from the same net, and slows that
+# path. The next check session judges the routed result.
 #
-# A gate within 100 um of the stall's driver takes no detour and is left as it is.
-# Lanes 2 and 3, whose gates lay 88 and 71 um from theirs beside the hub, were
-# moved as well in run r18's third start: the stall's first nets beside the hub
-# then carried 10 fF more, and the other stall endpoints were reached 13 ps later
-# (4.900 against 4.887 ns).
+# A gate within 100 um of the stall's driver takes no detour and is left as it is:
+# moving the gates beside the hub loads the stall's first nets and slows the other
+# stall endpoints.
 #
-# No cell is removed: the router's antenna repair crashed (a segmentation fault in
-# its diode placement) on the database of a round that had removed the buffers and
-# diodes, whose cell numbering then had nine gaps.
+# No cell is removed: the router's antenna repair crashes (a segmentation fault in
+# its diode placement) on a database whose cell numbering has gaps.
 
 # Size of each enable gate
 set enable_gate_size 4

@@ -2,9 +2,8 @@
 #
 # The ECO stage repairs setup and hold on the extraction of the detailed route that
 # it replaces, and then lays every wire again, so its last few paths are judged
-# only after its route. Run r14's ECO read -0.481 ns at ss after that route, on two
-# endpoints of u_setup/prim_edge whose path ends in a chain of four wire buffers.
-# This stage repairs setup and hold on the routed database's own extraction,
+# only after its route. This stage repairs setup and hold on the routed database's
+# own extraction,
 # legalizes only the new and resized cells, and lays again only the nets whose pins
 # changed or whose cells moved or were resized. A database that needs no repair is
 # passed on as it is.
@@ -15,12 +14,12 @@ source flow/extract.tcl
 source flow/legal_check.tcl
 source flow/wire_repair.tcl
 source flow/hub_enables.tcl
+source flow/router_pins.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
-# Margins: setup to 200 ps at ss, since on a copy of r14's ECO database the route of
-# the changed nets lost 168 ps against the repair's estimate (+0.059 ns to -0.109
-# ns), and hold to 50 ps at both corners, where sign-off read 30 ps at ff on r13
+# Margins: setup to 200 ps at ss, above the 168 ps that the route of the changed
+# nets has lost against the repair's estimate, and hold to 50 ps at both corners
 set setup_margin 0.2
 set hold_margin 0.05
 
@@ -35,18 +34,98 @@ if {[info exists ::env(TIMING_ROUTE_SESSION)]} {
     exit
 }
 
-# Guide session: the global router takes the routed design as it stands, and then
-# guides the touched nets alone once their wires are removed. Repair can't run with
-# the router's view loaded, since it then estimates a routed net from a route that
-# reaches one pin (RSZ-0074 on a copy of r14's ECO database).
-if {[info exists ::env(TIMING_GUIDE_SESSION)]} {
-    read_stage 5_5_timing_edited
-    set block [ord::get_db_block]
+# The global router's incremental session, set up as for the route of the whole
+# design, which guides the nets whose wires are removed or whose cells move
+proc start_guides {} {
     set_routing_layers -signal met1-met5 -clock met3-met5
     foreach layer {met1 met2 met3 met4 met5} adjustment {0.0 0.0 0.0 0.0 0.1} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
+}
+
+# Access session: the route session stopped with DRT-1231 on the pins that
+# timing_access.txt names. A net that has wires loses them, so that the next route
+# lays it from a new guide. A net that has none was laid from its guide and still
+# found no access point at that pin: the pin's cell moves two sites east, is
+# legalized alone, and its nets lose their wires and are guided again.
+if {[info exists ::env(TIMING_ACCESS_SESSION)]} {
+    read_stage 5_5_timing_placed
+    set block [ord::get_db_block]
+    set channel [open $reports/timing_access.txt]
+    set pins [split [string trim [read $channel]] \n]
+    close $channel
+    start_guides
+    set nets [dict create]
+    set moved {}
+    foreach pin $pins {
+        lassign [router_pin $block $pin timing] inst term
+        set net [$term getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            dict set nets [$net getName] $net
+            puts "timing: DRT-1231 on $pin, wires of net [$net getName] removed"
+        } elseif {$inst eq "NULL"} {
+            error "timing: DRT-1231 on port $pin, whose net [$net getName] has no wire to remove"
+        } elseif {$inst ni $moved} {
+            lappend moved $inst
+        }
+    }
+    if {[llength $moved]} {
+        set site [[[lindex [$block getRows] 0] getSite] getWidth]
+        foreach inst $moved {
+            if {[$inst getPlacementStatus] ni {PLACED}} {
+                error "timing: DRT-1231 on [$inst getName], which is [$inst getPlacementStatus] and can't move"
+            }
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + 2 * $site}] $y
+        }
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_legal "timing: access session" $reports/timing_access_placement.json
+        foreach inst $moved {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                    dict set nets [$net getName] $net
+                }
+            }
+            puts [format "timing: DRT-1231 on a net laid from its guide, %s moved to %.2f %.2f um" [$inst getName] \
+                {*}[lmap v [$inst getLocation] { expr {$v / double([$block getDbUnitsPerMicron])} }]]
+        }
+    }
+    global_route -end_incremental -congestion_iterations 0 -allow_congestion
+    foreach {name net} $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            error "timing: net $name, to lay again after DRT-1231, has no guide"
+        }
+    }
+    write_db $flow_dir/5_5_timing_placed.odb
+    exit
+}
+
+# Guide session: the global router takes the routed design as it stands, and then
+# guides the touched nets alone once their wires are removed. Repair can't run with
+# the router's view loaded, since it then estimates a routed net from a route that
+# reaches one pin (RSZ-0074).
+if {[info exists ::env(TIMING_GUIDE_SESSION)]} {
+    read_stage 5_5_timing_edited
+    set block [ord::get_db_block]
+    start_guides
     set channel [open $reports/timing_touched.txt]
     set names [split [string trim [read $channel]] \n]
     close $channel
@@ -72,9 +151,8 @@ if {[info exists ::env(TIMING_GUIDE_SESSION)]} {
     }
     # The nets that the repair session made have no wire to remove here, and this
     # session's incremental route takes only the nets whose wires it removes; the
-    # repair session guides them (below). Left unguided, the router leaves such a
-    # net without wire or marker: the first r16 timing stage passed the 18 new nets
-    # of its buffers on open, and sign-off's routing check found them.
+    # repair session guides them (below). The router leaves a net without a guide
+    # unrouted and reports no marker for it, so any such net stops the stage.
     if {[llength $unguided]} {
         error "timing: [llength $unguided] nets to lay again have no guide: [lrange $unguided 0 9]"
     }
@@ -117,6 +195,36 @@ if {[info exists ::env(TIMING_CHECK_SESSION)]} {
     exit
 }
 
+# The route session of a round, started again until the router finds an access
+# point for every pin. An incremental route can stop with DRT-1231 on a pin of a net
+# whose wires the round left, and laying that net again from its guide cures it: an
+# access session removes the wires of each net that the router names, and the route
+# starts again in a new session.
+proc route_round {round} {
+    set attempts 4
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        set log $::flow_dir/logs/timing_route_${round}_$attempt.log
+        puts "timing: round $round, route attempt $attempt of $attempts, log in $log"
+        if {![catch {exec env TIMING_ROUTE_SESSION=1 FLOW_DIR=$::flow_dir openroad -no_init -exit \
+                -threads [ord::thread_count] flow/timing.tcl |& tee $log >@ stdout}]} {
+            return
+        }
+        set channel [open $log]
+        set matches [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        set pins [lsort -unique [lmap {match pin} $matches { set pin }]]
+        if {![llength $pins]} {
+            error "timing: round $round's route session failed without DRT-1231, see $log"
+        }
+        set channel [open $::reports/timing_access.txt w]
+        puts $channel [join $pins \n]
+        close $channel
+        exec env TIMING_ACCESS_SESSION=1 FLOW_DIR=$::flow_dir openroad -no_init -exit -threads 1 \
+            flow/timing.tcl |& tee -a $log >@ stdout
+    }
+    error "timing: round $round's route still stopped on pins without an access point after $attempts attempts"
+}
+
 # Rounds of a repair session, a guide session and a route session, each judged by a
 # check session, until the routed extraction meets setup with no router marker,
 # slew or capacitance violation, antenna net or broken wire left, or four rounds
@@ -143,8 +251,7 @@ if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
                     openroad -no_init -exit -python flow/straight_guides.py \
                     |& tee $flow_dir/logs/timing_straight_$round.log >@ stdout
             }
-            exec env TIMING_ROUTE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit \
-                -threads [ord::thread_count] flow/timing.tcl |& tee $flow_dir/logs/timing_route_$round.log >@ stdout
+            route_round $round
             file delete $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing_placed.odb
         } else {
             file rename -force $flow_dir/5_5_timing_edited.odb $flow_dir/5_5_timing.odb
@@ -160,9 +267,8 @@ if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
         set markers_left [count_violations $reports/timing_drc.rpt]
 
         # Nets whose wire the extraction finds starting from no pin (RCX-0114). The
-        # router lays again the wires of nets that it was not asked to lay: round 2 of
-        # run r17's first timing stage broke m_axi_rdata[13] at its port, with no
-        # marker, and sign-off found the net open.
+        # router also lays again the wires of nets that it was not asked to lay, and
+        # can leave one broken at a pin with no marker.
         set broken [dict create]
         set channel [open $flow_dir/logs/timing_check_$round.log]
         while {[gets $channel line] >= 0} {
@@ -216,13 +322,8 @@ proc net_pins {net} {
 }
 
 # For each marker of a router report, the net that it names with the fewest pins
-# (the last named of equals), each net once. Probe x9 laid net4638 (9 pins) again
-# alone on r15's routed database after its fourth antenna round, and the route
-# ended with no marker; probe x8b laid both nets of the short again, with the four
-# nets of its repair, and stood at 8 markers after 5 iterations when it was stopped.
-# Probe x10 ran this stage on a copy of r15's antenna database: its first round laid
-# net4638 again with the 126 nets of the repair and kept the short, and a second
-# round follows.
+# (the last named of equals), each net once: the route has kept a marker whose nets
+# were both laid again, and cleared one where only that net was.
 proc marked_nets {path} {
     set nets [dict create]
     set channel [open $path]
@@ -265,9 +366,8 @@ puts "timing: round $round starts with $antennas nets over the antenna ratio and
 
 # Clock nets whose route is over half as long again as their span and at least 500
 # um longer are laid again along straight corridors (flow/straight_guides.py), and
-# take no slew buffer in this round. r16's timing stage buffered the detoured wire
-# of clock_express_24_repeated_net (3,060 um for a span of 1,425 um) with two
-# clkbuf_16, and the registers behind it set the insertion delay at 4.008 ns.
+# take no slew buffer in this round: buffers along a detoured clock wire add their
+# delay to the insertion delay of every register behind it.
 set channel [open $reports/timing_clock_nets.txt w]
 puts $channel [join [lmap net [sta::find_all_clk_nets] { $net getName }] \n]
 close $channel
@@ -307,7 +407,7 @@ if {[llength $enable_plans] || [dict size $detours] || $antennas || [dict size $
     set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
     # The resizer's database callbacks reach the global router, which must be set
-    # up first (a crash in its callback on a copy of r14's ECO database). With the
+    # up first, or the callback crashes. With the
     # router's view loaded, repair estimates a new net from a route that reaches one
     # pin (RSZ-0074), so the nets are estimated from the placement again and the
     # extraction annotated once more, and repair only sizes cells and swaps pins.
@@ -328,17 +428,12 @@ if {[llength $enable_plans] || [dict size $detours] || $antennas || [dict size $
 
     # Then the repairs of long wires, which the next round's repair judges on its own
     # extraction. The timer can't time the nets that they split on the extraction
-    # read above: the first try buffered ahead of the repair, read setup -8.852 ns
-    # on its estimate, and the repair stopped with EST-0104 (inconsistent parasitics).
+    # read above (EST-0104, inconsistent parasitics), so they come after the repair.
     #
     # Nets over the antenna ratio get diodes beside their gates, as in the antenna
     # stage's diode rounds, and SRAM inputs among them a buffer; the legalization
-    # below, of every new and resized cell, checks them with the repair's cells
-    # (checked on their own, the cells that the repair had resized and not yet
-    # legalized stopped the stage). Run r15's timing
-    # stage left 3 such nets from its own route: m_axi_rdata[57] and net7209, short
-    # nets laid again with the repair, and net4155 at an SRAM input, from the
-    # antenna stage's last diode round.
+    # below, of every new and resized cell, checks them with the repair's cells,
+    # since the resized cells are not legal until then.
     if {$antennas} {
         set cells [llength [$block getInsts]]
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
@@ -404,10 +499,8 @@ if {[llength $enable_plans] || [dict size $detours] || $antennas || [dict size $
 }
 
 # One net of each router marker on the input is laid again as well, from a new
-# guide: r15's antenna rounds kept one short between net4242 and net4638 on met2
-# at the lower right corner of g_bank[2] from the first round on, each of their
-# route sessions and the timing stage's then ran all 24 of their iterations on it,
-# and the final database kept it. A second round follows while markers remain.
+# guide, since an incremental route that keeps the wires of a marker's nets keeps
+# the marker. A second round follows while markers remain.
 foreach {name net} $detours {
     dict set touched $name $net
 }
