@@ -47,8 +47,9 @@ proc start_guides {} {
 # Access session: the route session stopped with DRT-1231 on the pins that
 # timing_access.txt names. A net that has wires loses them, so that the next route
 # lays it from a new guide. A net that has none was laid from its guide and still
-# found no access point at that pin: the pin's cell moves two sites east, is
-# legalized alone, and its nets lose their wires and are guided again.
+# found no access point at that pin: the pin's cell moves two sites east and is
+# legalized alone, away from its spot, and its nets lose their wires and are guided
+# again.
 if {[info exists ::env(TIMING_ACCESS_SESSION)]} {
     read_stage 5_5_timing_placed
     set block [ord::get_db_block]
@@ -72,11 +73,18 @@ if {[info exists ::env(TIMING_ACCESS_SESSION)]} {
         }
     }
     if {[llength $moved]} {
+        # Each cell's spot is blocked while it is legalized, so that it can't return
+        # there
         set site [[[lindex [$block getRows] 0] getSite] getWidth]
+        set blockages {}
+        set spots [dict create]
         foreach inst $moved {
-            if {[$inst getPlacementStatus] ni {PLACED}} {
+            if {[$inst getPlacementStatus] ne "PLACED"} {
                 error "timing: DRT-1231 on [$inst getName], which is [$inst getPlacementStatus] and can't move"
             }
+            set box [$inst getBBox]
+            lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict set spots [$inst getName] [$inst getLocation]
             lassign [$inst getLocation] x y
             $inst setLocation [expr {$x + 2 * $site}] $y
         }
@@ -93,7 +101,15 @@ if {[info exists ::env(TIMING_ACCESS_SESSION)]} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
+        foreach blockage $blockages {
+            odb::dbBlockage_destroy $blockage
+        }
         check_legal "timing: access session" $reports/timing_access_placement.json
+        foreach inst $moved {
+            if {[$inst getLocation] eq [dict get $spots [$inst getName]]} {
+                error "timing: DRT-1231 on [$inst getName], which legalization left in its spot"
+            }
+        }
         foreach inst $moved {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
