@@ -72,7 +72,7 @@ Timing stage, as far as it had run when this record was written:
 
 Round 2's first route session stopped in its third iteration on the pin of the report, ``[ERROR DRT-1231] Pin u_setup/_18554_/Y does not have access point``. Its net ``u_setup/edge_sum[13]`` had wires there, which round 2 had not removed. The access session removed them and the global router guided the net again, and the second attempt routed on.
 
-Round 3 had started when this record was written, and the run ended with the session, before the end of the timing stage. So r20 has no timing database, final database, GDS or sign-off: the final stage, sign-off, the project's checks, the views and the B step have not run on a clean build, and the figures of r19 stand as the only sign-off of the mended RTL. r20's antenna database is kept outside the tree for the next run, which can take it only where the machine keeps that folder.
+Round 3 (19 cells new or resized, 18 added, 8 nets laid again) then stopped the stage: its route session ended with ``[ERROR DRT-0218] Guide is not connected to design for net slew_buffer_t1_4_net``, a net that round 1's slew buffering made, and ``route_round`` stops on any failure other than DRT-1231. So r20 has no timing database, final database, GDS or sign-off, and ``make signoff``'s later steps failed for want of them; its views step started the timing stage again (at 4 threads), and that was stopped. This DRT-0218 is open: its cause was not read in this session. The final stage, sign-off, the project's checks, the views and the B step have not run on a clean build, and r19's figures stand as the only sign-off of the mended RTL. r20's antenna database is kept outside the tree, where the machine keeps that folder.
 
 Probe x13
 ---------
@@ -95,4 +95,5 @@ Noticed
 -------
 
 - The pin lookup from a router message is now one procedure (``flow/router_pins.tcl``) for the timing stage and the B step; the ECO and antenna stages keep their own copies, since a change of either script reruns its stage.
+- ``make signoff`` runs the flow again for each later step that needs the final database, so a failing stage runs again for each of them, at that step's thread count.
 - A clean build's detailed route differs from r14's with the same inputs and thread count, so "a run repeats exactly at a fixed thread count" does not hold for the detailed route here.

@@ -10,7 +10,7 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 The A step of `dlp_top` signed off in run r19 (`SIGNOFF PASS`) and met the insertion delay; the design as a whole does not sign off, since the B step's sign-off fails and the project's own checks miss three targets (below). The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
 
-No build from a clean checkout of the mended RTL has run through to sign-off. r19's stages through the antenna stage are runs r14 and r15, whose antenna stage was stopped in its third round and resumed. The timing stage starts its route again after a stop on a pin without an access point (DRT-1231), as the ECO and antenna stages do (`make timing` below). Run r20 is a clean clone with an empty build folder (`runs/r20-clean-build.rst`); its timing stage, on r20's own antenna database, met DRT-1231 on `u_setup/_18554_/Y` in its second round, removed that net's wires and routed again with no marker (setup +0.118 ns at ss, 1 slew pin and 1 antenna net after that round), and was in its third round when the session ended, so r20 has no sign-off. A clean build does not repeat r14's layout: r20 matched r14 through the global route (setup -1.141 ns at ss after its diodes in both) and then differed, with 2 router markers and 264 antenna nets after the detailed route against r14's 6 and 259. The figures below are r19's, and `runs/signoff.csv` holds r19's sign-off figures.
+No build from a clean checkout of the mended RTL has run through to sign-off. r19's stages through the antenna stage are runs r14 and r15, whose antenna stage was stopped in its third round and resumed. The timing stage starts its route again after a stop on a pin without an access point (DRT-1231), as the ECO and antenna stages do (`make timing` below). Run r20 is a clean clone with an empty build folder (`runs/r20-clean-build.rst`); its timing stage, on r20's own antenna database, met DRT-1231 on `u_setup/_18554_/Y` in its second round, removed that net's wires and routed again with no marker (setup +0.118 ns at ss, 1 slew pin and 1 antenna net after that round), and stopped in its third round, whose route ended on DRT-0218 (a guide not connected to the design, net `slew_buffer_t1_4_net`), which the stage does not cure; so r20 has no sign-off, and that stop is open. A clean build does not repeat r14's layout: r20 matched r14 through the global route (setup -1.141 ns at ss after its diodes in both) and then differed, with 2 router markers and 264 antenna nets after the detailed route against r14's 6 and 259. The figures below are r19's, and `runs/signoff.csv` holds r19's sign-off figures.
 
 The mended RTL's signed-off layout is run r19 (`runs/r19-signoff.rst`). Synthesis through the ECO are run r14's, from a fresh clone of 8e73f4f with an empty build folder (`runs/r14-x7-lists-full-rtl.rst`), and the antenna stage is run r15's in the same clone (`runs/r15-signoff.rst`). The timing stage, final stage, GDS, sign-off, the project's checks, the views and the B step then ran at decdd27 (`make signoff`, `JOBS=6`, `SIGNOFF_RECORD=1`). The timing stage repairs what the routed database's own checks find, in up to four rounds until they find nothing (three in r19): setup and hold, diodes on nets over the antenna ratio and a buffer beside each SRAM input among them, buffers along the routed wire of each net over the slew or capacitance limit, a new route along a straight corridor for each clock net that the router laid over half as long again as its span, and a new route for each net whose wire the extraction finds broken. Its first round also moves each lane clock-gate enable gate that lies over 100 um from the stall's driver of it beside that driver, with buf_16 roots to its enable buffers (`flow/hub_enables.tcl`; lanes 0 and 1 in r19). Sign-off of r19's A step: `SIGNOFF PASS dlp_top`, 29 checks passed (frozen, rebuilt, levels and faults not applicable; record written, not compared). Setup +0.081 ns at ss, hold 0.051 ns at ff, no router marker, short or open, DRC and LVS clean, no antenna net and no slew pin at any corner, IR drop 1.04%, 196.9 mW. The clock report passes at every corner: `core_clk` insertion delay 3.416 ns at ss.
 
