@@ -188,7 +188,7 @@ $(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna
 # route of the nets that the repair changed
 knobs_timing = TIMING_BUFFER_SPACING=$(TIMING_BUFFER_SPACING) TIMING_CLOCK_BUFFER_SPACING=$(TIMING_CLOCK_BUFFER_SPACING)
 $(STAMPS)/timing: $(FLOW_DIR)/5_4_antenna.odb flow/timing.tcl flow/wire_repair.tcl flow/hub_enables.tcl flow/router_pins.tcl flow/route_buffers.py flow/straight_guides.py \
-  flow/extract.tcl flow/legal_check.tcl flow/corners.tcl $(SESSION)
+  flow/keep_guides.py flow/extract.tcl flow/legal_check.tcl flow/corners.tcl $(SESSION)
 $(FLOW_DIR)/5_5_timing.odb: $(STAMPS)/timing
 	$(call stage,timing)
 

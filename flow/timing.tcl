@@ -244,7 +244,10 @@ proc route_round {round} {
 # Rounds of a repair session, a guide session and a route session, each judged by a
 # check session, until the routed extraction meets setup with no router marker,
 # slew or capacitance violation, antenna net or broken wire left, or four rounds
-# have run
+# have run. Between the guide and route sessions, each net that the round does not
+# lay again gets back the guides that it had at the round's start
+# (flow/keep_guides.py), since the repair session's antenna repair writes every
+# net's guides again.
 if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
     set stage_start [clock seconds]
     set input 5_4_antenna
@@ -262,6 +265,9 @@ if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
         if {$changed} {
             exec env TIMING_GUIDE_SESSION=1 FLOW_DIR=$flow_dir openroad -no_init -exit -threads 1 \
                 flow/timing.tcl |& tee $flow_dir/logs/timing_guide_$round.log >@ stdout
+            exec env KEEP_SOURCE=$flow_dir/$input.odb KEEP_DATABASE=$flow_dir/5_5_timing_placed.odb \
+                KEEP_LAID=$reports/timing_touched.txt openroad -no_init -exit -python flow/keep_guides.py \
+                |& tee $flow_dir/logs/timing_keep_$round.log >@ stdout
             if {[file size $reports/timing_straight.txt]} {
                 exec env STRAIGHT_DATABASE=$flow_dir/5_5_timing_placed.odb STRAIGHT_NETS=$reports/timing_straight.txt \
                     openroad -no_init -exit -python flow/straight_guides.py \
