@@ -183,7 +183,7 @@ $(STAMPS)/antenna: $(FLOW_DIR)/5_3_eco.odb flow/antenna.tcl flow/antenna_round.t
 $(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna
 	$(call stage,antenna)
 
-# Timing ECO on the antenna stage's route, in up to four rounds: antennas, slew and
+# Timing ECO on the antenna stage's route, in up to six rounds: antennas, slew and
 # capacitance (clock nets included), setup and hold on its own extraction, and a
 # route of the nets that the repair changed
 knobs_timing = TIMING_BUFFER_SPACING=$(TIMING_BUFFER_SPACING) TIMING_CLOCK_BUFFER_SPACING=$(TIMING_CLOCK_BUFFER_SPACING)

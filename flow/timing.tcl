@@ -243,7 +243,7 @@ proc route_round {round} {
 
 # Rounds of a repair session, a guide session and a route session, each judged by a
 # check session, until the routed extraction meets setup with no router marker,
-# slew or capacitance violation, antenna net or broken wire left, or four rounds
+# slew or capacitance violation, antenna net or broken wire left, or six rounds
 # have run. Between the guide and route sessions, each net that the round does not
 # lay again gets back the guides that it had at the round's start
 # (flow/keep_guides.py), since the repair session's antenna repair writes every
@@ -252,7 +252,7 @@ if {![info exists ::env(TIMING_REPAIR_SESSION)]} {
     set stage_start [clock seconds]
     set input 5_4_antenna
     set markers $reports/antenna_drc.rpt
-    set rounds 4
+    set rounds 6
     file delete $reports/timing_broken.txt
     for {set round 1} {$round <= $rounds} {incr round} {
         exec env TIMING_REPAIR_SESSION=1 TIMING_INPUT=$input TIMING_MARKERS=$markers TIMING_ROUND=$round \

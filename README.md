@@ -68,7 +68,7 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `ANTENNA_ROUNDS=N`, `ANTENNA_SLEW_REPAIR=1` | Rounds after the ECO's route (default 2), each a repair on the routed database and a route of the repaired nets: diodes on the nets over the antenna ratio (probe x2), and with `ANTENNA_SLEW_REPAIR=1` slew, capacitance and hold on the round's own extraction as well (off: probe x3 lost 2.4 ns of setup with it) |
 | `ANTENNA_TARGETED=N`, `ANTENNA_TARGETED_SPACING=UM` | Targeted rounds after the diode rounds (default 2; 0 leaves them and the diode round after them out): a buffer beside each SRAM input that diodes can't bring under the antenna ratio, and buffers every 700 um along the routed wire of each net over the slew or capacitance limit at ss, the split nets guided along their old route (probe x6, `flow/targeted_repair.tcl`, `flow/route_buffers.py`); one diode round follows |
 | `ANTENNA_RESUME=N` | Start a stopped antenna stage again at round N from the routed database of round N-1 (`5_4_antenna_round.odb`), where nothing that the earlier rounds read has changed; no stamp knob. Then `make -t build/flow/5_4_antenna.odb` takes the stage as built (run r15) |
-| `make timing` | The timing ECO after the antenna stage, in up to four rounds until its own checks read no miss: setup and hold repaired on the routed database's own extraction by sizing, pin swaps and hold buffers; diodes on nets over the antenna ratio and a buffer beside each SRAM input among them; buffers along the routed wire of each net over the slew or capacitance limit at ss, clock nets included (`flow/wire_repair.tcl`); each clock net routed over half as long again as its span laid again along a straight corridor (`flow/straight_guides.py`); each lane clock-gate enable gate over 100 um from the stall's driver of it moved beside that driver, with buf_16 roots to its enable buffers (`flow/hub_enables.tcl`); one net of each router marker, and each net whose wire the extraction finds broken, laid again; only the new and resized cells legalized, and only the nets that changed laid again (`flow/timing.tcl`), each other net with the guides that it had at the round's start (`flow/keep_guides.py`), which the global router's antenna repair writes again. A route that stops on a pin without an access point (DRT-1231) starts again, up to four attempts, with the wires of each net that the router names removed, as in the ECO and antenna stages, or, where that net has no wire, with the pin's cell moved two sites and legalized away from its spot and its nets guided again. Its check session stops on any signal net without a wire, and the stage on a broken wire left after its last round |
+| `make timing` | The timing ECO after the antenna stage, in up to six rounds until its own checks read no miss: setup and hold repaired on the routed database's own extraction by sizing, pin swaps and hold buffers; diodes on nets over the antenna ratio and a buffer beside each SRAM input among them; buffers along the routed wire of each net over the slew or capacitance limit at ss, clock nets included (`flow/wire_repair.tcl`); each clock net routed over half as long again as its span laid again along a straight corridor (`flow/straight_guides.py`); each lane clock-gate enable gate over 100 um from the stall's driver of it moved beside that driver, with buf_16 roots to its enable buffers (`flow/hub_enables.tcl`); one net of each router marker, and each net whose wire the extraction finds broken, laid again; only the new and resized cells legalized, and only the nets that changed laid again (`flow/timing.tcl`), each other net with the guides that it had at the round's start (`flow/keep_guides.py`), which the global router's antenna repair writes again. A route that stops on a pin without an access point (DRT-1231) starts again, up to four attempts, with the wires of each net that the router names removed, as in the ECO and antenna stages, or, where that net has no wire, with the pin's cell moved two sites and legalized away from its spot and its nets guided again. Its check session stops on any signal net without a wire, and the stage on a broken wire left after its last round |
 | `TIMING_BUFFER_SPACING=UM`, `TIMING_CLOCK_BUFFER_SPACING=UM` | The timing stage's buffers along routed wires: buf_8 every 700 um on data nets, clkbuf_16 every 1,400 um on clock nets (defaults) |
 | `make legal-check-bad` | The placement check that follows each legalization of new cells in the antenna and timing stages (`flow/legal_check.tcl`, which lists padding failures and stops on any other), on the ECO's database with one cell moved onto another |
 | `GROUTE_REPAIR=1` | Repair slew and hold at global route as well (off by default: 100 minutes and GRT-0232 on m2); antennas are repaired there by default |
