@@ -72,7 +72,7 @@ Timing stage, as far as it had run when this record was written:
 
 Round 2's first route session stopped in its third iteration on the pin of the report, ``[ERROR DRT-1231] Pin u_setup/_18554_/Y does not have access point``. Its net ``u_setup/edge_sum[13]`` had wires there, which round 2 had not removed. The access session removed them and the global router guided the net again, and the second attempt routed on.
 
-Round 3 (19 cells new or resized, 18 added, 8 nets laid again) then stopped the stage: its route session ended with ``[ERROR DRT-0218] Guide is not connected to design for net slew_buffer_t1_4_net``, a net that round 1's slew buffering made, and ``route_round`` stops on any failure other than DRT-1231. So r20 has no timing database, final database, GDS or sign-off, and ``make signoff``'s later steps failed for want of them; its views step started the timing stage again (at 4 threads), and that was stopped. This DRT-0218 is open: its cause was not read in this session. The final stage, sign-off, the project's checks, the views and the B step have not run on a clean build, and r19's figures stand as the only sign-off of the mended RTL. r20's antenna database is kept outside the tree, where the machine keeps that folder.
+Round 3 (19 cells new or resized, 18 added, 8 nets laid again) then stopped the stage: its route session ended with ``[ERROR DRT-0218] Guide is not connected to design for net slew_buffer_t1_4_net``, a net that round 1's slew buffering made, and ``route_round`` stops on any failure other than DRT-1231. So r20 has no timing database, final database, GDS or sign-off, and ``make signoff``'s later steps failed for want of them; its views step started the timing stage again (at 4 threads), and that was stopped. Its cause and mend are in the record of run r21, which went on from r20's antenna database: the repair session's antenna repair had written that net's guides again without the straight corridor that round 2 gave it.
 
 Probe x13
 ---------

@@ -2,55 +2,55 @@
 
 The display-list processor and tile binner of an automotive instrument-cluster graphics controller. It fetches display lists over a 64-bit AXI4 read port, decodes state, triangle, rectangle and flow-control commands, and appends each primitive's address to the lists of the 64 x 64-pixel tiles that it covers, eight tiles a cycle, for a rasterizer that reads them back one tile at a time. The block `dlp_top` is built in sky130 (sky130_fd_sc_hd, sky130_sram_macros) at 86.4 MHz, with nine 512 x 32 SRAMs.
 
-![dlp_top routed, run r19 on 8e73f4f's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
+![dlp_top routed, run r22 on 8e73f4f's RTL (lanes green along the gap between the bank rows, SRAMs grey)](doc/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), what is seen at the ports and registers in both steppings (`doc/interface.rst`), the notes for chip integration (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The A step of `dlp_top` signed off in run r19 (`SIGNOFF PASS`) and met the insertion delay; the design as a whole does not sign off, since the B step's sign-off fails and the project's own checks miss three targets (below). The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
+The A step of `dlp_top` signed off in run r22 (`SIGNOFF PASS`), a build from the committed files with an empty build folder, and met the insertion delay; the design as a whole does not sign off, since the B step's sign-off fails and the project's own checks miss three targets (below). The lane count was set by size to 4 (run s1). The RTL is frozen at commit 8e73f4f, which mends how the block stops on LISTS_FULL: the fault is latched again while an append still waits with no frame to free a chunk, the decode takes no word once a fault event has entered `FAULT`, and after a fault only the bursts in flight hold `STATUS.BUSY`. Later RTL changes need a reason from a report, a review or a failing test.
 
-No build from a clean checkout of the mended RTL has run through to sign-off. r19's stages through the antenna stage are runs r14 and r15, whose antenna stage was stopped in its third round and resumed. The timing stage starts its route again after a stop on a pin without an access point (DRT-1231), as the ECO and antenna stages do (`make timing` below). Run r20 is a clean clone with an empty build folder (`runs/r20-clean-build.rst`); its timing stage, on r20's own antenna database, met DRT-1231 on `u_setup/_18554_/Y` in its second round, removed that net's wires and routed again with no marker (setup +0.118 ns at ss, 1 slew pin and 1 antenna net after that round), and stopped in its third round, whose route ended on DRT-0218 (a guide not connected to the design, net `slew_buffer_t1_4_net`), which the stage does not cure; so r20 has no sign-off, and that stop is open. A clean build does not repeat r14's layout: r20 matched r14 through the global route (setup -1.141 ns at ss after its diodes in both) and then differed, with 2 router markers and 264 antenna nets after the detailed route against r14's 6 and 259. The figures below are r19's, and `runs/signoff.csv` holds r19's sign-off figures.
+r22's layout was built in two clones (`runs/r20-clean-build.rst`, `runs/r21-r22-signoff.rst`). Run r20, a fresh clone of 203879e with an empty build folder, ran synthesis through the antenna stage at 8 threads. r22, a fresh clone of ffe6c83, took a copy of r20's flow folder through the antenna stage, whose stamps found those stages' inputs unchanged, and ran `make signoff` (`JOBS=8`, `SIGNOFF_RECORD=1`) from the timing stage on. No single `make signoff` from a clean checkout has run from synthesis to the B step in one go; at 8 threads that took about 4 h 20 min to the antenna stage's end (r20) and 165 minutes from the timing stage through the B step (r22). A clean build does not repeat r14's layout: r20 matched r14 through the global route (setup -1.141 ns at ss after its diodes in both) and then differed, with 2 router markers and 264 antenna nets after the detailed route against r14's 6 and 259. The figures below are r22's unless a row names another run, and `runs/signoff.csv` holds r22's sign-off figures.
 
-The mended RTL's signed-off layout is run r19 (`runs/r19-signoff.rst`). Synthesis through the ECO are run r14's, from a fresh clone of 8e73f4f with an empty build folder (`runs/r14-x7-lists-full-rtl.rst`), and the antenna stage is run r15's in the same clone (`runs/r15-signoff.rst`). The timing stage, final stage, GDS, sign-off, the project's checks, the views and the B step then ran at decdd27 (`make signoff`, `JOBS=6`, `SIGNOFF_RECORD=1`). The timing stage repairs what the routed database's own checks find, in up to four rounds until they find nothing (three in r19): setup and hold, diodes on nets over the antenna ratio and a buffer beside each SRAM input among them, buffers along the routed wire of each net over the slew or capacitance limit, a new route along a straight corridor for each clock net that the router laid over half as long again as its span, and a new route for each net whose wire the extraction finds broken. Its first round also moves each lane clock-gate enable gate that lies over 100 um from the stall's driver of it beside that driver, with buf_16 roots to its enable buffers (`flow/hub_enables.tcl`; lanes 0 and 1 in r19). Sign-off of r19's A step: `SIGNOFF PASS dlp_top`, 29 checks passed (frozen, rebuilt, levels and faults not applicable; record written, not compared). Setup +0.081 ns at ss, hold 0.051 ns at ff, no router marker, short or open, DRC and LVS clean, no antenna net and no slew pin at any corner, IR drop 1.04%, 196.9 mW. The clock report passes at every corner: `core_clk` insertion delay 3.416 ns at ss.
+The timing stage repairs what the routed database's own checks find, in up to six rounds until they find nothing (five in r22): setup and hold, diodes on nets over the antenna ratio and a buffer beside each SRAM input among them, buffers along the routed wire of each net over the slew or capacitance limit, a new route along a straight corridor for each clock net that the router laid over half as long again as its span, and a new route for each net whose wire the extraction finds broken. Its first round also moves each lane clock-gate enable gate that lies over 100 um from the stall's driver of it beside that driver, with buf_16 roots to its enable buffers (`flow/hub_enables.tcl`; lanes 0 and 1 in r22). Each net that a round does not lay again keeps the guides that it was laid from, and a route that stops on a pin without an access point (DRT-1231) starts again (r22's second round met it once, on `u_setup/_18554_/Y`). Sign-off of r22's A step: `SIGNOFF PASS dlp_top`, 28 checks passed (lock, frozen, rebuilt, levels and faults not applicable; record written, not compared). Its clone had no lock beside it, so that run compared none; `signoff run --only lock` with the lock in place then passed. Setup +0.132 ns at ss, hold 0.057 ns at ff, no router marker, short or open, DRC and LVS clean, no antenna net and no slew pin at any corner, IR drop 1.04%, 196.9 mW. The clock report passes at every corner: `core_clk` insertion delay 3.427 ns at ss.
 
-The A step misses three targets of the plan, measured by the project's own scripts on r19 and listed in `signoff/pending`:
-- the hub budget of the B step to the stall's other endpoints: 4.887 ns against 4.6 ns, 50 of 1,029 over, all in the free maps (the 83 clock-gate enables are reached in up to 2.977 ns, within 3.0 ns);
-- the B step's budget for the lane clock gates' clock: 0.518 to 1.247 ns ahead of the mean register arrival against 1.0 ns, 24 of 83 over;
+The A step misses three targets of the plan, measured by the project's own scripts on r22 and listed in `signoff/pending`:
+- the hub budgets of the B step: 14 of the 83 clock-gate enables are reached later than 3.0 ns, up to 3.093 ns (r19: 2.977 ns, none over), and 58 of the 1,029 other endpoints later than 4.6 ns, up to 5.046 ns, all in the free maps (r19: 4.887 ns, 50 over);
+- the B step's budget for the lane clock gates' clock: 0.593 to 1.127 ns ahead of the mean register arrival against 1.0 ns, 23 of 83 over;
 - the size as placed: 60,828 cells against about 37,000 (the plan's size is corrected to the measured figure).
 
-The B step ran on r19's final database, with 7c7ac08's edit, whose relays pass pairs of spare inverters where single ones can't keep the polarity. Its edit uses 21 spare cells, and its route was accepted at the first attempt with no marker. B sign-off: `SIGNOFF OPEN dlp_top_b`, 27 checks passed, among them routing, LVS, DRC, antenna, electrical, equivalence, gate-level simulation and the B bench, and scan shift on the B database passes. Open, each under its row: slack (-2.176 ns at ss from `rast_release`, 477 endpoints), clocks (port-register skew 0.516 ns) and frozen on li1, which counts 36 new li1-to-met1 contacts; the GDS comparison through li1 reads no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` misses its budgets. The release path's slack can't be met by a metal-only change of this A step: the plan's budget covers the lane clock gates only, and the free-map registers, which take the stall as the select of their next state, would see it about 1.3 ns late at ss even at the hub's 4.6 ns budget (`doc/plan.rst`, B step). So the B stepping does not sign off.
+The B step did not route on r22's final database: its edit (7c7ac08's, whose relays pass pairs of spare inverters where single ones can't keep the polarity) used spare cells only, 50 nets touched, but the route was refused after four attempts, with 3, 2, 8 and 13 router markers on the routed nets (shorts and spacing on met1, met2 and met4 around the relays of `spare[0]`, x 1,771 to 1,882 um, y 934 to 1,000 um), each attempt laying again the held nets beside the last one's markers. So r22 has no B database, and B sign-off (`SIGNOFF FAIL dlp_top_b`, 5 passed, among them the B bench) and the B checks judged no layout; `make signoff` counts them open under `b_step` in `signoff/pending`. On r19's final database the same edit used 21 spare cells and its route was accepted at the first attempt with no marker. B sign-off there: `SIGNOFF OPEN dlp_top_b`, 27 checks passed, among them routing, LVS, DRC, antenna, electrical, equivalence, gate-level simulation and the B bench, and scan shift on the B database passed. Open, each under its row: slack (-2.176 ns at ss from `rast_release`, 477 endpoints), clocks (port-register skew 0.516 ns) and frozen on li1, which counts 36 new li1-to-met1 contacts; the GDS comparison through li1 read no difference and stands in for that item, which `signoff/pending` lists as a fault of the tool. `make b-timing` missed its budgets. The release path's slack can't be met by a metal-only change of this A step: the plan's budget covers the lane clock gates only, and the free-map registers, which take the stall as the select of their next state, would see it about 1.3 ns late at ss even at the hub's 4.6 ns budget (`doc/plan.rst`, B step). So the B stepping does not sign off.
 
 Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
-CI (`make ci`) passed from a clean clone at commit 4e72b51 in 15 min (run c38).
+CI (`make ci`) passed from a clean clone at commit cc201cf in 15 min (run c39).
 
 RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells after synthesis and scan replacement (r14; s1 at c54dcb0, before the LISTS_FULL mend, read 52,342 cells and 556,746 um2). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.081 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[36], which touches no SRAM; the worst path into an SRAM has +1.594 ns and from an SRAM +2.180 ns, both estimates (typical-only SRAM view); +3.380 ns at tt, +4.026 ns at ff (from an SRAM to an SRAM, an estimate); shift mode +1.500 ns at ss | r19, decdd27 on 8e73f4f |
-| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.051 ns at ff (g_lane[1].u_lane/window_edge[21] to window_edge[20], no SRAM), 0.133 ns at tt, 0.374 ns at ss (no SRAM); the worst hold into an SRAM is 0.180 ns at ff, an estimate (typical-only SRAM view); recovery met | r19, decdd27 on 8e73f4f |
-| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.416 ns max, 3.014 ns mean, 2.213 ns min at ss, routed and extracted (clock report PASS at ss, tt and ff) | r19, decdd27 |
-| Clock-pin slew | <= 150 ps at registers' clock pins at tt (sign-off's limit) | 98.1 ps at tt (u_traverse/queue[263]), 0 of 10,499 pins over, in sign-off's clock check | r19, decdd27 on 8e73f4f |
-| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.399 ns at ss in sign-off, none of 228 over; the port paths are timed in sign-off's slack check | r19, decdd27 on 8e73f4f |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 11.574 ns, WNS >= 0 | +0.132 ns at ss in sign-off, worst path u_setup/token[238] to u_setup/prim_edge[13], which touches no SRAM; the worst path into an SRAM has +1.884 ns and from an SRAM +2.097 ns, both estimates (typical-only SRAM view); +3.372 ns at tt, +4.010 ns at ff (from an SRAM to an SRAM, an estimate); shift mode +1.562 ns at ss | r22, ffe6c83 on 8e73f4f |
+| Hold at ss, tt and ff | >= 0 | met at every corner in both modes: 0.057 ns at ff (u_fetch/word_data[34] to the scan input of u_fetch/word_data[8], no SRAM), 0.139 ns at tt, 0.373 ns at ss (no SRAM); the worst hold into an SRAM is 0.217 ns at ff, an estimate (typical-only SRAM view); recovery met | r22, ffe6c83 on 8e73f4f |
+| Core insertion delay | <= 3.5 ns at ss (plan 3.0) | 3.427 ns max, 3.003 ns mean, 2.328 ns min at ss, routed and extracted (clock report PASS at ss, tt and ff) | r22, ffe6c83 |
+| Clock-pin slew | <= 150 ps at registers' clock pins at tt (sign-off's limit) | 104.4 ps at tt (u_traverse/queue[263]), 0 of 10,499 pins over, in sign-off's clock check | r22, ffe6c83 on 8e73f4f |
+| Port budgets, register-port clock | as in the specification; port-register skew <= 0.5 ns | port-register skew of core_clk 0.420 ns at ss in sign-off, none of 228 over; the port paths are timed in sign-off's slack check | r22, ffe6c83 on 8e73f4f |
 | Outline and utilization | about 1.4:1 at 46%, die at most 7,150,000 um2 | 3,133 x 2,249 um (7,046,117 um2), 1.397:1 at 46% | m2, c54dcb0 |
 | Pin sides | AXI4 north, rasterizer east, the rest west | as planned, held by the floorplan check | c5, 4eec2d8 |
-| Routing layers | met1 to met5, no marker | no global-route overflow; no router marker, rule violation, short or open in sign-off's routing check | r19, decdd27 on 8e73f4f |
-| Antennas | none | none in sign-off | r19, decdd27 on 8e73f4f |
-| DRC and LVS | clean | DRC clean (236 KLayout rules); LVS clean | r19, decdd27 on 8e73f4f |
-| Slew and capacitance | within the library's and the specification's limits | no pin over at any corner (worst 0.748 ns at ss against 0.75 ns, an SRAM address pin against the SDC's limit); no capacitance pin over | r19, decdd27 on 8e73f4f |
-| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | r19, decdd27 on 8e73f4f |
-| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,486 um2 (2.79% of the final cell area), every cell within 132 um (floorplan check on the final database) | r19, decdd27 |
-| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 2.977 ns to 83 enables, none over; 4.887 ns to 1,029 other endpoints, 50 over, all free-map registers; routed and extracted (hub report) | r19, decdd27 |
-| Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.518 to 1.247 ns at ss, 24 of 83 over, routed and extracted (hub report) | r19, decdd27 |
-| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | r19, decdd27 |
+| Routing layers | met1 to met5, no marker | no global-route overflow; no router marker, rule violation, short or open in sign-off's routing check | r22, ffe6c83 on 8e73f4f |
+| Antennas | none | none in sign-off | r22, ffe6c83 on 8e73f4f |
+| DRC and LVS | clean | DRC clean (236 KLayout rules); LVS clean | r22, ffe6c83 on 8e73f4f |
+| Slew and capacitance | within the library's and the specification's limits | no pin over at any corner (worst 0.720 ns at ss against 0.75 ns, an SRAM address pin against the SDC's limit); no capacitance pin over | r22, ffe6c83 on 8e73f4f |
+| Static IR drop | <= 3% per rail | 1.04% (18.7 mV) on each rail in sign-off | r22, ffe6c83 on 8e73f4f |
+| Spare cells | >= 2% of cell area, a group within 150 um of every cell | 21,486 um2 (2.79% of the final cell area), every cell within 146 um (floorplan check on the final database) | r22, ffe6c83 |
+| Hub to lane clock-gate enable, and to every other stall endpoint | <= 3.0 ns, and 4.6 ns | 3.093 ns to 83 enables, 14 over; 5.046 ns to 1,029 other endpoints, 58 over, all free-map registers; routed and extracted (hub report) | r22, ffe6c83 |
+| Lane clock gates' clock ahead of the mean arrival | <= 1.0 ns (B-step budget) | 0.593 to 1.127 ns at ss, 23 of 83 over, routed and extracted (hub report) | r22, ffe6c83 |
+| Scan chains | 8, each shifting | 7 x 1,480 or 1,481 core_clk flops and 137 reg_clk flops; shift passes through every chain of the final netlist | r22, ffe6c83 |
 | Triangle rate | <= 4.0 cycles a triangle | 4.000 | f4, 24500e7 |
 | Append rate | >= 4.0 a cycle | 4.000 at 4 lanes (8.000 at 8 lanes) | f4, 24500e7 |
 | First entry after a request | <= 5 cycles | 5 (bench assertion on every idle request) | f4, 24500e7 |
-| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r19's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r19, decdd27 on 8e73f4f; f5, 4ea16c6 |
-| Size as placed | about 37,000 cells | 60,828 cells, 691,957 um2 after detailed placement (`scripts/size_report.tcl` on r14's placement, which r19 keeps); 64,808 in the final database | r14, 8e73f4f |
-| B step (metal-only) | both steppings signed off | on r19's final database the edit used 21 spare cells only (45 nets touched, no cell added, moved, resized or removed), and the route's first attempt was accepted; B sign-off passes routing, LVS, DRC, antenna, electrical, equivalence and the B bench, and scan shift passes; base layers through li1 unchanged (0 differences on 33 layers); B sign-off SIGNOFF OPEN (27 passed) with slack (-2.176 ns at ss from rast_release, which this A step can't meet by metal alone), clocks (port-register skew 0.516 ns) and frozen on li1 (36 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) open under their rows | r19, decdd27 |
+| Coverage and mutants | 90% of lines and of branches | 99.8% of lines and 99.8% of branches at 4 lanes in r22's sign-off, with the LISTS_FULL tests, 30 of 30 mutants caught; 100% and 99.8%, 30 of 30 at 8 lanes | r22, ffe6c83 on 8e73f4f; f5, 4ea16c6 |
+| Size as placed | about 37,000 cells | 60,828 cells, 691,957 um2 after detailed placement (`scripts/size_report.tcl` on r22's placement, as on r14's); 64,861 in the final database | r22, 8e73f4f |
+| B step (metal-only) | both steppings signed off | on r22's final database the edit used spare cells only (50 nets touched) and its route was refused after four attempts (3, 2, 8 and 13 router markers on the routed nets), so no B database exists and B sign-off judged none (SIGNOFF FAIL, 5 passed); on r19's final database the route's first attempt was accepted, B sign-off read SIGNOFF OPEN (27 passed), with slack (-2.176 ns at ss from rast_release, which this A step can't meet by metal alone), clocks (port-register skew 0.516 ns) and frozen on li1 (36 new li1-to-met1 contacts; listed as a fault of the tool, the GDS comparison standing in) open under their rows, and base layers through li1 unchanged (0 differences on 33 layers) | r22, ffe6c83; r19, decdd27 |
 
 ## Tools
 
