@@ -23,7 +23,7 @@ The B step did not route on r22's final database: its edit (7c7ac08's, whose rel
 
 Setup and hold at ss and ff are estimates wherever a path starts or ends at an SRAM. The SRAM has only a typical view (tt, 1.8 V, 25 C). At ss and ff its arcs are timed from that view with a cell-delay derate of 1.10 late and 0.90 early, and the derate leaves the SRAM's own setup and hold checks without margin. The plan's half-cycle head and chunk-link reads run through these arcs. `make sram-paths` reports the worst path of each kind on sign-off's parasitics, and the table below gives both.
 
-CI (`make ci`) passed from a clean clone at commit cc201cf in 15 min (run c39).
+CI (`make ci`) passed from a clean clone at commit f5d8ec6 in 13 min (run c40).
 
 RTL freeze: commit 8e73f4f at 4 lanes, 52,551 cells and 556,945 um2 of cells after synthesis and scan replacement (r14; s1 at c54dcb0, before the LISTS_FULL mend, read 52,342 cells and 556,746 um2). At 46% utilization (cells, taps and the nine SRAMs over the core) and 1.4:1 that gives a core of 3,113 x 2,228 um and a die of 3,133 x 2,249 um (7.05 mm2), which the floorplan script derives from the synthesized area.
 
